@@ -1,0 +1,443 @@
+======================================
+Sunstone-OPP parser specification
+======================================
+
+1. Design
+=========
+
+Sunstone-OPP is the optimal parser of one slice of a Zstandard compression
+accelerator. The match finder sends one transfer per input position with the
+literal byte and up to four match candidates. The parser keeps the four
+cheapest ways of reaching every position (its arrivals), each with its own
+literal run and three repeat offsets, and finds the cheapest parse of every
+segment of 256 positions by forward pricing and a backtrace. The parse leaves
+as a stream of sequences. Ports, transfer formats and registers are in the
+Sunstone-OPP slice interface.
+
+The parser core ``u_core`` (module ``opp_core``) is on the switchable rail
+VDD_OPT. The register ring, the port registers, the isolation clamps, the
+power sequencer and the 544-bit inter-slice bus pipeline are on VDD and work
+in either rail state.
+
+.. table:: Main figures
+
+   ============================== =============================================
+   Item                           Value
+   ============================== =============================================
+   Arrivals per position (K)      4
+   Segment                        256 positions
+   Core clock                     1.1 GHz (909 ps) at SS, 0.63 V, 100 C
+   Throughput                     one cycle per offered lane, at least one per position
+   SRAM macros                    13 (8 x 64x256, 2 x 256x128, 2 x 256x32, 1 x 128x64)
+   Technology                     ASAP7, signals on M1 to M7, grids on M8 and M9
+   ============================== =============================================
+
+2. Function
+===========
+
+2.1 Arrivals
+------------
+
+An arrival is a way of reaching a position. The list of a position holds K = 4
+arrival records, sorted by rank (section 2.4), with invalid records last.
+
+.. table:: Arrival record, 128 bits
+
+   ========= ========= =============================================================
+   Bits      Field     Meaning
+   ========= ========= =============================================================
+   0         valid     the record holds an arrival
+   24:1      cost      cost from the segment start, in 1/256 bit
+   42:25     litrun    literals since the last match, saturating at 262,143
+   63:43     rep0      most recent offset
+   84:64     rep1      second offset
+   105:85    rep2      third offset
+   113:106   mlen      length of the match that ends here, 0 if reached by a literal
+   115:114   link      match: index of the source arrival; literal: index of the
+                       arrival at the position where the literal run began
+   127:116   --        zero
+   ========= ========= =============================================================
+
+The first position of a block has one valid arrival: cost 0, litrun 0, repeat
+offsets 1, 4 and 8, mlen 0 and link 0. Its other three records are invalid.
+
+2.2 Prices
+----------
+
+Prices come from the active buffer (Sunstone-OPP slice interface, section 4.3).
+The codes are those of the Zstandard format (RFC 8878, section 3.1.1.3.2.1.1,
+literals length and match length codes, and section 3.1.1.3.2.1.2, offset
+codes) and are restated here for the parser's ranges.
+
+.. table:: Literal length code ``llcode(n)`` and extra bits ``llbits``
+
+   ============================= ===================== ==========
+   n                             llcode                llbits
+   ============================= ===================== ==========
+   0 to 15                       n                     0
+   16 to 17, 18 to 19            16, 17                1
+   20 to 21, 22 to 23            18, 19                1
+   24 to 27, 28 to 31            20, 21                2
+   32 to 39, 40 to 47            22, 23                3
+   48 to 63                      24                    4
+   64 and above                  min(hb(n) + 19, 35)   see below
+   ============================= ===================== ==========
+
+``hb(x)`` is the index of the highest set bit of ``x``. ``llbits`` for codes
+25 to 35 is 6, 7, 8, 9, 10, 11, 12, 13, 14, 15 and 16.
+
+.. table:: Match length code ``mlcode(m)``, m = length - 3, and extra bits ``mlbits``
+
+   ============================= ===================== ==========
+   m                             mlcode                mlbits
+   ============================= ===================== ==========
+   0 to 31                       m                     0
+   32 to 33, 34 to 35            32, 33                1
+   36 to 37, 38 to 39            34, 35                1
+   40 to 43, 44 to 47            36, 37                2
+   48 to 55, 56 to 63            38, 39                3
+   64 to 79, 80 to 95            40, 41                4
+   96 to 127                     42                    5
+   128 to 252                    43                    7
+   ============================= ===================== ==========
+
+The offset code of an offset value ``ob`` is ``hb(ob)``, with ``hb(ob)`` extra
+bits, which gives codes 0 to 21.
+
+The price of each element is its table entry plus 256 for each extra bit:
+
+* ``LLP(n) = LLT[llcode(n)] + 256 * llbits(llcode(n))``
+* ``MLP(len) = MLT[mlcode(len - 3)] + 256 * mlbits(mlcode(len - 3))``
+* ``OFP(ob) = OFT[hb(ob)] + 256 * hb(ob)``
+
+2.3 Pricing
+-----------
+
+A match candidate (offset O, length L after clamping) at position p gives four
+new arrivals at target ``t = p + L``, one from each arrival ``a`` of position
+p, at index ``i`` of its list:
+
+#. The repeat index k is 1 if O equals ``a.rep0``, else 2 if it equals
+   ``a.rep1``, else 3 if it equals ``a.rep2``, else 0.
+#. The offset value is ``ob = k`` for a repeat, else ``O + 3``.
+#. The repeat offsets become (rep0, rep1, rep2) for k = 1, (rep1, rep0, rep2)
+   for k = 2, (rep2, rep0, rep1) for k = 3, and (O, rep0, rep1) for k = 0.
+#. ``cost = a.cost + LLP(a.litrun) + MLP(L) + OFP(ob)``, litrun 0, mlen L,
+   link i.
+
+The literal step of position p gives four new arrivals at p + 1, one from each
+arrival ``a`` at index i: ``cost = a.cost + LITP[byte(p)]``, litrun
+``a.litrun + 1`` (saturating), the same repeat offsets, mlen 0, and link i if
+``a.mlen`` is not 0, else ``a.link``.
+
+An invalid source arrival gives an invalid new arrival, whose other fields are
+don't-care. The literal length price is charged when a match closes the run,
+so trailing literals at a block end carry no literal length price.
+
+Costs never wrap. Within one segment the cost of any arrival is below
+256 x 65,535 < 2^24, because a literal costs at most 65,535 and a match at
+most 8,191 + 5,887 + 9,471 = 23,549 for at least three positions.
+
+2.4 Merge
+---------
+
+A merge takes the four records of a stored list and four new records, and
+keeps the four that rank first, in rank order. Records are ranked by three
+keys in turn: valid before invalid, lower cost first, and lower slot first,
+where the stored records are slots 0 to 3 and the new records slots 4 to 7.
+The order is strict, so the result does not depend on how the network is
+built.
+
+2.5 Order of updates
+--------------------
+
+The parse is defined by applying updates in this order. For each position p
+in turn, each offered lane that survives intake (interface, section 2), in lane
+order, merges its four new arrivals into the list of its target. Then the
+literal step merges its four new arrivals into the list of p + 1. The lanes of
+p target p + 3 or later, so their order against the literal step does not
+matter. A list is final once the literal step into it is done, and only a
+final list is used as a source.
+
+2.6 Segments and blocks
+-----------------------
+
+A segment starts at a position S and ends at E = S + 256, or at the position
+after a transfer marked last, whichever comes first. The targets of a
+segment's lanes are clamped to S + 256. A transfer marked last closes its
+block and its segment at once, so its lanes are all dropped (their targets
+pass E).
+
+When the literal step makes the list of E final, the segment closes:
+
+#. The list of E is written to the trace store, and the backtrace of the
+   segment starts from its first arrival (section 2.7).
+#. If E ends a block, the next segment starts a block (section 2.1), and every
+   list beyond E that a match had reached is discarded.
+#. Otherwise the next segment starts at E with the first arrival of E alone,
+   its cost set to 0 and every other field kept, and three invalid records.
+
+2.7 Backtrace
+-------------
+
+Each position p of a segment from S + 1 to E has one trace word of four 32-bit
+entries, entry i for arrival i of the final list, written at trace address
+``(p - S) mod 256`` of the segment's trace store.
+
+.. table:: Trace entry, 32 bits
+
+   ========= ========= =============================================================
+   Bits      Field     Match arrival (mlen not 0)
+   ========= ========= =============================================================
+   31        kind      1
+   30:23     mlen      match length
+   22:21     link      index of the source arrival
+   20:0      offset    the match offset (the arrival's rep0)
+   ========= ========= =============================================================
+
+.. table:: Trace entry of a literal arrival
+
+   ========= ========= =============================================================
+   Bits      Field     Literal arrival (mlen 0)
+   ========= ========= =============================================================
+   31        kind      0
+   30:20     --        zero
+   19:18     link      index of the arrival at the start of the run
+   17:0      litrun    the arrival's literal run
+   ========= ========= =============================================================
+
+Entries of invalid arrivals are zero. The walk starts at position E with index
+0 and works back towards S. ``R0`` is the literal run of the arrival at S.
+
+#. At E, a literal entry (run R, link j) gives a literal-only sequence (R, 0, 0)
+   if E ends a block, and nothing otherwise. The walk goes to position E - R
+   with index j, and stops if that is at or before S.
+#. At a match entry (length L, link j, offset O) at position q, the match
+   starts at m = q - L. If m is S, the sequence is (R0, L, O) and the walk
+   stops. Otherwise the entry of m at index j is read. If it is a literal entry
+   (run R, link j2), the sequence is (R, L, O), and the walk goes to m - R with
+   index j2, stopping if that is at or before S. If it is a match entry, the
+   sequence is (0, L, O), and the walk continues at m with index j.
+
+The walk finds the sequences of the segment in reverse order. They are pushed
+on the sequence stack and leave in forward order. The last sequence of a block
+carries ``last``. A segment that is not a block end and holds only literals
+gives no sequence, and its literals leave with the next sequence of the block.
+
+3. Implementation
+=================
+
+3.1 Units
+---------
+
+.. table:: Units of the core, in data-flow order
+
+   ========================== ======================= =========================================== =================================================
+   Unit                       Module                  Macros                                      Job
+   ========================== ======================= =========================================== =================================================
+   candidate intake           ``opp_intake``          none                                        skid buffer, lane checks, clamp to E, one lane a cycle
+   expansion and pricing      ``opp_pricing``         2 x fakeram7_256x32 (literal prices)        repeat match, code prices, four new arrivals per lane,
+                                                                                                  literal step
+   top-k insertion network    ``opp_merge``           none                                        top 4 of 8 records in one cycle (target and literal)
+   arrival banks              ``opp_arrival_store``   8 x fakeram7_64x256                         location table, renaming, near window, forwarding
+   backtrace                  ``opp_backtrace``       2 x fakeram_256x128 (trace), 1 x            walk, sequence stack, sequence output
+                                                      fakeram7_128x64 (sequence stack)
+   ========================== ======================= =========================================== =================================================
+
+The always-on logic is ``opp_aon`` (ring node, sequencer, port registers,
+clamps and both handshake ends) and ``opp_bus_pipe`` (two flop stages on 544
+bits). SRAMs are instantiated only in ``opp_sram_*`` wrappers, clock gates only
+in ``opp_clock_gate`` (ICGx2_ASAP7_75t_R), synchronizers only in ``opp_sync``,
+and clamps only in ``opp_clamp`` (AND2x2_ASAP7_75t_R). Registers in the core
+have synchronous resets, because no ASAP7 scan flop has an asynchronous reset.
+
+3.2 Forward pipeline
+--------------------
+
+Each lane passes four stages, one cycle each.
+
+.. table:: Forward pipeline
+
+   ===== ============ =======================================================================
+   Stage Name         Work
+   ===== ============ =======================================================================
+   I     intake       lane checks, clamp, target, ``MLP(L)`` and the new-offset price
+   S0    issue        location lookup and bank read of the target; pricing of the four new
+                      arrivals from the source list; literal step of the position's last lane
+   S1    merge        top 4 of the stored list and the four new arrivals
+   S2    write-back   the merged list goes to a free row of a group that no read uses
+   ===== ============ =======================================================================
+
+The source list of the current position p is held in a register. In the last
+cycle of p (the cycle of its last lane, or its only cycle when it has no lane)
+the literal merge combines the four literal steps of p with the window list
+of p + 1 and loads the result, the final list of p + 1, into the source
+register. The same cycle writes the trace word of p + 1. This literal merge is
+the second one-cycle loop of the design. The four literal steps add one price
+to every record, so they stay in rank order, and the literal merge compares
+``a.cost + price`` against ``b.cost`` with a three-input carry-save compare.
+
+The target merge is the first one-cycle loop. The stored list of a merge in S1
+comes from, in order of priority:
+
+#. the merge result of the previous cycle, if it has the same target;
+#. the list written back in the previous cycle, if it has the same target
+   (its read in S0 saw the old row);
+#. the near window entry, if the target is in the window and filled;
+#. the bank read data, if the target was stored in a bank;
+#. an empty list (four invalid records), if the target was untouched.
+
+The selects are decoded in S0 and registered, so S1 has one AND-OR level in
+front of the merge network.
+
+3.3 Arrival store
+-----------------
+
+A position list occupies one row of a group. A group is two banks at the same
+row: the even bank holds arrivals 0 and 1, the odd bank arrivals 2 and 3. The
+eight banks form four groups of 64 rows. Banks 0, 2, 4 and 6 stand in the west
+field and banks 1, 3, 5 and 7 in the east field.
+
+A location table of 256 entries, one for each ring position (position mod
+256), holds ``touched``, group and row. Each group has a 64-bit free-row map
+and a free count. The rules are:
+
+#. A write-back goes to the lowest free row of the group with the most free
+   rows, among the groups that no read uses in that cycle. Ties go to the
+   lower group number. The old row of the list is freed in the same cycle.
+#. When a list moves into the near window, its row is freed and its table
+   entry is marked untouched.
+#. When a block closes, every table entry and window entry beyond E is
+   cleared and its row freed. Updates of the closed block still in flight are
+   dropped by a block tag that each stage carries.
+#. If no group that the cycle's reads leave free has a free row, the window
+   fill of that cycle is deferred; if that is not enough, S0 holds its lane
+   for one cycle (a stall), so no write-back is ever lost.
+
+The segment clamp bounds the lists ahead of the source at relative position r
+to min(256 - r, 5r + 1), which leaves at least 42 of the 256 rows free. The
+stall of rule 4 is kept because a free row in an allowed group is not proved;
+the bench counts every stall.
+
+3.4 Near window
+---------------
+
+The near window holds the lists of positions p + 1 to p + N, N = 4, in four
+slots addressed by position mod 4. Each slot is empty (untouched), pending (its
+list is still in a bank), or filled. A lane whose target is a filled or empty
+slot merges there in S1 without a bank access, and the result is written back
+into the slot at the end of S1. A lane whose target is a pending slot takes the
+bank path.
+
+When the source advances to p + 1, the slot of p + 1 is released and takes
+position p + N + 1: empty if untouched, else pending. A pending slot is filled
+by a bank read in any cycle in which its group is not read by S0 and its
+position is not the target of the lanes in S0, S1 or S2. Up to two slots are
+filled in one cycle, from different groups. The list of p + 1 must be filled
+before the literal merge of p; if it is not, S0 stalls and the fill takes the
+next cycle.
+
+3.5 Backtrace and sequence stack
+--------------------------------
+
+The two trace stores alternate by segment. The forward pass writes one while
+the backtrace walks the other. When a segment closes and the other store is
+still being walked, the forward pass waits at E. The walk reads one trace
+entry a cycle: the read address of the next step is formed from the SRAM's
+read data in the same cycle. A walk takes at most one step per sequence and
+one per literal run, at most 172 reads for 86 sequences, and frees its trace
+store when it ends. The stack (128 entries) then pops the sequences in forward
+order to the sequence port register, one per cycle while the link is ready. The
+next walk starts once the stack is empty. A segment with 64 sequences of one
+literal and one 3-byte match takes 128 walk steps and 64 pops, 192 cycles in
+all, against 256 cycles of the forward pass.
+
+4. Clocks, resets and power
+===========================
+
+4.1 Clocks
+----------
+
+.. table:: Clocks
+
+   ========== ========= ============================================================
+   Clock      Period    Reaches
+   ========== ========= ============================================================
+   clk        909 ps    always-on logic directly, ``u_core`` through one clock gate
+   ring_clk   10 ns     the ring node and the ring ends of both channels
+   ========== ========= ============================================================
+
+The two clocks are asynchronous. The clock gate of ``u_core`` stands in the bus
+column and is opened by the sequencer, or by ``scan_en``. The SRAM clock pins
+hang on their own branch of the tree, which leads the register clock by 90 to
+120 ps at SS with at most 20 ps of spread between macros, so the bank read
+gains the lead and the SRAM input hold of 50 ps is met at FF without delay
+cells.
+
+4.2 Crossings
+-------------
+
+Ring-to-core commands and core-to-ring status cross by four-phase level
+handshakes whose idle state is 0 on both sides. Both ends of each channel are
+in ``opp_aon``: ``opp_sync`` brings each request and acknowledge across, and
+the payload registers are loaded only under a synchronized request. The core
+sees a command request as a level on ``clk`` and drives a clamped
+acknowledge. Commands are idempotent (a write, a select of buffer 0 or 1, a
+clear), so a core reset in mid-handshake can at most repeat the last command.
+The status channel sends a new word only when the status bits change.
+
+``pwr_req``, ``rst_n`` and ``ring_rst_n`` are asynchronous inputs, each through
+a two-stage ``opp_sync``.
+
+4.3 Power states
+----------------
+
+The sequencer runs on ``clk`` on VDD. It resets to off and acts on the level of
+``pwr_req`` (interface, section 5). Every core output that reaches always-on
+logic passes an ``opp_clamp`` (AND with the inverted isolation signal) or is
+loaded only under a clamped qualifier, so no unknown value from a switched-off
+core reaches an always-on flop. A prices-loaded bit, cleared by the core reset
+and set by the first SELECT after it, holds ``cand_ready`` low until it is set.
+
+4.4 Modes
+---------
+
+.. table:: Timing modes
+
+   ====== ================================================================================
+   Mode   Setting
+   ====== ================================================================================
+   func   both clocks at speed, isolation released, ``scan_en`` 0
+   iso    isolation held at 1 and the core clock gate closed by case analysis
+   shift  ``scan_en`` held at 1, every clock at 10 ns
+   ====== ================================================================================
+
+Scan chains stay within one power domain and one clock: chain 0 on ``clk`` on
+VDD, chain 1 on ``ring_clk`` on VDD, chains 2 to 7 on ``clk`` in ``u_core``. No
+chain ends on the first stage of a synchronizer.
+
+5. Floorplan
+============
+
+The die is a 1.6:1 rectangle sized for 53% starting utilization of cells and
+macros over the core. It is divided into vertical bands, from west to east:
+
+.. table:: Bands
+
+   ============== ========= ============================================================
+   Band           Domain    Contents
+   ============== ========= ============================================================
+   west strip     PD_TOP    candidate port registers and clamp, ring input, power handshake
+   west field     PD_OPT    intake, pricing, literal price SRAMs, merge networks, banks 0, 2, 4, 6
+   bus column     PD_TOP    both bus stages, core clock gate, clock root, sequencer
+   east field     PD_OPT    banks 1, 3, 5, 7 with their data registers, trace stores,
+                            sequence stack, backtrace
+   east strip     PD_TOP    sequence port registers and clamp, ring output
+   ============== ========= ============================================================
+
+A PD_TOP band along the south edge joins the strips and the column, so that
+always-on nets are buffered on VDD rows. Each field is an exclusive placement
+region on VDD_OPT, and both belong to PD_OPT. The bus column lies within the
+middle half of the die width, and the bus pins within the middle half of the
+north and south edges. The widths follow the first synthesis and are derived
+in the Sunstone-OPP floorplan record.
