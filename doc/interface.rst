@@ -79,7 +79,7 @@ bit ``malformed``. The parser takes the following steps for each offered lane,
 in lane order:
 
 #. The target is the position plus the length. A target past the current
-   segment end (section 5 of the specification) is clamped to it, and the lane
+   segment end (Sunstone-OPP parser specification, section 2.6) is clamped to it, and the lane
    is dropped without error when the clamped length is below 3. Every lane of a
    transfer marked last is therefore dropped.
 #. The match finder must not offer a match that passes the end of its block.
@@ -172,7 +172,7 @@ not in the table are taken and ignored, and reads of them return 0.
    0x280 to 0x2E5  W      11:0   ``LLT1``, ``MLT1``, ``OFT1``, as above plus 0x80, buffer 1
    0x300           W      0      ``SELECT``, make the buffer in bit 0 the active one
    0x301           R      5:0    ``STATUS`` (table below)
-   0x302           W      1:0    ``CLEAR``, write 1 to a bit to clear that sticky status bit 4 or 5
+   0x302           W      1:0    ``CLEAR``, bit 0 clears ``malformed`` and bit 1 clears ``write_active``
    =============== ====== ====== ================================================================
 
 .. table:: Bits of STATUS
@@ -183,7 +183,7 @@ not in the table are taken and ignored, and reads of them return 0.
    0     prices_loaded    a SELECT has been carried out since the last parser reset
    1     active           the active price buffer
    2     cmd_pending      a write is held in the command register and not yet carried out
-   3     core_off         the parser is off, powering up, powering down or in reset
+   3     core_off         the parser is isolated: from power-down step 3 until ``pwr_ack`` falls
    4     malformed        sticky, a malformed lane was dropped
    5     write_active     sticky, a price write to the active buffer was discarded
    ===== ================ ====================================================================
@@ -250,7 +250,8 @@ low the sequencer then powers the parser up.
 A fall of ``pwr_req`` during power-down step 1 or 2 returns the slice to normal
 operation. A rise of ``pwr_req`` during power-up is acted on once power-up is
 complete. ``pwr_req`` passes a two-stage synchronizer, so it must stay at a
-level for at least 3 ``clk`` cycles to be seen.
+level for at least 3 ``clk`` cycles to be seen. ``cand_ready`` falls about five
+``clk`` cycles after ``pwr_req`` rises when no block is open.
 
 While the parser is isolated, ``cand_ready`` and ``seq_valid`` are 0, ring
 reads and writes work as in section 4, and the bus passes data.
@@ -266,16 +267,21 @@ reads and writes work as in section 4, and the bus passes data.
    rst_n        4 clk cycles     the sequencer goes to off (isolated, clock stopped, parser in
                                  reset, ``pwr_ack`` high), port registers empty, the parser's
                                  state is lost. The ring and the bus are not affected.
-   ring_rst_n   4 ring_clk       the ring node and the ring side of both channels clear. A held
-                cycles           command is lost, and one that the parser has begun is completed.
-                                 The parser, the ports on ``clk`` and the bus are not affected.
+   ring_rst_n   4 ring_clk       the ring node and the handshake state of both channels clear. A
+                cycles           held command is lost. A write that the parser has begun may or may
+                                 not be carried out, and a SELECT waiting for a block close is
+                                 dropped, so software reads STATUS to learn the active buffer. The
+                                 ring's copy of the parser status bits is kept. The parser, the
+                                 ports on ``clk`` and the bus are not affected.
    ============ ================ =================================================================
 
-Both resets are asserted asynchronously and released through a two-stage
-synchronizer. No port accepts a transfer while the logic behind it is in
-reset: ``cand_ready`` is 0 from the first ``clk`` edge at which ``rst_n`` is
-seen low until power-up is complete and the prices are loaded again, and ring
-frames entering during ``ring_rst_n`` are dropped.
+Each reset passes a two-stage synchronizer and acts as a synchronous reset of
+its clock domain, from the third edge of its clock after it falls until the
+third edge after it rises. No port accepts a transfer while the logic behind
+it is in reset: ``cand_ready`` is 0 from the third ``clk`` edge after ``rst_n``
+falls until power-up is complete and the prices are loaded again, and ring
+frames that reach the node while it is in reset are dropped. A transfer
+accepted before the reset acts is lost with the rest of the parser's state.
 
 7. Where requests meet
 ======================

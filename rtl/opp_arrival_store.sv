@@ -1,0 +1,710 @@
+// ==========================================================================
+// opp_arrival_store.sv
+// Arrival banks, location table, near window, forwarding
+// ==========================================================================
+
+module opp_arrival_store
+  import opp_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+
+  // source position
+  input  logic [7:0] src_pos,
+  input  logic       advance,
+  input  logic       flush,
+
+  // stage I target, looked up a cycle ahead
+  input  logic [7:0] i_target,
+  input  logic       s0_accept,
+
+  // stage S0
+  input  logic       s0_lane,
+  input  logic       s0_near,
+  input  logic [7:0] s0_target,
+  input  logic       s0_go,
+  input  logic       s0_closing,
+  input  logic       early_stall,
+  output logic       norow_stall,
+
+  // window list of src_pos + 1 for the literal merge
+  output logic       next_ready,
+  output list_t      next_list,
+
+  // stage S1
+  output list_t      s1_stored,
+  input  list_t      s1_merged,
+
+  output logic       busy
+);
+
+  // ------------------------------------------------------------------------
+  // State
+  // ------------------------------------------------------------------------
+  logic [255:0] tab_touched;
+  logic [7:0]   tab_loc [256];
+
+  logic [63:0]  free_map   [4];
+  logic [6:0]   free_count [4];
+
+  logic [1:0]   slot_state [4];
+  list_t        slot_list  [4];
+  logic [7:0]   slot_loc   [4];
+
+  logic         s1_valid;
+  logic [7:0]   s1_target;
+  logic         s1_near;
+  logic [9:0]   s1_sel;
+  logic         s1_old_touched;
+  logic [7:0]   s1_old_loc;
+
+  logic         s2_valid;
+  logic [7:0]   s2_target;
+  logic         s2_near;
+  list_t        s2_list;
+  logic         s2_old_touched;
+  logic [7:0]   s2_old_loc;
+
+  list_t        wb_list;
+
+  logic [1:0]   cap_valid;
+  logic [1:0]   cap_slot  [2];
+  logic [7:0]   cap_pos   [2];
+  logic [7:0]   cap_loc   [2];
+
+  logic [255:0] bank_rdata [8];
+  list_t        group_list [4];
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_list[g][0] = bank_rdata[2 * g][115:0];
+      group_list[g][1] = bank_rdata[2 * g][243:128];
+      group_list[g][2] = bank_rdata[2 * g + 1][115:0];
+      group_list[g][3] = bank_rdata[2 * g + 1][243:128];
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // S0 lookup and source decode
+  // ------------------------------------------------------------------------
+  logic       look_touched;
+  logic [7:0] look_loc;
+  logic [1:0] look_state;
+  logic       hit_s1;
+  logic       hit_s2;
+  logic       use_slot;
+  logic       use_bank;
+  logic       read_req;
+  logic       read_go;
+
+  // Source of the stored list in S1, in order: the merge result of this
+  // cycle's S1 lane, the list written back by this cycle's S2 lane, the
+  // window slot, the bank row, or an empty list.
+  assign look_state = slot_state[s0_target[1:0]];
+  assign hit_s1     = s1_valid & (s1_target == s0_target);
+  assign hit_s2     = s2_valid & (s2_target == s0_target);
+  assign use_slot   = !hit_s1 & !hit_s2 & s0_near &
+                      ((look_state == SLOT_FILLED) | (look_state == SLOT_FILLING));
+  assign use_bank   = !hit_s1 & !hit_s2 &
+                      (s0_near ? (look_state == SLOT_PENDING) : look_touched);
+  assign read_req   = s0_lane & use_bank & !early_stall;
+
+  // ------------------------------------------------------------------------
+  // S2 placement
+  // ------------------------------------------------------------------------
+  // A far lane whose target has come into the window by now goes to its
+  // slot. A target that enters the window in this very cycle is written to
+  // the bank as well, because the advance is known too late for the bank
+  // enable, but its row is not taken.
+  logic [7:0] s2_distance;
+  logic       s2_far;
+  logic       s2_to_slot;
+  logic       s2_enters;
+  logic       wb_need;
+  logic [1:0] wb_group;
+  logic [5:0] wb_row;
+  logic       result_touched;
+  logic [7:0] result_loc;
+
+  assign s2_distance    = s2_target - src_pos;
+  assign s2_far         = s2_valid & !s2_near;
+  assign s2_to_slot     = s2_far & (s2_distance <= 8'd4);
+  assign s2_enters      = s2_far & (s2_distance == 8'd5) & advance;
+  assign wb_need        = s2_far & (s2_distance > 8'd4);
+  assign result_touched = wb_need & !s2_enters;
+  assign result_loc     = {wb_group, wb_row};
+
+  // ------------------------------------------------------------------------
+  // Window fills
+  // ------------------------------------------------------------------------
+  logic [7:0] enter_pos;
+  logic [1:0] enter_slot;
+  logic       enter_touched;
+  logic [7:0] enter_loc;
+
+  assign enter_pos  = src_pos + 8'd5;
+  assign enter_slot = enter_pos[1:0];
+
+  // Candidates in order of need: the pending slots from src_pos + 1 on, then
+  // the position that enters the window when the source steps in this cycle.
+  // That last read is dropped at capture if the step does not happen. The
+  // choice uses registers only, and a fill that meets the group of the S0
+  // read gives way afterwards.
+  logic [1:0] order_slot [5];
+  logic [7:0] order_pos  [5];
+  logic [7:0] order_loc  [5];
+  logic [4:0] eligible;
+  logic       fill1_found;
+  logic [2:0] fill1_index;
+  logic       fill2_found;
+  logic [2:0] fill2_index;
+  logic [7:0] fill1_pos;
+  logic [7:0] fill1_loc;
+  logic [7:0] fill2_pos;
+  logic [7:0] fill2_loc;
+  logic [1:0] fill1_slot;
+  logic [1:0] fill2_slot;
+  logic       prefetch_go;
+
+  always_comb begin
+    for (int n = 0; n < 5; n++) begin
+      order_pos[n]  = src_pos + 8'(n + 1);
+      order_slot[n] = order_pos[n][1:0];
+      order_loc[n]  = (n == 4) ? enter_loc : slot_loc[order_slot[n]];
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 5; n++) begin
+      if (n == 4)
+        eligible[n] = s0_closing & enter_touched;
+      else
+        eligible[n] = (slot_state[order_slot[n]] == SLOT_PENDING);
+      eligible[n] = eligible[n] &
+                    !(s0_lane & (s0_target == order_pos[n])) &
+                    !(s1_valid & (s1_target == order_pos[n])) &
+                    !(s2_valid & (s2_target == order_pos[n]));
+    end
+
+    fill1_found = 1'b0;
+    fill1_index = '0;
+    for (int n = 0; n < 5; n++) begin
+      if (eligible[n] & !fill1_found) begin
+        fill1_found = 1'b1;
+        fill1_index = 3'(n);
+      end
+    end
+
+    fill2_found = 1'b0;
+    fill2_index = '0;
+    for (int n = 0; n < 5; n++) begin
+      if (eligible[n] & fill1_found & !fill2_found & (3'(n) != fill1_index) &
+          (order_loc[n][7:6] != order_loc[fill1_index][7:6])) begin
+        fill2_found = 1'b1;
+        fill2_index = 3'(n);
+      end
+    end
+  end
+
+  assign fill1_pos  = order_pos[fill1_index];
+  assign fill1_loc  = order_loc[fill1_index];
+  assign fill1_slot = order_slot[fill1_index];
+  assign fill2_pos  = order_pos[fill2_index];
+  assign fill2_loc  = order_loc[fill2_index];
+  assign fill2_slot = order_slot[fill2_index];
+
+  // ------------------------------------------------------------------------
+  // Write-back group
+  // ------------------------------------------------------------------------
+  logic [3:0] available;
+  logic [3:0] mask_s0;
+  logic [3:0] mask_fill1;
+  logic [3:0] mask_fill2;
+  logic       fill1_go;
+  logic       fill2_go;
+  logic [3:0] read_mask;
+  logic [3:0] beats [4];
+  logic [3:0] wb_select;
+  logic [5:0] lowest_free [4];
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      available[g] = (free_count[g] != '0);
+      mask_s0[g]   = read_req & (look_loc[7:6] == 2'(g));
+      for (int h = 0; h < 4; h++) begin
+        if (h == g)
+          beats[g][h] = 1'b1;
+        else if (h > g)
+          beats[g][h] = (free_count[g] >= free_count[h]);
+        else
+          beats[g][h] = (free_count[g] > free_count[h]);
+      end
+    end
+  end
+
+  // Fills give way first, then the lane in S0, so a write-back always has a
+  // row in a group that no read uses. The outcome is worked out for every
+  // group the S0 read may take, and picked once that group is known.
+  logic [4:0] plan_fill1;
+  logic [4:0] plan_fill2;
+  logic [4:0] plan_norow;
+  logic [3:0] plan_fill1_mask [5];
+  logic [3:0] plan_fill2_mask [5];
+  logic [3:0] plan_select     [5];
+  logic [4:0] plan_pick;
+
+  always_comb begin
+    for (int r = 0; r < 5; r++) begin
+      logic [3:0] taken;
+      logic [3:0] first_mask;
+      logic [3:0] second_mask;
+      logic [3:0] free_groups;
+
+      taken       = (r < 4) ? 4'(1 << r) : 4'd0;
+      first_mask  = '0;
+      second_mask = '0;
+      for (int g = 0; g < 4; g++) begin
+        first_mask[g]  = fill1_found & (fill1_loc[7:6] == 2'(g)) & !taken[g];
+        second_mask[g] = fill2_found & (fill2_loc[7:6] == 2'(g)) & !taken[g];
+      end
+
+      plan_norow[r] = 1'b0;
+      if (wb_need) begin
+        if ((available & ~(taken | first_mask | second_mask)) == '0)
+          second_mask = '0;
+        if ((available & ~(taken | first_mask)) == '0)
+          first_mask = '0;
+        if ((available & ~taken) == '0) begin
+          plan_norow[r] = 1'b1;
+          taken         = '0;
+          first_mask    = '0;
+          second_mask   = '0;
+        end
+      end
+
+      plan_fill1_mask[r] = first_mask;
+      plan_fill2_mask[r] = second_mask;
+      plan_fill1[r]      = (first_mask != '0);
+      plan_fill2[r]      = (second_mask != '0);
+
+      free_groups = available & ~(taken | first_mask | second_mask);
+      for (int g = 0; g < 4; g++) begin
+        plan_select[r][g] = free_groups[g];
+        for (int h = 0; h < 4; h++)
+          plan_select[r][g] = plan_select[r][g] & (!free_groups[h] | beats[g][h]);
+      end
+    end
+  end
+
+  assign plan_pick = {!read_req, mask_s0};
+
+  always_comb begin
+    norow_stall = 1'b0;
+    fill1_go    = 1'b0;
+    fill2_go    = 1'b0;
+    mask_fill1  = '0;
+    mask_fill2  = '0;
+    wb_select   = '0;
+    for (int r = 0; r < 5; r++) begin
+      if (plan_pick[r]) begin
+        norow_stall = norow_stall | plan_norow[r];
+        fill1_go    = fill1_go | plan_fill1[r];
+        fill2_go    = fill2_go | plan_fill2[r];
+        mask_fill1  = mask_fill1 | plan_fill1_mask[r];
+        mask_fill2  = mask_fill2 | plan_fill2_mask[r];
+        wb_select   = wb_select | plan_select[r];
+      end
+    end
+  end
+
+  assign read_go     = read_req & !norow_stall;
+  assign prefetch_go = (fill1_go & (fill1_index == 3'd4)) | (fill2_go & (fill2_index == 3'd4));
+  assign read_mask   = (read_go ? mask_s0 : 4'd0) | mask_fill1 | mask_fill2;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      lowest_free[g] = '0;
+      for (int r = 63; r >= 0; r--) begin
+        if (free_map[g][r])
+          lowest_free[g] = 6'(r);
+      end
+    end
+    wb_group = '0;
+    wb_row   = '0;
+    for (int g = 0; g < 4; g++) begin
+      if (wb_select[g]) begin
+        wb_group = 2'(g);
+        wb_row   = lowest_free[g];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Banks
+  // ------------------------------------------------------------------------
+  logic [3:0]   group_ce;
+  logic [3:0]   group_we;
+  logic [5:0]   group_addr [4];
+  logic [255:0] wdata_even;
+  logic [255:0] wdata_odd;
+
+  assign wdata_even = {12'd0, s2_list[1], 12'd0, s2_list[0]};
+  assign wdata_odd  = {12'd0, s2_list[3], 12'd0, s2_list[2]};
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_we[g] = wb_need & wb_select[g];
+      group_ce[g] = group_we[g] | read_mask[g];
+      if (read_go & mask_s0[g])
+        group_addr[g] = look_loc[5:0];
+      else if (fill1_go & mask_fill1[g])
+        group_addr[g] = fill1_loc[5:0];
+      else if (fill2_go & mask_fill2[g])
+        group_addr[g] = fill2_loc[5:0];
+      else
+        group_addr[g] = wb_row;
+    end
+  end
+
+  opp_sram_64x256 u_bank0 (
+    .clk   (clk),
+    .ce    (group_ce[0]),
+    .we    (group_we[0]),
+    .addr  (group_addr[0]),
+    .wdata (wdata_even),
+    .rdata (bank_rdata[0])
+  );
+
+  opp_sram_64x256 u_bank1 (
+    .clk   (clk),
+    .ce    (group_ce[0]),
+    .we    (group_we[0]),
+    .addr  (group_addr[0]),
+    .wdata (wdata_odd),
+    .rdata (bank_rdata[1])
+  );
+
+  opp_sram_64x256 u_bank2 (
+    .clk   (clk),
+    .ce    (group_ce[1]),
+    .we    (group_we[1]),
+    .addr  (group_addr[1]),
+    .wdata (wdata_even),
+    .rdata (bank_rdata[2])
+  );
+
+  opp_sram_64x256 u_bank3 (
+    .clk   (clk),
+    .ce    (group_ce[1]),
+    .we    (group_we[1]),
+    .addr  (group_addr[1]),
+    .wdata (wdata_odd),
+    .rdata (bank_rdata[3])
+  );
+
+  opp_sram_64x256 u_bank4 (
+    .clk   (clk),
+    .ce    (group_ce[2]),
+    .we    (group_we[2]),
+    .addr  (group_addr[2]),
+    .wdata (wdata_even),
+    .rdata (bank_rdata[4])
+  );
+
+  opp_sram_64x256 u_bank5 (
+    .clk   (clk),
+    .ce    (group_ce[2]),
+    .we    (group_we[2]),
+    .addr  (group_addr[2]),
+    .wdata (wdata_odd),
+    .rdata (bank_rdata[5])
+  );
+
+  opp_sram_64x256 u_bank6 (
+    .clk   (clk),
+    .ce    (group_ce[3]),
+    .we    (group_we[3]),
+    .addr  (group_addr[3]),
+    .wdata (wdata_even),
+    .rdata (bank_rdata[6])
+  );
+
+  opp_sram_64x256 u_bank7 (
+    .clk   (clk),
+    .ce    (group_ce[3]),
+    .we    (group_we[3]),
+    .addr  (group_addr[3]),
+    .wdata (wdata_odd),
+    .rdata (bank_rdata[7])
+  );
+
+  // ------------------------------------------------------------------------
+  // S1 stored list
+  // ------------------------------------------------------------------------
+  always_comb begin
+    s1_stored = '0;
+    s1_stored = s1_stored | (s2_list & {LIST_BITS{s1_sel[0]}});
+    s1_stored = s1_stored | (wb_list & {LIST_BITS{s1_sel[1]}});
+    for (int k = 0; k < 4; k++)
+      s1_stored = s1_stored | (slot_list[k] & {LIST_BITS{s1_sel[2 + k]}});
+    for (int g = 0; g < 4; g++)
+      s1_stored = s1_stored | (group_list[g] & {LIST_BITS{s1_sel[6 + g]}});
+  end
+
+  // ------------------------------------------------------------------------
+  // Pipeline registers
+  // ------------------------------------------------------------------------
+  logic [9:0] s0_sel;
+  logic       s0_old_touched;
+  logic [7:0] s0_old_loc;
+  logic       s1_hit_s2;
+
+  always_comb begin
+    s0_sel    = '0;
+    s0_sel[0] = hit_s1;
+    s0_sel[1] = !hit_s1 & hit_s2;
+    s0_sel[2 + 32'(s0_target[1:0])] = use_slot;
+    s0_sel[6 + 32'(look_loc[7:6])]  = use_bank;
+
+    // The row that S2 frees is the one the table holds just before the
+    // write-back. The lookup is a cycle old, so it takes the result of this
+    // cycle's S2 lane here, and that of the next S2 lane on the way to S2.
+    // A fill captured at the end of this cycle has freed the row already.
+    if (hit_s2) begin
+      s0_old_touched = result_touched;
+      s0_old_loc     = result_loc;
+    end else begin
+      s0_old_touched = look_touched & !(s0_near & (look_state == SLOT_FILLING));
+      s0_old_loc     = look_loc;
+    end
+  end
+
+  assign s1_hit_s2 = s2_valid & (s2_target == s1_target);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+    end else begin
+      s1_valid <= s0_go & s0_lane & !flush;
+      s2_valid <= s1_valid & !flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s0_go) begin
+      s1_target      <= s0_target;
+      s1_near        <= s0_near;
+      s1_sel         <= s0_sel;
+      s1_old_touched <= s0_old_touched;
+      s1_old_loc     <= s0_old_loc;
+    end
+    s2_target <= s1_target;
+    s2_near   <= s1_near;
+    s2_list   <= s1_merged;
+    wb_list   <= s2_list;
+    if (s1_hit_s2) begin
+      s2_old_touched <= result_touched;
+      s2_old_loc     <= result_loc;
+    end else begin
+      s2_old_touched <= s1_old_touched;
+      s2_old_loc     <= s1_old_loc;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Fill capture
+  // ------------------------------------------------------------------------
+  logic [1:0] cap_group [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cap_valid <= '0;
+    end else begin
+      cap_valid[0] <= fill1_go & !flush & ((fill1_index != 3'd4) | advance);
+      cap_valid[1] <= fill2_go & !flush & ((fill2_index != 3'd4) | advance);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cap_slot[0]  <= fill1_slot;
+    cap_pos[0]   <= fill1_pos;
+    cap_loc[0]   <= fill1_loc;
+    cap_group[0] <= fill1_loc[7:6];
+    cap_slot[1]  <= fill2_slot;
+    cap_pos[1]   <= fill2_pos;
+    cap_loc[1]   <= fill2_loc;
+    cap_group[1] <= fill2_loc[7:6];
+  end
+
+  // ------------------------------------------------------------------------
+  // Near window slots
+  // ------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      logic s1_write;
+      logic s2_write;
+      s1_write = s1_valid & s1_near & (s1_target[1:0] == 2'(k));
+      s2_write = (s2_to_slot | s2_enters) & (s2_target[1:0] == 2'(k)) & !s1_write;
+
+      if (!rst_n | flush) begin
+        slot_state[k] <= SLOT_EMPTY;
+      end else if (s1_write) begin
+        slot_state[k] <= SLOT_FILLED;
+        slot_list[k]  <= s1_merged;
+      end else if (s2_write) begin
+        slot_state[k] <= SLOT_FILLED;
+        slot_list[k]  <= s2_list;
+      end else if (advance & (enter_slot == 2'(k))) begin
+        if (prefetch_go)
+          slot_state[k] <= SLOT_FILLING;
+        else
+          slot_state[k] <= enter_touched ? SLOT_PENDING : SLOT_EMPTY;
+        slot_loc[k]   <= enter_loc;
+      end else if (cap_valid[0] & (cap_slot[0] == 2'(k))) begin
+        slot_state[k] <= SLOT_FILLED;
+        slot_list[k]  <= group_list[cap_group[0]];
+      end else if (cap_valid[1] & (cap_slot[1] == 2'(k))) begin
+        slot_state[k] <= SLOT_FILLED;
+        slot_list[k]  <= group_list[cap_group[1]];
+      end else if ((fill1_go & (fill1_index != 3'd4) & (fill1_slot == 2'(k))) |
+                   (fill2_go & (fill2_index != 3'd4) & (fill2_slot == 2'(k)))) begin
+        slot_state[k] <= SLOT_FILLING;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Registered table lookups
+  // ------------------------------------------------------------------------
+  // The entries of the S0 target and of src_pos + 5 are read a cycle early
+  // and kept current with the table updates of each cycle, so no table read
+  // stands in front of the bank enables.
+  logic [7:0] ahead_pos;
+  logic [8:0] look_next;
+  logic [8:0] enter_next;
+
+  assign ahead_pos = src_pos + 8'd6;
+
+  always_comb begin
+    logic [8:0] issue_entry;
+    logic [8:0] hold_entry;
+    logic [8:0] step_entry;
+    logic [8:0] stay_entry;
+
+    issue_entry = {tab_touched[i_target], tab_loc[i_target]};
+    hold_entry  = {look_touched, look_loc};
+    step_entry  = {tab_touched[ahead_pos], tab_loc[ahead_pos]};
+    stay_entry  = {enter_touched, enter_loc};
+
+    if (s2_valid & (s2_target == i_target))
+      issue_entry = {result_touched, result_loc};
+    if (s2_valid & (s2_target == s0_target))
+      hold_entry = {result_touched, result_loc};
+    if (s2_valid & (s2_target == ahead_pos))
+      step_entry = {result_touched, result_loc};
+    if (s2_valid & (s2_target == enter_pos))
+      stay_entry = {result_touched, result_loc};
+
+    for (int i = 0; i < 2; i++) begin
+      if (cap_valid[i] & (cap_pos[i] == i_target))
+        issue_entry[8] = 1'b0;
+      if (cap_valid[i] & (cap_pos[i] == s0_target))
+        hold_entry[8] = 1'b0;
+      if (cap_valid[i] & (cap_pos[i] == ahead_pos))
+        step_entry[8] = 1'b0;
+      if (cap_valid[i] & (cap_pos[i] == enter_pos))
+        stay_entry[8] = 1'b0;
+    end
+
+    look_next  = s0_accept ? issue_entry : hold_entry;
+    enter_next = advance ? step_entry : stay_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n | flush) begin
+      look_touched  <= 1'b0;
+      enter_touched <= 1'b0;
+    end else begin
+      look_touched  <= look_next[8];
+      enter_touched <= enter_next[8];
+    end
+    look_loc  <= look_next[7:0];
+    enter_loc <= enter_next[7:0];
+  end
+
+  // ------------------------------------------------------------------------
+  // Location table
+  // ------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n | flush) begin
+      tab_touched <= '0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (cap_valid[i])
+          tab_touched[cap_pos[i]] <= 1'b0;
+      end
+      if (s2_valid)
+        tab_touched[s2_target] <= result_touched;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s2_valid & result_touched)
+      tab_loc[s2_target] <= result_loc;
+  end
+
+  // ------------------------------------------------------------------------
+  // Free rows
+  // ------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      logic [63:0] taken;
+      logic [63:0] released;
+      logic [6:0]  count;
+      taken    = '0;
+      released = '0;
+      count    = free_count[g];
+      if (result_touched & (wb_group == 2'(g))) begin
+        taken[wb_row] = 1'b1;
+        count         = count - 7'd1;
+      end
+      if (s2_valid & s2_old_touched & (s2_old_loc[7:6] == 2'(g))) begin
+        released[s2_old_loc[5:0]] = 1'b1;
+        count                     = count + 7'd1;
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (cap_valid[i] & (cap_loc[i][7:6] == 2'(g))) begin
+          released[cap_loc[i][5:0]] = 1'b1;
+          count                     = count + 7'd1;
+        end
+      end
+      if (!rst_n | flush) begin
+        free_map[g]   <= '1;
+        free_count[g] <= 7'd64;
+      end else begin
+        free_map[g]   <= (free_map[g] & ~taken) | released;
+        free_count[g] <= count;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Literal merge input
+  // ------------------------------------------------------------------------
+  logic [1:0] next_slot;
+  logic [1:0] next_state;
+
+  assign next_slot  = order_slot[0];
+  assign next_state = slot_state[next_slot];
+  assign next_ready = (next_state == SLOT_FILLED) | (next_state == SLOT_EMPTY);
+
+  always_comb begin
+    next_list = slot_list[next_slot];
+    for (int i = 0; i < 4; i++)
+      next_list[i].valid = slot_list[next_slot][i].valid & (next_state == SLOT_FILLED);
+  end
+
+  assign busy = s1_valid | s2_valid;
+
+endmodule

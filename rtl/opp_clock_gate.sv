@@ -1,0 +1,21 @@
+// ==========================================================================
+// opp_clock_gate.sv
+// Integrated clock gate with scan enable
+// ==========================================================================
+
+module opp_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  (* keep *)
+  ICGx2_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule

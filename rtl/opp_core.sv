@@ -1,0 +1,391 @@
+// ==========================================================================
+// opp_core.sv
+// Parser core, forward pass, backtrace and channels
+// ==========================================================================
+
+module opp_core
+  import opp_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         cand_valid,
+  output logic         cand_ready,
+  input  logic [135:0] cand_data,
+  output logic         seq_valid,
+  input  logic         seq_ready,
+  output logic [47:0]  seq_data,
+  input  logic         cmd_req,
+  input  logic [9:0]   cmd_addr,
+  input  logic [15:0]  cmd_data,
+  output logic         cmd_ack,
+  output logic         stat_req,
+  output logic [3:0]   stat_data,
+  input  logic         stat_ack,
+  output logic         idle,
+  input  logic         scan_en,
+  input  logic [5:0]   scan_in,
+  output logic [5:0]   scan_out
+);
+
+  // ------------------------------------------------------------------------
+  // Command channel
+  // ------------------------------------------------------------------------
+  logic        active;
+  logic        prices_loaded;
+  logic        malformed;
+  logic        write_active;
+  logic        pricing_open_next;
+  logic        malformed_seen;
+  logic        cmd_start;
+  logic        cmd_done;
+  logic        is_literal;
+  logic        is_code;
+  logic        is_select;
+  logic        is_clear;
+  logic        cmd_buffer;
+  logic        price_write;
+  logic        discard;
+  logic        lit_we;
+  logic        code_we;
+
+  assign cmd_start   = cmd_req & !cmd_ack;
+  assign is_literal  = !cmd_addr[9];
+  assign is_code     = (cmd_addr[9:8] == 2'b10) & (cmd_addr[6:0] < 7'(LL_CODES + ML_CODES + OF_CODES));
+  assign is_select   = (cmd_addr == 10'h300);
+  assign is_clear    = (cmd_addr == 10'h302);
+  assign cmd_buffer  = is_literal ? cmd_addr[8] : cmd_addr[7];
+  assign cmd_done    = cmd_start & (!is_select | !pricing_open_next);
+  assign price_write = cmd_done & (is_literal | is_code);
+  assign discard     = price_write & (cmd_buffer == active);
+  assign lit_we      = price_write & is_literal & !discard;
+  assign code_we     = price_write & is_code & !discard;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_ack       <= 1'b0;
+      active        <= 1'b0;
+      prices_loaded <= 1'b0;
+      malformed     <= 1'b0;
+      write_active  <= 1'b0;
+    end else begin
+      if (!cmd_req)
+        cmd_ack <= 1'b0;
+      else if (cmd_done)
+        cmd_ack <= 1'b1;
+
+      if (cmd_done & is_select) begin
+        active        <= cmd_data[0];
+        prices_loaded <= 1'b1;
+      end
+
+      if (malformed_seen)
+        malformed <= 1'b1;
+      else if (cmd_done & is_clear & cmd_data[0])
+        malformed <= 1'b0;
+
+      if (discard)
+        write_active <= 1'b1;
+      else if (cmd_done & is_clear & cmd_data[1])
+        write_active <= 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Status channel
+  // ------------------------------------------------------------------------
+  logic [3:0] status;
+  logic [3:0] status_sent;
+
+  assign status = {write_active, malformed, active, prices_loaded};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stat_req    <= 1'b0;
+      stat_data   <= '0;
+      status_sent <= '0;
+    end else if (stat_req) begin
+      if (stat_ack)
+        stat_req <= 1'b0;
+    end else if (!stat_ack & (status != status_sent)) begin
+      stat_req    <= 1'b1;
+      stat_data   <= status;
+      status_sent <= status;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Intake, stage I
+  // ------------------------------------------------------------------------
+  logic        i_advance;
+  logic        i_final;
+  logic [7:0]  i_byte;
+  logic [20:0] i_offset;
+  logic [7:0]  i_length;
+  logic [7:0]  i_target;
+  logic        i_accept;
+  logic        intake_empty;
+  logic        s0_go;
+  logic        s0_valid;
+  logic        s0_lane;
+  logic        s0_near;
+  logic        s0_final;
+  logic        s0_last;
+  logic [7:0]  s0_target;
+  logic [20:0] s0_offset;
+  logic [7:0]  s0_length;
+
+  // Reserved bits 135:125 of the transfer are ignored.
+  opp_intake u_intake (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .cand_valid        (cand_valid),
+    .cand_ready        (cand_ready),
+    .cand_data         (cand_data[124:0]),
+    .prices_loaded     (prices_loaded),
+    .i_advance         (i_advance),
+    .i_final           (i_final),
+    .i_byte            (i_byte),
+    .i_offset          (i_offset),
+    .i_length          (i_length),
+    .i_target          (i_target),
+    .i_accept          (i_accept),
+    .malformed_seen    (malformed_seen),
+    .pricing_open_next (pricing_open_next),
+    .s0_go             (s0_go),
+    .s0_valid          (s0_valid),
+    .s0_lane           (s0_lane),
+    .s0_near           (s0_near),
+    .s0_final          (s0_final),
+    .s0_last           (s0_last),
+    .s0_target         (s0_target),
+    .s0_offset         (s0_offset),
+    .s0_length         (s0_length),
+    .empty             (intake_empty)
+  );
+
+  // ------------------------------------------------------------------------
+  // Pricing, stages I and S0
+  // ------------------------------------------------------------------------
+  list_t       source;
+  list_t       s1_fresh;
+  logic [15:0] lit_price;
+
+  opp_pricing u_pricing (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .lit_we      (lit_we),
+    .lit_buffer  (cmd_buffer),
+    .lit_index   (cmd_addr[7:0]),
+    .lit_data    (cmd_data),
+    .code_we     (code_we),
+    .code_buffer (cmd_buffer),
+    .code_index  (cmd_addr[6:0]),
+    .code_data   (cmd_data[11:0]),
+    .active      (active),
+    .i_valid     (!intake_empty),
+    .i_advance   (i_advance),
+    .i_final     (i_final),
+    .i_byte      (i_byte),
+    .i_offset    (i_offset),
+    .i_length    (i_length),
+    .source      (source),
+    .s0_go       (s0_go),
+    .s0_lane     (s0_lane),
+    .s0_offset   (s0_offset),
+    .s0_length   (s0_length),
+    .lit_price   (lit_price),
+    .s1_fresh    (s1_fresh)
+  );
+
+  // ------------------------------------------------------------------------
+  // S0 control
+  // ------------------------------------------------------------------------
+  logic         trace_we;
+  logic         trace_we_store;
+  logic [7:0]   trace_addr;
+  logic [127:0] trace_wdata;
+  logic         close_valid;
+  logic [8:0]   close_length;
+  logic         close_block_end;
+  logic [17:0]  close_r0;
+  logic [7:0]  src_pos;
+  logic [7:0]  src_rel;
+  logic        trace_store;
+  logic [1:0]  store_busy;
+  logic        next_ready;
+  logic        at_end;
+  logic        early_stall;
+  logic        norow_stall;
+  logic        advance;
+  logic        flush;
+
+  // The segment closes with the literal step into E, and waits there while
+  // the other trace store is still being walked. A close of the other store
+  // in the trace stage counts as busy, because store_busy rises a cycle
+  // after the close.
+  logic other_busy;
+
+  assign other_busy  = store_busy[!trace_store] | (close_valid & (trace_we_store != trace_store));
+  assign at_end      = s0_final & ((src_rel == 8'd255) | s0_last);
+  assign early_stall = s0_valid & ((s0_final & !next_ready) | (at_end & other_busy));
+  assign s0_go       = s0_valid & !early_stall & !norow_stall;
+  assign advance     = s0_go & s0_final;
+  assign flush       = advance & at_end;
+
+  // ------------------------------------------------------------------------
+  // Arrival store, stages S0 to S2
+  // ------------------------------------------------------------------------
+  list_t next_list;
+  list_t s1_stored;
+  list_t s1_merged;
+  logic  store_busy_pipe;
+
+  opp_arrival_store u_store (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .src_pos     (src_pos),
+    .advance     (advance),
+    .flush       (flush),
+    .i_target    (i_target),
+    .s0_accept   (i_accept),
+    .s0_lane     (s0_lane),
+    .s0_near     (s0_near),
+    .s0_target   (s0_target),
+    .s0_go       (s0_go),
+    .s0_closing  (s0_valid & s0_final & !early_stall),
+    .early_stall (early_stall),
+    .norow_stall (norow_stall),
+    .next_ready  (next_ready),
+    .next_list   (next_list),
+    .s1_stored   (s1_stored),
+    .s1_merged   (s1_merged),
+    .busy        (store_busy_pipe)
+  );
+
+  opp_merge u_merge_target (
+    .stored (s1_stored),
+    .fresh  (s1_fresh),
+    .merged (s1_merged)
+  );
+
+  // ------------------------------------------------------------------------
+  // Literal merge and source list
+  // ------------------------------------------------------------------------
+  list_t        final_list;
+  logic [127:0] final_trace;
+  list_t        block_start;
+  list_t        rebased;
+
+  opp_merge_literal u_merge_literal (
+    .stored (next_list),
+    .source (source),
+    .price  (lit_price),
+    .merged (final_list),
+    .trace  (final_trace)
+  );
+
+  always_comb begin
+    block_start           = '0;
+    block_start[0].valid  = 1'b1;
+    block_start[0].rep0   = 21'd1;
+    block_start[0].rep1   = 21'd4;
+    block_start[0].rep2   = 21'd8;
+    rebased               = '0;
+    rebased[0]            = final_list[0];
+    rebased[0].cost       = '0;
+  end
+
+  logic [17:0] seg_r0;
+  logic        mid_block;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      source      <= block_start;
+      src_pos     <= '0;
+      src_rel     <= '0;
+      trace_store <= 1'b0;
+      seg_r0      <= '0;
+      mid_block   <= 1'b0;
+    end else if (advance) begin
+      src_pos   <= src_pos + 8'd1;
+      mid_block <= !(at_end & s0_last);
+      if (at_end)
+        trace_store <= !trace_store;
+      if (at_end & s0_last) begin
+        source  <= block_start;
+        src_rel <= '0;
+        seg_r0  <= '0;
+      end else if (at_end) begin
+        source  <= rebased;
+        src_rel <= src_rel + 8'd1;
+        seg_r0  <= final_list[0].litrun;
+      end else begin
+        source  <= final_list;
+        src_rel <= src_rel + 8'd1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Trace write and close
+  // ------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trace_we    <= 1'b0;
+      close_valid <= 1'b0;
+    end else begin
+      trace_we    <= advance;
+      close_valid <= flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      trace_we_store  <= trace_store;
+      trace_addr      <= src_rel + 8'd1;
+      trace_wdata     <= final_trace;
+      close_length    <= {1'b0, src_rel} + 9'd1;
+      close_block_end <= s0_last;
+      close_r0        <= seg_r0;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Backtrace
+  // ------------------------------------------------------------------------
+  logic backtrace_idle;
+
+  opp_backtrace u_backtrace (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .trace_we        (trace_we),
+    .trace_store     (trace_we_store),
+    .trace_addr      (trace_addr),
+    .trace_wdata     (trace_wdata),
+    .close_valid     (close_valid),
+    .close_store     (trace_we_store),
+    .close_length    (close_length),
+    .close_block_end (close_block_end),
+    .close_r0        (close_r0),
+    .store_busy      (store_busy),
+    .seq_valid       (seq_valid),
+    .seq_ready       (seq_ready),
+    .seq_data        (seq_data),
+    .idle            (backtrace_idle)
+  );
+
+  // ------------------------------------------------------------------------
+  // Idle and scan
+  // ------------------------------------------------------------------------
+  assign idle = intake_empty & !s0_valid & !store_busy_pipe & !trace_we &
+                !mid_block & backtrace_idle;
+
+  // Scan chains are stitched after placement, so the scan ports only
+  // reserve the pins here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic scan_unused;
+  assign scan_unused = scan_en ^ (^scan_in) ^ (^cand_data[135:125]);
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign scan_out = '0;
+
+endmodule

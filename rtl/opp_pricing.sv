@@ -1,0 +1,230 @@
+// ==========================================================================
+// opp_pricing.sv
+// Price tables and the four new arrivals of a lane
+// ==========================================================================
+
+module opp_pricing
+  import opp_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // price writes, never to the active buffer
+  input  logic        lit_we,
+  input  logic        lit_buffer,
+  input  logic [7:0]  lit_index,
+  input  logic [15:0] lit_data,
+  input  logic        code_we,
+  input  logic        code_buffer,
+  input  logic [6:0]  code_index,
+  input  logic [11:0] code_data,
+  input  logic        active,
+
+  // stage I
+  input  logic        i_valid,
+  input  logic        i_advance,
+  input  logic        i_final,
+  input  logic [7:0]  i_byte,
+  input  logic [20:0] i_offset,
+  input  logic [7:0]  i_length,
+
+  // stage S0
+  input  list_t       source,
+  input  logic        s0_go,
+  input  logic        s0_lane,
+  input  logic [20:0] s0_offset,
+  input  logic [7:0]  s0_length,
+  output logic [15:0] lit_price,
+
+  // stage S1
+  output list_t       s1_fresh
+);
+
+  // ------------------------------------------------------------------------
+  // Literal price memories
+  // ------------------------------------------------------------------------
+  logic        lit_read;
+  logic [1:0]  lit_write;
+  logic [1:0]  lit_select;
+  logic [7:0]  lit_addr  [2];
+  logic [31:0] lit_rdata [2];
+
+  // The byte of a final slot is read in every cycle it waits in stage I, so
+  // the enable does not hang on the stall logic. The price is kept in
+  // lit_held for a final slot that waits in S0 after its first cycle.
+  assign lit_read = i_valid & i_final;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      lit_write[b]  = lit_we & (lit_buffer == 1'(b));
+      lit_select[b] = lit_write[b] | (lit_read & (active == 1'(b)));
+      lit_addr[b]   = lit_write[b] ? lit_index : i_byte;
+    end
+  end
+
+  opp_sram_256x32 u_litp0 (
+    .clk   (clk),
+    .ce    (lit_select[0]),
+    .we    (lit_write[0]),
+    .addr  (lit_addr[0]),
+    .wdata ({16'd0, lit_data}),
+    .rdata (lit_rdata[0])
+  );
+
+  opp_sram_256x32 u_litp1 (
+    .clk   (clk),
+    .ce    (lit_select[1]),
+    .we    (lit_write[1]),
+    .addr  (lit_addr[1]),
+    .wdata ({16'd0, lit_data}),
+    .rdata (lit_rdata[1])
+  );
+
+  // ------------------------------------------------------------------------
+  // Code price tables, two buffers
+  // ------------------------------------------------------------------------
+  logic [11:0] llt [2][LL_CODES];
+  logic [11:0] mlt [2][ML_CODES];
+  logic [11:0] oft [2][OF_CODES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 2; b++) begin
+        for (int c = 0; c < LL_CODES; c++)
+          llt[b][c] <= '0;
+        for (int c = 0; c < ML_CODES; c++)
+          mlt[b][c] <= '0;
+        for (int c = 0; c < OF_CODES; c++)
+          oft[b][c] <= '0;
+      end
+    end else if (code_we) begin
+      for (int c = 0; c < LL_CODES; c++) begin
+        if (code_index == 7'(c))
+          llt[code_buffer][c] <= code_data;
+      end
+      for (int c = 0; c < ML_CODES; c++) begin
+        if (code_index == 7'(c + LL_CODES))
+          mlt[code_buffer][c] <= code_data;
+      end
+      for (int c = 0; c < OF_CODES; c++) begin
+        if (code_index == 7'(c + LL_CODES + ML_CODES))
+          oft[code_buffer][c] <= code_data;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Stage I: match length and offset prices
+  // ------------------------------------------------------------------------
+  logic [5:0]  ml_index;
+  logic [13:0] match_price;
+  logic [21:0] offset_value;
+  logic [4:0]  offset_code;
+  logic [13:0] new_offset_price;
+  logic [13:0] mo_new;
+  logic [13:0] mo_rep1;
+  logic [13:0] mo_rep23;
+
+  assign ml_index         = ml_code(i_length - 8'd3);
+  assign match_price      = {2'd0, mlt[active][ml_index]} + {3'd0, ml_bits(ml_index), 8'd0};
+  assign offset_value     = {1'b0, i_offset} + 22'd3;
+  assign offset_code      = high_bit(offset_value);
+  assign new_offset_price = {2'd0, oft[active][offset_code]} + {1'b0, offset_code, 8'd0};
+  assign mo_new           = match_price + new_offset_price;
+  assign mo_rep1          = match_price + {2'd0, oft[active][0]};
+  assign mo_rep23         = match_price + {2'd0, oft[active][1]} + 14'd256;
+
+  // ------------------------------------------------------------------------
+  // Stage S0 registers
+  // ------------------------------------------------------------------------
+  logic [13:0] s0_mo_new;
+  logic [13:0] s0_mo_rep1;
+  logic [13:0] s0_mo_rep23;
+  logic        s0_buffer;
+  logic        s0_first;
+  logic [15:0] lit_held;
+  logic [15:0] lit_fresh;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      s0_first <= 1'b0;
+    else
+      s0_first <= i_advance;
+  end
+
+  always_ff @(posedge clk) begin
+    if (s0_first)
+      lit_held <= lit_fresh;
+  end
+
+  always_ff @(posedge clk) begin
+    if (i_advance) begin
+      s0_mo_new   <= mo_new;
+      s0_mo_rep1  <= mo_rep1;
+      s0_mo_rep23 <= mo_rep23;
+      s0_buffer   <= active;
+    end
+  end
+
+  assign lit_fresh = s0_buffer ? lit_rdata[1][15:0] : lit_rdata[0][15:0];
+  assign lit_price = s0_first ? lit_fresh : lit_held;
+
+  // ------------------------------------------------------------------------
+  // Stage S0: new arrivals of the lane
+  // ------------------------------------------------------------------------
+  list_t fresh;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [5:0]  code;
+      logic [12:0] ll_price;
+      logic [13:0] mo;
+      logic        rep0_hit;
+      logic        rep1_hit;
+      logic        rep2_hit;
+
+      code     = ll_code(source[j].litrun);
+      ll_price = {1'b0, llt[s0_buffer][code]} + {ll_bits(code), 8'd0};
+      rep0_hit = (s0_offset == source[j].rep0);
+      rep1_hit = (s0_offset == source[j].rep1);
+      rep2_hit = (s0_offset == source[j].rep2);
+
+      if (rep0_hit)
+        mo = s0_mo_rep1;
+      else if (rep1_hit | rep2_hit)
+        mo = s0_mo_rep23;
+      else
+        mo = s0_mo_new;
+
+      fresh[j].valid  = source[j].valid & s0_lane;
+      fresh[j].cost   = source[j].cost + {11'd0, ll_price} + {10'd0, mo};
+      fresh[j].litrun = '0;
+      fresh[j].mlen   = s0_length;
+      fresh[j].link   = 2'(j);
+
+      if (rep0_hit) begin
+        fresh[j].rep0 = source[j].rep0;
+        fresh[j].rep1 = source[j].rep1;
+        fresh[j].rep2 = source[j].rep2;
+      end else if (rep1_hit) begin
+        fresh[j].rep0 = source[j].rep1;
+        fresh[j].rep1 = source[j].rep0;
+        fresh[j].rep2 = source[j].rep2;
+      end else if (rep2_hit) begin
+        fresh[j].rep0 = source[j].rep2;
+        fresh[j].rep1 = source[j].rep0;
+        fresh[j].rep2 = source[j].rep1;
+      end else begin
+        fresh[j].rep0 = s0_offset;
+        fresh[j].rep1 = source[j].rep0;
+        fresh[j].rep2 = source[j].rep1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s0_go)
+      s1_fresh <= fresh;
+  end
+
+endmodule

@@ -1,0 +1,40 @@
+# ==========================================================================
+# opp_slice.toml
+# Sign-off configuration of the flat parser slice
+# ==========================================================================
+
+include = "signoff/opp_slice.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/orfs/results/asap7/opp_slice/base/1_2_yosys.v"
+odb   = "build/flow/final/opp_slice.odb"
+gds   = "build/flow/final/opp_slice.gds"
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+# The kit ships empty stubs for some of these, so each gets its own model.
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sram/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sram/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sram/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sram/fakeram7_128x64.v"]
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
