@@ -240,6 +240,9 @@ module opp_backtrace (
     end
   end
 
+  // A match that starts at S takes its run from close_r0 in one extra cycle
+  // without a read (walk_virtual), because the read that found it may already
+  // have completed the sequence of the match after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_select  <= 8'd0;
@@ -276,6 +279,8 @@ module opp_backtrace (
   end
 
   // Position and pending match
+  // The pending match starts as zero, which makes the literal-only sequence
+  // of a block end tail.
   always_ff @(posedge clk) begin
     if (walk_start) begin
       walk_pos    <= slot_length[start_store];
