@@ -540,37 +540,77 @@ module opp_arrival_store
   // ------------------------------------------------------------------------
   // Near window slots
   // ------------------------------------------------------------------------
+  logic [3:0] slot_from_s1;
+  logic [3:0] slot_from_s2;
+  logic [3:0] slot_from_far;
+  logic [3:0] slot_from_enter;
+  logic [3:0] slot_entering;
+  logic [3:0] slot_from_cap [2];
+  logic [3:0] slot_from_group [4];
+  logic [3:0] slot_keep;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      slot_from_s1[k]     = s1_valid & s1_near & (s1_target[1:0] == 2'(k));
+      slot_from_far[k]    = s2_to_slot & (s2_target[1:0] == 2'(k)) & !slot_from_s1[k];
+      slot_from_enter[k]  = s2_enters & (s2_target[1:0] == 2'(k)) & !slot_from_s1[k];
+      slot_from_s2[k]     = slot_from_far[k] | slot_from_enter[k];
+      slot_entering[k]    = advance & (enter_slot == 2'(k));
+      slot_from_cap[0][k] = cap_valid[0] & (cap_slot[0] == 2'(k)) &
+                            !slot_from_s1[k] & !slot_from_far[k];
+      slot_from_cap[1][k] = cap_valid[1] & (cap_slot[1] == 2'(k)) &
+                            !slot_from_s1[k] & !slot_from_far[k] &
+                            !(cap_valid[0] & (cap_slot[0] == 2'(k)));
+      for (int g = 0; g < 4; g++)
+        slot_from_group[g][k] = (slot_from_cap[0][k] & (cap_group[0] == 2'(g))) |
+                                (slot_from_cap[1][k] & (cap_group[1] == 2'(g)));
+      slot_keep[k] = !slot_from_s1[k] & !slot_from_s2[k] & !slot_from_cap[0][k] & !slot_from_cap[1][k];
+    end
+  end
+
+  // The lists are written as one AND-OR level behind the merge result,
+  // which arrives last in the cycle, and the late advance reaches only
+  // the selects of the other inputs. A slot that reset, a flush or the
+  // window step leaves empty, pending or filling may take capture data in
+  // the same cycle, which no reader sees. A capture never meets the slot
+  // that a far list enters, because the window steps only once the slot
+  // of src_pos + 1 is filled.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      logic s1_write;
-      logic s2_write;
-      s1_write = s1_valid & s1_near & (s1_target[1:0] == 2'(k));
-      s2_write = (s2_to_slot | s2_enters) & (s2_target[1:0] == 2'(k)) & !s1_write;
+      slot_list[k] <= (s1_merged     & {LIST_BITS{slot_from_s1[k]}}) |
+                      (s2_list       & {LIST_BITS{slot_from_s2[k]}}) |
+                      (group_list[0] & {LIST_BITS{slot_from_group[0][k]}}) |
+                      (group_list[1] & {LIST_BITS{slot_from_group[1][k]}}) |
+                      (group_list[2] & {LIST_BITS{slot_from_group[2][k]}}) |
+                      (group_list[3] & {LIST_BITS{slot_from_group[3][k]}}) |
+                      (slot_list[k]  & {LIST_BITS{slot_keep[k]}});
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
       if (!rst_n | flush) begin
         slot_state[k] <= SLOT_EMPTY;
-      end else if (s1_write) begin
+      end else if (slot_from_s1[k] | slot_from_s2[k]) begin
         slot_state[k] <= SLOT_FILLED;
-        slot_list[k]  <= s1_merged;
-      end else if (s2_write) begin
-        slot_state[k] <= SLOT_FILLED;
-        slot_list[k]  <= s2_list;
-      end else if (advance & (enter_slot == 2'(k))) begin
+      end else if (slot_entering[k]) begin
         if (prefetch_go)
           slot_state[k] <= SLOT_FILLING;
         else
           slot_state[k] <= enter_touched ? SLOT_PENDING : SLOT_EMPTY;
-        slot_loc[k]   <= enter_loc;
-      end else if (cap_valid[0] & (cap_slot[0] == 2'(k))) begin
+      end else if ((cap_valid[0] & (cap_slot[0] == 2'(k))) | (cap_valid[1] & (cap_slot[1] == 2'(k)))) begin
         slot_state[k] <= SLOT_FILLED;
-        slot_list[k]  <= group_list[cap_group[0]];
-      end else if (cap_valid[1] & (cap_slot[1] == 2'(k))) begin
-        slot_state[k] <= SLOT_FILLED;
-        slot_list[k]  <= group_list[cap_group[1]];
       end else if ((fill1_go & (fill1_index != 3'd4) & (fill1_slot == 2'(k))) |
                    (fill2_go & (fill2_index != 3'd4) & (fill2_slot == 2'(k)))) begin
         slot_state[k] <= SLOT_FILLING;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!(!rst_n | flush) & !slot_from_s1[k] & !slot_from_s2[k] & slot_entering[k])
+        slot_loc[k] <= enter_loc;
     end
   end
 
@@ -692,17 +732,33 @@ module opp_arrival_store
   // ------------------------------------------------------------------------
   // Literal merge input
   // ------------------------------------------------------------------------
+  // The slot of src_pos + 1 is kept one-hot in registers, one copy per
+  // record, so the select of the window list does not hang on src_pos.
+  logic [3:0] next_pick [4];
   logic [1:0] next_slot;
   logic [1:0] next_state;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 4; r++) begin
+      if (!rst_n)
+        next_pick[r] <= 4'b0010;
+      else if (advance)
+        next_pick[r] <= {next_pick[r][2:0], next_pick[r][3]};
+    end
+  end
 
   assign next_slot  = order_slot[0];
   assign next_state = slot_state[next_slot];
   assign next_ready = (next_state == SLOT_FILLED) | (next_state == SLOT_EMPTY);
 
   always_comb begin
-    next_list = slot_list[next_slot];
-    for (int i = 0; i < 4; i++)
-      next_list[i].valid = slot_list[next_slot][i].valid & (next_state == SLOT_FILLED);
+    for (int r = 0; r < 4; r++) begin
+      next_list[r] = '0;
+      for (int k = 0; k < 4; k++) begin
+        next_list[r] = next_list[r] |
+                       (slot_list[k][r] & {RECORD_BITS{next_pick[r][k] & (slot_state[k] == SLOT_FILLED)}});
+      end
+    end
   end
 
   assign busy = s1_valid | s2_valid;

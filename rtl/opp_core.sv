@@ -55,7 +55,7 @@ module opp_core
   assign is_clear    = (cmd_addr == 10'h302);
   assign cmd_buffer  = is_literal ? cmd_addr[8] : cmd_addr[7];
   assign cmd_done    = cmd_start & (!is_select | !pricing_open_next);
-  assign price_write = cmd_done & (is_literal | is_code);
+  assign price_write = cmd_start & (is_literal | is_code);
   assign discard     = price_write & (cmd_buffer == active);
   assign lit_we      = price_write & is_literal & !discard;
   assign code_we     = price_write & is_code & !discard;

@@ -142,14 +142,20 @@ module opp_pricing
   logic [13:0] s0_mo_rep23;
   logic        s0_buffer;
   logic        s0_first;
+  logic [2:0]  lit_pick;
   logic [15:0] lit_held;
   logic [15:0] lit_fresh;
 
+  // The price select is registered one-hot, so the memory data passes a
+  // single AND-OR level on its way into the literal merge.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       s0_first <= 1'b0;
-    else
+      lit_pick <= 3'b100;
+    end else begin
       s0_first <= i_advance;
+      lit_pick <= {!i_advance, i_advance & active, i_advance & !active};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -166,8 +172,9 @@ module opp_pricing
     end
   end
 
-  assign lit_fresh = s0_buffer ? lit_rdata[1][15:0] : lit_rdata[0][15:0];
-  assign lit_price = s0_first ? lit_fresh : lit_held;
+  assign lit_fresh = (lit_rdata[0][15:0] & {16{lit_pick[0]}}) |
+                     (lit_rdata[1][15:0] & {16{lit_pick[1]}});
+  assign lit_price = lit_fresh | (lit_held & {16{lit_pick[2]}});
 
   // ------------------------------------------------------------------------
   // Stage S0: new arrivals of the lane

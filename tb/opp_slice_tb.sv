@@ -1017,7 +1017,7 @@ module opp_slice_tb;
       expect_status(6'b001111, 6'b000011, $sformatf("ring reset at %0d", offset));
     end
 
-    load_and_select(1'b0, 1'b1);
+    load_and_select(1'b0, 1'b0);
     price_check_on = 1'b1;
     ring_filler = 1'b1;
     run_phase(1, 100000);
