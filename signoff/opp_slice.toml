@@ -38,3 +38,12 @@ model = ["sram/fakeram7_128x64.v"]
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+
+# --------------------------------------------------------------------------
+# Inserted logic
+# --------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement, and the RTL ties the scan outputs low"
