@@ -51,10 +51,14 @@ module opp_arrival_store
   list_t        slot_list  [4];
   logic [7:0]   slot_loc   [4];
 
+  logic         s0_same_s1;
+  logic         s0_same_s2;
+
   logic         s1_valid;
   logic [7:0]   s1_target;
   logic         s1_near;
-  logic [9:0]   s1_sel;
+  list_t        s1_held;
+  logic [3:0]   s1_bank;
   logic         s1_old_touched;
   logic [7:0]   s1_old_loc;
 
@@ -62,10 +66,12 @@ module opp_arrival_store
   logic [7:0]   s2_target;
   logic         s2_near;
   list_t        s2_list;
+  logic         s2_close;
+  logic         s2_at_five;
   logic         s2_old_touched;
   logic [7:0]   s2_old_loc;
 
-  list_t        wb_list;
+  logic [7:0]   pos_ahead [1:6];
 
   logic [1:0]   cap_valid;
   logic [1:0]   cap_slot  [2];
@@ -94,6 +100,7 @@ module opp_arrival_store
   logic       hit_s2;
   logic       use_slot;
   logic       use_bank;
+  logic       lane_read;
   logic       read_req;
   logic       read_go;
 
@@ -101,13 +108,14 @@ module opp_arrival_store
   // cycle's S1 lane, the list written back by this cycle's S2 lane, the
   // window slot, the bank row, or an empty list.
   assign look_state = slot_state[s0_target[1:0]];
-  assign hit_s1     = s1_valid & (s1_target == s0_target);
-  assign hit_s2     = s2_valid & (s2_target == s0_target);
+  assign hit_s1     = s1_valid & s0_same_s1;
+  assign hit_s2     = s2_valid & s0_same_s2;
   assign use_slot   = !hit_s1 & !hit_s2 & s0_near &
                       ((look_state == SLOT_FILLED) | (look_state == SLOT_FILLING));
   assign use_bank   = !hit_s1 & !hit_s2 &
                       (s0_near ? (look_state == SLOT_PENDING) : look_touched);
-  assign read_req   = s0_lane & use_bank & !early_stall;
+  assign lane_read  = s0_lane & use_bank;
+  assign read_req   = lane_read & !early_stall;
 
   // ------------------------------------------------------------------------
   // S2 placement
@@ -115,8 +123,8 @@ module opp_arrival_store
   // A far lane whose target has come into the window by now goes to its
   // slot. A target that enters the window in this very cycle is written to
   // the bank as well, because the advance is known too late for the bank
-  // enable, but its row is not taken.
-  logic [7:0] s2_distance;
+  // enable, but its row is not taken. The distance to the source is
+  // compared on the way into S2.
   logic       s2_far;
   logic       s2_to_slot;
   logic       s2_enters;
@@ -126,11 +134,10 @@ module opp_arrival_store
   logic       result_touched;
   logic [7:0] result_loc;
 
-  assign s2_distance    = s2_target - src_pos;
   assign s2_far         = s2_valid & !s2_near;
-  assign s2_to_slot     = s2_far & (s2_distance <= 8'd4);
-  assign s2_enters      = s2_far & (s2_distance == 8'd5) & advance;
-  assign wb_need        = s2_far & (s2_distance > 8'd4);
+  assign s2_to_slot     = s2_far & s2_close;
+  assign s2_enters      = s2_far & s2_at_five & advance;
+  assign wb_need        = s2_far & !s2_close;
   assign result_touched = wb_need & !s2_enters;
   assign result_loc     = {wb_group, wb_row};
 
@@ -142,7 +149,7 @@ module opp_arrival_store
   logic       enter_touched;
   logic [7:0] enter_loc;
 
-  assign enter_pos  = src_pos + 8'd5;
+  assign enter_pos  = pos_ahead[5];
   assign enter_slot = enter_pos[1:0];
 
   // Candidates in order of need: the pending slots from src_pos + 1 on, then
@@ -168,7 +175,7 @@ module opp_arrival_store
 
   always_comb begin
     for (int n = 0; n < 5; n++) begin
-      order_pos[n]  = src_pos + 8'(n + 1);
+      order_pos[n]  = pos_ahead[n + 1];
       order_slot[n] = order_pos[n][1:0];
       order_loc[n]  = (n == 4) ? enter_loc : slot_loc[order_slot[n]];
     end
@@ -195,13 +202,23 @@ module opp_arrival_store
       end
     end
 
+    // second fill worked out for every first choice
     fill2_found = 1'b0;
     fill2_index = '0;
-    for (int n = 0; n < 5; n++) begin
-      if (eligible[n] & fill1_found & !fill2_found & (3'(n) != fill1_index) &
-          (order_loc[n][7:6] != order_loc[fill1_index][7:6])) begin
-        fill2_found = 1'b1;
-        fill2_index = 3'(n);
+    for (int a = 0; a < 5; a++) begin
+      logic       found;
+      logic [2:0] index;
+      found = 1'b0;
+      index = '0;
+      for (int n = 0; n < 5; n++) begin
+        if (eligible[n] & !found & (n != a) & (order_loc[n][7:6] != order_loc[a][7:6])) begin
+          found = 1'b1;
+          index = 3'(n);
+        end
+      end
+      if (fill1_found & (fill1_index == 3'(a))) begin
+        fill2_found = found;
+        fill2_index = index;
       end
     end
   end
@@ -247,7 +264,6 @@ module opp_arrival_store
   // group the S0 read may take, and picked once that group is known.
   logic [4:0] plan_fill1;
   logic [4:0] plan_fill2;
-  logic [4:0] plan_norow;
   logic [3:0] plan_fill1_mask [5];
   logic [3:0] plan_fill2_mask [5];
   logic [3:0] plan_select     [5];
@@ -268,14 +284,12 @@ module opp_arrival_store
         second_mask[g] = fill2_found & (fill2_loc[7:6] == 2'(g)) & !taken[g];
       end
 
-      plan_norow[r] = 1'b0;
       if (wb_need) begin
         if ((available & ~(taken | first_mask | second_mask)) == '0)
           second_mask = '0;
         if ((available & ~(taken | first_mask)) == '0)
           first_mask = '0;
         if ((available & ~taken) == '0) begin
-          plan_norow[r] = 1'b1;
           taken         = '0;
           first_mask    = '0;
           second_mask   = '0;
@@ -298,8 +312,18 @@ module opp_arrival_store
 
   assign plan_pick = {!read_req, mask_s0};
 
+  // The stall needs no fill decision, because fills always give way. It is
+  // taken whenever a write-back meets fewer than two groups with free rows,
+  // whatever S0 reads, so it comes from registers alone. That is a superset
+  // of the cases where the S0 read leaves no group, and the segment clamp
+  // keeps it from happening in practice.
+  logic few_groups;
+
+  assign few_groups  = (available == 4'b0000) | (available == 4'b0001) | (available == 4'b0010) |
+                       (available == 4'b0100) | (available == 4'b1000);
+  assign norow_stall = wb_need & few_groups;
+
   always_comb begin
-    norow_stall = 1'b0;
     fill1_go    = 1'b0;
     fill2_go    = 1'b0;
     mask_fill1  = '0;
@@ -307,7 +331,6 @@ module opp_arrival_store
     wb_select   = '0;
     for (int r = 0; r < 5; r++) begin
       if (plan_pick[r]) begin
-        norow_stall = norow_stall | plan_norow[r];
         fill1_go    = fill1_go | plan_fill1[r];
         fill2_go    = fill2_go | plan_fill2[r];
         mask_fill1  = mask_fill1 | plan_fill1_mask[r];
@@ -441,31 +464,22 @@ module opp_arrival_store
   // ------------------------------------------------------------------------
   // S1 stored list
   // ------------------------------------------------------------------------
+  // Every source but the bank is loaded into s1_held at the end of S0, so
+  // only the bank data passes a select here.
   always_comb begin
-    s1_stored = '0;
-    s1_stored = s1_stored | (s2_list & {LIST_BITS{s1_sel[0]}});
-    s1_stored = s1_stored | (wb_list & {LIST_BITS{s1_sel[1]}});
-    for (int k = 0; k < 4; k++)
-      s1_stored = s1_stored | (slot_list[k] & {LIST_BITS{s1_sel[2 + k]}});
+    s1_stored = s1_held;
     for (int g = 0; g < 4; g++)
-      s1_stored = s1_stored | (group_list[g] & {LIST_BITS{s1_sel[6 + g]}});
+      s1_stored = s1_stored | (group_list[g] & {LIST_BITS{s1_bank[g]}});
   end
 
   // ------------------------------------------------------------------------
   // Pipeline registers
   // ------------------------------------------------------------------------
-  logic [9:0] s0_sel;
   logic       s0_old_touched;
   logic [7:0] s0_old_loc;
   logic       s1_hit_s2;
 
   always_comb begin
-    s0_sel    = '0;
-    s0_sel[0] = hit_s1;
-    s0_sel[1] = !hit_s1 & hit_s2;
-    s0_sel[2 + 32'(s0_target[1:0])] = use_slot;
-    s0_sel[6 + 32'(look_loc[7:6])]  = use_bank;
-
     // The row that S2 frees is the one the table holds just before the
     // write-back. The lookup is a cycle old, so it takes the result of this
     // cycle's S2 lane here, and that of the next S2 lane on the way to S2.
@@ -491,18 +505,42 @@ module opp_arrival_store
     end
   end
 
+  // S1 and S2 data load in every cycle, because a stall in S0 leaves S1
+  // empty behind it.
+  logic [7:0] s1_distance;
+
+  assign s1_distance = s1_target - src_pos;
+
+  // The S0 target is compared with the S1 and S2 targets a cycle early, on
+  // the way into S0. A lane that waits in S0 leaves S1 empty.
   always_ff @(posedge clk) begin
-    if (s0_go) begin
-      s1_target      <= s0_target;
-      s1_near        <= s0_near;
-      s1_sel         <= s0_sel;
-      s1_old_touched <= s0_old_touched;
-      s1_old_loc     <= s0_old_loc;
+    if (s0_accept) begin
+      s0_same_s1 <= (i_target == s0_target);
+      s0_same_s2 <= (i_target == s1_target);
+    end else begin
+      s0_same_s1 <= 1'b1;
+      s0_same_s2 <= (s0_target == s1_target);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_target      <= s0_target;
+    s1_near        <= s0_near;
+    s1_old_touched <= s0_old_touched;
+    s1_old_loc     <= s0_old_loc;
+    for (int g = 0; g < 4; g++)
+      s1_bank[g] <= use_bank & (look_loc[7:6] == 2'(g));
+
     s2_target <= s1_target;
     s2_near   <= s1_near;
     s2_list   <= s1_merged;
-    wb_list   <= s2_list;
+    if (advance) begin
+      s2_close   <= (s1_distance != 8'd0) & (s1_distance <= 8'd5);
+      s2_at_five <= (s1_distance == 8'd6);
+    end else begin
+      s2_close   <= (s1_distance <= 8'd4);
+      s2_at_five <= (s1_distance == 8'd5);
+    end
     if (s1_hit_s2) begin
       s2_old_touched <= result_touched;
       s2_old_loc     <= result_loc;
@@ -568,23 +606,88 @@ module opp_arrival_store
     end
   end
 
-  // The lists are written as one AND-OR level behind the merge result,
-  // which arrives last in the cycle, and the late advance reaches only
-  // the selects of the other inputs. A slot that reset, a flush or the
-  // window step leaves empty, pending or filling may take capture data in
-  // the same cycle, which no reader sees. A capture never meets the slot
-  // that a far list enters, because the window steps only once the slot
-  // of src_pos + 1 is filled.
-  always_ff @(posedge clk) begin
+  // The lists are written one gate level behind the merge result, which
+  // arrives last in the cycle, and the late advance reaches only the
+  // selects of the other inputs. A slot that reset, a flush or the window
+  // step leaves empty, pending or filling may take capture data in the same
+  // cycle, which no reader sees. A capture never meets the slot that a far
+  // list enters, because the window steps only once the slot of
+  // src_pos + 1 is filled.
+  list_t slot_early [4];
+  list_t slot_next  [4];
+
+  always_comb begin
     for (int k = 0; k < 4; k++) begin
-      slot_list[k] <= (s1_merged     & {LIST_BITS{slot_from_s1[k]}}) |
-                      (s2_list       & {LIST_BITS{slot_from_s2[k]}}) |
+      slot_early[k] = (s2_list       & {LIST_BITS{slot_from_s2[k]}}) |
                       (group_list[0] & {LIST_BITS{slot_from_group[0][k]}}) |
                       (group_list[1] & {LIST_BITS{slot_from_group[1][k]}}) |
                       (group_list[2] & {LIST_BITS{slot_from_group[2][k]}}) |
                       (group_list[3] & {LIST_BITS{slot_from_group[3][k]}}) |
                       (slot_list[k]  & {LIST_BITS{slot_keep[k]}});
     end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : slot_load
+    opp_late_select #(.WIDTH(LIST_BITS)) u_select (
+      .early  (slot_early[k]),
+      .late   (s1_merged),
+      .select (slot_from_s1[k]),
+      .joined (slot_next[k])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++)
+      slot_list[k] <= slot_next[k];
+  end
+
+  // ------------------------------------------------------------------------
+  // Stored list for S1
+  // ------------------------------------------------------------------------
+  // s1_held takes what the S1 merge, the S2 list or the slot will hold at
+  // the start of S1. A near lane in S1 or a list that S2 puts into the
+  // window always has the S0 target when it meets the slot of that
+  // target, because both lie within p + 1 to p + 4. So a slot read needs
+  // only the captures of the slot writes, and the late advance stays out
+  // of these selects.
+  logic [3:0] lane_slot;
+  logic       held_from_s1;
+  logic       held_from_s2;
+  logic [3:0] held_from_cap [2];
+  logic [3:0] held_from_group;
+  logic [3:0] held_keep;
+  list_t      held_early;
+  list_t      held_next;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      lane_slot[k]         = use_slot & (s0_target[1:0] == 2'(k));
+      held_from_cap[0][k]  = lane_slot[k] & cap_valid[0] & (cap_slot[0] == 2'(k));
+      held_from_cap[1][k]  = lane_slot[k] & cap_valid[1] & (cap_slot[1] == 2'(k)) & !held_from_cap[0][k];
+      held_keep[k]         = lane_slot[k] & !held_from_cap[0][k] & !held_from_cap[1][k];
+    end
+    held_from_s1 = hit_s1;
+    held_from_s2 = !hit_s1 & hit_s2;
+    for (int g = 0; g < 4; g++)
+      held_from_group[g] = (((held_from_cap[0] & {4{cap_group[0] == 2'(g)}}) |
+                             (held_from_cap[1] & {4{cap_group[1] == 2'(g)}})) != '0);
+
+    held_early = s2_list & {LIST_BITS{held_from_s2}};
+    for (int g = 0; g < 4; g++)
+      held_early = held_early | (group_list[g] & {LIST_BITS{held_from_group[g]}});
+    for (int k = 0; k < 4; k++)
+      held_early = held_early | (slot_list[k] & {LIST_BITS{held_keep[k]}});
+  end
+
+  opp_late_select #(.WIDTH(LIST_BITS)) u_held_select (
+    .early  (held_early),
+    .late   (s1_merged),
+    .select (held_from_s1),
+    .joined (held_next)
+  );
+
+  always_ff @(posedge clk) begin
+    s1_held <= held_next;
   end
 
   always_ff @(posedge clk) begin
@@ -615,6 +718,18 @@ module opp_arrival_store
   end
 
   // ------------------------------------------------------------------------
+  // Positions ahead of the source
+  // ------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    for (int n = 1; n <= 6; n++) begin
+      if (!rst_n)
+        pos_ahead[n] <= 8'(n);
+      else if (advance)
+        pos_ahead[n] <= pos_ahead[n] + 8'd1;
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Registered table lookups
   // ------------------------------------------------------------------------
   // The entries of the S0 target and of src_pos + 5 are read a cycle early
@@ -624,7 +739,7 @@ module opp_arrival_store
   logic [8:0] look_next;
   logic [8:0] enter_next;
 
-  assign ahead_pos = src_pos + 8'd6;
+  assign ahead_pos = pos_ahead[6];
 
   always_comb begin
     logic [8:0] issue_entry;
@@ -689,8 +804,11 @@ module opp_arrival_store
     end
   end
 
+  // The location is written for every write-back, so the late advance
+  // stays out of the enables. A list that enters the window instead is
+  // marked untouched, and the location of an untouched entry is never used.
   always_ff @(posedge clk) begin
-    if (s2_valid & result_touched)
+    if (wb_need)
       tab_loc[s2_target] <= result_loc;
   end
 
@@ -733,13 +851,13 @@ module opp_arrival_store
   // Literal merge input
   // ------------------------------------------------------------------------
   // The slot of src_pos + 1 is kept one-hot in registers, one copy per
-  // record, so the select of the window list does not hang on src_pos.
-  logic [3:0] next_pick [4];
-  logic [1:0] next_slot;
-  logic [1:0] next_state;
+  // record and one for the ready flag, so neither the select of the window
+  // list nor the stall hangs on src_pos.
+  logic [3:0] next_pick [5];
+  logic [3:0] slot_ready;
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < 5; r++) begin
       if (!rst_n)
         next_pick[r] <= 4'b0010;
       else if (advance)
@@ -747,9 +865,12 @@ module opp_arrival_store
     end
   end
 
-  assign next_slot  = order_slot[0];
-  assign next_state = slot_state[next_slot];
-  assign next_ready = (next_state == SLOT_FILLED) | (next_state == SLOT_EMPTY);
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      slot_ready[k] = (slot_state[k] == SLOT_FILLED) | (slot_state[k] == SLOT_EMPTY);
+  end
+
+  assign next_ready = ((next_pick[4] & slot_ready) != '0);
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin

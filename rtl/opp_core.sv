@@ -119,8 +119,10 @@ module opp_core
   logic        i_advance;
   logic        i_final;
   logic [7:0]  i_byte;
-  logic [20:0] i_offset;
-  logic [7:0]  i_length;
+  logic [5:0]  i_ml_code;
+  logic        i_clamp;
+  logic [5:0]  i_room_code;
+  logic [4:0]  i_offset_code;
   logic [7:0]  i_target;
   logic        i_accept;
   logic        intake_empty;
@@ -145,8 +147,10 @@ module opp_core
     .i_advance         (i_advance),
     .i_final           (i_final),
     .i_byte            (i_byte),
-    .i_offset          (i_offset),
-    .i_length          (i_length),
+    .i_ml_code         (i_ml_code),
+    .i_clamp           (i_clamp),
+    .i_room_code       (i_room_code),
+    .i_offset_code     (i_offset_code),
     .i_target          (i_target),
     .i_accept          (i_accept),
     .malformed_seen    (malformed_seen),
@@ -171,30 +175,31 @@ module opp_core
   logic [15:0] lit_price;
 
   opp_pricing u_pricing (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .lit_we      (lit_we),
-    .lit_buffer  (cmd_buffer),
-    .lit_index   (cmd_addr[7:0]),
-    .lit_data    (cmd_data),
-    .code_we     (code_we),
-    .code_buffer (cmd_buffer),
-    .code_index  (cmd_addr[6:0]),
-    .code_data   (cmd_data[11:0]),
-    .active      (active),
-    .i_valid     (!intake_empty),
-    .i_advance   (i_advance),
-    .i_final     (i_final),
-    .i_byte      (i_byte),
-    .i_offset    (i_offset),
-    .i_length    (i_length),
-    .source      (source),
-    .s0_go       (s0_go),
-    .s0_lane     (s0_lane),
-    .s0_offset   (s0_offset),
-    .s0_length   (s0_length),
-    .lit_price   (lit_price),
-    .s1_fresh    (s1_fresh)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .lit_we        (lit_we),
+    .lit_buffer    (cmd_buffer),
+    .lit_index     (cmd_addr[7:0]),
+    .lit_data      (cmd_data),
+    .code_we       (code_we),
+    .code_buffer   (cmd_buffer),
+    .code_index    (cmd_addr[6:0]),
+    .code_data     (cmd_data[11:0]),
+    .active        (active),
+    .i_valid       (!intake_empty),
+    .i_advance     (i_advance),
+    .i_final       (i_final),
+    .i_byte        (i_byte),
+    .i_ml_code     (i_ml_code),
+    .i_clamp       (i_clamp),
+    .i_room_code   (i_room_code),
+    .i_offset_code (i_offset_code),
+    .source        (source),
+    .s0_lane       (s0_lane),
+    .s0_offset     (s0_offset),
+    .s0_length     (s0_length),
+    .lit_price     (lit_price),
+    .s1_fresh      (s1_fresh)
   );
 
   // ------------------------------------------------------------------------
@@ -210,6 +215,7 @@ module opp_core
   logic [17:0]  close_r0;
   logic [7:0]  src_pos;
   logic [7:0]  src_rel;
+  logic        rel_last;
   logic        trace_store;
   logic [1:0]  store_busy;
   logic        next_ready;
@@ -226,7 +232,7 @@ module opp_core
   logic other_busy;
 
   assign other_busy  = store_busy[!trace_store] | (close_valid & (trace_we_store != trace_store));
-  assign at_end      = s0_final & ((src_rel == 8'd255) | s0_last);
+  assign at_end      = s0_final & (rel_last | s0_last);
   assign early_stall = s0_valid & ((s0_final & !next_ready) | (at_end & other_busy));
   assign s0_go       = s0_valid & !early_stall & !norow_stall;
   assign advance     = s0_go & s0_final;
@@ -303,6 +309,7 @@ module opp_core
       source      <= block_start;
       src_pos     <= '0;
       src_rel     <= '0;
+      rel_last    <= 1'b0;
       trace_store <= 1'b0;
       seg_r0      <= '0;
       mid_block   <= 1'b0;
@@ -312,16 +319,19 @@ module opp_core
       if (at_end)
         trace_store <= !trace_store;
       if (at_end & s0_last) begin
-        source  <= block_start;
-        src_rel <= '0;
-        seg_r0  <= '0;
+        source   <= block_start;
+        src_rel  <= '0;
+        rel_last <= 1'b0;
+        seg_r0   <= '0;
       end else if (at_end) begin
-        source  <= rebased;
-        src_rel <= src_rel + 8'd1;
-        seg_r0  <= final_list[0].litrun;
+        source   <= rebased;
+        src_rel  <= src_rel + 8'd1;
+        rel_last <= (src_rel == 8'd254);
+        seg_r0   <= final_list[0].litrun;
       end else begin
-        source  <= final_list;
-        src_rel <= src_rel + 8'd1;
+        source   <= final_list;
+        src_rel  <= src_rel + 8'd1;
+        rel_last <= (src_rel == 8'd254);
       end
     end
   end

@@ -3,7 +3,9 @@
 // Candidate skid buffer, lane checks and issue register
 // ==========================================================================
 
-module opp_intake (
+module opp_intake
+  import opp_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
 
@@ -17,8 +19,10 @@ module opp_intake (
   output logic         i_advance,
   output logic         i_final,
   output logic [7:0]   i_byte,
-  output logic [20:0]  i_offset,
-  output logic [7:0]   i_length,
+  output logic [5:0]   i_ml_code,
+  output logic         i_clamp,
+  output logic [5:0]   i_room_code,
+  output logic [4:0]   i_offset_code,
   output logic [7:0]   i_target,
   output logic         i_accept,
   output logic         malformed_seen,
@@ -41,10 +45,15 @@ module opp_intake (
   // ------------------------------------------------------------------------
   // Skid buffer, two entries
   // ------------------------------------------------------------------------
+  // Each entry also holds the match length code and the offset code of its
+  // four lanes, worked out on the way in.
   logic         head_valid;
   logic [124:0] head;
+  logic [43:0]  head_codes;
   logic         tail_valid;
   logic [124:0] tail;
+  logic [43:0]  tail_codes;
+  logic [43:0]  cand_codes;
   logic         ready_q;
   logic         push;
   logic         pop;
@@ -73,18 +82,32 @@ module opp_intake (
     end
   end
 
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      cand_codes[11 * l +: 6]     = ml_code(cand_data[29 * l + 21 +: 8] - 8'd3);
+      cand_codes[11 * l + 6 +: 5] = high_bit({1'b0, cand_data[29 * l +: 21]} + 22'd3);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pop) begin
-      if (tail_valid)
-        head <= tail;
-      else
-        head <= cand_data;
-      tail <= cand_data;
+      if (tail_valid) begin
+        head       <= tail;
+        head_codes <= tail_codes;
+      end else begin
+        head       <= cand_data;
+        head_codes <= cand_codes;
+      end
+      tail       <= cand_data;
+      tail_codes <= cand_codes;
     end else if (push) begin
-      if (head_valid)
-        tail <= cand_data;
-      else
-        head <= cand_data;
+      if (head_valid) begin
+        tail       <= cand_data;
+        tail_codes <= cand_codes;
+      end else begin
+        head       <= cand_data;
+        head_codes <= cand_codes;
+      end
     end
   end
 
@@ -97,6 +120,8 @@ module opp_intake (
   logic [3:0]  current;
   logic [20:0] offset;
   logic [7:0]  length;
+  logic [5:0]  length_code;
+  logic [4:0]  offset_code;
   logic        has_lane;
   logic        last;
   logic        accept;
@@ -111,16 +136,53 @@ module opp_intake (
   assign has_lane  = (remaining != 4'd0);
   assign last      = head[124];
 
-  always_comb begin
-    offset = '0;
-    length = '0;
+  // The fields of the lane in stage I are kept in lane_fields, loaded with
+  // the next lane of the head or the first lane of a new head, so the wide
+  // lane select stays out of stage I. lane_target is its unclamped target.
+  logic [7:0]  position;
+  logic [39:0] lane_fields;
+  logic [7:0]  lane_target;
+  logic [39:0] head_next_lane;
+  logic [39:0] tail_first_lane;
+  logic [39:0] cand_first_lane;
+
+  function automatic logic [39:0] pick_lane(input logic [124:0] entry,
+                                            input logic [43:0]  codes,
+                                            input logic [3:0]   mask);
+    logic [39:0] fields;
+    logic        found;
+    fields = '0;
+    found  = 1'b0;
     for (int l = 0; l < 4; l++) begin
-      if (current[l]) begin
-        offset = offset | head[29 * l +: 21];
-        length = length | head[29 * l + 21 +: 8];
+      if (mask[l] & (entry[29 * l + 21 +: 8] != 8'd0) & !found) begin
+        found  = 1'b1;
+        fields = {codes[11 * l +: 11], entry[29 * l +: 29]};
       end
     end
+    return fields;
+  endfunction
+
+  assign head_next_lane  = pick_lane(head, head_codes, ~(done | current));
+  assign tail_first_lane = pick_lane(tail, tail_codes, 4'b1111);
+  assign cand_first_lane = pick_lane(cand_data, cand_codes, 4'b1111);
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      lane_fields <= tail_valid ? tail_first_lane : cand_first_lane;
+      lane_target <= position + 8'd1 + (tail_valid ? tail_first_lane[28:21] : cand_first_lane[28:21]);
+    end else if (i_advance) begin
+      lane_fields <= head_next_lane;
+      lane_target <= position + head_next_lane[28:21];
+    end else if (push & !head_valid) begin
+      lane_fields <= cand_first_lane;
+      lane_target <= position + cand_first_lane[28:21];
+    end
   end
+
+  assign offset      = lane_fields[20:0];
+  assign length      = lane_fields[28:21];
+  assign length_code = lane_fields[34:29];
+  assign offset_code = lane_fields[39:35];
 
   assign accept    = !s0_valid | s0_go;
   assign i_advance = head_valid & accept;
@@ -138,31 +200,44 @@ module opp_intake (
   // ------------------------------------------------------------------------
   // Lane checks and clamp to the segment end
   // ------------------------------------------------------------------------
-  logic [7:0] position;
-  logic [7:0] relative;
+  // room is the distance to the segment end at end_position, 256 down to
+  // 1, and room_code the match length code of a lane clamped to it.
+  logic [7:0] end_position;
   logic [8:0] room;
+  logic [8:0] room_next;
+  logic [5:0] room_code;
+  logic       clamp;
   logic [7:0] clamped;
   logic       malformed;
   logic       lane_ok;
 
-  assign malformed = has_lane & ((length == 8'd1) | (length == 8'd2) | (offset == '0));
-  assign room      = 9'd256 - {1'b0, relative};
-  assign clamped   = ({1'b0, length} > room) ? room[7:0] : length;
-  assign lane_ok   = has_lane & !malformed & !last & (clamped >= 8'd3);
-  assign i_offset  = offset;
-  assign i_length  = clamped;
-  assign i_target  = position + clamped;
-  assign i_accept  = accept;
+  assign malformed     = has_lane & ((length == 8'd1) | (length == 8'd2) | (offset == '0));
+  assign clamp         = ({1'b0, length} > room);
+  assign clamped       = clamp ? room[7:0] : length;
+  assign lane_ok       = has_lane & !malformed & !last & (clamped >= 8'd3);
+  assign i_ml_code     = length_code;
+  assign i_clamp       = clamp;
+  assign i_room_code   = room_code;
+  assign i_offset_code = offset_code;
+  assign i_target      = clamp ? end_position : lane_target;
+  assign i_accept      = accept;
 
   assign malformed_seen = i_advance & malformed;
 
+  assign room_next = (last | (room == 9'd1)) ? 9'd256 : room - 9'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      position <= '0;
-      relative <= '0;
+      position     <= '0;
+      end_position <= '0;
+      room         <= 9'd256;
+      room_code    <= ml_code(8'd253);
     end else if (pop) begin
-      position <= position + 8'd1;
-      relative <= last ? 8'd0 : relative + 8'd1;
+      position  <= position + 8'd1;
+      room      <= room_next;
+      room_code <= ml_code(8'(room_next - 9'd3));
+      if (room_next == 9'd256)
+        end_position <= position + 8'd1;
     end
   end
 

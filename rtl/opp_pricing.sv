@@ -25,12 +25,13 @@ module opp_pricing
   input  logic        i_advance,
   input  logic        i_final,
   input  logic [7:0]  i_byte,
-  input  logic [20:0] i_offset,
-  input  logic [7:0]  i_length,
+  input  logic [5:0]  i_ml_code,
+  input  logic        i_clamp,
+  input  logic [5:0]  i_room_code,
+  input  logic [4:0]  i_offset_code,
 
   // stage S0
   input  list_t       source,
-  input  logic        s0_go,
   input  logic        s0_lane,
   input  logic [20:0] s0_offset,
   input  logic [7:0]  s0_length,
@@ -116,23 +117,55 @@ module opp_pricing
   // ------------------------------------------------------------------------
   // Stage I: match length and offset prices
   // ------------------------------------------------------------------------
-  logic [5:0]  ml_index;
-  logic [13:0] match_price;
-  logic [21:0] offset_value;
-  logic [4:0]  offset_code;
-  logic [13:0] new_offset_price;
-  logic [13:0] mo_new;
-  logic [13:0] mo_rep1;
-  logic [13:0] mo_rep23;
+  logic [11:0]         ml_table [ML_CODES];
+  logic [11:0]         of_table [OF_CODES];
+  logic [ML_CODES-1:0] lane_hot;
+  logic [ML_CODES-1:0] room_hot;
+  logic [OF_CODES-1:0] offset_hot;
+  logic [11:0]         lane_entry;
+  logic [11:0]         room_entry;
+  logic [11:0]         offset_entry;
+  logic [13:0]         lane_price;
+  logic [13:0]         room_price;
+  logic [13:0]         match_price;
+  logic [13:0]         new_offset_price;
+  logic [13:0]         mo_new;
+  logic [13:0]         mo_rep1;
+  logic [13:0]         mo_rep23;
 
-  assign ml_index         = ml_code(i_length - 8'd3);
-  assign match_price      = {2'd0, mlt[active][ml_index]} + {3'd0, ml_bits(ml_index), 8'd0};
-  assign offset_value     = {1'b0, i_offset} + 22'd3;
-  assign offset_code      = high_bit(offset_value);
-  assign new_offset_price = {2'd0, oft[active][offset_code]} + {1'b0, offset_code, 8'd0};
+  // The codes come from the intake, worked out before the lane is chosen.
+  // The tables are read through one-hot selects, and the price of a lane
+  // clamped to the segment end is looked up beside that of the lane, so
+  // neither the wide select nor the clamp waits for the other.
+  always_comb begin
+    for (int c = 0; c < ML_CODES; c++) begin
+      ml_table[c] = mlt[active][c];
+      lane_hot[c] = (i_ml_code == 6'(c));
+      room_hot[c] = (i_room_code == 6'(c));
+    end
+    for (int c = 0; c < OF_CODES; c++) begin
+      of_table[c]   = oft[active][c];
+      offset_hot[c] = (i_offset_code == 5'(c));
+    end
+
+    lane_entry   = '0;
+    room_entry   = '0;
+    offset_entry = '0;
+    for (int c = 0; c < ML_CODES; c++) begin
+      lane_entry = lane_entry | (ml_table[c] & {12{lane_hot[c]}});
+      room_entry = room_entry | (ml_table[c] & {12{room_hot[c]}});
+    end
+    for (int c = 0; c < OF_CODES; c++)
+      offset_entry = offset_entry | (of_table[c] & {12{offset_hot[c]}});
+  end
+
+  assign lane_price       = {2'd0, lane_entry} + {3'd0, ml_bits(i_ml_code), 8'd0};
+  assign room_price       = {2'd0, room_entry} + {3'd0, ml_bits(i_room_code), 8'd0};
+  assign match_price      = i_clamp ? room_price : lane_price;
+  assign new_offset_price = {2'd0, offset_entry} + {1'b0, i_offset_code, 8'd0};
   assign mo_new           = match_price + new_offset_price;
-  assign mo_rep1          = match_price + {2'd0, oft[active][0]};
-  assign mo_rep23         = match_price + {2'd0, oft[active][1]} + 14'd256;
+  assign mo_rep1          = match_price + {2'd0, of_table[0]};
+  assign mo_rep23         = match_price + {2'd0, of_table[1]} + 14'd256;
 
   // ------------------------------------------------------------------------
   // Stage S0 registers
@@ -179,11 +212,18 @@ module opp_pricing
   // ------------------------------------------------------------------------
   // Stage S0: new arrivals of the lane
   // ------------------------------------------------------------------------
-  list_t fresh;
+  list_t       fresh;
+  logic [11:0] ll_table [LL_CODES];
+
+  always_comb begin
+    for (int c = 0; c < LL_CODES; c++)
+      ll_table[c] = llt[s0_buffer][c];
+  end
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       logic [5:0]  code;
+      logic [11:0] ll_entry;
       logic [12:0] ll_price;
       logic [13:0] mo;
       logic        rep0_hit;
@@ -191,7 +231,10 @@ module opp_pricing
       logic        rep2_hit;
 
       code     = ll_code(source[j].litrun);
-      ll_price = {1'b0, llt[s0_buffer][code]} + {ll_bits(code), 8'd0};
+      ll_entry = '0;
+      for (int c = 0; c < LL_CODES; c++)
+        ll_entry = ll_entry | (ll_table[c] & {12{code == 6'(c)}});
+      ll_price = {1'b0, ll_entry} + {ll_bits(code), 8'd0};
       rep0_hit = (s0_offset == source[j].rep0);
       rep1_hit = (s0_offset == source[j].rep1);
       rep2_hit = (s0_offset == source[j].rep2);
@@ -229,9 +272,9 @@ module opp_pricing
     end
   end
 
+  // S1 is empty after a stall in S0, so the new records load every cycle.
   always_ff @(posedge clk) begin
-    if (s0_go)
-      s1_fresh <= fresh;
+    s1_fresh <= fresh;
   end
 
 endmodule
