@@ -10,7 +10,9 @@
   "rtl/opp_clamp.sv",
   "rtl/opp_clock_gate.sv",
   "rtl/opp_core.sv",
+  "rtl/opp_group_select.sv",
   "rtl/opp_intake.sv",
+  "rtl/opp_late_select.sv",
   "rtl/opp_merge.sv",
   "rtl/opp_merge_literal.sv",
   "rtl/opp_pricing.sv",
@@ -62,8 +64,8 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
-   "+test=lanes1",
-   "+test=lanes2",
+   "+test=lanes",
+   "+test=prices",
    "+test=residue",
    "+test=mixed",
    "+test=alloc",

@@ -183,9 +183,11 @@ def rank(record, slot):
     return (0, record.cost, slot)
 
 
-def merge(stored, new):
+def merge(stored, new, origins=None):
     slots = list(enumerate(stored + new))
     slots.sort(key=lambda item: rank(item[1], item[0]))
+    if origins is not None:
+        origins[:] = [slot for slot, _ in slots[:K]]
     return [record for _, record in slots[:K]]
 
 
@@ -212,37 +214,50 @@ def clamp_lane(lane, position, segment_start, last):
 # --------------------------------------------------------------------------
 # Backtrace
 # --------------------------------------------------------------------------
-def walk(final, start, end, block_end):
-    """Sequences of the segment start..end, in forward order."""
+def walk(final, start, end, block_end, reads=None):
+    """Sequences of the segment start..end, in forward order.
+
+    reads, if given, collects (position, index, goes_on) for every trace
+    entry that the walk reads, goes_on telling whether another read follows.
+    """
     found = []
+    reads = [] if reads is None else reads
     r0 = final[start][0].litrun
     position = end
     entry = final[end][0]
+    index = 0
 
     if entry.mlen == 0:
         if block_end:
             found.append((entry.litrun, 0, 0))
+        reads.append((position, index, position - entry.litrun > start))
         position -= entry.litrun
         if position <= start:
             return found[::-1]
-        entry = final[position][entry.link]
+        index = entry.link
+        entry = final[position][index]
 
     while True:
         assert entry.mlen, f"literal entry at {position} inside the walk"
         match_start = position - entry.mlen
+        reads.append((position, index, match_start != start))
         if match_start == start:
             found.append((r0, entry.mlen, entry.rep0))
             break
-        before = final[match_start][entry.link]
+        index = entry.link
+        before = final[match_start][index]
         if before.mlen:
             found.append((0, entry.mlen, entry.rep0))
             position, entry = match_start, before
             continue
         found.append((before.litrun, entry.mlen, entry.rep0))
+        reads.append((match_start, index,
+                      match_start - before.litrun > start))
         position = match_start - before.litrun
         if position <= start:
             break
-        entry = final[position][before.link]
+        index = before.link
+        entry = final[position][index]
 
     return found[::-1]
 
@@ -251,13 +266,17 @@ def walk(final, start, end, block_end):
 # Forward pass
 # --------------------------------------------------------------------------
 def parse(transfers: List[Transfer], price_sets: List[Prices],
-          block_prices: Optional[List[int]] = None) -> Result:
+          block_prices: Optional[List[int]] = None, observer=None) -> Result:
+    """observer, if given, is called at every segment close with the final
+    lists, the merge slot of every final record, the segment bounds and the
+    reads of the walk."""
     block_prices = block_prices or [0]
     result = Result([], 0, 0, False)
     lists = {}
     final = {}
     start = None
     prices = None
+    slots = {}
 
     for position, transfer in enumerate(transfers):
         if start is None:
@@ -284,11 +303,16 @@ def parse(transfers: List[Transfer], price_sets: List[Prices],
         new = [literal_arrival(prices, a, i, transfer.literal)
                for i, a in enumerate(source)]
         end = position + 1
-        final[end] = merge(lists.get(end, [INVALID] * K), new)
+        order = []
+        final[end] = merge(lists.get(end, [INVALID] * K), new, order)
         assert all(a.cost < COST_LIMIT for a in final[end] if a.valid)
+        slots[end] = order
 
         if end == start + SEGMENT or transfer.last:
-            close_segment(result, final, start, end, transfer.last)
+            reads = []
+            close_segment(result, final, start, end, transfer.last, reads)
+            if observer:
+                observer(final, slots, start, end, transfer.last, reads)
             if transfer.last:
                 result.blocks += 1
                 start = None
@@ -301,8 +325,8 @@ def parse(transfers: List[Transfer], price_sets: List[Prices],
     return result
 
 
-def close_segment(result, final, start, end, block_end):
-    found = walk(final, start, end, block_end)
+def close_segment(result, final, start, end, block_end, reads=None):
+    found = walk(final, start, end, block_end, reads)
     for number, (litlen, mlen, offset) in enumerate(found):
         last = block_end and number == len(found) - 1
         result.sequences.append((litlen, mlen, offset, last))

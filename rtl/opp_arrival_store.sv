@@ -14,8 +14,11 @@ module opp_arrival_store
   input  logic       advance,
   input  logic       flush,
 
-  // stage I target, looked up a cycle ahead
-  input  logic [7:0] i_target,
+  // stage I target, looked up a cycle ahead, the segment end if clamped
+  input  logic [7:0] i_lane,
+  input  logic [7:0] i_end,
+  input  logic       i_clamp,
+  input  logic       i_lane_ok,
   input  logic       s0_accept,
 
   // stage S0
@@ -23,7 +26,7 @@ module opp_arrival_store
   input  logic       s0_near,
   input  logic [7:0] s0_target,
   input  logic       s0_go,
-  input  logic       s0_closing,
+  input  logic       s0_ending,
   input  logic       early_stall,
   output logic       norow_stall,
 
@@ -72,6 +75,7 @@ module opp_arrival_store
   logic [7:0]   s2_old_loc;
 
   logic [7:0]   pos_ahead [1:6];
+  logic [3:0]   next_pick [6];
 
   logic [1:0]   cap_valid;
   logic [1:0]   cap_slot  [2];
@@ -156,15 +160,20 @@ module opp_arrival_store
   // the position that enters the window when the source steps in this cycle.
   // That last read is dropped at capture if the step does not happen. The
   // choice uses registers only, and a fill that meets the group of the S0
-  // read gives way afterwards.
-  logic [1:0] order_slot [5];
-  logic [7:0] order_pos  [5];
-  logic [7:0] order_loc  [5];
+  // read gives way afterwards. The step candidate is offered in every cycle
+  // of a final lane, stall or not, so the stall stays out of the choice. In
+  // a stall it can only be a read that no capture takes, because it comes
+  // last in the order.
+  logic [1:0] order_slot  [5];
+  logic [7:0] order_pos   [5];
+  logic [7:0] order_loc   [5];
+  logic [4:0] order_busy;
   logic [4:0] eligible;
-  logic       fill1_found;
-  logic [2:0] fill1_index;
-  logic       fill2_found;
-  logic [2:0] fill2_index;
+  logic [4:0] fill1_pick;
+  logic [4:0] fill2_pick;
+  logic [3:0] fill1_group;
+  logic [3:0] fill2_group;
+  logic [5:0] fill_row [4];
   logic [7:0] fill1_pos;
   logic [7:0] fill1_loc;
   logic [7:0] fill2_pos;
@@ -173,62 +182,91 @@ module opp_arrival_store
   logic [1:0] fill2_slot;
   logic       prefetch_go;
 
+  // The slots in order are picked with the one-hot copy of the slot of
+  // src_pos + 1, which is faster than decoding the position.
+  logic [3:0] order_pick [4];
+  logic [3:0] order_pending;
+
   always_comb begin
     for (int n = 0; n < 5; n++) begin
       order_pos[n]  = pos_ahead[n + 1];
       order_slot[n] = order_pos[n][1:0];
-      order_loc[n]  = (n == 4) ? enter_loc : slot_loc[order_slot[n]];
+    end
+    order_loc[4] = enter_loc;
+    for (int n = 0; n < 4; n++) begin
+      order_loc[n]     = '0;
+      order_pending[n] = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        order_pick[n][k] = next_pick[5][(k - n) & 3];
+        order_loc[n]     = order_loc[n] | (slot_loc[k] & {8{order_pick[n][k]}});
+        order_pending[n] = order_pending[n] | (order_pick[n][k] & (slot_state[k] == SLOT_PENDING));
+      end
     end
   end
 
   always_comb begin
     for (int n = 0; n < 5; n++) begin
       if (n == 4)
-        eligible[n] = s0_closing & enter_touched;
+        eligible[n] = s0_ending & enter_touched;
       else
-        eligible[n] = (slot_state[order_slot[n]] == SLOT_PENDING);
-      eligible[n] = eligible[n] &
-                    !(s0_lane & (s0_target == order_pos[n])) &
-                    !(s1_valid & (s1_target == order_pos[n])) &
-                    !(s2_valid & (s2_target == order_pos[n]));
+        eligible[n] = order_pending[n];
+      eligible[n] = eligible[n] & !order_busy[n];
     end
 
-    fill1_found = 1'b0;
-    fill1_index = '0;
+    // first fill, and the second fill worked out for every first choice
+    fill1_pick = '0;
+    fill2_pick = '0;
     for (int n = 0; n < 5; n++) begin
-      if (eligible[n] & !fill1_found) begin
-        fill1_found = 1'b1;
-        fill1_index = 3'(n);
+      fill1_pick[n] = eligible[n];
+      for (int m = 0; m < n; m++)
+        fill1_pick[n] = fill1_pick[n] & !eligible[m];
+    end
+    for (int a = 0; a < 5; a++) begin
+      for (int n = 0; n < 5; n++) begin
+        logic take;
+        take = fill1_pick[a] & eligible[n] & (order_loc[n][7:6] != order_loc[a][7:6]);
+        for (int m = 0; m < n; m++)
+          take = take & !(eligible[m] & (order_loc[m][7:6] != order_loc[a][7:6]));
+        fill2_pick[n] = fill2_pick[n] | take;
       end
     end
-
-    // second fill worked out for every first choice
-    fill2_found = 1'b0;
-    fill2_index = '0;
-    for (int a = 0; a < 5; a++) begin
-      logic       found;
-      logic [2:0] index;
-      found = 1'b0;
-      index = '0;
-      for (int n = 0; n < 5; n++) begin
-        if (eligible[n] & !found & (n != a) & (order_loc[n][7:6] != order_loc[a][7:6])) begin
-          found = 1'b1;
-          index = 3'(n);
-        end
+    fill1_group = '0;
+    fill2_group = '0;
+    fill1_pos   = '0;
+    fill1_loc   = '0;
+    fill1_slot  = '0;
+    fill2_pos   = '0;
+    fill2_loc   = '0;
+    fill2_slot  = '0;
+    for (int n = 0; n < 5; n++) begin
+      for (int g = 0; g < 4; g++) begin
+        fill1_group[g] = fill1_group[g] | (fill1_pick[n] & (order_loc[n][7:6] == 2'(g)));
+        fill2_group[g] = fill2_group[g] | (fill2_pick[n] & (order_loc[n][7:6] == 2'(g)));
       end
-      if (fill1_found & (fill1_index == 3'(a))) begin
-        fill2_found = found;
-        fill2_index = index;
-      end
+      fill1_pos  = fill1_pos  | (order_pos[n]  & {8{fill1_pick[n]}});
+      fill1_loc  = fill1_loc  | (order_loc[n]  & {8{fill1_pick[n]}});
+      fill1_slot = fill1_slot | (order_slot[n] & {2{fill1_pick[n]}});
+      fill2_pos  = fill2_pos  | (order_pos[n]  & {8{fill2_pick[n]}});
+      fill2_loc  = fill2_loc  | (order_loc[n]  & {8{fill2_pick[n]}});
+      fill2_slot = fill2_slot | (order_slot[n] & {2{fill2_pick[n]}});
     end
   end
 
-  assign fill1_pos  = order_pos[fill1_index];
-  assign fill1_loc  = order_loc[fill1_index];
-  assign fill1_slot = order_slot[fill1_index];
-  assign fill2_pos  = order_pos[fill2_index];
-  assign fill2_loc  = order_loc[fill2_index];
-  assign fill2_slot = order_slot[fill2_index];
+  // Either fill of a group is the first candidate of that group, so the
+  // bank address needs only the row of that candidate, whichever fill it is.
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      logic seen;
+      seen        = 1'b0;
+      fill_row[g] = '0;
+      for (int n = 0; n < 5; n++) begin
+        if (eligible[n] & (order_loc[n][7:6] == 2'(g)) & !seen) begin
+          seen        = 1'b1;
+          fill_row[g] = order_loc[n][5:0];
+        end
+      end
+    end
+  end
 
   // ------------------------------------------------------------------------
   // Write-back group
@@ -246,7 +284,6 @@ module opp_arrival_store
 
   always_comb begin
     for (int g = 0; g < 4; g++) begin
-      available[g] = (free_count[g] != '0);
       mask_s0[g]   = read_req & (look_loc[7:6] == 2'(g));
       for (int h = 0; h < 4; h++) begin
         if (h == g)
@@ -280,8 +317,8 @@ module opp_arrival_store
       first_mask  = '0;
       second_mask = '0;
       for (int g = 0; g < 4; g++) begin
-        first_mask[g]  = fill1_found & (fill1_loc[7:6] == 2'(g)) & !taken[g];
-        second_mask[g] = fill2_found & (fill2_loc[7:6] == 2'(g)) & !taken[g];
+        first_mask[g]  = fill1_group[g] & !taken[g];
+        second_mask[g] = fill2_group[g] & !taken[g];
       end
 
       if (wb_need) begin
@@ -316,12 +353,14 @@ module opp_arrival_store
   // taken whenever a write-back meets fewer than two groups with free rows,
   // whatever S0 reads, so it comes from registers alone. That is a superset
   // of the cases where the S0 read leaves no group, and the segment clamp
-  // keeps it from happening in practice.
+  // keeps it from happening in practice. wb_due is a copy of wb_need with
+  // its own flop, so the stall does not wait for the wide fanout of s2_valid.
   logic few_groups;
+  logic wb_due;
 
   assign few_groups  = (available == 4'b0000) | (available == 4'b0001) | (available == 4'b0010) |
                        (available == 4'b0100) | (available == 4'b1000);
-  assign norow_stall = wb_need & few_groups;
+  assign norow_stall = wb_due & few_groups;
 
   always_comb begin
     fill1_go    = 1'b0;
@@ -341,7 +380,7 @@ module opp_arrival_store
   end
 
   assign read_go     = read_req & !norow_stall;
-  assign prefetch_go = (fill1_go & (fill1_index == 3'd4)) | (fill2_go & (fill2_index == 3'd4));
+  assign prefetch_go = (fill1_go & fill1_pick[4]) | (fill2_go & fill2_pick[4]);
   assign read_mask   = (read_go ? mask_s0 : 4'd0) | mask_fill1 | mask_fill2;
 
   always_comb begin
@@ -380,12 +419,10 @@ module opp_arrival_store
       group_ce[g] = group_we[g] | read_mask[g];
       if (read_go & mask_s0[g])
         group_addr[g] = look_loc[5:0];
-      else if (fill1_go & mask_fill1[g])
-        group_addr[g] = fill1_loc[5:0];
-      else if (fill2_go & mask_fill2[g])
-        group_addr[g] = fill2_loc[5:0];
+      else if (mask_fill1[g] | mask_fill2[g])
+        group_addr[g] = fill_row[g];
       else
-        group_addr[g] = wb_row;
+        group_addr[g] = lowest_free[g];
     end
   end
 
@@ -466,11 +503,19 @@ module opp_arrival_store
   // ------------------------------------------------------------------------
   // Every source but the bank is loaded into s1_held at the end of S0, so
   // only the bank data passes a select here.
+  logic [3:0][LIST_BITS-1:0] group_flat;
+
   always_comb begin
-    s1_stored = s1_held;
     for (int g = 0; g < 4; g++)
-      s1_stored = s1_stored | (group_list[g] & {LIST_BITS{s1_bank[g]}});
+      group_flat[g] = group_list[g];
   end
+
+  opp_group_select #(.WIDTH(LIST_BITS)) u_stored_select (
+    .early  (s1_held),
+    .groups (group_flat),
+    .select (s1_bank),
+    .joined (s1_stored)
+  );
 
   // ------------------------------------------------------------------------
   // Pipeline registers
@@ -508,18 +553,66 @@ module opp_arrival_store
   // S1 and S2 data load in every cycle, because a stall in S0 leaves S1
   // empty behind it.
   logic [7:0] s1_distance;
+  logic       s1_close;
 
   assign s1_distance = s1_target - src_pos;
+  assign s1_close    = advance ? ((s1_distance != 8'd0) & (s1_distance <= 8'd5)) : (s1_distance <= 8'd4);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      wb_due <= 1'b0;
+    else
+      wb_due <= s1_valid & !flush & !s1_near & !s1_close;
+  end
 
   // The S0 target is compared with the S1 and S2 targets a cycle early, on
   // the way into S0. A lane that waits in S0 leaves S1 empty.
   always_ff @(posedge clk) begin
     if (s0_accept) begin
-      s0_same_s1 <= (i_target == s0_target);
-      s0_same_s2 <= (i_target == s1_target);
+      s0_same_s1 <= i_clamp ? (i_end == s0_target) : (i_lane == s0_target);
+      s0_same_s2 <= i_clamp ? (i_end == s1_target) : (i_lane == s1_target);
     end else begin
       s0_same_s1 <= 1'b1;
       s0_same_s2 <= (s0_target == s1_target);
+    end
+  end
+
+  // The fill candidates are compared with the lane targets of the next
+  // cycle here, for both outcomes of the window step, and a candidate that
+  // a lane in S0, S1 or S2 will target is marked busy.
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 5; n++) begin
+      logic lane_here;
+      logic lane_ahead;
+      logic end_here;
+      logic end_ahead;
+      logic s0_here;
+      logic s0_ahead;
+      logic s1_here;
+      logic s1_ahead;
+      logic at_s0;
+      logic at_s1;
+      logic at_s2;
+      lane_here  = (i_lane == pos_ahead[n + 1]);
+      lane_ahead = (i_lane == pos_ahead[n + 2]);
+      end_here   = (i_end == pos_ahead[n + 1]);
+      end_ahead  = (i_end == pos_ahead[n + 2]);
+      s0_here    = (s0_target == pos_ahead[n + 1]);
+      s0_ahead   = (s0_target == pos_ahead[n + 2]);
+      s1_here    = (s1_target == pos_ahead[n + 1]);
+      s1_ahead   = (s1_target == pos_ahead[n + 2]);
+      if (!s0_accept)
+        at_s0 = s0_lane & (advance ? s0_ahead : s0_here);
+      else if (i_clamp)
+        at_s0 = i_lane_ok & (advance ? end_ahead : end_here);
+      else
+        at_s0 = i_lane_ok & (advance ? lane_ahead : lane_here);
+      at_s1 = s0_go & s0_lane & !flush & (advance ? s0_ahead : s0_here);
+      at_s2 = s1_valid & !flush & (advance ? s1_ahead : s1_here);
+      if (!rst_n)
+        order_busy[n] <= 1'b0;
+      else
+        order_busy[n] <= at_s0 | at_s1 | at_s2;
     end
   end
 
@@ -534,13 +627,11 @@ module opp_arrival_store
     s2_target <= s1_target;
     s2_near   <= s1_near;
     s2_list   <= s1_merged;
-    if (advance) begin
-      s2_close   <= (s1_distance != 8'd0) & (s1_distance <= 8'd5);
+    s2_close <= s1_close;
+    if (advance)
       s2_at_five <= (s1_distance == 8'd6);
-    end else begin
-      s2_close   <= (s1_distance <= 8'd4);
+    else
       s2_at_five <= (s1_distance == 8'd5);
-    end
     if (s1_hit_s2) begin
       s2_old_touched <= result_touched;
       s2_old_loc     <= result_loc;
@@ -559,8 +650,8 @@ module opp_arrival_store
     if (!rst_n) begin
       cap_valid <= '0;
     end else begin
-      cap_valid[0] <= fill1_go & !flush & ((fill1_index != 3'd4) | advance);
-      cap_valid[1] <= fill2_go & !flush & ((fill2_index != 3'd4) | advance);
+      cap_valid[0] <= fill1_go & !flush & (!fill1_pick[4] | advance);
+      cap_valid[1] <= fill2_go & !flush & (!fill2_pick[4] | advance);
     end
   end
 
@@ -602,28 +693,30 @@ module opp_arrival_store
       for (int g = 0; g < 4; g++)
         slot_from_group[g][k] = (slot_from_cap[0][k] & (cap_group[0] == 2'(g))) |
                                 (slot_from_cap[1][k] & (cap_group[1] == 2'(g)));
-      slot_keep[k] = !slot_from_s1[k] & !slot_from_s2[k] & !slot_from_cap[0][k] & !slot_from_cap[1][k];
+      slot_keep[k] = !slot_from_s1[k] & !slot_from_far[k] & !slot_from_cap[0][k] & !slot_from_cap[1][k];
     end
   end
 
   // The lists are written one gate level behind the merge result, which
-  // arrives last in the cycle, and the late advance reaches only the
-  // selects of the other inputs. A slot that reset, a flush or the window
-  // step leaves empty, pending or filling may take capture data in the same
-  // cycle, which no reader sees. A capture never meets the slot that a far
-  // list enters, because the window steps only once the slot of
-  // src_pos + 1 is filled.
+  // arrives last in the cycle. The late advance reaches only the select of
+  // the list that enters the window, one level before that. A slot that
+  // reset, a flush or the window step leaves empty, pending or filling may
+  // take capture data in the same cycle, which no reader sees. A capture
+  // never meets the slot that a far list enters, because the window steps
+  // only once the slot of src_pos + 1 is filled.
   list_t slot_early [4];
+  list_t slot_stay  [4];
   list_t slot_next  [4];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      slot_early[k] = (s2_list       & {LIST_BITS{slot_from_s2[k]}}) |
+      slot_stay[k]  = (s2_list       & {LIST_BITS{slot_from_far[k]}}) |
                       (group_list[0] & {LIST_BITS{slot_from_group[0][k]}}) |
                       (group_list[1] & {LIST_BITS{slot_from_group[1][k]}}) |
                       (group_list[2] & {LIST_BITS{slot_from_group[2][k]}}) |
                       (group_list[3] & {LIST_BITS{slot_from_group[3][k]}}) |
                       (slot_list[k]  & {LIST_BITS{slot_keep[k]}});
+      slot_early[k] = slot_from_enter[k] ? s2_list : slot_stay[k];
     end
   end
 
@@ -703,8 +796,8 @@ module opp_arrival_store
           slot_state[k] <= enter_touched ? SLOT_PENDING : SLOT_EMPTY;
       end else if ((cap_valid[0] & (cap_slot[0] == 2'(k))) | (cap_valid[1] & (cap_slot[1] == 2'(k)))) begin
         slot_state[k] <= SLOT_FILLED;
-      end else if ((fill1_go & (fill1_index != 3'd4) & (fill1_slot == 2'(k))) |
-                   (fill2_go & (fill2_index != 3'd4) & (fill2_slot == 2'(k)))) begin
+      end else if ((fill1_go & !fill1_pick[4] & (fill1_slot == 2'(k))) |
+                   (fill2_go & !fill2_pick[4] & (fill2_slot == 2'(k)))) begin
         slot_state[k] <= SLOT_FILLING;
       end
     end
@@ -712,7 +805,7 @@ module opp_arrival_store
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (!(!rst_n | flush) & !slot_from_s1[k] & !slot_from_s2[k] & slot_entering[k])
+      if (slot_entering[k])
         slot_loc[k] <= enter_loc;
     end
   end
@@ -734,26 +827,37 @@ module opp_arrival_store
   // ------------------------------------------------------------------------
   // The entries of the S0 target and of src_pos + 5 are read a cycle early
   // and kept current with the table updates of each cycle, so no table read
-  // stands in front of the bank enables.
+  // stands in front of the bank enables. The entry of the segment end is
+  // kept in a register as well, so the clamp of a lane selects between two
+  // entries instead of addressing the table. That register may go stale
+  // when a block ends at the intake, but the flush that follows clears it
+  // before any lane of the next block is looked up.
   logic [7:0] ahead_pos;
   logic [8:0] look_next;
   logic [8:0] enter_next;
+  logic       end_touched;
+  logic [7:0] end_loc;
+  logic [8:0] end_next;
 
   assign ahead_pos = pos_ahead[6];
 
   always_comb begin
+    logic [8:0] lane_entry;
     logic [8:0] issue_entry;
     logic [8:0] hold_entry;
     logic [8:0] step_entry;
     logic [8:0] stay_entry;
 
-    issue_entry = {tab_touched[i_target], tab_loc[i_target]};
+    lane_entry  = {tab_touched[i_lane], tab_loc[i_lane]};
+    end_next    = {end_touched, end_loc};
     hold_entry  = {look_touched, look_loc};
     step_entry  = {tab_touched[ahead_pos], tab_loc[ahead_pos]};
     stay_entry  = {enter_touched, enter_loc};
 
-    if (s2_valid & (s2_target == i_target))
-      issue_entry = {result_touched, result_loc};
+    if (s2_valid & (s2_target == i_lane))
+      lane_entry = {result_touched, result_loc};
+    if (s2_valid & (s2_target == i_end))
+      end_next = {result_touched, result_loc};
     if (s2_valid & (s2_target == s0_target))
       hold_entry = {result_touched, result_loc};
     if (s2_valid & (s2_target == ahead_pos))
@@ -762,8 +866,10 @@ module opp_arrival_store
       stay_entry = {result_touched, result_loc};
 
     for (int i = 0; i < 2; i++) begin
-      if (cap_valid[i] & (cap_pos[i] == i_target))
-        issue_entry[8] = 1'b0;
+      if (cap_valid[i] & (cap_pos[i] == i_lane))
+        lane_entry[8] = 1'b0;
+      if (cap_valid[i] & (cap_pos[i] == i_end))
+        end_next[8] = 1'b0;
       if (cap_valid[i] & (cap_pos[i] == s0_target))
         hold_entry[8] = 1'b0;
       if (cap_valid[i] & (cap_pos[i] == ahead_pos))
@@ -772,20 +878,24 @@ module opp_arrival_store
         stay_entry[8] = 1'b0;
     end
 
-    look_next  = s0_accept ? issue_entry : hold_entry;
-    enter_next = advance ? step_entry : stay_entry;
+    issue_entry = i_clamp ? end_next : lane_entry;
+    look_next   = s0_accept ? issue_entry : hold_entry;
+    enter_next  = advance ? step_entry : stay_entry;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n | flush) begin
       look_touched  <= 1'b0;
       enter_touched <= 1'b0;
+      end_touched   <= 1'b0;
     end else begin
       look_touched  <= look_next[8];
       enter_touched <= enter_next[8];
+      end_touched   <= end_next[8];
     end
     look_loc  <= look_next[7:0];
     enter_loc <= enter_next[7:0];
+    end_loc   <= end_next[7:0];
   end
 
   // ------------------------------------------------------------------------
@@ -815,18 +925,20 @@ module opp_arrival_store
   // ------------------------------------------------------------------------
   // Free rows
   // ------------------------------------------------------------------------
+  // The count is formed from the released rows first and the taken row
+  // last, because the write-back group comes late. available is kept in
+  // its own register for the same reason, so the stall needs no compare.
   always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
       logic [63:0] taken;
       logic [63:0] released;
+      logic        take;
       logic [6:0]  count;
       taken    = '0;
       released = '0;
       count    = free_count[g];
-      if (result_touched & (wb_group == 2'(g))) begin
-        taken[wb_row] = 1'b1;
-        count         = count - 7'd1;
-      end
+      take     = result_touched & (wb_group == 2'(g));
+      taken[wb_row] = take;
       if (s2_valid & s2_old_touched & (s2_old_loc[7:6] == 2'(g))) begin
         released[s2_old_loc[5:0]] = 1'b1;
         count                     = count + 7'd1;
@@ -840,9 +952,11 @@ module opp_arrival_store
       if (!rst_n | flush) begin
         free_map[g]   <= '1;
         free_count[g] <= 7'd64;
+        available[g]  <= 1'b1;
       end else begin
         free_map[g]   <= (free_map[g] & ~taken) | released;
-        free_count[g] <= count;
+        free_count[g] <= take ? count - 7'd1 : count;
+        available[g]  <= take ? (count != 7'd1) : (count != 7'd0);
       end
     end
   end
@@ -851,13 +965,13 @@ module opp_arrival_store
   // Literal merge input
   // ------------------------------------------------------------------------
   // The slot of src_pos + 1 is kept one-hot in registers, one copy per
-  // record and one for the ready flag, so neither the select of the window
-  // list nor the stall hangs on src_pos.
-  logic [3:0] next_pick [5];
+  // record, one for the ready flag and one for the fill order, so neither
+  // the select of the window list, the stall nor the fill choice hangs on
+  // src_pos.
   logic [3:0] slot_ready;
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 5; r++) begin
+    for (int r = 0; r < 6; r++) begin
       if (!rst_n)
         next_pick[r] <= 4'b0010;
       else if (advance)

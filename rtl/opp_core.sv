@@ -123,8 +123,10 @@ module opp_core
   logic        i_clamp;
   logic [5:0]  i_room_code;
   logic [4:0]  i_offset_code;
-  logic [7:0]  i_target;
+  logic [7:0]  i_lane_target;
+  logic [7:0]  i_end_position;
   logic        i_accept;
+  logic        i_lane_ok;
   logic        intake_empty;
   logic        s0_go;
   logic        s0_valid;
@@ -151,8 +153,10 @@ module opp_core
     .i_clamp           (i_clamp),
     .i_room_code       (i_room_code),
     .i_offset_code     (i_offset_code),
-    .i_target          (i_target),
+    .i_lane_target     (i_lane_target),
+    .i_end_position    (i_end_position),
     .i_accept          (i_accept),
+    .i_lane_ok         (i_lane_ok),
     .malformed_seen    (malformed_seen),
     .pricing_open_next (pricing_open_next),
     .s0_go             (s0_go),
@@ -170,8 +174,9 @@ module opp_core
   // ------------------------------------------------------------------------
   // Pricing, stages I and S0
   // ------------------------------------------------------------------------
-  list_t       source;
-  list_t       s1_fresh;
+  list_t           source;
+  code_list_t      source_codes;
+  list_t           s1_fresh;
   logic [15:0] lit_price;
 
   opp_pricing u_pricing (
@@ -195,6 +200,7 @@ module opp_core
     .i_room_code   (i_room_code),
     .i_offset_code (i_offset_code),
     .source        (source),
+    .source_codes  (source_codes),
     .s0_lane       (s0_lane),
     .s0_offset     (s0_offset),
     .s0_length     (s0_length),
@@ -252,13 +258,16 @@ module opp_core
     .src_pos     (src_pos),
     .advance     (advance),
     .flush       (flush),
-    .i_target    (i_target),
+    .i_lane      (i_lane_target),
+    .i_end       (i_end_position),
+    .i_clamp     (i_clamp),
+    .i_lane_ok   (i_lane_ok),
     .s0_accept   (i_accept),
     .s0_lane     (s0_lane),
     .s0_near     (s0_near),
     .s0_target   (s0_target),
     .s0_go       (s0_go),
-    .s0_closing  (s0_valid & s0_final & !early_stall),
+    .s0_ending   (s0_valid & s0_final),
     .early_stall (early_stall),
     .norow_stall (norow_stall),
     .next_ready  (next_ready),
@@ -277,8 +286,9 @@ module opp_core
   // ------------------------------------------------------------------------
   // Literal merge and source list
   // ------------------------------------------------------------------------
-  list_t        final_list;
-  logic [127:0] final_trace;
+  list_t           final_list;
+  code_list_t      final_codes;
+  logic [127:0]    final_trace;
   list_t        block_start;
   list_t        rebased;
 
@@ -287,6 +297,7 @@ module opp_core
     .source (source),
     .price  (lit_price),
     .merged (final_list),
+    .codes  (final_codes),
     .trace  (final_trace)
   );
 
@@ -306,32 +317,36 @@ module opp_core
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      source      <= block_start;
-      src_pos     <= '0;
-      src_rel     <= '0;
-      rel_last    <= 1'b0;
-      trace_store <= 1'b0;
-      seg_r0      <= '0;
-      mid_block   <= 1'b0;
+      source       <= block_start;
+      source_codes <= '0;
+      src_pos      <= '0;
+      src_rel      <= '0;
+      rel_last     <= 1'b0;
+      trace_store  <= 1'b0;
+      seg_r0       <= '0;
+      mid_block    <= 1'b0;
     end else if (advance) begin
-      src_pos   <= src_pos + 8'd1;
-      mid_block <= !(at_end & s0_last);
+      src_pos      <= src_pos + 8'd1;
+      mid_block    <= !(at_end & s0_last);
       if (at_end)
         trace_store <= !trace_store;
       if (at_end & s0_last) begin
-        source   <= block_start;
-        src_rel  <= '0;
-        rel_last <= 1'b0;
-        seg_r0   <= '0;
+        source       <= block_start;
+        source_codes <= '0;
+        src_rel      <= '0;
+        rel_last     <= 1'b0;
+        seg_r0       <= '0;
       end else if (at_end) begin
-        source   <= rebased;
-        src_rel  <= src_rel + 8'd1;
-        rel_last <= (src_rel == 8'd254);
-        seg_r0   <= final_list[0].litrun;
+        source       <= rebased;
+        source_codes <= {18'd0, final_codes[0]};
+        src_rel      <= src_rel + 8'd1;
+        rel_last     <= (src_rel == 8'd254);
+        seg_r0       <= final_list[0].litrun;
       end else begin
-        source   <= final_list;
-        src_rel  <= src_rel + 8'd1;
-        rel_last <= (src_rel == 8'd254);
+        source       <= final_list;
+        source_codes <= final_codes;
+        src_rel      <= src_rel + 8'd1;
+        rel_last     <= (src_rel == 8'd254);
       end
     end
   end

@@ -23,8 +23,10 @@ module opp_intake
   output logic         i_clamp,
   output logic [5:0]   i_room_code,
   output logic [4:0]   i_offset_code,
-  output logic [7:0]   i_target,
+  output logic [7:0]   i_lane_target,
+  output logic [7:0]   i_end_position,
   output logic         i_accept,
+  output logic         i_lane_ok,
   output logic         malformed_seen,
   output logic         pricing_open_next,
 
@@ -138,10 +140,14 @@ module opp_intake
 
   // The fields of the lane in stage I are kept in lane_fields, loaded with
   // the next lane of the head or the first lane of a new head, so the wide
-  // lane select stays out of stage I. lane_target is its unclamped target.
+  // lane select stays out of stage I. lane_target is its unclamped target,
+  // and lane_clamp tells whether it passes the segment end.
   logic [7:0]  position;
   logic [39:0] lane_fields;
   logic [7:0]  lane_target;
+  logic        lane_clamp;
+  logic [8:0]  room;
+  logic [8:0]  room_next;
   logic [39:0] head_next_lane;
   logic [39:0] tail_first_lane;
   logic [39:0] cand_first_lane;
@@ -170,12 +176,15 @@ module opp_intake
     if (pop) begin
       lane_fields <= tail_valid ? tail_first_lane : cand_first_lane;
       lane_target <= position + 8'd1 + (tail_valid ? tail_first_lane[28:21] : cand_first_lane[28:21]);
+      lane_clamp  <= ({1'b0, tail_valid ? tail_first_lane[28:21] : cand_first_lane[28:21]} > room_next);
     end else if (i_advance) begin
       lane_fields <= head_next_lane;
       lane_target <= position + head_next_lane[28:21];
+      lane_clamp  <= ({1'b0, head_next_lane[28:21]} > room);
     end else if (push & !head_valid) begin
       lane_fields <= cand_first_lane;
       lane_target <= position + cand_first_lane[28:21];
+      lane_clamp  <= ({1'b0, cand_first_lane[28:21]} > room);
     end
   end
 
@@ -203,24 +212,26 @@ module opp_intake
   // room is the distance to the segment end at end_position, 256 down to
   // 1, and room_code the match length code of a lane clamped to it.
   logic [7:0] end_position;
-  logic [8:0] room;
-  logic [8:0] room_next;
   logic [5:0] room_code;
   logic       clamp;
   logic [7:0] clamped;
+  logic [7:0] target;
   logic       malformed;
   logic       lane_ok;
 
-  assign malformed     = has_lane & ((length == 8'd1) | (length == 8'd2) | (offset == '0));
-  assign clamp         = ({1'b0, length} > room);
-  assign clamped       = clamp ? room[7:0] : length;
-  assign lane_ok       = has_lane & !malformed & !last & (clamped >= 8'd3);
-  assign i_ml_code     = length_code;
-  assign i_clamp       = clamp;
-  assign i_room_code   = room_code;
-  assign i_offset_code = offset_code;
-  assign i_target      = clamp ? end_position : lane_target;
-  assign i_accept      = accept;
+  assign malformed      = has_lane & ((length == 8'd1) | (length == 8'd2) | (offset == '0));
+  assign clamp          = lane_clamp;
+  assign clamped        = clamp ? room[7:0] : length;
+  assign lane_ok        = has_lane & !malformed & !last & (clamped >= 8'd3);
+  assign i_ml_code      = length_code;
+  assign i_clamp        = clamp;
+  assign i_room_code    = room_code;
+  assign i_offset_code  = offset_code;
+  assign i_lane_target  = lane_target;
+  assign i_end_position = end_position;
+  assign target         = clamp ? end_position : lane_target;
+  assign i_accept       = accept;
+  assign i_lane_ok      = head_valid & lane_ok;
 
   assign malformed_seen = i_advance & malformed;
 
@@ -268,7 +279,7 @@ module opp_intake
       s0_last  <= 1'b0;
     end else if (accept) begin
       s0_valid <= head_valid;
-      s0_lane  <= head_valid & lane_ok;
+      s0_lane  <= i_lane_ok;
       s0_final <= i_final;
       s0_last  <= last;
     end
@@ -277,7 +288,7 @@ module opp_intake
   always_ff @(posedge clk) begin
     if (i_advance) begin
       s0_near   <= (clamped <= 8'd4);
-      s0_target <= i_target;
+      s0_target <= target;
       s0_offset <= offset;
       s0_length <= clamped;
     end

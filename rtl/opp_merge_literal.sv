@@ -10,6 +10,7 @@ module opp_merge_literal
   input  list_t        source,
   input  logic [15:0]  price,
   output list_t        merged,
+  output code_list_t   codes,
   output logic [127:0] trace
 );
 
@@ -96,13 +97,19 @@ module opp_merge_literal
   end
 
   // ------------------------------------------------------------------------
-  // Trace entries of all eight records
+  // Trace entries and literal length codes of all eight records
   // ------------------------------------------------------------------------
+  // The codes travel with the records into the source list, so pricing in
+  // S0 starts from a registered code.
   logic [31:0] stored_entry [4];
   logic [31:0] fresh_entry  [4];
+  logic [5:0]  stored_code  [4];
+  logic [5:0]  fresh_code   [4];
 
   always_comb begin
     for (int x = 0; x < 4; x++) begin
+      stored_code[x]  = ll_code(stored[x].litrun);
+      fresh_code[x]   = ll_code(fresh[x].litrun);
       stored_entry[x] = trace_entry(stored[x].valid, stored[x].mlen, stored[x].link,
                                     stored[x].rep0, stored[x].litrun);
       fresh_entry[x]  = {1'b0, 11'd0, fresh[x].link, fresh[x].litrun} & {32{fresh[x].valid}};
@@ -115,10 +122,13 @@ module opp_merge_literal
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       merged[k]            = '0;
+      codes[k]             = '0;
       trace[32 * k +: 32]  = '0;
       for (int x = 0; x < 4; x++) begin
         merged[k]           = merged[k] | (stored[x] & {RECORD_BITS{stored_place[x][k]}});
         merged[k]           = merged[k] | (fresh[x] & {RECORD_BITS{fresh_place[x][k]}});
+        codes[k]            = codes[k] | (stored_code[x] & {6{stored_place[x][k]}});
+        codes[k]            = codes[k] | (fresh_code[x] & {6{fresh_place[x][k]}});
         trace[32 * k +: 32] = trace[32 * k +: 32] | (stored_entry[x] & {32{stored_place[x][k]}});
         trace[32 * k +: 32] = trace[32 * k +: 32] | (fresh_entry[x] & {32{fresh_place[x][k]}});
       end

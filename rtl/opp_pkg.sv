@@ -22,6 +22,9 @@ package opp_pkg;
 
   typedef arrival_t [3:0] list_t;
 
+  // literal length codes of the four records of a list
+  typedef logic [3:0][5:0] code_list_t;
+
   localparam int RECORD_BITS = 116;
   localparam int LIST_BITS   = 4 * RECORD_BITS;
 

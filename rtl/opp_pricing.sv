@@ -32,6 +32,7 @@ module opp_pricing
 
   // stage S0
   input  list_t       source,
+  input  code_list_t  source_codes,
   input  logic        s0_lane,
   input  logic [20:0] s0_offset,
   input  logic [7:0]  s0_length,
@@ -117,18 +118,16 @@ module opp_pricing
   // ------------------------------------------------------------------------
   // Stage I: match length and offset prices
   // ------------------------------------------------------------------------
-  logic [11:0]         ml_table [ML_CODES];
-  logic [11:0]         of_table [OF_CODES];
-  logic [ML_CODES-1:0] lane_hot;
-  logic [ML_CODES-1:0] room_hot;
-  logic [OF_CODES-1:0] offset_hot;
+  logic [11:0]         rep1_entry;
+  logic [11:0]         rep23_entry;
+  logic [ML_CODES-1:0] lane_hot [2];
+  logic [ML_CODES-1:0] room_hot [2];
+  logic [OF_CODES-1:0] offset_hot [2];
   logic [11:0]         lane_entry;
   logic [11:0]         room_entry;
   logic [11:0]         offset_entry;
-  logic [13:0]         lane_price;
-  logic [13:0]         room_price;
-  logic [13:0]         match_price;
-  logic [13:0]         new_offset_price;
+  logic [11:0]         match_entry;
+  logic [2:0]          match_bits;
   logic [13:0]         mo_new;
   logic [13:0]         mo_rep1;
   logic [13:0]         mo_rep23;
@@ -136,36 +135,42 @@ module opp_pricing
   // The codes come from the intake, worked out before the lane is chosen.
   // The tables are read through one-hot selects, and the price of a lane
   // clamped to the segment end is looked up beside that of the lane, so
-  // neither the wide select nor the clamp waits for the other.
+  // neither the wide select nor the clamp waits for the other. The buffer
+  // is folded into the one-hot selects, so active drives the selects only
+  // and not every table bit.
   always_comb begin
-    for (int c = 0; c < ML_CODES; c++) begin
-      ml_table[c] = mlt[active][c];
-      lane_hot[c] = (i_ml_code == 6'(c));
-      room_hot[c] = (i_room_code == 6'(c));
+    for (int b = 0; b < 2; b++) begin
+      for (int c = 0; c < ML_CODES; c++) begin
+        lane_hot[b][c] = (i_ml_code == 6'(c)) & (active == 1'(b));
+        room_hot[b][c] = (i_room_code == 6'(c)) & (active == 1'(b));
+      end
+      for (int c = 0; c < OF_CODES; c++)
+        offset_hot[b][c] = (i_offset_code == 5'(c)) & (active == 1'(b));
     end
-    for (int c = 0; c < OF_CODES; c++) begin
-      of_table[c]   = oft[active][c];
-      offset_hot[c] = (i_offset_code == 5'(c));
-    end
+    rep1_entry  = oft[active][0];
+    rep23_entry = oft[active][1];
 
     lane_entry   = '0;
     room_entry   = '0;
     offset_entry = '0;
-    for (int c = 0; c < ML_CODES; c++) begin
-      lane_entry = lane_entry | (ml_table[c] & {12{lane_hot[c]}});
-      room_entry = room_entry | (ml_table[c] & {12{room_hot[c]}});
+    for (int b = 0; b < 2; b++) begin
+      for (int c = 0; c < ML_CODES; c++) begin
+        lane_entry = lane_entry | (mlt[b][c] & {12{lane_hot[b][c]}});
+        room_entry = room_entry | (mlt[b][c] & {12{room_hot[b][c]}});
+      end
+      for (int c = 0; c < OF_CODES; c++)
+        offset_entry = offset_entry | (oft[b][c] & {12{offset_hot[b][c]}});
     end
-    for (int c = 0; c < OF_CODES; c++)
-      offset_entry = offset_entry | (of_table[c] & {12{offset_hot[c]}});
   end
 
-  assign lane_price       = {2'd0, lane_entry} + {3'd0, ml_bits(i_ml_code), 8'd0};
-  assign room_price       = {2'd0, room_entry} + {3'd0, ml_bits(i_room_code), 8'd0};
-  assign match_price      = i_clamp ? room_price : lane_price;
-  assign new_offset_price = {2'd0, offset_entry} + {1'b0, i_offset_code, 8'd0};
-  assign mo_new           = match_price + new_offset_price;
-  assign mo_rep1          = match_price + {2'd0, of_table[0]};
-  assign mo_rep23         = match_price + {2'd0, of_table[1]} + 14'd256;
+  // Each sum is written as one expression, so synthesis builds a single
+  // carry-save tree with the extra bits as their own operand.
+  assign match_entry      = i_clamp ? room_entry : lane_entry;
+  assign match_bits       = i_clamp ? ml_bits(i_room_code) : ml_bits(i_ml_code);
+  assign mo_new           = {2'd0, match_entry} + {3'd0, match_bits, 8'd0} +
+                            {2'd0, offset_entry} + {1'b0, i_offset_code, 8'd0};
+  assign mo_rep1          = {2'd0, match_entry} + {3'd0, match_bits, 8'd0} + {2'd0, rep1_entry};
+  assign mo_rep23         = {2'd0, match_entry} + {3'd0, match_bits, 8'd0} + {2'd0, rep23_entry} + 14'd256;
 
   // ------------------------------------------------------------------------
   // Stage S0 registers
@@ -213,28 +218,22 @@ module opp_pricing
   // Stage S0: new arrivals of the lane
   // ------------------------------------------------------------------------
   list_t       fresh;
-  logic [11:0] ll_table [LL_CODES];
-
-  always_comb begin
-    for (int c = 0; c < LL_CODES; c++)
-      ll_table[c] = llt[s0_buffer][c];
-  end
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       logic [5:0]  code;
       logic [11:0] ll_entry;
-      logic [12:0] ll_price;
       logic [13:0] mo;
       logic        rep0_hit;
       logic        rep1_hit;
       logic        rep2_hit;
 
-      code     = ll_code(source[j].litrun);
+      code     = source_codes[j];
       ll_entry = '0;
-      for (int c = 0; c < LL_CODES; c++)
-        ll_entry = ll_entry | (ll_table[c] & {12{code == 6'(c)}});
-      ll_price = {1'b0, ll_entry} + {ll_bits(code), 8'd0};
+      for (int b = 0; b < 2; b++) begin
+        for (int c = 0; c < LL_CODES; c++)
+          ll_entry = ll_entry | (llt[b][c] & {12{(code == 6'(c)) & (s0_buffer == 1'(b))}});
+      end
       rep0_hit = (s0_offset == source[j].rep0);
       rep1_hit = (s0_offset == source[j].rep1);
       rep2_hit = (s0_offset == source[j].rep2);
@@ -247,7 +246,7 @@ module opp_pricing
         mo = s0_mo_new;
 
       fresh[j].valid  = source[j].valid & s0_lane;
-      fresh[j].cost   = source[j].cost + {11'd0, ll_price} + {10'd0, mo};
+      fresh[j].cost   = source[j].cost + {12'd0, ll_entry} + {11'd0, ll_bits(code), 8'd0} + {10'd0, mo};
       fresh[j].litrun = '0;
       fresh[j].mlen   = s0_length;
       fresh[j].link   = 2'(j);

@@ -10,8 +10,8 @@ module opp_slice_tb;
   // ------------------------------------------------------------------------
   // Constants
   // ------------------------------------------------------------------------
-  localparam int MAX_CANDS    = 2048;
-  localparam int MAX_SEQS     = 512;
+  localparam int MAX_CANDS    = 24576;
+  localparam int MAX_SEQS     = 1024;
   localparam int MAX_PROGRAM  = 512;
   localparam int MAX_PHASES   = 8;
   localparam int RING_WINDOW  = 4;
@@ -34,6 +34,7 @@ module opp_slice_tb;
 
   localparam logic [7:0] MARK_HOLD   = 8'h01;
   localparam logic [7:0] MARK_REPORT = 8'h02;
+  localparam logic [7:0] MARK_EXACT  = 8'h04;
 
   // ------------------------------------------------------------------------
   // Ports of the slice
@@ -148,10 +149,30 @@ module opp_slice_tb;
   // ------------------------------------------------------------------------
   // Case files
   // ------------------------------------------------------------------------
-  logic [159:0] cands    [0:MAX_CANDS];
+  localparam int PRICE_SETS = 5;
+  localparam int SET_A      = 0;
+  localparam int SET_B      = 1;
+  localparam int SET_C      = 2;
+  localparam int SET_D      = 3;
+  localparam int SET_E      = 4;
+
+  logic [175:0] cands    [0:MAX_CANDS];
   logic [55:0]  seqs     [0:MAX_SEQS];
   logic [27:0]  prices_a [0:MAX_PROGRAM];
   logic [27:0]  prices_b [0:MAX_PROGRAM];
+  logic [27:0]  prices_c [0:MAX_PROGRAM];
+  logic [27:0]  prices_d [0:MAX_PROGRAM];
+  logic [27:0]  discards [0:MAX_PROGRAM];
+
+  function automatic logic [27:0] price_entry(input int set, input int index);
+    case (set)
+      SET_A:   return prices_a[index];
+      SET_B:   return prices_b[index];
+      SET_C:   return prices_c[index];
+      SET_D:   return prices_d[index];
+      default: return discards[index];
+    endcase
+  endfunction
 
   int cand_count;
   int seq_count;
@@ -176,17 +197,24 @@ module opp_slice_tb;
     for (int i = 0; i <= MAX_PROGRAM; i++) begin
       prices_a[i] = '0;
       prices_b[i] = '0;
+      prices_c[i] = '0;
+      prices_d[i] = '0;
+      discards[i] = '0;
     end
     $readmemh({base, "_cand.hex"}, cands);
     $readmemh({base, "_seq.hex"}, seqs);
     $readmemh("tests/cases/prices_a.hex", prices_a);
     $readmemh("tests/cases/prices_b.hex", prices_b);
+    $readmemh("tests/cases/prices_c.hex", prices_c);
+    $readmemh("tests/cases/prices_d.hex", prices_d);
+    $readmemh("tests/cases/discards.hex", discards);
     cand_count = int'(cands[0]);
     seq_count = int'(seqs[0]);
     if (cand_count == 0 || cand_count > MAX_CANDS || seq_count == 0 || seq_count > MAX_SEQS)
       fail($sformatf("case files of %s missing or too large", test));
-    if (prices_a[0] == 0 || prices_b[0] == 0)
-      fail("price files missing");
+    for (int set = 0; set < PRICE_SETS; set++)
+      if (price_entry(set, 0) == 0 || price_entry(set, 0) > MAX_PROGRAM)
+        fail("price files missing");
 
     for (int p = 0; p < MAX_PHASES; p++) begin
       phase_cand_first[p] = 0;
@@ -290,8 +318,8 @@ module opp_slice_tb;
   endfunction
 
   // Filler frames exercise forwarding: other hops, finished frames, and
-  // reads of unused addresses. Frames for other slices use every address,
-  // price buffers included, so a wrong hop decode corrupts the parse.
+  // reads and writes of unused addresses. Frames for other slices use every
+  // address, price buffers included, so a wrong hop decode corrupts the parse.
   function automatic ring_slot_t filler_frame();
     ring_slot_t slot;
     logic [1:0] status;
@@ -312,7 +340,7 @@ module opp_slice_tb;
       end
       default: begin
         slot.valid = 1'b1;
-        slot.data = frame(4'd0, 1'b0, FRAME_PENDING, unmapped_address(),
+        slot.data = frame(4'd0, 1'($urandom), FRAME_PENDING, unmapped_address(),
                           16'($urandom));
       end
     endcase
@@ -388,6 +416,10 @@ module opp_slice_tb;
         fail($sformatf("ring write %h left with status %0d", slot.data, ring_out_data[27:26]));
       if (ring_out_data[15:0] !== slot.data[15:0])
         fail($sformatf("ring write %h changed its data", slot.data));
+      // Writes to unused addresses are taken and ignored, busy channel or not
+      if (!slot.command && ring_out_data[27:26] != FRAME_DONE)
+        fail($sformatf("write to unused address %h left with status %0d",
+                       slot.data[25:16], ring_out_data[27:26]));
     end else begin
       if (ring_out_data[27:26] != FRAME_DONE)
         fail($sformatf("ring read %h left with status %0d", slot.data, ring_out_data[27:26]));
@@ -506,15 +538,15 @@ module opp_slice_tb;
     return address | 10'h080;
   endfunction
 
-  task automatic load_prices(input bit use_b, input bit buffer);
+  task automatic load_prices(input int set, input bit buffer);
     int count;
     int resets;
     logic [27:0] entry;
     do begin
       resets = ring_resets;
-      count = use_b ? int'(prices_b[0]) : int'(prices_a[0]);
+      count = int'(price_entry(set, 0));
       for (int i = 1; i <= count && !ring_abort; i++) begin
-        entry = use_b ? prices_b[i] : prices_a[i];
+        entry = price_entry(set, i);
         ring_write(price_address(entry[25:16], buffer), entry[15:0]);
       end
     end while (resets != ring_resets && !ring_abort);
@@ -571,7 +603,7 @@ module opp_slice_tb;
 
   // Every reserved bit is driven at random, because the parser ignores them.
   task automatic drive_phase(input int phase);
-    logic [159:0] word;
+    logic [175:0] word;
     int wait_cycles;
     driving = 1'b1;
     for (int i = phase_cand_first[phase]; i < phase_cand_end[phase]; i++) begin
@@ -586,17 +618,20 @@ module opp_slice_tb;
         wait (hold_release || drive_abort);
         hold_release = 1'b0;
       end
-      if (drive_abort) break;
-      @(negedge clk);
-      cand_valid = 1'b1;
-      cand_data = word[135:0];
-      cand_data[135:125] = 11'($urandom);
-      wait_cycles = 0;
-      forever begin
-        @(posedge clk);
-        if (cand_ready || drive_abort) break;
-        wait_cycles = wait_cycles + 1;
-        if (wait_cycles > 20000) fail($sformatf("transfer %0d never accepted", i));
+      for (int copy = 0; copy <= int'(word[175:160]) && !drive_abort; copy++) begin
+        @(negedge clk);
+        cand_valid = 1'b1;
+        cand_data = word[135:0];
+        cand_data[135:125] = 11'($urandom);
+        wait_cycles = 0;
+        forever begin
+          @(posedge clk);
+          if (cand_ready || drive_abort) break;
+          if (copy == 0 && (word[159:152] & MARK_EXACT) != 0)
+            fail($sformatf("transfer %0d not taken in the cycle it was offered", i));
+          wait_cycles = wait_cycles + 1;
+          if (wait_cycles > 20000) fail($sformatf("transfer %0d never accepted", i));
+        end
       end
       if (drive_abort) break;
       if ((word[159:152] & MARK_REPORT) != 0) mark_count = mark_count + 1;
@@ -654,6 +689,7 @@ module opp_slice_tb;
   always @(negedge clk) begin
     case (seq_mode)
       0: seq_ready <= 1'b1;
+      2: seq_ready <= 1'b0;
       default: begin
         if (seq_burst > 0) begin
           seq_burst = seq_burst - 1;
@@ -820,8 +856,8 @@ module opp_slice_tb;
     if (!request) wait_power_up(18, 60);
   endtask
 
-  task automatic load_and_select(input bit use_b, input bit buffer);
-    load_prices(use_b, buffer);
+  task automatic load_and_select(input int set, input bit buffer);
+    load_prices(set, buffer);
     select(buffer);
   endtask
 
@@ -855,7 +891,7 @@ module opp_slice_tb;
   task automatic run_throughput(input bit figure, input int ready_mode,
                                 input bit filler, input bit bad_lanes);
     start_run(1'b0);
-    load_and_select(1'b0, 1'b1);
+    load_and_select(SET_A, 1'b1);
     expect_status(ALL_BITS, 6'b000011, "prices loaded");
     ring_filler = filler;
     seq_mode = ready_mode;
@@ -872,7 +908,7 @@ module opp_slice_tb;
 
   task automatic run_blocks();
     start_run(1'b0);
-    load_and_select(1'b0, 1'b1);
+    load_and_select(SET_A, 1'b1);
     ring_filler = 1'b1;
     seq_mode = 1;
     run_phase(1, 100000);
@@ -889,7 +925,7 @@ module opp_slice_tb;
   task automatic run_registers();
     logic [1:0] status;
     start_run(1'b0);
-    load_and_select(1'b0, 1'b1);
+    load_and_select(SET_A, 1'b1);
     ring_filler = 1'b1;
     seq_mode = 1;
     current_phase = 1;
@@ -897,7 +933,7 @@ module opp_slice_tb;
       drive_phase(1);
     join_none
 
-    load_prices(1'b1, 1'b0);
+    load_prices(SET_B, 1'b0);
     ring_write(10'h100, 16'h0000);
     expect_status(ALL_BITS, 6'b100011, "write to the active buffer");
     ring_write(ADDR_SELECT, 16'h0000);
@@ -905,6 +941,12 @@ module opp_slice_tb;
     ring_write_once(price_address(10'h200, 1'b1), prices_a[1 + 12][15:0], status);
     if (status != FRAME_REFUSED)
       fail("write accepted while the SELECT was held");
+    ring_write_once(10'h3A5, 16'h0001, status);
+    if (status != FRAME_DONE)
+      fail("write to an unused address refused while the SELECT was held");
+    ring_write_once(10'h2F0, 16'h0FFF, status);
+    if (status != FRAME_DONE)
+      fail("write to an unused address refused while the SELECT was held");
     hold_release = 1'b1;
     wait_phase(1, 100000);
     expect_status(ALL_BITS, 6'b100001, "SELECT carried out at the block end");
@@ -924,7 +966,7 @@ module opp_slice_tb;
   task automatic run_reset();
     logic [27:0] entry;
     start_run(1'b0);
-    load_and_select(1'b0, 1'b1);
+    load_and_select(SET_A, 1'b1);
     ring_filler = 1'b1;
     seq_mode = 1;
 
@@ -947,7 +989,7 @@ module opp_slice_tb;
       begin
         wait_power_up(18, 60);
         expect_status(ALL_BITS, 6'b000000, "after the core reset");
-        load_and_select(1'b0, 1'b1);
+        load_and_select(SET_A, 1'b1);
       end
     join_any
     wait_phase(2, 100000);
@@ -958,7 +1000,7 @@ module opp_slice_tb;
       drive_phase(3);
     join_none
     fork
-      load_and_select(1'b1, 1'b0);
+      load_and_select(SET_B, 1'b0);
       begin
         wait (mark_count == 2);
         ring_filler_percent = 100;
@@ -975,8 +1017,22 @@ module opp_slice_tb;
     both_resets();
     wait_power_up(18, 60);
     expect_status(ALL_BITS, 6'b000000, "after both resets");
-    load_and_select(1'b0, 1'b1);
+    load_and_select(SET_A, 1'b1);
     run_phase(4, 100000);
+
+    // core reset with sequences held in the parser, which the clamps must
+    // keep from the port until power-up
+    current_phase = 5;
+    seq_mode = 2;
+    fork
+      drive_phase(5);
+    join_none
+    wait (mark_count == 3);
+    repeat (40) @(negedge clk);
+    core_reset(4);
+    abandon_phase(5);
+    seq_mode = 1;
+    wait_power_up(18, 60);
     finish_run();
   endtask
 
@@ -1017,7 +1073,16 @@ module opp_slice_tb;
       expect_status(6'b001111, 6'b000011, $sformatf("ring reset at %0d", offset));
     end
 
-    load_and_select(1'b0, 1'b0);
+    // A write that follows a done write at every ring offset is either
+    // refused or carried out, never lost.
+    for (int offset = 0; offset < 8; offset++) begin
+      select(1'b0);
+      ring_idle(offset);
+      select(1'b1);
+      expect_status(6'b000110, 6'b000010, $sformatf("SELECT %0d cycles after a SELECT", offset));
+    end
+
+    load_and_select(SET_A, 1'b0);
     price_check_on = 1'b1;
     ring_filler = 1'b1;
     run_phase(1, 100000);
@@ -1057,7 +1122,7 @@ module opp_slice_tb;
     power_request(1'b0);
     wait_power_up(18, 60);
     expect_status(6'b001100, 6'b000000, "held write carried out");
-    load_and_select(1'b0, 1'b1);
+    load_and_select(SET_A, 1'b1);
     wait_phase(1, 100000);
 
     // power-down request in mid-block, with ring writes in flight
@@ -1067,7 +1132,7 @@ module opp_slice_tb;
       drive_phase(2);
     join_none
     fork
-      load_prices(1'b1, 1'b0);
+      load_prices(SET_B, 1'b0);
       begin
         wait (mark_count == 1);
         power_request(1'b1);
@@ -1084,8 +1149,34 @@ module opp_slice_tb;
 
     power_request(1'b0);
     wait_power_up(18, 60);
-    load_and_select(1'b0, 1'b1);
+    load_and_select(SET_A, 1'b1);
     run_phase(3, 100000);
+    finish_run();
+  endtask
+
+  // Code prices decide the parse of every phase. Phase 2 shows discarded
+  // LLT writes to the active buffer, and phase 3 runs on buffer 0 after a
+  // SELECT and a CLEAR, whose payloads must not reach the code tables.
+  task automatic run_prices();
+    start_run(1'b0);
+    load_and_select(SET_C, 1'b1);
+    expect_status(ALL_BITS, 6'b000011, "prices loaded");
+    ring_filler = 1'b1;
+    run_phase(1, 400000);
+
+    load_prices(SET_E, 1'b1);
+    expect_status(ALL_BITS, 6'b100011, "LLT write to the active buffer");
+    seq_mode = 1;
+    run_phase(2, 100000);
+    ring_write(ADDR_CLEAR, 16'h0002);
+    expect_status(ALL_BITS, 6'b000011, "after CLEAR");
+
+    load_and_select(SET_D, 1'b0);
+    ring_write(ADDR_CLEAR, 16'h0003);
+    expect_status(ALL_BITS, 6'b000001, "buffer 0 selected");
+    run_phase(3, 100000);
+    seq_mode = 0;
+    expect_status(ALL_BITS, 6'b000001, "after traffic on buffer 0");
     finish_run();
   endtask
 
@@ -1172,9 +1263,10 @@ module opp_slice_tb;
         bus_invert = 1'b1;
         run_throughput(1'b1, 0, 1'b0, 1'b0);
       end
-      "lanes1", "lanes2", "residue", "mixed", "alloc":
+      "lanes", "residue", "mixed", "alloc":
         run_throughput(1'b1, 0, 1'b1, 1'b0);
       "literals":  run_throughput(1'b0, 1, 1'b1, 1'b0);
+      "prices":    run_prices();
       "blocks":    run_blocks();
       "registers": run_registers();
       "reset":     run_reset();

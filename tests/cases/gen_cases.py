@@ -10,19 +10,23 @@ Run from any folder: python3 tests/cases/gen_cases.py
 Files written next to this script, all readable by $readmemh, each with
 its entry count as the first value:
 
-    prices_a.hex, prices_b.hex   ring writes of one price buffer, buffer 0
+    prices_a.hex to prices_d.hex ring writes of one price buffer, buffer 0
                                  addresses, {address[9:0], data[15:0]}
-    RUN_cand.hex                 {mark[7:0], phase[7:0], gap[7:0], cand_data}
+    RUN_cand.hex                 {repeat[15:0], mark[7:0], phase[7:0],
+                                  gap[7:0], cand_data}
     RUN_seq.hex                  {phase[7:0], seq_data}
 
 The gap is the number of cycles with cand_valid low before the transfer is
-offered. Mark bit 0 holds the transfer until the testbench releases it, and
-mark bit 1 reports its acceptance to the testbench scenario.
+offered, and the transfer is offered 1 + repeat times in a row. Mark bit 0
+holds the transfer until the testbench releases it, mark bit 1 reports its
+acceptance to the testbench scenario, and mark bit 2 requires it to be
+accepted in the first cycle it is offered.
 """
 
 import os
 import random
 import sys
+from collections import Counter
 from dataclasses import dataclass, field
 from typing import List
 
@@ -41,6 +45,7 @@ ALPHABET = [0x00, 0xFF, 0x5A, 0xA5, 0x3C, 0xC3, 0x0F, 0xF0,
 
 MARK_HOLD = 1
 MARK_REPORT = 2
+MARK_EXACT = 4
 
 
 def make_prices(seed, literal_range, code_limit):
@@ -57,9 +62,43 @@ def make_prices(seed, literal_range, code_limit):
 PRICES_A = make_prices(101, (1200, 2600), 3000)
 PRICES_B = make_prices(202, (150, 700), 4096)
 
+# Set C makes code prices decide: repeat offsets are cheap and new ones
+# dear, and LL codes 17 to 35 are dear, so a wrong code for a long run makes
+# its match cheaper. Byte 0xEE is the dearest literal and byte 0x11 the one
+# of the long runs.
+DEAR = 0xEE
+RUN_BYTE = 0x11
+FINE_BYTES = {0x21: 701, 0x22: 708, 0x23: 764, 0x24: 1212, 0x25: 37, 0x26: 150}
+
+
+def make_code_prices(seed):
+    rng = random.Random(seed)
+    lit = [0] * 256
+    for byte in ALPHABET:
+        lit[byte] = rng.choice((rng.randrange(300, 900), rng.randrange(900, 2500),
+                                rng.randrange(2500, 6000)))
+    lit[DEAR] = 0xFFFF
+    lit[RUN_BYTE] = 700
+    for byte, price in FINE_BYTES.items():
+        lit[byte] = price
+    ll = [rng.randrange(4096) for _ in range(model.LL_CODES)]
+    for code in range(17, model.LL_CODES):
+        ll[code] = rng.randrange(3600, 4096)
+    ml = [rng.randrange(4096) for _ in range(model.ML_CODES)]
+    of = [rng.randrange(0, 200), rng.randrange(200, 1200)]
+    of += [rng.randrange(1500, 4096) for _ in range(model.OF_CODES - 2)]
+    return model.Prices(lit, ll, ml, of)
+
+
+# Every bit of every ML code price is set in one of sets C and D
+PRICES_C = make_code_prices(5)
+PRICES_D = make_code_prices(6)
+PRICES_D.ml = [value ^ 0xFFF for value in PRICES_C.ml]
+PRICE_BYTES = ALPHABET + [DEAR, RUN_BYTE] + list(FINE_BYTES)
+
 
 def price_writes(prices):
-    writes = [(byte, prices.lit[byte]) for byte in ALPHABET]
+    writes = [(byte, prices.lit[byte]) for byte in PRICE_BYTES if prices.lit[byte]]
     writes += [(0x200 + code, value) for code, value in enumerate(prices.ll)]
     writes += [(0x224 + code, value) for code, value in enumerate(prices.ml)]
     writes += [(0x250 + code, value) for code, value in enumerate(prices.of)]
@@ -76,16 +115,25 @@ class Phase:
     transfers: List[model.Transfer] = field(default_factory=list)
     gaps: List[int] = field(default_factory=list)
     marks: List[int] = field(default_factory=list)
+    repeats: List[int] = field(default_factory=list)
 
-    def add(self, lanes, literal, last=False, gap=0, mark=0):
+    def add(self, lanes, literal, last=False, gap=0, mark=0, repeat=0):
         lanes = list(lanes) + [(0, 0)] * (model.LANES - len(lanes))
+        assert repeat == 0 or (not last and not any(lanes[i][1] for i in range(model.LANES)))
         self.transfers.append(model.Transfer(lanes, literal, last))
         self.gaps.append(gap)
         self.marks.append(mark)
+        self.repeats.append(repeat)
 
-    def expected(self):
-        block_prices = list(range(len(self.prices)))
-        return model.parse(self.transfers, self.prices, block_prices)
+    def stream(self):
+        for transfer, repeat in zip(self.transfers, self.repeats):
+            for _ in range(1 + repeat):
+                yield transfer
+
+    def expected(self, prices=None, observer=None):
+        prices = prices or self.prices
+        block_prices = list(range(len(prices)))
+        return model.parse(list(self.stream()), prices, block_prices, observer)
 
 
 class Offsets:
@@ -141,6 +189,307 @@ def random_block(phase, rng, offsets, size, lanes=(0, 4), gap=0.0,
         wait = rng.randrange(1, 4) if rng.random() < gap else 0
         phase.add(random_lanes(rng, offsets, count, short=short),
                   literal(rng), index == size - 1, wait)
+
+
+# --------------------------------------------------------------------------
+# Parse coverage
+# --------------------------------------------------------------------------
+class ParseEvents:
+    """Counts what the chosen parses use, segment by segment.
+
+    Events are the link of every match and literal entry that the walk
+    reads, the rank and merge slot of each step of a literal run that began
+    at arrival 2 or 3, and every set bit of the step operand (match length,
+    or literal run) of an entry after which the walk goes on, by trace
+    store and entry index.
+    """
+
+    def __init__(self, segments=0):
+        self.events = Counter()
+        self.segments = segments
+        self.top_cost = 0
+
+    def __call__(self, final, slots, start, end, block_end, reads):
+        store = self.segments % 2
+        self.segments += 1
+        for position, index, goes_on in reads:
+            entry = final[position][index]
+            self.top_cost = max(self.top_cost, entry.cost)
+            if entry.mlen:
+                self.events[("match_link", entry.link)] += 1
+                operand = entry.mlen
+            else:
+                self.events[("literal_link", entry.link)] += 1
+                operand = entry.litrun & 0x1FF
+                if entry.link >= 2:
+                    self.run_ranks(final, slots, start, position, index)
+            if goes_on:
+                for bit in range(9):
+                    if operand >> bit & 1:
+                        self.events[("operand", store, index, bit)] += 1
+
+    def run_ranks(self, final, slots, start, position, index):
+        steps = []
+        while position > start and slots[position][index] >= K_SLOTS:
+            slot = slots[position][index] - K_SLOTS
+            steps.append((position, index, slot))
+            if final[position - 1][slot].mlen:
+                break
+            position, index = position - 1, slot
+        # The last step of the run is read from its own trace word, so only
+        # the earlier ones pass their link through the source register.
+        for _, rank, slot in steps[1:]:
+            self.events[("run_rank", rank, slot)] += 1
+
+
+K_SLOTS = model.K
+
+WANTED = ([("match_link", i) for i in range(4)] +
+          [("literal_link", i) for i in range(4)] +
+          [("run_rank", 2, 2), ("run_rank", 3, 2)] +
+          [("operand", store, index, bit) for store in range(2)
+           for index in range(4) for bit in range(8)])
+
+
+# --------------------------------------------------------------------------
+# Code price blocks
+# --------------------------------------------------------------------------
+def draw_length(rng):
+    pick = rng.random()
+    if pick < 0.6:
+        return rng.randrange(3, 16)
+    if pick < 0.85:
+        return rng.randrange(16, 64)
+    return rng.randrange(64, 200)
+
+
+def fan_block(phase, rng, prices, size):
+    """Fans of lanes with new offsets reach one target, and a later lane
+    repeats the offset of one of them, mostly a dear one, so matches and
+    literal runs start from every arrival index."""
+    pending = {}
+    for position in range(size):
+        lanes = pending.pop(position, [])
+        if not lanes and rng.random() < 0.12:
+            length = draw_length(rng)
+            offsets = [rng.randrange(1 << rng.randrange(8, 20), 1 << 20)
+                       for _ in range(rng.randrange(2, 5))]
+            lanes = [(offset, length) for offset in offsets]
+            pick = rng.random()
+            run = (0 if pick < 0.3 else rng.randrange(1, 16) if pick < 0.7
+                   else rng.randrange(16, 200))
+            offsets.sort(key=lambda offset: model.of_price(prices, offset + 3))
+            chosen = offsets[min(len(offsets) - 1,
+                                 int(rng.random() ** 0.5 * len(offsets)))]
+            pending.setdefault(position + length + run, []).append(
+                (chosen, draw_length(rng)))
+            # a cheap match inside the run moves the chosen arrival down
+            if run >= 6 and rng.random() < 0.5:
+                inside = position + length + rng.randrange(0, run - 4)
+                pending.setdefault(inside, []).append((offsets[0], 3))
+        elif not lanes and rng.random() < 0.2:
+            lanes = [(rng.randrange(1 << rng.randrange(8, 20), 1 << 20),
+                      rng.randrange(3, 10))]
+        phase.add(lanes[:model.LANES], literal(rng), position == size - 1)
+
+
+def covering_blocks(phase, prices, seeds, events):
+    """Appends fan blocks that add wanted events until all are seen."""
+    for seed in seeds:
+        if all(events.events[item] for item in WANTED):
+            return
+        rng = random.Random(seed)
+        trial = Phase(0, [prices])
+        fan_block(trial, rng, prices, rng.randrange(200, 600))
+        counted = ParseEvents(events.segments)
+        trial.expected(observer=counted)
+        if any(counted.events[item] and not events.events[item]
+               for item in WANTED):
+            phase.transfers += trial.transfers
+            phase.gaps += trial.gaps
+            phase.marks += trial.marks
+            phase.repeats += trial.repeats
+            phase.prices.append(prices)
+            events.events.update(counted.events)
+            events.segments = counted.segments
+            events.top_cost = max(events.top_cost, counted.top_cost)
+
+
+def dear_block(phase, rng):
+    """Literals at the top price, so costs come close to 2^24 at the end of
+    the first segment."""
+    for position in range(300):
+        lanes = []
+        if position in (250, 252, 296):
+            lanes = [(1, 6), (rng.randrange(1000, 60000), 4)]
+        phase.add(lanes, DEAR, position == 299)
+    phase.prices.append(phase.prices[-1])
+
+
+def lane_free(phase, position, count):
+    """count lane-free transfers from position (relative to the block
+    start). Every 64 a transfer after a gap must be taken at once, away
+    from segment ends and the lanes that close the runs."""
+    while count > 0:
+        chunk = min(64, count)
+        near_end = position % model.SEGMENT
+        safe = chunk == 64 and count > 64 and 16 <= near_end <= 180
+        if safe:
+            phase.add([], RUN_BYTE, repeat=chunk - 3)
+            phase.add([], RUN_BYTE, gap=2)
+            phase.add([], RUN_BYTE, mark=MARK_EXACT)
+        else:
+            phase.add([], RUN_BYTE, repeat=chunk - 1)
+        position += chunk
+        count -= chunk
+    return position
+
+
+def closing_bytes(prices, run, length, low, high):
+    """Bytes under a match of a repeat offset after a run, chosen so that
+    their literal price exceeds the match price by low to high."""
+    cost = (model.ll_price(prices, run) + model.ml_price(prices, length)
+            + model.of_price(prices, 1))
+    goal = cost + (low + high) // 2
+    chosen = [RUN_BYTE] * length
+    for place in range(length):
+        total = sum(prices.lit[byte] for byte in chosen)
+        if low <= total - cost <= high:
+            break
+        rest = total - prices.lit[chosen[place]]
+        chosen[place] = min(ALPHABET + [RUN_BYTE],
+                            key=lambda byte: abs(rest + prices.lit[byte] - goal))
+    total = sum(prices.lit[byte] for byte in chosen)
+    return chosen if low <= total - cost <= high else None
+
+
+def run_match(phase, prices, run, low, high):
+    for length in range(4, 40):
+        chosen = closing_bytes(prices, run, length, low, high)
+        if chosen:
+            break
+    assert chosen, f"no match for a run of {run}"
+    phase.add([(1, length)], chosen[0])
+    for byte in chosen[1:]:
+        phase.add([], byte)
+    return length
+
+
+def index_run_block(phase, prices, index, bits, rng):
+    """Four lanes with new offsets of distinct price fill the list of one
+    target, a run of 2^b + 3 literals follows, and then a lane repeats the
+    offset of arrival index. Its match loses to the literals by less than a
+    wrong LL code would lower its price."""
+    length = rng.randrange(3, 9)
+    offsets = [rng.randrange(1 << (high - 1), 1 << high) for high in (8, 11, 14, 17)]
+    offsets.sort(key=lambda offset: model.of_price(prices, offset + 3))
+    phase.add([(offset, length) for offset in offsets], DEAR)
+    for _ in range(length - 1):
+        phase.add([], DEAR)
+    run = (1 << bits) + 3
+    lane_free(phase, length, run)
+    gap = (model.of_price(prices, offsets[index] + 3)
+           - model.of_price(prices, offsets[0] + 3) + model.of_price(prices, 1))
+    for closing in range(4, 40):
+        cost = gap + model.ll_price(prices, run) + model.ml_price(prices, closing)
+        chosen = [RUN_BYTE] * closing
+        for place in range(closing):
+            total = sum(prices.lit[byte] for byte in chosen)
+            if 50 <= cost - total <= 600:
+                break
+            rest = total - prices.lit[chosen[place]]
+            chosen[place] = min(ALPHABET + [RUN_BYTE],
+                                key=lambda byte: abs(cost - 300 - rest - prices.lit[byte]))
+        if 50 <= cost - sum(prices.lit[byte] for byte in chosen) <= 600:
+            break
+    else:
+        raise AssertionError(f"no closing match for arrival {index}")
+    phase.add([(offsets[index], closing)], chosen[0])
+    for byte in chosen[1:]:
+        phase.add([], byte)
+    lane_free(phase, length + run + closing, 8)
+    phase.add([], RUN_BYTE, last=True)
+    phase.prices.append(prices)
+
+
+def exact_bytes(prices, count, total):
+    """count bytes whose literal prices add up to total exactly, or None."""
+    choices = sorted(set(ALPHABET + [RUN_BYTE] + list(FINE_BYTES)))
+    steps = [1]
+    for _ in range(count):
+        reach = 0
+        for byte in choices:
+            reach |= steps[-1] << prices.lit[byte]
+        steps.append(reach & ((1 << (total + 1)) - 1))
+    if not steps[-1] >> total & 1:
+        return None
+    chosen = []
+    for place in range(count, 0, -1):
+        for byte in choices:
+            rest = total - prices.lit[byte]
+            if rest >= 0 and steps[place - 1] >> rest & 1:
+                chosen.append(byte)
+                total = rest
+                break
+    return chosen
+
+
+def exact_block(phase, prices, offset, length):
+    """A block with a match after a short run that costs exactly one more
+    than its literals, so any lower table price takes it."""
+    ob = {1: 1, 4: 2, 8: 3}.get(offset, offset + 3)
+    for run in range(16):
+        cost = (model.ll_price(prices, run) + model.ml_price(prices, length)
+                + model.of_price(prices, ob))
+        chosen = exact_bytes(prices, length, cost - 1)
+        if chosen:
+            break
+    assert chosen, f"no exact literals for offset {offset}, length {length}"
+    lane_free(phase, 0, run)
+    phase.add([(offset, length)], chosen[0])
+    for byte in chosen[1:]:
+        phase.add([], byte)
+    lane_free(phase, run + length, 4)
+    phase.add([], RUN_BYTE, last=True)
+    phase.prices.append(prices)
+
+
+def match_code_blocks(phase, prices):
+    """Exact blocks for every ML code and every offset code."""
+    for code in range(model.ML_CODES):
+        exact_block(phase, prices, 1, 3 + min(m for m in range(253)
+                                              if model.ml_code(m) == code))
+    exact_block(phase, prices, 4, 5)
+    for code in range(2, model.OF_CODES):
+        exact_block(phase, prices, (1 << code) - 1, 5)
+
+
+def ml_bits_cleared(prices):
+    blocks = Phase(0, [])
+    match_code_blocks(blocks, prices)
+    for code in range(model.ML_CODES):
+        for bit in range(12):
+            if prices.ml[code] >> bit & 1:
+                lower = with_prices(prices, ml={code: prices.ml[code] & ~(1 << bit)})
+                assert differs(blocks, [lower] * len(blocks.prices)), \
+                    f"ML code {code} bit {bit}"
+    for code in range(model.OF_CODES):
+        if prices.of[code]:
+            lower = with_prices(prices, of={code: 0})
+            assert differs(blocks, [lower] * len(blocks.prices)), f"OF code {code}"
+
+
+def long_run_blocks(phase, prices):
+    """One block for each b = 6 to 15 with a literal run of 2^b + 3 and then
+    a repeat match that loses by less than a wrong LL code would lower its
+    price."""
+    for bits in range(6, 16):
+        run = (1 << bits) + 3
+        lane_free(phase, 0, run)
+        length = run_match(phase, prices, run, -600, -50)
+        lane_free(phase, run + length, 8)
+        phase.add([], RUN_BYTE, last=True)
+        phase.prices.append(prices)
 
 
 # --------------------------------------------------------------------------
@@ -336,12 +685,13 @@ def run_reset():
     rng = random.Random(10)
     offsets = Offsets(rng)
     phases = []
-    for number in range(1, 5):
+    for number in range(1, 6):
         phase = Phase(number, [PRICES_A, PRICES_A])
         random_block(phase, rng, offsets, 260, lanes=(0, 3), gap=0.1)
         random_block(phase, rng, offsets, 60, lanes=(0, 3), gap=0.1)
         phases.append(phase)
     phases[0].marks[150] = MARK_REPORT
+    phases[4].marks[270] = MARK_REPORT
     phases[2].marks[100] = MARK_REPORT
     phases[2].marks[259] = MARK_HOLD
     phases[2].prices = [PRICES_A, PRICES_B]
@@ -369,10 +719,151 @@ def run_power():
     return phases
 
 
+def with_prices(prices, **tables):
+    fields = {"lit": prices.lit, "ll": prices.ll, "ml": prices.ml, "of": prices.of}
+    for name, changes in tables.items():
+        fields[name] = list(fields[name])
+        for index, value in changes.items():
+            fields[name][index] = value
+    return model.Prices(**fields)
+
+
+def ll_price_changed(bits, flip):
+    """LL price whose code for runs of 2^bits to 2^(bits+1) - 1 has bit
+    flip inverted. A code past the table reads as price 0, and its extra
+    bits follow code - 19."""
+    def price(prices, n):
+        if n < 64 or model.hb(n) != bits:
+            return ll_price(prices, n)
+        code = (bits + 19) ^ (1 << flip)
+        table = prices.ll[code] if code < model.LL_CODES else 0
+        extra = model.LL_BITS[code] if code < 25 else (code - 19) % 32
+        return table + 256 * extra
+    return price
+
+
+ll_price = model.ll_price
+match_arrival = model.match_arrival
+
+
+def ll_changed(index, bits, flip):
+    """Match pricing in which the LL code of source arrival index, for runs
+    of 2^bits to 2^(bits+1) - 1, has bit flip inverted."""
+    changed = ll_price_changed(bits, flip)
+
+    def arrival(prices, source, place, offset, length):
+        new = match_arrival(prices, source, place, offset, length)
+        if not new.valid or place != index:
+            return new
+        delta = changed(prices, source.litrun) - ll_price(prices, source.litrun)
+        return model.replace(new, cost=new.cost + delta)
+    return arrival
+
+
+def differs(phase, prices=None, price_function=None, arrival_function=None):
+    reference = phase.expected().sequences
+    if price_function:
+        model.ll_price = price_function
+    if arrival_function:
+        model.match_arrival = arrival_function
+    try:
+        changed = phase.expected(prices).sequences
+    finally:
+        model.ll_price = ll_price
+        model.match_arrival = match_arrival
+    return changed != reference
+
+
+# The discarded writes of the prices run, to LLT1 codes 0 to 15
+DISCARDS = {code: 0xFFF if PRICES_C.ll[code] < 0x800 else 0 for code in range(16)}
+
+
+def run_prices():
+    # phase 1, buffer 1 holds set C
+    first = Phase(1, [])
+    events = ParseEvents()
+    covering_blocks(first, PRICES_C, range(1000, 1400), events)
+    missing = [item for item in WANTED if not events.events[item]]
+    print(f"prices     {len(first.prices)} fan blocks, not reached: {missing}")
+    rng = random.Random(13)
+    dear_block(first, rng)
+    match_code_blocks(first, PRICES_C)
+    long_run_blocks(first, PRICES_C)
+    top = ParseEvents()
+    first.expected(observer=top)
+    assert top.top_cost > 0xF80000, "no cost near 2^24"
+    assert differs(first, [with_prices(PRICES_C, of={c: 0 for c in range(model.OF_CODES)})] * len(first.prices))
+    for bits in range(6, 16):
+        for flip in (3, 5):
+            assert differs(first, arrival_function=ll_changed(0, bits, flip)), \
+                f"LL code of 2^{bits}, bit {flip}"
+
+    # phase 2, after discarded writes to LLT1. Its fans also make matches
+    # from arrivals 1 to 3 after runs of 64 to 255 decide.
+    second = Phase(2, [])
+    rng = random.Random(14)
+    changes = [dict(prices=[with_prices(PRICES_C, ll={code: value})])
+               for code, value in DISCARDS.items()]
+    for index in range(1, 4):
+        for bits in (6, 7):
+            index_run_block(second, PRICES_C, index, bits, rng)
+            for flip in (3, 5):
+                assert differs(second, arrival_function=ll_changed(index, bits, flip)), \
+                    f"LL code of arrival {index} for 2^{bits}, bit {flip}"
+    for code, value in DISCARDS.items():
+        low, high = (50, 600) if value > PRICES_C.ll[code] else (-600, -50)
+        lane_free(second, 0, code)
+        length = run_match(second, PRICES_C, code, low, high)
+        lane_free(second, code + length, 8)
+        second.add([], RUN_BYTE, last=True)
+        second.prices.append(PRICES_C)
+    for change in changes:
+        assert differs(second, [change["prices"][0]] * len(second.prices)), \
+            "discarded write"
+    ml_bits_cleared(PRICES_C)
+
+    # phase 3, buffer 0 holds set D, after SELECT 0 and CLEAR 3
+    third = Phase(3, [])
+    rng = random.Random(15)
+    changes = [with_prices(PRICES_D, ll={0: 0}), with_prices(PRICES_D, ll={2: 3})]
+    while not all(differs(third, [change] * len(third.prices)) for change in changes):
+        assert len(third.prices) < 8, "LL codes 0 and 2 never decide"
+        fan_block(third, rng, PRICES_D, 300)
+        third.prices.append(PRICES_D)
+    match_code_blocks(third, PRICES_D)
+    ml_bits_cleared(PRICES_D)
+    return [first, second, third]
+
+
+def window_block(phase, rng, offsets, size):
+    """Four lanes a position just past the near window, with a lane now and
+    then into it, so that window slots wait for fills in pairs."""
+    for index in range(size):
+        lengths = rng.sample(range(5, 12), 4)
+        if rng.random() < 0.3:
+            lengths[rng.randrange(4)] = rng.randrange(3, 5)
+        lanes = [(offsets.draw(), length) for length in lengths]
+        phase.add(lanes, literal(rng), index == size - 1)
+    phase.prices.append(phase.prices[-1])
+
+
+def run_lanes_both():
+    one = run_lanes(1, 2)[0]
+    two = run_lanes(2, 3)[0]
+    two.number = 2
+    rng = random.Random(16)
+    offsets = Offsets(rng)
+    three = Phase(3, [PRICES_A])
+    window_block(three, rng, offsets, 300)
+    window_block(three, rng, offsets, 300)
+    three.prices.pop()
+    return [one, two, three]
+
+
 RUNS = {
     "workload": run_workload,
-    "lanes1": lambda: run_lanes(1, 2),
-    "lanes2": lambda: run_lanes(2, 3),
+    "lanes": run_lanes_both,
+    "prices": run_prices,
     "residue": run_residue,
     "mixed": run_mixed,
     "alloc": run_alloc,
@@ -400,22 +891,26 @@ def write_run(name, phases):
     cands = []
     seqs = []
     for phase in phases:
-        for transfer, gap, mark in zip(phase.transfers, phase.gaps,
-                                       phase.marks):
+        for transfer, gap, mark, repeat in zip(phase.transfers, phase.gaps,
+                                               phase.marks, phase.repeats):
             word = model.pack_transfer(transfer)
             word |= gap << 136 | phase.number << 144 | mark << 152
+            word |= repeat << 160
             cands.append(word)
         for sequence in phase.expected().sequences:
             seqs.append(model.pack_sequence(sequence) | phase.number << 48)
-    write_file(f"{name}_cand.hex", cands, 40)
+    write_file(f"{name}_cand.hex", cands, 44)
     write_file(f"{name}_seq.hex", seqs, 14)
     return len(cands), len(seqs)
 
 
 def main():
-    for name, prices in (("prices_a", PRICES_A), ("prices_b", PRICES_B)):
+    for name, prices in (("prices_a", PRICES_A), ("prices_b", PRICES_B),
+                         ("prices_c", PRICES_C), ("prices_d", PRICES_D)):
         words = [address << 16 | data for address, data in price_writes(prices)]
         write_file(f"{name}.hex", words, 7)
+    words = [(0x200 + code) << 16 | value for code, value in DISCARDS.items()]
+    write_file("discards.hex", words, 7)
 
     for name, build in RUNS.items():
         transfers, sequences = write_run(name, build())
