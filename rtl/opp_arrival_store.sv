@@ -11,27 +11,27 @@ module opp_arrival_store
 
   // source position
   input  logic [7:0] src_pos,
-  input  logic       advance,
-  input  logic       flush,
 
   // stage I target, looked up a cycle ahead, the segment end if clamped
   input  logic [7:0] i_lane,
   input  logic [7:0] i_end,
   input  logic       i_clamp,
   input  logic       i_lane_ok,
-  input  logic       s0_accept,
+  input  logic       i_ending,
 
-  // stage S0
+  // stage S0 and its stalls
+  input  logic       s0_valid,
+  input  logic       s0_final,
   input  logic       s0_lane,
   input  logic       s0_near,
   input  logic [7:0] s0_target,
-  input  logic       s0_go,
-  input  logic       s0_ending,
-  input  logic       early_stall,
-  output logic       norow_stall,
+  input  logic       at_end,
+  input  logic       other_busy,
+  output logic       s0_go,
+  output logic       advance,
+  output logic       flush,
 
   // window list of src_pos + 1 for the literal merge
-  output logic       next_ready,
   output list_t      next_list,
 
   // stage S1
@@ -93,6 +93,24 @@ module opp_arrival_store
       group_list[g][3] = bank_rdata[2 * g + 1][243:128];
     end
   end
+
+  // ------------------------------------------------------------------------
+  // S0 stalls and the window step
+  // ------------------------------------------------------------------------
+  // These are formed here, next to the logic they drive, so synthesis sees
+  // how late they arrive.
+  logic next_ready;
+  logic norow_stall;
+  logic early_stall;
+  logic s0_accept;
+  logic s0_ending;
+
+  assign s0_ending   = s0_valid & s0_final;
+  assign early_stall = s0_valid & ((s0_final & !next_ready) | (at_end & other_busy));
+  assign s0_go       = s0_valid & !early_stall & !norow_stall;
+  assign s0_accept   = !s0_valid | s0_go;
+  assign advance     = s0_go & s0_final;
+  assign flush       = advance & at_end;
 
   // ------------------------------------------------------------------------
   // S0 lookup and source decode
@@ -168,6 +186,7 @@ module opp_arrival_store
   logic [7:0] order_pos   [5];
   logic [7:0] order_loc   [5];
   logic [4:0] order_busy;
+  logic       step_ready;
   logic [4:0] eligible;
   logic [4:0] fill1_pick;
   logic [4:0] fill2_pick;
@@ -207,7 +226,7 @@ module opp_arrival_store
   always_comb begin
     for (int n = 0; n < 5; n++) begin
       if (n == 4)
-        eligible[n] = s0_ending & enter_touched;
+        eligible[n] = step_ready;
       else
         eligible[n] = order_pending[n];
       eligible[n] = eligible[n] & !order_busy[n];
@@ -883,15 +902,20 @@ module opp_arrival_store
     enter_next  = advance ? step_entry : stay_entry;
   end
 
+  // step_ready is the final lane in S0 and a touched src_pos + 5, the
+  // first part of the step candidate, registered from the next state of
+  // both.
   always_ff @(posedge clk) begin
     if (!rst_n | flush) begin
       look_touched  <= 1'b0;
       enter_touched <= 1'b0;
       end_touched   <= 1'b0;
+      step_ready    <= 1'b0;
     end else begin
       look_touched  <= look_next[8];
       enter_touched <= enter_next[8];
       end_touched   <= end_next[8];
+      step_ready    <= enter_next[8] & (s0_accept ? i_ending : s0_ending);
     end
     look_loc  <= look_next[7:0];
     enter_loc <= enter_next[7:0];
@@ -986,13 +1010,18 @@ module opp_arrival_store
 
   assign next_ready = ((next_pick[4] & slot_ready) != '0);
 
+  // Only the valid bits wait for the slot state. The other fields of an
+  // invalid record are never used.
   always_comb begin
     for (int r = 0; r < 4; r++) begin
+      logic filled;
       next_list[r] = '0;
+      filled       = 1'b0;
       for (int k = 0; k < 4; k++) begin
-        next_list[r] = next_list[r] |
-                       (slot_list[k][r] & {RECORD_BITS{next_pick[r][k] & (slot_state[k] == SLOT_FILLED)}});
+        next_list[r] = next_list[r] | (slot_list[k][r] & {RECORD_BITS{next_pick[r][k]}});
+        filled       = filled | (next_pick[r][k] & (slot_state[k] == SLOT_FILLED));
       end
+      next_list[r].valid = next_list[r].valid & filled;
     end
   end
 

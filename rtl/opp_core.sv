@@ -125,8 +125,8 @@ module opp_core
   logic [4:0]  i_offset_code;
   logic [7:0]  i_lane_target;
   logic [7:0]  i_end_position;
-  logic        i_accept;
   logic        i_lane_ok;
+  logic        i_ending;
   logic        intake_empty;
   logic        s0_go;
   logic        s0_valid;
@@ -155,8 +155,8 @@ module opp_core
     .i_offset_code     (i_offset_code),
     .i_lane_target     (i_lane_target),
     .i_end_position    (i_end_position),
-    .i_accept          (i_accept),
     .i_lane_ok         (i_lane_ok),
+    .i_ending          (i_ending),
     .malformed_seen    (malformed_seen),
     .pricing_open_next (pricing_open_next),
     .s0_go             (s0_go),
@@ -224,10 +224,7 @@ module opp_core
   logic        rel_last;
   logic        trace_store;
   logic [1:0]  store_busy;
-  logic        next_ready;
   logic        at_end;
-  logic        early_stall;
-  logic        norow_stall;
   logic        advance;
   logic        flush;
 
@@ -237,12 +234,8 @@ module opp_core
   // after the close.
   logic other_busy;
 
-  assign other_busy  = store_busy[!trace_store] | (close_valid & (trace_we_store != trace_store));
-  assign at_end      = s0_final & (rel_last | s0_last);
-  assign early_stall = s0_valid & ((s0_final & !next_ready) | (at_end & other_busy));
-  assign s0_go       = s0_valid & !early_stall & !norow_stall;
-  assign advance     = s0_go & s0_final;
-  assign flush       = advance & at_end;
+  assign other_busy = store_busy[!trace_store] | (close_valid & (trace_we_store != trace_store));
+  assign at_end     = s0_final & (rel_last | s0_last);
 
   // ------------------------------------------------------------------------
   // Arrival store, stages S0 to S2
@@ -256,21 +249,21 @@ module opp_core
     .clk         (clk),
     .rst_n       (rst_n),
     .src_pos     (src_pos),
-    .advance     (advance),
-    .flush       (flush),
     .i_lane      (i_lane_target),
     .i_end       (i_end_position),
     .i_clamp     (i_clamp),
     .i_lane_ok   (i_lane_ok),
-    .s0_accept   (i_accept),
+    .i_ending    (i_ending),
+    .s0_valid    (s0_valid),
+    .s0_final    (s0_final),
     .s0_lane     (s0_lane),
     .s0_near     (s0_near),
     .s0_target   (s0_target),
+    .at_end      (at_end),
+    .other_busy  (other_busy),
     .s0_go       (s0_go),
-    .s0_ending   (s0_valid & s0_final),
-    .early_stall (early_stall),
-    .norow_stall (norow_stall),
-    .next_ready  (next_ready),
+    .advance     (advance),
+    .flush       (flush),
     .next_list   (next_list),
     .s1_stored   (s1_stored),
     .s1_merged   (s1_merged),

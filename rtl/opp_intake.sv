@@ -25,8 +25,8 @@ module opp_intake
   output logic [4:0]   i_offset_code,
   output logic [7:0]   i_lane_target,
   output logic [7:0]   i_end_position,
-  output logic         i_accept,
   output logic         i_lane_ok,
+  output logic         i_ending,
   output logic         malformed_seen,
   output logic         pricing_open_next,
 
@@ -230,8 +230,8 @@ module opp_intake
   assign i_lane_target  = lane_target;
   assign i_end_position = end_position;
   assign target         = clamp ? end_position : lane_target;
-  assign i_accept       = accept;
   assign i_lane_ok      = head_valid & lane_ok;
+  assign i_ending       = head_valid & i_final;
 
   assign malformed_seen = i_advance & malformed;
 

@@ -120,9 +120,12 @@ module opp_pricing
   // ------------------------------------------------------------------------
   logic [11:0]         rep1_entry;
   logic [11:0]         rep23_entry;
-  logic [ML_CODES-1:0] lane_hot [2];
-  logic [ML_CODES-1:0] room_hot [2];
-  logic [OF_CODES-1:0] offset_hot [2];
+  logic [ML_CODES-1:0] lane_hot;
+  logic [ML_CODES-1:0] room_hot;
+  logic [OF_CODES-1:0] offset_hot;
+  logic [11:0]         lane_side   [2];
+  logic [11:0]         room_side   [2];
+  logic [11:0]         offset_side [2];
   logic [11:0]         lane_entry;
   logic [11:0]         room_entry;
   logic [11:0]         offset_entry;
@@ -135,32 +138,34 @@ module opp_pricing
   // The codes come from the intake, worked out before the lane is chosen.
   // The tables are read through one-hot selects, and the price of a lane
   // clamped to the segment end is looked up beside that of the lane, so
-  // neither the wide select nor the clamp waits for the other. The buffer
-  // is folded into the one-hot selects, so active drives the selects only
-  // and not every table bit.
+  // neither the wide select nor the clamp waits for the other. Both buffers
+  // are read, and active picks between the two entries last, so it drives
+  // a few selects instead of every table bit.
   always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      for (int c = 0; c < ML_CODES; c++) begin
-        lane_hot[b][c] = (i_ml_code == 6'(c)) & (active == 1'(b));
-        room_hot[b][c] = (i_room_code == 6'(c)) & (active == 1'(b));
-      end
-      for (int c = 0; c < OF_CODES; c++)
-        offset_hot[b][c] = (i_offset_code == 5'(c)) & (active == 1'(b));
+    for (int c = 0; c < ML_CODES; c++) begin
+      lane_hot[c] = (i_ml_code == 6'(c));
+      room_hot[c] = (i_room_code == 6'(c));
     end
-    rep1_entry  = oft[active][0];
-    rep23_entry = oft[active][1];
+    for (int c = 0; c < OF_CODES; c++)
+      offset_hot[c] = (i_offset_code == 5'(c));
 
-    lane_entry   = '0;
-    room_entry   = '0;
-    offset_entry = '0;
     for (int b = 0; b < 2; b++) begin
+      lane_side[b]   = '0;
+      room_side[b]   = '0;
+      offset_side[b] = '0;
       for (int c = 0; c < ML_CODES; c++) begin
-        lane_entry = lane_entry | (mlt[b][c] & {12{lane_hot[b][c]}});
-        room_entry = room_entry | (mlt[b][c] & {12{room_hot[b][c]}});
+        lane_side[b] = lane_side[b] | (mlt[b][c] & {12{lane_hot[c]}});
+        room_side[b] = room_side[b] | (mlt[b][c] & {12{room_hot[c]}});
       end
       for (int c = 0; c < OF_CODES; c++)
-        offset_entry = offset_entry | (oft[b][c] & {12{offset_hot[b][c]}});
+        offset_side[b] = offset_side[b] | (oft[b][c] & {12{offset_hot[c]}});
     end
+
+    lane_entry   = active ? lane_side[1] : lane_side[0];
+    room_entry   = active ? room_side[1] : room_side[0];
+    offset_entry = active ? offset_side[1] : offset_side[0];
+    rep1_entry   = oft[active][0];
+    rep23_entry  = oft[active][1];
   end
 
   // Each sum is written as one expression, so synthesis builds a single
@@ -222,6 +227,7 @@ module opp_pricing
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       logic [5:0]  code;
+      logic [11:0] ll_side [2];
       logic [11:0] ll_entry;
       logic [13:0] mo;
       logic        rep0_hit;
@@ -229,11 +235,12 @@ module opp_pricing
       logic        rep2_hit;
 
       code     = source_codes[j];
-      ll_entry = '0;
       for (int b = 0; b < 2; b++) begin
+        ll_side[b] = '0;
         for (int c = 0; c < LL_CODES; c++)
-          ll_entry = ll_entry | (llt[b][c] & {12{(code == 6'(c)) & (s0_buffer == 1'(b))}});
+          ll_side[b] = ll_side[b] | (llt[b][c] & {12{code == 6'(c)}});
       end
+      ll_entry = s0_buffer ? ll_side[1] : ll_side[0];
       rep0_hit = (s0_offset == source[j].rep0);
       rep1_hit = (s0_offset == source[j].rep1);
       rep2_hit = (s0_offset == source[j].rep2);
