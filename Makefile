@@ -1,0 +1,123 @@
+# ==========================================================================
+# Makefile
+# Build, flow and checks of opp_slice
+# ==========================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD        := build/flow
+ORFS_RESULTS := $(BUILD)/orfs/results/asap7/opp_slice/base
+OPENROAD     := openroad -exit -no_init -threads 4
+SDC          := constraints/func.sdc
+
+export PLATFORM_DIR SDC
+
+# Pictures are drawn without a display
+export QT_QPA_PLATFORM := offscreen
+
+# The platform overwrites DONT_USE_CELLS unless it comes from the command
+# line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+.PHONY: all ci ci-flow synth floorplan place clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# --------------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------------
+# The bench and sign-off parts of CI are added beside ci-flow.
+ci: ci-flow
+
+ci-flow: $(BUILD)/checks.pass $(BUILD)/floorplan_check.pass
+
+# --------------------------------------------------------------------------
+# Content hashes
+# --------------------------------------------------------------------------
+# A stage runs again only when the content of one of its inputs changed.
+# Each hash file is rewritten only then, so make compares contents rather
+# than dates.
+define inputs
+$(BUILD)/$(1).hash: $(2) FORCE
+	@mkdir -p $(BUILD)
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+RTL := $(sort $(wildcard rtl/*.sv))
+
+$(eval $(call inputs,synth,$(RTL) flow/config.mk))
+$(eval $(call inputs,floorplan,$(BUILD)/1_synth.odb flow/floorplan.tcl flow/lib.tcl))
+$(eval $(call inputs,regions,$(BUILD)/2_floorplan.odb flow/regions.tcl flow/lib.tcl))
+$(eval $(call inputs,macros,$(BUILD)/3_regions.odb flow/macros.tcl flow/lib.tcl))
+$(eval $(call inputs,pins,$(BUILD)/4_macros.odb flow/pins.tcl flow/lib.tcl))
+$(eval $(call inputs,pdn,$(BUILD)/5_pins.odb flow/pdn.tcl flow/lib.tcl))
+$(eval $(call inputs,taps,$(BUILD)/6_pdn.odb flow/taps.tcl flow/lib.tcl))
+$(eval $(call inputs,global_place,$(BUILD)/7_taps.odb flow/global_place.tcl flow/lib.tcl $(SDC)))
+$(eval $(call inputs,detail_place,$(BUILD)/8_global_place.odb flow/detail_place.tcl flow/lib.tcl $(SDC)))
+$(eval $(call inputs,checks,$(BUILD)/8_global_place.odb flow/checks.tcl flow/lib.tcl $(SDC)))
+$(eval $(call inputs,floorplan_check,$(BUILD)/8_global_place.odb scripts/floorplan_check.tcl flow/lib.tcl))
+$(eval $(call inputs,report,$(BUILD)/9_detail_place.odb flow/report.tcl flow/lib.tcl $(SDC)))
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+synth: $(BUILD)/1_synth.odb
+
+$(BUILD)/1_synth.odb: $(BUILD)/synth.hash
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk clean_synth
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk DONT_USE_CELLS="$(DONT_USE)" synth
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+# --------------------------------------------------------------------------
+# Floorplan stages
+# --------------------------------------------------------------------------
+floorplan: $(BUILD)/7_taps.odb
+
+define stage
+$(BUILD)/$(2).odb: $(BUILD)/$(1).hash
+	@mkdir -p $(BUILD)/logs
+	IN=$(BUILD)/$(3).odb OUT=$$@ $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log; test $$$${PIPESTATUS[0]} -eq 0
+endef
+
+SHELL := /bin/bash
+
+$(eval $(call stage,floorplan,2_floorplan,1_synth))
+$(eval $(call stage,regions,3_regions,2_floorplan))
+$(eval $(call stage,macros,4_macros,3_regions))
+$(eval $(call stage,pins,5_pins,4_macros))
+$(eval $(call stage,pdn,6_pdn,5_pins))
+$(eval $(call stage,taps,7_taps,6_pdn))
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+place: $(BUILD)/report.pass
+
+$(eval $(call stage,global_place,8_global_place,7_taps))
+$(eval $(call stage,detail_place,9_detail_place,8_global_place))
+
+# --------------------------------------------------------------------------
+# Checks and reports
+# --------------------------------------------------------------------------
+# A pass file is written only when its check exits cleanly.
+define check
+$(BUILD)/$(1).pass: $(BUILD)/$(1).hash
+	@mkdir -p $(BUILD)/logs
+	rm -f $$@
+	IN=$(BUILD)/$(2).odb $(OPENROAD) $(3) 2>&1 | tee $(BUILD)/logs/$(1).log; test $$$${PIPESTATUS[0]} -eq 0
+	touch $$@
+endef
+
+$(eval $(call check,checks,8_global_place,flow/checks.tcl))
+$(eval $(call check,floorplan_check,8_global_place,scripts/floorplan_check.tcl))
+$(eval $(call check,report,9_detail_place,flow/report.tcl))
+
+# --------------------------------------------------------------------------
+# Housekeeping
+# --------------------------------------------------------------------------
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

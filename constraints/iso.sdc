@@ -1,0 +1,113 @@
+# ==========================================================================
+# iso.sdc
+# Functional mode with the parser isolated, times in ps
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Clocks
+# --------------------------------------------------------------------------
+create_clock -name clk      -period 909   [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# --------------------------------------------------------------------------
+# Mode
+# --------------------------------------------------------------------------
+# Scan shift is off, so the scan multiplexers pass functional data.
+set_case_analysis 0 [get_ports scan_en]
+# The sequencer holds the parser isolated, so every clamp enable is low.
+set_case_analysis 0 [get_pins u_aon/u_clamp_*/g_bit*.u_and/B]
+# The parser clock gate is closed while the parser is isolated.
+set_case_analysis 0 [get_pins u_aon/u_clock_gate/u_icg/ENA]
+
+# --------------------------------------------------------------------------
+# Derates
+# --------------------------------------------------------------------------
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAM views are typical only, so their arcs take 10% each way.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram*]
+
+# --------------------------------------------------------------------------
+# Drivers and loads
+# --------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5  [all_outputs]
+set_load 10 [get_ports bus_out*]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# --------------------------------------------------------------------------
+# Candidate link, west edge
+# --------------------------------------------------------------------------
+set_input_delay  {*}$core_clock -max 360 [get_ports {cand_valid cand_data*}]
+set_input_delay  {*}$core_clock -min 0   [get_ports {cand_valid cand_data*}]
+set_output_delay {*}$core_clock -max 360 [get_ports cand_ready]
+set_output_delay {*}$core_clock -min 0   [get_ports cand_ready]
+
+# --------------------------------------------------------------------------
+# Sequence link, east edge
+# --------------------------------------------------------------------------
+set_input_delay  {*}$core_clock -max 360 [get_ports seq_ready]
+set_input_delay  {*}$core_clock -min 0   [get_ports seq_ready]
+set_output_delay {*}$core_clock -max 360 [get_ports {seq_valid seq_data*}]
+set_output_delay {*}$core_clock -min 0   [get_ports {seq_valid seq_data*}]
+
+# --------------------------------------------------------------------------
+# Inter-slice bus, north to south
+# --------------------------------------------------------------------------
+set_input_delay  {*}$core_clock -max 500 [get_ports bus_in*]
+set_input_delay  {*}$core_clock -min 0   [get_ports bus_in*]
+set_output_delay {*}$core_clock -max 410 [get_ports bus_out*]
+set_output_delay {*}$core_clock -min 0   [get_ports bus_out*]
+
+# --------------------------------------------------------------------------
+# Power handshake and scan ports
+# --------------------------------------------------------------------------
+set_output_delay {*}$core_clock -max 360 [get_ports pwr_ack]
+set_output_delay {*}$core_clock -min 0   [get_ports pwr_ack]
+
+set_input_delay  {*}$core_clock -max 360 [get_ports scan_in*]
+set_input_delay  {*}$core_clock -min 0   [get_ports scan_in*]
+set_output_delay {*}$core_clock -max 360 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0   [get_ports scan_out*]
+
+# --------------------------------------------------------------------------
+# Register ring
+# --------------------------------------------------------------------------
+set_input_delay  {*}$ring_clock -max 4500 [get_ports ring_in*]
+set_input_delay  {*}$ring_clock -min 0    [get_ports ring_in*]
+set_output_delay {*}$ring_clock -max 4500 [get_ports ring_out*]
+set_output_delay {*}$ring_clock -min 0    [get_ports ring_out*]
+
+# --------------------------------------------------------------------------
+# Asynchronous inputs
+# --------------------------------------------------------------------------
+# Each of these inputs enters a two-stage opp_sync and may change at any
+# time. The input delays only give each a startpoint on its own clock, and
+# the wire to the first stage is bounded to one core period of 909 ps.
+set_input_delay {*}$core_clock 0 [get_ports {rst_n pwr_req}]
+set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n pwr_req}]
+# A hold check on an asynchronous input has no meaning.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n pwr_req}]
+
+# --------------------------------------------------------------------------
+# Crossings between clk and ring_clk
+# --------------------------------------------------------------------------
+# Both channels are four-phase handshakes through opp_sync. The command
+# payload from the ring is held stable from before its request rises until
+# the acknowledge returns, and the core samples it only after the two
+# synchronizer stages, so it is bounded to two core periods. Status towards
+# the ring is bounded to one core period.
+set_max_delay 909  -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1818 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The two clocks have no phase relation, so hold across them is not checked.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,0 +1,140 @@
+=====================================
+Sunstone-OPP floorplan record
+=====================================
+
+1. Outline
+==========
+
+The die of ``opp_slice`` is a 1.6:1 rectangle whose core holds the cells
+and the 13 SRAM macros at 53% utilization. The core has a margin of 2.16 um
+(eight rows) on every side, which leaves room for the port pins. Its height
+is a whole number of 0.27 um rows and its width a whole number of 0.054 um
+sites. The floorplan stage derives the outline from the synthesized netlist,
+so every figure below follows the netlist.
+
+The figures in this record come from the synthesis of the full RTL at the
+slow corner (``make synth``) and the floorplan stages that follow it.
+
+.. table:: Outline derivation
+
+   ==================================== ==================
+   Item                                 Value
+   ==================================== ==================
+   cell area after synthesis            10,601 um2
+   of which always-on (PD_TOP)          718 um2
+   of which west field                  9,599 um2
+   of which east field                  284 um2
+   macro area (LEF outlines)            16,321 um2
+   core area at 53%                     50,000 um2
+   die                                  290.304 x 181.440 um
+   core                                 285.984 x 177.120 um
+   ==================================== ==================
+
+2. Bands
+========
+
+The core is cut into vertical bands, and a PD_TOP band of 16 rows (4.32 um)
+runs along the south edge under all of them. The south band ends on a VSS
+rail, so the fields above it share that rail with it. Rows stop 1.08 um short
+of every band edge, so that the followpins of VDD and VDD_OPT never meet.
+
+The strips and the column have fixed widths. The free width is split
+between the fields so that both reach the same cell utilization, but no field
+is narrower than its macro arrangement (section 3). With the present netlist
+the east field holds little logic, so it stands at its arrangement width and
+the west field takes the rest.
+
+.. table:: Bands from west to east
+
+   ============== ========= =========== =================================================
+   Band           Domain    Width (um)  Contents
+   ============== ========= =========== =================================================
+   west strip     PD_TOP    8.00        candidate port, ring input, power handshake
+   west field     PD_OPT    141.53      intake, pricing, merge networks, store control,
+                                        banks 0, 2, 4, 6, literal price SRAMs
+   bus column     PD_TOP    36.00       both bus stages, clock gate, sequencer
+   east field     PD_OPT    88.13       banks 1, 3, 5, 7, trace stores, sequence stack,
+                                        backtrace
+   east strip     PD_TOP    8.00        sequence port, ring output
+   ============== ========= =========== =================================================
+
+The bus column spans 153.85 um to 189.86 um, which lies within the middle
+half of the die width (72.6 um to 217.7 um). Each field is an exclusive
+placement region (PD_OPT_WEST and PD_OPT_EAST) whose group holds its cells.
+A cell of ``u_core`` joins the east field if it belongs to the backtrace, is
+an odd arrival bank, or is a register whose data net reaches odd banks only.
+Every other cell of ``u_core`` joins the west field.
+
+3. Macros
+=========
+
+Every macro keeps its pins on a vertical edge (R0 or MY), because the pins
+are M4 shapes on the left edge of the LEF outline. Stacked macros abut, so no
+short row forms between them, and the macros at the field edges stand flush
+with them. Rows within 1 um of a macro are cut, which is the keep-out.
+
+Channels in front of the pins are sized from the pins that face them, with
+one M5 track (48 nm) for every four pins and at least 6 um. Wires from the
+pins of banks 1, 3 and 5 run straight across the bus column on M4 and M6, so
+their channel is the least one.
+
+.. table:: Macro arrangement
+
+   ================================ ============ ======== ============================
+   Macros                           Field        Facing   Channel
+   ================================ ============ ======== ============================
+   bank 6 over litp0 and litp1      west, edge   east     pricing, 8.1 um and spare
+   banks 0, 2, 4 (stacked)          west         east     merge, 18.8 um and spare
+   banks 1, 3, 5 (stacked)          east         west     register, 6.0 um
+   bank 7 over trace store 1        east         west     bank, 9.5 um
+   trace store 0 over the stack     east, edge   east     backtrace, 6.0 um
+   ================================ ============ ======== ============================
+
+The merge networks therefore stand between the west bank stack and the bus
+column, where the read data of the even banks arrives from the west and that
+of the odd banks from the east.
+
+4. Pins
+=======
+
+The candidate link, the ring input, both resets, the ring clock and the power
+handshake are on the west edge, and the sequence link and the ring output on
+the east edge, on M4 and M6. ``bus_in`` is on the north edge and ``bus_out``
+on the south edge, both within the span of the bus column on M5 and M7. Each
+``bus_out`` bit stands directly below its ``bus_in`` bit. ``clk`` and the
+scan ports are on the south edge, west of the bus span.
+
+5. Power grid and bumps
+=======================
+
+VDD and VDD_OPT each have their own grid: followpins on M1 and M2, and straps
+on M5, M6 and M7 and on M8 and M9. VSS is shared, and the south band's top
+rail joins the VSS followpins of all bands in metal.
+
+.. table:: Straps of each grid
+
+   ======= =========== ============ ============
+   Layer   Width (um)  Pitch (um)   Direction
+   ======= =========== ============ ============
+   M5      0.120       5.4          vertical
+   M6      0.288       5.4          horizontal
+   M7      0.544       10.8         vertical
+   M8      1.600       12.0         horizontal
+   M9      1.600       12.0         vertical
+   ======= =========== ============ ============
+
+The bumps stand at 50 um pitch with one column on the centre line of the bus
+column (171.86 um) and the rows centred on the die height. VSS and supply
+alternate, and the parity gives the centre column two supply bumps, which
+carry VDD. The M9 pitch of 12 um puts a strap of every net under each 16 um
+pad, and each bump is a pin on the straps of its net under its pad.
+
+.. table:: Bump count on the 6 x 3 array
+
+   ========= =======
+   Net       Bumps
+   ========= =======
+   VDD       2
+   VDD_OPT   7
+   VSS       9
+   ========= =======

@@ -1,0 +1,270 @@
+# ==========================================================================
+# lib.tcl
+# Band geometry and field membership shared by stages
+# ==========================================================================
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Bands are kept on the block as "x0 y0 x1 y1" in database units.
+proc set_band {name box} {
+  set block [ord::get_db_block]
+  set property [odb::dbStringProperty_find $block band_$name]
+  if {$property ne "NULL"} {
+    odb::dbProperty_destroy $property
+  }
+  odb::dbStringProperty_create $block band_$name $box
+}
+
+proc band {name} {
+  set property [odb::dbStringProperty_find [ord::get_db_block] band_$name]
+  if {$property eq "NULL"} {
+    error "band $name is not defined in this database"
+  }
+  return [$property getValue]
+}
+
+proc inside {box x y} {
+  lassign $box x0 y0 x1 y1
+  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+
+# East field members: the backtrace, the odd arrival banks, and every
+# register whose data net joins it to odd banks alone.
+proc east_field_insts {} {
+  set block [ord::get_db_block]
+  set members {}
+  set odd {}
+  foreach bank {1 3 5 7} {
+    set macro [$block findInst u_core/u_store/u_bank$bank/u_macro]
+    if {$macro eq "NULL"} {
+      error "arrival bank $bank not found"
+    }
+    dict set members [$macro getName] $macro
+    dict set odd [$macro getName] 1
+  }
+  foreach inst [$block getInsts] {
+    if {[string match u_core/u_backtrace/* [$inst getName]]} {
+      dict set members [$inst getName] $inst
+    }
+  }
+  foreach name [dict keys $odd] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[[$iterm getMTerm] getName] eq "clk"} continue
+      set registers {}
+      set others 0
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {[dict exists $odd [$inst getName]]} continue
+        if {[is_register $inst]} {
+          lappend registers $inst
+        } else {
+          incr others
+        }
+      }
+      if {$others == 0 && [llength $registers] == 1} {
+        set register [lindex $registers 0]
+        dict set members [$register getName] $register
+      }
+    }
+  }
+  return [dict values $members]
+}
+
+proc is_register {inst} {
+  return [regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]]
+}
+
+proc is_core_inst {inst} {
+  return [string match u_core/* [$inst getName]]
+}
+
+# Macro arrangement
+# Channels in front of macro pins get one M5 track (48 nm) for every four
+# facing pins, and never less than 6 um.
+proc channel_width {macros} {
+  set pins 0
+  foreach name $macros {
+    set inst [[ord::get_db_block] findInst $name]
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL"} {
+        incr pins
+      }
+    }
+  }
+  return [expr {max(6.0, $pins * 0.048 / 4)}]
+}
+
+proc macro_size {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+proc bank {n} {
+  return u_core/u_store/u_bank$n/u_macro
+}
+
+# West field: the pricing column (bank 6 over both literal price SRAMs)
+# at the field's west edge, the stack of banks 0, 2 and 4, and the merge
+# channel against the bus column. All pins face east.
+proc west_channels {} {
+  return [dict create \
+    pricing [channel_width [list [bank 6] u_core/u_pricing/u_litp0/u_macro u_core/u_pricing/u_litp1/u_macro]] \
+    merge   [channel_width [list [bank 0] [bank 2] [bank 4]]]]
+}
+
+proc west_min_width {} {
+  set bank_width [lindex [macro_size [bank 0]] 0]
+  set channels [west_channels]
+  return [expr {2 * $bank_width + [dict get $channels pricing] + [dict get $channels merge]}]
+}
+
+# East field: the register channel against the bus column, the stack of
+# banks 1, 3 and 5 facing it, then bank 7 over both trace stores (back to
+# back) and the sequence stack, and the backtrace channel at the east edge.
+# Wires from the pins of banks 1, 3 and 5 run straight across the column
+# and turn on its far side, so their channel is the least one.
+proc east_channels {} {
+  set trace0 u_core/u_backtrace/u_trace0/u_macro
+  set trace1 u_core/u_backtrace/u_trace1/u_macro
+  set stack  u_core/u_backtrace/u_stack/u_macro
+  return [dict create \
+    register  [channel_width {}] \
+    bank      [channel_width [list [bank 7] $trace1]] \
+    backtrace [channel_width [list $trace0 $stack]]]
+}
+
+proc east_min_width {} {
+  set bank_width [lindex [macro_size [bank 1]] 0]
+  set trace_width [lindex [macro_size u_core/u_backtrace/u_trace0/u_macro] 0]
+  set channels [east_channels]
+  return [expr {[dict get $channels register] + $bank_width + [dict get $channels bank] \
+    + max($bank_width, 2 * $trace_width) + [dict get $channels backtrace]}]
+}
+
+# Supplies
+# add_global_connection -region leaves region cells on the first rule's
+# net without an error, so field cells are moved to VDD_OPT one by one.
+proc connect_supplies {} {
+  set block [ord::get_db_block]
+  foreach name {VDD VDD_OPT VSS} {
+    if {[$block findNet $name] eq "NULL"} {
+      set net [odb::dbNet_create $block $name]
+      $net setSpecial
+      $net setSigType [expr {$name eq "VSS" ? "GROUND" : "POWER"}]
+    }
+  }
+  add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+  global_connect
+
+  set switched [$block findNet VDD_OPT]
+  set moved 0
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        foreach iterm [$inst getITerms] {
+          if {[[$iterm getMTerm] getSigType] eq "POWER"} {
+            $iterm connect $switched
+            incr moved
+          }
+        }
+      }
+    }
+  }
+  puts "supplies: $moved power pins on VDD_OPT"
+}
+
+# Timing views at the slow corner
+proc load_timing {} {
+  set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+  foreach vt {L R SL} {
+    foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}VT_SS_nldm_*.lib*]] {
+      read_liberty $file
+    }
+  }
+  foreach macro {fakeram7_64x256 fakeram_256x128 fakeram7_256x32 fakeram7_128x64} {
+    read_liberty $lib_dir/$macro.lib
+  }
+  read_sdc $::env(SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# New cells
+# Buffers that the resizer adds join no group. One driven from the parser
+# joins the field it stands in (or the nearer one), and any other stays
+# on VDD outside the fields.
+proc assign_new_cells {} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach field {west_field east_field} name {PD_OPT_WEST PD_OPT_EAST} {
+    dict set groups $field [$block findGroup $name]
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+    if {[is_core_inst $inst]} {
+      set parser 1
+    } else {
+      set parser 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && [is_core_inst [$driver getInst]]} {
+            set parser 1
+          }
+        }
+      }
+    }
+    if {!$parser} continue
+    lassign [$inst getLocation] x y
+    set best ""
+    set distance inf
+    foreach field {west_field east_field} {
+      lassign [band $field] fx0 fy0 fx1 fy1
+      set dx [expr {max(0, max($fx0 - $x, $x - $fx1))}]
+      set dy [expr {max(0, max($fy0 - $y, $y - $fy1))}]
+      if {$dx + $dy < $distance} {
+        set distance [expr {$dx + $dy}]
+        set best $field
+      }
+    }
+    [dict get $groups $best] addInst $inst
+    incr joined
+  }
+  puts "groups: $joined new cells joined a field"
+}
+
+# Always-on cells
+# The placer keeps field cells inside their field but lets always-on cells
+# drift into it. Each such cell is moved just past the nearer side edge of
+# its field, so that legalizing finds it a VDD row close by.
+proc evict_top_cells {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    foreach field {west_field east_field} {
+      lassign [band $field] fx0 fy0 fx1 fy1
+      if {$x < $fx0 || $x > $fx1 || $y < $fy0 || $y > $fy1} continue
+      set width [[$inst getMaster] getWidth]
+      if {$x - $fx0 < $fx1 - $x} {
+        $inst setLocation [expr {$fx0 - $width - [dbu 1.2]}] $y
+      } else {
+        $inst setLocation [expr {$fx1 + [dbu 1.2]}] $y
+      }
+      incr moved
+    }
+  }
+  puts "groups: $moved always-on cells moved out of the fields"
+}

@@ -1,0 +1,246 @@
+# ==========================================================================
+# floorplan_check.tcl
+# Placed design against the floorplan targets
+# ==========================================================================
+
+source [file join [file dirname [info script]] .. flow lib.tcl]
+read_db $::env(IN)
+set block [ord::get_db_block]
+set failures 0
+
+proc fail {message} {
+  global failures
+  incr failures
+  puts "FAIL: $message"
+}
+
+proc area {box} {
+  return [expr {[microns [expr {[$box xMax] - [$box xMin]}]] * [microns [expr {[$box yMax] - [$box yMin]}]]}]
+}
+
+# --------------------------------------------------------------------------
+# Limits
+# --------------------------------------------------------------------------
+set utilization_range {0.50 0.62}
+set field_utilization  0.75
+set keep_out           1.0
+set pin_channel        6.0
+set top_signal_layer   7
+
+# --------------------------------------------------------------------------
+# Utilization
+# --------------------------------------------------------------------------
+set core [$block getCoreArea]
+set used 0.0
+foreach inst [$block getInsts] {
+  set used [expr {$used + [area [$inst getBBox]]}]
+}
+set utilization [expr {$used / [area $core]}]
+puts [format "check: utilization %.1f%% of the core" [expr {100 * $utilization}]]
+lassign $utilization_range low high
+if {$utilization < $low || $utilization > $high} {
+  fail [format "utilization %.1f%% outside %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+}
+
+# --------------------------------------------------------------------------
+# Domains
+# --------------------------------------------------------------------------
+# Parser cells stand inside their own field, every other cell outside both.
+set fields [dict create PD_OPT_WEST west_field PD_OPT_EAST east_field]
+set misplaced 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set group [$inst getGroup]
+  set field ""
+  if {$group ne "NULL"} {
+    set field [dict get $fields [$group getName]]
+  } elseif {[is_core_inst $inst]} {
+    fail "[$inst getName] belongs to no field"
+    incr misplaced
+    continue
+  }
+  foreach name {west_field east_field} {
+    lassign [band $name] x0 y0 x1 y1
+    set within [expr {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1}]
+    set touches [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
+    if {$name eq $field && !$within} {
+      if {$misplaced < 20} { fail "[$inst getName] stands outside the $name" }
+      incr misplaced
+    } elseif {$name ne $field && $touches} {
+      if {$misplaced < 20} { fail "[$inst getName] of [expr {$field eq "" ? "PD_TOP" : $field}] stands in the $name" }
+      incr misplaced
+    }
+  }
+}
+puts "check: $misplaced instances outside their domain's region"
+
+# --------------------------------------------------------------------------
+# Field utilization
+# --------------------------------------------------------------------------
+foreach {group_name field} $fields {
+  set rows 0.0
+  lassign [band $field] x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      set rows [expr {$rows + [area $box]}]
+    }
+  }
+  set cells 0.0
+  foreach inst [[$block findGroup $group_name] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      set cells [expr {$cells + [area [$inst getBBox]]}]
+    }
+  }
+  set ratio [expr {$rows > 0 ? $cells / $rows : 1.0}]
+  puts [format "check: %-10s cells %8.1f um2 on %8.1f um2 of rows, %.1f%%" $field $cells $rows [expr {100 * $ratio}]]
+  if {$ratio > $field_utilization} {
+    fail [format "%s at %.1f%%, above %.0f%%" $field [expr {100 * $ratio}] [expr {100 * $field_utilization}]]
+  }
+}
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+# Pins stay vertical on M4 (R0 or MY only), rows keep out of the halo, and
+# the channel in front of the pin edge holds no other macro.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY}} {
+    fail "[$inst getName] has orientation $orient"
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [dbu $keep_out]
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox xMin] < [$box xMax] + $halo && [$rbox xMax] > [$box xMin] - $halo \
+        && [$rbox yMin] < [$box yMax] + $halo && [$rbox yMax] > [$box yMin] - $halo} {
+      fail "[$row getName] enters the keep-out of [$inst getName]"
+      break
+    }
+  }
+  set depth [dbu $pin_channel]
+  if {$orient eq "R0"} {
+    set front [list [expr {[$box xMin] - $depth}] [$box yMin] [$box xMin] [$box yMax]]
+  } else {
+    set front [list [$box xMax] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax]]
+  }
+  lassign $front fx0 fy0 fx1 fy1
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set obox [$other getBBox]
+    if {[$obox xMin] < $fx1 && [$obox xMax] > $fx0 && [$obox yMin] < $fy1 && [$obox yMax] > $fy0} {
+      fail "[$other getName] blocks the pins of [$inst getName]"
+    }
+  }
+  set field [dict get $fields [[$inst getGroup] getName]]
+  lassign [band $field] x0 y0 x1 y1
+  if {$fx0 < $x0 || $fx1 > $x1} {
+    fail "the pins of [$inst getName] face out of the $field"
+  }
+}
+puts "check: [llength $macros] macros"
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+set die [$block getDieArea]
+lassign [band column] column_x0 - column_x1 -
+set quarter [expr {([$die xMax] - [$die xMin]) / 4}]
+set sides [dict create]
+foreach pattern {cand_* ring_in* ring_clk ring_rst_n rst_n pwr_*} { dict set sides $pattern west }
+foreach pattern {seq_* ring_out*} { dict set sides $pattern east }
+foreach pattern {bus_in*} { dict set sides $pattern north }
+foreach pattern {bus_out* clk scan_*} { dict set sides $pattern south }
+set tech [ord::get_db_tech]
+set checked 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set side ""
+  dict for {pattern edge} $sides {
+    if {[string match $pattern $name]} {
+      set side $edge
+      break
+    }
+  }
+  if {$side eq ""} {
+    fail "port $name has no side"
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set found [expr {
+        [$box xMin] <= [$die xMin] ? "west" :
+        [$box xMax] >= [$die xMax] ? "east" :
+        [$box yMax] >= [$die yMax] ? "north" :
+        [$box yMin] <= [$die yMin] ? "south" : "inside"}]
+      if {$found ne $side} {
+        fail "port $name on the $found edge, not the $side"
+      }
+      set bus [string match bus_* $name]
+      if {$bus && ($x < $column_x0 || $x > $column_x1)} {
+        fail "port $name outside the bus column"
+      }
+      if {$bus && ($x < [$die xMin] + $quarter || $x > [$die xMax] - $quarter)} {
+        fail "port $name outside the middle half of its edge"
+      }
+      if {!$bus && $side eq "south" && $x >= $column_x0 && $x <= $column_x1} {
+        fail "port $name inside the bus span"
+      }
+      set level [[$box getTechLayer] getRoutingLevel]
+      if {$level > $top_signal_layer} {
+        fail "port $name on [[$box getTechLayer] getName]"
+      }
+      incr checked
+    }
+  }
+}
+puts "check: $checked port pins on their edges"
+
+# --------------------------------------------------------------------------
+# Routing layers
+# --------------------------------------------------------------------------
+# The flow settings must keep signals and clocks on M7 or below.
+set layer_settings 0
+foreach script [glob [file join [file dirname [info script]] .. flow *.tcl]] {
+  set channel [open $script]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {set_routing_layers.*-(signal|clock)\s+M(\d+)-M(\d+)} $line -> kind bottom top]} {
+      incr layer_settings
+      if {$top > $top_signal_layer} {
+        fail "[file tail $script] routes ${kind}s up to M$top"
+      }
+    }
+  }
+  close $channel
+}
+if {$layer_settings == 0} {
+  fail "no routing layer setting found in the flow"
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {[[$shape getTechLayer] getRoutingLevel] > $top_signal_layer} {
+      fail "net [$net getName] is wired above M$top_signal_layer"
+      break
+    }
+  }
+}
+
+if {$failures} {
+  puts "floorplan check: FAIL ($failures)"
+  error "floorplan check failed"
+}
+puts "floorplan check: PASS"

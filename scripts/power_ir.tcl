@@ -1,0 +1,314 @@
+# ==========================================================================
+# power_ir.tcl
+# Placement-stage power per rail and static IR drop
+# ==========================================================================
+
+proc fail {message} {
+  puts "power_ir: FAIL $message"
+  exit 1
+}
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc read_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc write_text {path text} {
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+set repo [file normalize [file join [file dirname [info script]] ..]]
+set platform [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
+set corner [setting CORNER TT]
+set out [file normalize [setting OUT $repo/build/power/[string tolower $corner]]]
+file mkdir $out
+set started [clock seconds]
+
+# --------------------------------------------------------------------------
+# Inputs
+# --------------------------------------------------------------------------
+set odb [setting ODB $repo/build/flow/9_detail_place.odb]
+if {![info exists ::env(ODB)] && ![file exists $odb]} {
+  set odb $repo/build/flow/8_global_place.odb
+}
+set vcd [setting VCD $repo/build/power/sim/opp_slice.vcd]
+set sdc [setting SDC $repo/constraints/func.sdc]
+set limits [setting LIMITS $repo/signoff/opp_slice.limits.toml]
+
+foreach {what path} [list database $odb activity $vcd constraints $sdc limits $limits] {
+  if {![file exists $path] || [file size $path] == 0} {
+    fail "no $what file at $path"
+  }
+}
+puts "power_ir: database $odb"
+puts "power_ir: activity $vcd"
+
+# Limit and macro figures of the specification
+set limit_text [read_text $limits]
+if {![regexp -line {^\s*ir_drop_pct\s*=\s*([0-9.]+)} $limit_text - limit_pct]} {
+  fail "no ir_drop_pct in $limits"
+}
+set limit_pct [setting IR_LIMIT_PCT $limit_pct]
+set macro_mw [dict create]
+foreach {- master figure} [regexp -all -line -inline {^\s*macro_mw\.(\S+)\s*=\s*([0-9.]+)} $limit_text] {
+  dict set macro_mw $master $figure
+}
+if {[dict size $macro_mw] == 0} {
+  fail "no macro_mw figures in $limits"
+}
+
+# --------------------------------------------------------------------------
+# Design and views
+# --------------------------------------------------------------------------
+read_db $odb
+set block [ord::get_db_block]
+
+source $platform/liberty_suppressions.tcl
+set lib_dir $platform/lib/NLDM
+foreach vt {L R SL} {
+  foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}VT_${corner}_nldm_*.lib*]] {
+    read_liberty $file
+  }
+}
+foreach master [dict keys $macro_mw] {
+  read_liberty $lib_dir/$master.lib
+}
+
+# Supply of the corner, from the sequential library
+set seq_lib [lindex [glob $lib_dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_*.lib] 0]
+if {![regexp {voltage_map\s*\(\s*VDD\s*,\s*([0-9.]+)\s*\)} [read_text $seq_lib] - supply]} {
+  fail "no VDD voltage_map in $seq_lib"
+}
+puts "power_ir: corner $corner, supply $supply V"
+
+read_sdc $sdc
+
+# M8 and M9 have no resistance in the platform, which stops the IR solver.
+# The values are those of the kit's extraction rules.
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Activity
+# --------------------------------------------------------------------------
+set scope [setting VCD_SCOPE opp_slice_trace/bench/dut]
+set vcd_start [clock seconds]
+read_vcd -scope $scope $vcd
+set vcd_seconds [expr {[clock seconds] - $vcd_start}]
+
+sta::redirect_string_begin
+report_activity_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp -line {^\s*vcd\s+(\d+)} $annotation - annotated]} {
+  set annotated 0
+}
+if {![regexp -line {^\s*unannotated\s+(\d+)} $annotation - unannotated]} {
+  set unannotated 0
+}
+set pins [expr {$annotated + $unannotated}]
+if {$annotated == 0 || $pins == 0} {
+  puts $annotation
+  fail "no pin got activity from $vcd under scope $scope"
+}
+set annotated_pct [expr {100.0 * $annotated / $pins}]
+puts [format "power_ir: %d of %d pins annotated (%.1f%%) in %d s" \
+  $annotated $pins $annotated_pct $vcd_seconds]
+
+# --------------------------------------------------------------------------
+# Power per rail
+# --------------------------------------------------------------------------
+# Each instance counts on the net of its own power pin, which is the rail
+# that carries its current. The UPF places u_core on VDD_OPT and the rest
+# on VDD; any logic instance that disagrees is counted and listed.
+report_power > $out/power.rpt
+
+set rails {VDD VDD_OPT}
+foreach rail $rails {
+  dict set power $rail cells 0
+  foreach key {internal switching leakage liberty macros macro_mw} {
+    dict set power $rail $key 0.0
+  }
+}
+set misplaced {}
+foreach inst [$block getInsts] {
+  set rail ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "POWER" && [$iterm getNet] ne "NULL"} {
+      set rail [[$iterm getNet] getName]
+    }
+  }
+  if {$rail eq ""} continue
+  if {[lsearch -exact $rails $rail] < 0} {
+    fail "instance [$inst getName] on unknown supply $rail"
+  }
+  set physical [regexp {WELLTAP|ENDCAP|SPACER} [[$inst getMaster] getType]]
+  set expected [expr {[string match u_core/* [$inst getName]] ? "VDD_OPT" : "VDD"}]
+  if {!$physical && $rail ne $expected} {
+    lappend misplaced "[$inst getName] $rail"
+  }
+
+  set sta_inst [sta::find_instance [$inst getName]]
+  if {$sta_inst eq "NULL"} continue
+  lassign [sta::instance_power $sta_inst [sta::cmd_scene]] internal switching leakage total
+  dict set power $rail cells [expr {[dict get $power $rail cells] + 1}]
+  dict set power $rail internal [expr {[dict get $power $rail internal] + $internal}]
+  dict set power $rail switching [expr {[dict get $power $rail switching] + $switching}]
+  dict set power $rail leakage [expr {[dict get $power $rail leakage] + $leakage}]
+  dict set power $rail liberty [expr {[dict get $power $rail liberty] + $total}]
+
+  set master [[$inst getMaster] getName]
+  if {[dict exists $macro_mw $master]} {
+    set figure [dict get $macro_mw $master]
+    dict set power $rail macros [expr {[dict get $power $rail macros] + $total}]
+    dict set power $rail macro_mw [expr {[dict get $power $rail macro_mw] + $figure * 1e-3}]
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$figure * 1e-3}]
+  }
+}
+if {[llength $misplaced] > 0} {
+  write_text $out/misplaced.txt [join $misplaced \n]\n
+}
+
+# The macro figures are added to each macro's Liberty power, as sign-off does.
+set table [format "%-8s %7s %9s %9s %9s %9s %9s %9s %9s\n" \
+  rail cells internal switching leakage liberty macros figures total]
+append table [format "%-8s %7s %9s %9s %9s %9s %9s %9s %9s\n" \
+  "" "" mW mW mW mW mW mW mW]
+set design_mw 0.0
+foreach rail $rails {
+  set row [dict get $power $rail]
+  set total_mw [expr {1e3 * ([dict get $row liberty] + [dict get $row macro_mw])}]
+  dict set power $rail total_mw $total_mw
+  set design_mw [expr {$design_mw + $total_mw}]
+  append table [format "%-8s %7d %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f\n" \
+    $rail [dict get $row cells] \
+    [expr {1e3 * [dict get $row internal]}] [expr {1e3 * [dict get $row switching]}] \
+    [expr {1e3 * [dict get $row leakage]}] [expr {1e3 * [dict get $row liberty]}] \
+    [expr {1e3 * [dict get $row macros]}] [expr {1e3 * [dict get $row macro_mw]}] $total_mw]
+}
+puts -nonewline $table
+puts [format "power_ir: %.3f mW in all, %d instances off their UPF domain" \
+  $design_mw [llength $misplaced]]
+
+# --------------------------------------------------------------------------
+# Bump sources
+# --------------------------------------------------------------------------
+# Each bump is a set of pins on the M9 straps under its pad. Every pin
+# becomes a source square of the pad's height at the pin's centre, so the
+# solver feeds the straps under the pad and nothing beside it.
+set m9 [[ord::get_db_tech] findLayer M9]
+set nets {VDD VDD_OPT VSS}
+foreach net_name $nets {
+  set voltage [expr {$net_name eq "VSS" ? 0.0 : $supply}]
+  set lines {}
+  set bumps [dict create]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    fail "no net $net_name in the database"
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] ne $m9} continue
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / 1000}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / 1000}]
+        set size [expr {([$box yMax] - [$box yMin]) / 1000.0}]
+        lappend lines [format "%.3f,%.3f,%.3f,%.3f" $x $y $size $voltage]
+        dict set bumps [format "%.0f %.0f" [expr {round($x / 50.0)}] $y] 1
+      }
+    }
+  }
+  set vsrc [setting VSRC_$net_name $out/$net_name.vsrc]
+  if {![info exists ::env(VSRC_$net_name)]} {
+    write_text $vsrc [join $lines \n]\n
+  }
+  set sources [llength [regexp -all -inline -line {^\s*[0-9.]+\s*,} [read_text $vsrc]]]
+  if {$sources == 0} {
+    fail "$net_name has no bump sources in $vsrc"
+  }
+  dict set grid $net_name vsrc $vsrc
+  dict set grid $net_name voltage $voltage
+  dict set grid $net_name sources $sources
+  dict set grid $net_name bumps [dict size $bumps]
+  puts "power_ir: $net_name fed by $sources source squares from $vsrc"
+}
+
+# --------------------------------------------------------------------------
+# Static IR drop
+# --------------------------------------------------------------------------
+foreach net_name $nets {
+  set_pdnsim_net_voltage -net $net_name -voltage [dict get $grid $net_name voltage]
+}
+
+set failures {}
+foreach net_name $nets {
+  set ir_start [clock seconds]
+  utl::teeStringBegin
+  analyze_power_grid -net $net_name -vsrc [dict get $grid $net_name vsrc] \
+    -voltage_file $out/$net_name.voltage.csv -error_file $out/$net_name.error.txt
+  set report [utl::teeStringEnd]
+  write_text $out/$net_name.ir.txt $report
+  if {![regexp -line {Worstcase IR drop\s*:\s*([-0-9.eE+]+)\s*(m?V)} $report - drop unit]} {
+    fail "no worst-case drop in the report of $net_name"
+  }
+  if {$unit eq "mV"} {
+    set drop [expr {$drop / 1000.0}]
+  }
+  regexp -line {Total power\s*:\s*([-0-9.eE+]+)\s*(m?W)} $report - grid_power power_unit
+  set pct [expr {100.0 * $drop / $supply}]
+  dict set grid $net_name drop_mv [expr {1000.0 * $drop}]
+  dict set grid $net_name pct $pct
+  dict set grid $net_name seconds [expr {[clock seconds] - $ir_start}]
+  if {$pct > $limit_pct} {
+    lappend failures [format "%s drops %.2f mV, %.3f%% of %.2f V, over %.2f%%" \
+      $net_name [expr {1000.0 * $drop}] $pct $supply $limit_pct]
+  }
+
+  # IR map on M1, where the cells take their current
+  gui::set_heatmap IRDrop Net $net_name
+  gui::set_heatmap IRDrop Layer M1
+  gui::set_heatmap IRDrop rebuild
+  gui::set_heatmap IRDrop ShowLegend 1
+  save_image -resolution 0.25 \
+    -display_option [list "Heat Maps/IR Drop" true] \
+    -display_option {Nets/* false} \
+    -display_option {Misc/Instances/* false} \
+    $out/ir_$net_name.png
+}
+
+# --------------------------------------------------------------------------
+# Summary
+# --------------------------------------------------------------------------
+set summary [format "database   %s\nactivity   %s (%d of %d pins, %.1f%%)\ncorner     %s, %.2f V\nlimit      %.2f%% of supply\n\n" \
+  $odb $vcd $annotated $pins $annotated_pct $corner $supply $limit_pct]
+append summary $table\n
+append summary [format "%-8s %6s %8s %9s %8s %6s\n" net bumps sources "drop mV" "drop %" seconds]
+foreach net_name $nets {
+  set row [dict get $grid $net_name]
+  append summary [format "%-8s %6d %8d %9.2f %8.3f %6d\n" $net_name \
+    [dict get $row bumps] [dict get $row sources] [dict get $row drop_mv] \
+    [dict get $row pct] [dict get $row seconds]]
+}
+append summary [format "\nrun time   %d s\n" [expr {[clock seconds] - $started}]]
+write_text $out/summary.txt $summary
+puts -nonewline $summary
+
+if {[llength $failures] > 0} {
+  foreach failure $failures {
+    puts "power_ir: FAIL $failure"
+  }
+  exit 1
+}
+puts "power_ir: PASS, every rail within $limit_pct%"
