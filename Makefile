@@ -19,7 +19,7 @@ export QT_QPA_PLATFORM := offscreen
 # line. DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: all ci ci-flow synth floorplan place clean FORCE
+.PHONY: all ci ci-signoff ci-early ci-flow synth floorplan place clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -27,8 +27,17 @@ all: place
 # --------------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------------
-# The bench and sign-off parts of CI are added beside ci-flow.
-ci: ci-flow
+# The sign-off checks that need only the sources come first, so a broken
+# bench fails CI before the flow starts. SIGNOFF OPEN (items listed in the
+# pending files) exits 0, SIGNOFF FAIL and ERROR do not.
+ci: ci-signoff ci-flow ci-early
+
+ci-signoff:
+	signoff run signoff/opp_slice.toml --only lock,design,bench,mutants --out build/signoff/ci
+
+ci-early: ci-flow
+	signoff run signoff/opp_slice.toml --early $(BUILD)/8_global_place.odb
+
 
 ci-flow: $(BUILD)/checks.pass $(BUILD)/floorplan_check.pass
 
