@@ -310,14 +310,16 @@ and a free count. The rules are:
 #. When a block closes, every table entry and window entry beyond E is
    cleared and its row freed. Updates of the closed block still in flight are
    dropped by a block tag that each stage carries.
-#. If no group that the cycle's reads leave free has a free row, the window
-   fill of that cycle is deferred; if that is not enough, S0 holds its lane
-   for one cycle (a stall), so no write-back is ever lost.
+#. A write-back is planned a cycle ahead. When fewer than two groups hold a
+   free row, S0 holds its lane for one cycle (a stall), so a write-back never
+   lacks a row in a group that no read of its cycle uses.
 
 The segment clamp bounds the lists ahead of the source at relative position r
 to min(256 - r, 5r + 1), which leaves at least 42 of the 256 rows free. The
-stall of rule 4 is kept because a free row in an allowed group is not proved;
-the bench counts every stall.
+stall of rule 4 is kept because a free row in an allowed group is not proved
+for every order of frees. With two groups free of reads in every cycle (one
+target read, one window fill) and rows taken from the group with the most
+free rows, no test has reached it.
 
 3.4 Near window
 ---------------
@@ -348,7 +350,9 @@ read data in the same cycle. A walk takes at most one step per sequence and
 one per literal run, at most 172 reads for 86 sequences, and frees its trace
 store when it ends. The stack (128 entries) then pops the sequences in forward
 order to the sequence port register, one per cycle while the link is ready. The
-next walk starts once the stack is empty. A segment with 64 sequences of one
+next walk starts once the stack is empty. Each store has its own close slot,
+so a close of one store may wait while the other store's walk or the stack's
+pops run, and walks keep the order of their closes. A segment with 64 sequences of one
 literal and one 3-byte match takes 128 walk steps and 64 pops, 192 cycles in
 all, against 256 cycles of the forward pass.
 

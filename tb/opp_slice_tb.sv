@@ -10,8 +10,8 @@ module opp_slice_tb;
   // ------------------------------------------------------------------------
   // Constants
   // ------------------------------------------------------------------------
-  localparam int MAX_CANDS    = 24576;
-  localparam int MAX_SEQS     = 1024;
+  localparam int MAX_CANDS    = 65536;
+  localparam int MAX_SEQS     = 4096;
   localparam int MAX_PROGRAM  = 512;
   localparam int MAX_PHASES   = 8;
   localparam int RING_WINDOW  = 4;
@@ -1157,6 +1157,7 @@ module opp_slice_tb;
   // Code prices decide the parse of every phase. Phase 2 shows discarded
   // LLT writes to the active buffer, and phase 3 runs on buffer 0 after a
   // SELECT and a CLEAR, whose payloads must not reach the code tables.
+  // Phases 4 and 5 run with the two sets swapped between the buffers.
   task automatic run_prices();
     start_run(1'b0);
     load_and_select(SET_C, 1'b1);
@@ -1177,6 +1178,13 @@ module opp_slice_tb;
     run_phase(3, 100000);
     seq_mode = 0;
     expect_status(ALL_BITS, 6'b000001, "after traffic on buffer 0");
+
+    load_and_select(SET_D, 1'b1);
+    expect_status(ALL_BITS, 6'b000011, "set D in buffer 1");
+    run_phase(4, 100000);
+    load_and_select(SET_C, 1'b0);
+    expect_status(ALL_BITS, 6'b000001, "set C in buffer 0");
+    run_phase(5, 100000);
     finish_run();
   endtask
 

@@ -493,6 +493,239 @@ def long_run_blocks(phase, prices):
 
 
 # --------------------------------------------------------------------------
+# Blocks decided by a single unit of price
+# --------------------------------------------------------------------------
+# In an "up" block the deciding match wins on a tie, so any higher price for
+# it changes the parse. In a "down" block it loses by one, so any lower price
+# changes the parse.
+FAN_LENGTH = 3
+FAN_BITS = (8, 11, 14, 17)
+SEGMENT_CLOSE = 4
+
+
+def ll_min_run(code):
+    return min(n for n in range(64) if model.ll_code(n) == code)
+
+
+def ml_rooms(code):
+    return [m + 3 for m in range(252) if model.ml_code(m) == code]
+
+
+def offset_choices():
+    """(offset, ob) pairs for a source with the start repeat offsets, one
+    for each offset price: the three repeats, then a new offset of each
+    code from 2 to 21."""
+    choices = [(1, 1), (4, 2), (8, 3)]
+    choices += [((1 << code) - 1, (1 << code) + 2) for code in range(2, model.OF_CODES)]
+    return choices
+
+
+def ll_decision_block(phase, prices, index, run, up, rng):
+    """Four fan lanes put four arrivals on one target, then a run of
+    literals, then a lane repeats the offset of arrival index. Its match
+    ties with the literals (up) or loses to them by one (down)."""
+    offsets = [rng.randrange(1 << (bits - 1), 1 << bits) for bits in FAN_BITS]
+    offsets.sort(key=lambda offset: model.of_price(prices, offset + 3))
+    fan = [model.of_price(prices, offset + 3) for offset in offsets]
+    phase.add([(offset, FAN_LENGTH) for offset in offsets], DEAR)
+    for _ in range(FAN_LENGTH - 1):
+        phase.add([], DEAR)
+    lane_free(phase, FAN_LENGTH, run)
+    chosen = None
+    for length in rng.sample(range(3, 40), 37):
+        total = (fan[index] - fan[0] + model.ll_price(prices, run)
+                 + model.ml_price(prices, length) + model.of_price(prices, 1))
+        chosen = exact_bytes(prices, length, total - (0 if up else 1))
+        if chosen:
+            break
+    assert chosen, f"no closing bytes for arrival {index}, run {run}"
+    phase.add([(offsets[index], length)], chosen[0])
+    for byte in chosen[1:]:
+        phase.add([], byte)
+    lane_free(phase, 0, SEGMENT_CLOSE)
+    phase.add([], RUN_BYTE, last=True)
+    phase.prices.append(prices)
+
+
+def clamp_pair_block(phase, prices, wide, narrow, wide_wins, rng):
+    """Two lanes clamped to the end of the first segment, the earlier with
+    room of ML code wide, the later with room of ML code narrow. The later
+    match costs one less than the earlier (wide_wins false) or the same,
+    where the earlier is kept. Literals after the later lane are dear."""
+    rooms = [(w, n) for w in ml_rooms(wide) for n in ml_rooms(narrow)
+             if n < w <= 254]
+    choices = offset_choices()
+    for _ in range(200):
+        room_wide, room_narrow = rng.choice(rooms)
+        early = model.SEGMENT - room_wide
+        late = model.SEGMENT - room_narrow
+        wide_pick = rng.choice(choices)
+        narrow_pick = rng.choice(choices)
+        wide_price = (model.ll_price(prices, early) + model.ml_price(prices, room_wide)
+                      + model.of_price(prices, wide_pick[1]))
+        narrow_price = (model.ll_price(prices, late) + model.ml_price(prices, room_narrow)
+                        + model.of_price(prices, narrow_pick[1]))
+        between = wide_price - narrow_price - (0 if wide_wins else 1)
+        if between < 37 * (late - early):
+            continue
+        chosen = exact_bytes(prices, late - early, between)
+        if chosen:
+            break
+    else:
+        raise AssertionError(f"no clamp pair for ML codes {wide} and {narrow}")
+    lane_free(phase, 0, early)
+    phase.add([(wide_pick[0], rng.randrange(room_wide + 1, 256))], chosen[0])
+    for byte in chosen[1:]:
+        phase.add([], byte)
+    phase.add([(narrow_pick[0], rng.randrange(room_narrow + 1, 256))], DEAR)
+    phase.add([], DEAR, repeat=room_narrow - 2)
+    lane_free(phase, 0, SEGMENT_CLOSE)
+    phase.add([], RUN_BYTE, last=True)
+    phase.prices.append(prices)
+
+
+def price_changed(phase, ml=None, ll=None):
+    """Whether one unit more or less on an ML code price, or on the LL code
+    price of one source arrival index, changes the sequences of phase.
+    ml is (code, delta) and ll is (index, code, delta)."""
+    def ml_price(prices, length):
+        price = model_ml_price(prices, length)
+        if ml and model.ml_code(length - 3) == ml[0]:
+            price += ml[1]
+        return price
+
+    def arrival(prices, source, place, offset, length):
+        new = match_arrival(prices, source, place, offset, length)
+        if (ll and new.valid and place == ll[0]
+                and model.ll_code(source.litrun) == ll[1]):
+            new = model.replace(new, cost=new.cost + ll[2])
+        return new
+
+    reference = phase.expected().sequences
+    model.ml_price = ml_price
+    model.match_arrival = arrival
+    try:
+        changed = phase.expected().sequences
+    finally:
+        model.ml_price = model_ml_price
+        model.match_arrival = match_arrival
+    return changed != reference
+
+
+def single_unit_blocks(phase, prices, rng):
+    """LL code blocks for codes 0 to 24 from every arrival index, and clamp
+    pairs for every ML code, each both ways."""
+    for index in range(model.K):
+        for code in range(25):
+            for up in (True, False):
+                block = Phase(0, [])
+                run = rng.choice([n for n in range(64) if model.ll_code(n) == code])
+                ll_decision_block(block, prices, index, run, up, rng)
+                assert price_changed(block, ll=(index, code, 1 if up else -1)), \
+                    f"LL code {code} of arrival {index}, up {up}"
+                append_phase(phase, block)
+    for narrow in range(22):
+        wide = narrow + 22
+        for wide_wins in (True, False):
+            block = Phase(0, [])
+            clamp_pair_block(block, prices, wide, narrow, wide_wins, rng)
+            ups, downs = (wide, narrow) if wide_wins else (narrow, wide)
+            assert price_changed(block, ml=(ups, 1)), f"clamped ML code {ups} up"
+            assert price_changed(block, ml=(downs, -1)), f"clamped ML code {downs} down"
+            append_phase(phase, block)
+
+
+def final_lists(block):
+    """Final lists of the last segment of a one-block phase."""
+    seen = {}
+
+    def keep(final, slots, start, end, block_end, reads):
+        seen.clear()
+        seen.update(final)
+    block.expected(observer=keep)
+    return seen
+
+
+def long_run_index_block(phase, prices, up, rng):
+    """A match from arrival 3 after a run of 2^14 literals decides, up or
+    down by one. Only the first arrival of a segment reaches the next, so
+    the three cheaper arrivals come from two rounds of new offsets inside
+    the last segment, which push the closing offset out of their repeat
+    offsets. The closing offset stays the second repeat offset of the run."""
+    closing_offset = (1 << 21) - 3
+    last_start = 65 * model.SEGMENT
+    for _ in range(100):
+        block = Phase(0, [])
+        second = rng.randrange(1 << 9, 1 << 12)
+        block.add([(closing_offset, 3)], DEAR)
+        block.add([], DEAR, repeat=1)
+        block.add([(second, 3)], DEAR)
+        block.add([], DEAR, repeat=1)
+        lane_free(block, 6, last_start - 6)
+
+        first_length = rng.randrange(8, 16)
+        first_bits = rng.randrange(6, 14)
+        fan = [(rng.randrange(1 << (first_bits - 1), 1 << first_bits), first_length)
+               for _ in range(3)]
+        bytes_first = [rng.choice(ALPHABET + [RUN_BYTE]) for _ in range(first_length)]
+        block.add(fan, bytes_first[0])
+        for byte in bytes_first[1:]:
+            block.add([], byte)
+        second_length = rng.randrange(4, 12)
+        second_offset = rng.randrange(1 << 6, 1 << 14)
+        bytes_second = [rng.choice(ALPHABET + [RUN_BYTE]) for _ in range(second_length)]
+        block.add([(second_offset, second_length)], bytes_second[0])
+        for byte in bytes_second[1:]:
+            block.add([], byte)
+        wait = rng.randrange(0, 12)
+        lane_free(block, 0, wait)
+        closing = last_start + first_length + second_length + wait
+        length = rng.randrange(4, 40)
+        placeholder = len(block.transfers)
+        block.add([(closing_offset, length)], RUN_BYTE)
+        block.add([], RUN_BYTE, repeat=length + SEGMENT_CLOSE - 1)
+        block.add([], RUN_BYTE, last=True)
+        block.prices.append(prices)
+
+        source = final_lists(block)[closing]
+        run = source[3]
+        if not run.valid or run.litrun < 1 << 14 or run.rep1 != closing_offset:
+            continue
+        if any(closing_offset in (a.rep0, a.rep1, a.rep2) for a in source[:3]):
+            continue
+        close = (run.cost + model.ll_price(prices, run.litrun)
+                 + model.ml_price(prices, length) + model.of_price(prices, 2))
+        others = min(a.cost + model.ll_price(prices, a.litrun)
+                     + model.of_price(prices, closing_offset + 3) for a in source[:3])
+        if others + model.ml_price(prices, length) <= close + 200:
+            continue
+        chosen = exact_bytes(prices, length, close - source[0].cost - (0 if up else 1))
+        if not chosen:
+            continue
+        block.transfers[placeholder].literal = chosen[0]
+        del block.transfers[placeholder + 1:]
+        del block.gaps[placeholder + 1:]
+        del block.marks[placeholder + 1:]
+        del block.repeats[placeholder + 1:]
+        for byte in chosen[1:]:
+            block.add([], byte)
+        lane_free(block, 0, SEGMENT_CLOSE)
+        block.add([], RUN_BYTE, last=True)
+        if price_changed(block, ll=(3, 33, 1 if up else -1)):
+            append_phase(phase, block)
+            return
+    raise AssertionError("no long run block for arrival 3")
+
+
+def append_phase(phase, block):
+    phase.transfers += block.transfers
+    phase.gaps += block.gaps
+    phase.marks += block.marks
+    phase.repeats += block.repeats
+    phase.prices += block.prices
+
+
+# --------------------------------------------------------------------------
 # Runs
 # --------------------------------------------------------------------------
 def run_workload():
@@ -743,6 +976,7 @@ def ll_price_changed(bits, flip):
 
 
 ll_price = model.ll_price
+model_ml_price = model.ml_price
 match_arrival = model.match_arrival
 
 
@@ -797,6 +1031,7 @@ def run_prices():
         for flip in (3, 5):
             assert differs(first, arrival_function=ll_changed(0, bits, flip)), \
                 f"LL code of 2^{bits}, bit {flip}"
+    single_unit_blocks(first, PRICES_C, random.Random(16))
 
     # phase 2, after discarded writes to LLT1. Its fans also make matches
     # from arrivals 1 to 3 after runs of 64 to 255 decide.
@@ -832,7 +1067,17 @@ def run_prices():
         third.prices.append(PRICES_D)
     match_code_blocks(third, PRICES_D)
     ml_bits_cleared(PRICES_D)
-    return [first, second, third]
+    single_unit_blocks(third, PRICES_D, random.Random(17))
+    long_run_index_block(third, PRICES_D, False, random.Random(20))
+
+    # phases 4 and 5 swap the sets between the buffers, so that every bit
+    # of every table entry is seen both ways in both buffers
+    fourth = Phase(4, [])
+    single_unit_blocks(fourth, PRICES_D, random.Random(18))
+    fifth = Phase(5, [])
+    single_unit_blocks(fifth, PRICES_C, random.Random(19))
+    long_run_index_block(fifth, PRICES_C, True, random.Random(21))
+    return [first, second, third, fourth, fifth]
 
 
 def window_block(phase, rng, offsets, size):
@@ -847,6 +1092,19 @@ def window_block(phase, rng, offsets, size):
     phase.prices.append(phase.prices[-1])
 
 
+def near_block(phase, rng, size):
+    """Three far lanes with dear new offsets at every position and, at most
+    positions, a near lane with offset 1 among them. The near matches carry
+    the parse, and they meet window slots that the far lanes leave pending."""
+    for index in range(size):
+        lanes = [(rng.randrange(1 << 16, 1 << 20), rng.randrange(5, 12))
+                 for _ in range(3)]
+        if rng.random() < 0.9:
+            lanes.insert(rng.randrange(4), (1, rng.randrange(3, 5)))
+        phase.add(lanes, literal(rng), index == size - 1)
+    phase.prices.append(phase.prices[-1])
+
+
 def run_lanes_both():
     one = run_lanes(1, 2)[0]
     two = run_lanes(2, 3)[0]
@@ -857,7 +1115,12 @@ def run_lanes_both():
     window_block(three, rng, offsets, 300)
     window_block(three, rng, offsets, 300)
     three.prices.pop()
-    return [one, two, three]
+    rng = random.Random(3)
+    four = Phase(4, [PRICES_A])
+    near_block(four, rng, 300)
+    near_block(four, rng, 300)
+    four.prices.pop()
+    return [one, two, three, four]
 
 
 RUNS = {
