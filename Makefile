@@ -124,6 +124,18 @@ $(eval $(call check,floorplan_check,8_global_place,scripts/floorplan_check.tcl))
 $(eval $(call check,report,9_detail_place,flow/report.tcl))
 
 # --------------------------------------------------------------------------
+# Early sign-off
+# --------------------------------------------------------------------------
+# Constraints of every mode and the tap rule on the globally placed
+# design. The best verdict of an early run is PARTIAL, and anything but a
+# verdict line (a crash or time-out) fails too.
+.PHONY: early
+early: $(BUILD)/8_global_place.odb
+	@mkdir -p $(BUILD)/logs
+	signoff run signoff/opp_slice.toml --early $< 2>&1 | tee $(BUILD)/logs/early.log; test $${PIPESTATUS[0]} -eq 0
+	grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)' $(BUILD)/logs/early.log
+
+# --------------------------------------------------------------------------
 # Housekeeping
 # --------------------------------------------------------------------------
 clean:

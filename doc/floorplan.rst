@@ -12,22 +12,23 @@ is a whole number of 0.27 um rows and its width a whole number of 0.054 um
 sites. The floorplan stage derives the outline from the synthesized netlist,
 so every figure below follows the netlist.
 
-The figures in this record come from the synthesis of the full RTL at the
-slow corner (``make synth``) and the floorplan stages that follow it.
+The figures in this record come from the synthesis of the RTL at commit
+104d361 at the slow corner (``make synth``) and the floorplan stages that
+follow it.
 
 .. table:: Outline derivation
 
    ==================================== ==================
    Item                                 Value
    ==================================== ==================
-   cell area after synthesis            10,601 um2
+   cell area after synthesis            11,040 um2
    of which always-on (PD_TOP)          718 um2
-   of which west field                  9,599 um2
-   of which east field                  284 um2
+   of which west field                  10,035 um2
+   of which east field                  286 um2
    macro area (LEF outlines)            16,321 um2
-   core area at 53%                     50,000 um2
-   die                                  290.304 x 181.440 um
-   core                                 285.984 x 177.120 um
+   core area at 53%                     51,625 um2
+   die                                  292.896 x 183.060 um
+   core                                 288.576 x 178.740 um
    ==================================== ==================
 
 2. Bands
@@ -50,7 +51,7 @@ the west field takes the rest.
    Band           Domain    Width (um)  Contents
    ============== ========= =========== =================================================
    west strip     PD_TOP    8.00        candidate port, ring input, power handshake
-   west field     PD_OPT    141.53      intake, pricing, merge networks, store control,
+   west field     PD_OPT    144.13      intake, pricing, merge networks, store control,
                                         banks 0, 2, 4, 6, literal price SRAMs
    bus column     PD_TOP    36.00       both bus stages, clock gate, sequencer
    east field     PD_OPT    88.13       banks 1, 3, 5, 7, trace stores, sequence stack,
@@ -58,8 +59,8 @@ the west field takes the rest.
    east strip     PD_TOP    8.00        sequence port, ring output
    ============== ========= =========== =================================================
 
-The bus column spans 153.85 um to 189.86 um, which lies within the middle
-half of the die width (72.6 um to 217.7 um). Each field is an exclusive
+The bus column spans 156.44 um to 192.46 um, which lies within the middle
+half of the die width (73.2 um to 219.7 um). Each field is an exclusive
 placement region (PD_OPT_WEST and PD_OPT_EAST) whose group holds its cells.
 A cell of ``u_core`` joins the east field if it belongs to the backtrace, is
 an odd arrival bank, or is a register whose data net reaches odd banks only.
@@ -124,7 +125,7 @@ rail joins the VSS followpins of all bands in metal.
    ======= =========== ============ ============
 
 The bumps stand at 50 um pitch with one column on the centre line of the bus
-column (171.86 um) and the rows centred on the die height. VSS and supply
+column (174.45 um) and the rows centred on the die height. VSS and supply
 alternate, and the parity gives the centre column two supply bumps, which
 carry VDD. The M9 pitch of 12 um puts a strap of every net under each 16 um
 pad, and each bump is a pin on the straps of its net under its pad.
@@ -138,3 +139,34 @@ pad, and each bump is a pin on the straps of its net under its pad.
    VDD_OPT   7
    VSS       9
    ========= =======
+
+6. Placement
+============
+
+Global placement is driven by wirelength alone, at a target density of 0.70.
+The detailed placer legalizes each field as a stack of stripes 32 rows high,
+because its run time grows with the square of the number of cells in one
+region. The detailed placement stage then repairs slew and capacitance,
+repairs setup with ideal clocks and a margin of 20 ps, puts every new buffer
+into the field of its driver, and legalizes again. Buffers driven from
+always-on logic stay outside the fields.
+
+The table below gives the run of ``make place`` on the RTL at commit 104d361,
+at the slow corner in the ``func`` mode with ideal clocks. The middle column
+is taken after the electrical repair, before setup repair.
+
+.. table:: Placement figures
+
+   ================================ ============ ============ ============
+   Item                             Global       Electrical   Setup
+                                    placement    repair       repair
+   ================================ ============ ============ ============
+   logic cells                      88,648       92,023       92,260
+   core utilization                 53.7%        --           55.2%
+   west field row utilization       57.2%        --           59.4%
+   east field row utilization       7.4%         --           11.3%
+   worst setup slack                --           -731 ps      -177 ps
+   total negative slack             --           -2,864 ns    -817 ns
+   endpoints under the margin       --           7,304        6,398
+   failing endpoints                --           --           6,193
+   ================================ ============ ============ ============

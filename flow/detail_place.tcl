@@ -1,6 +1,6 @@
 # ==========================================================================
 # detail_place.tcl
-# Electrical repair and legal placement
+# Electrical and setup repair, legal placement
 # ==========================================================================
 
 source [file join [file dirname [info script]] lib.tcl]
@@ -9,13 +9,34 @@ load_timing
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# --------------------------------------------------------------------------
+# Electrical repair
+# --------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
 assign_new_cells
 evict_top_cells
-detailed_placement
+legalize
+
+# --------------------------------------------------------------------------
+# Setup repair
+# --------------------------------------------------------------------------
+# Clocks stay ideal until the tree is built. Gate cloning is left out,
+# so that every new cell is a buffer whose field follows its driver.
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+repair_timing -setup -setup_margin 20 -skip_gate_cloning -verbose
+assign_new_cells
+evict_top_cells
+legalize
 optimize_mirroring
 check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
 connect_supplies
 
 # Every cell on its grid

@@ -16,7 +16,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -density 0.70
 
 evict_top_cells
-detailed_placement
+legalize
 check_placement
 
 connect_supplies

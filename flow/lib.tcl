@@ -195,6 +195,9 @@ proc load_timing {} {
   }
   read_sdc $::env(SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  # The platform estimates clock wires at 51 ohm/um, against 19 on M5,
+  # where the tree will run.
+  set_wire_rc -clock -layer M5
 }
 
 # New cells
@@ -267,4 +270,75 @@ proc evict_top_cells {} {
     }
   }
   puts "groups: $moved always-on cells moved out of the fields"
+}
+
+# Legalizing
+# The detailed placer swaps the cells of a region at random, a hundred
+# times per cell, and copies the region's member list on every swap, so
+# its run time grows with the square of the region's size. With one
+# region a field, the west field took six minutes. For the placer, each
+# field's cells are therefore split by location into stripes of 32 rows,
+# each a region of its own, and put back into their field's group after.
+# A region box cannot be removed, so the field group is destroyed and
+# made again, and the field regions keep their outlines.
+
+# The placer's search for a free site never starts from a cell that lies
+# across the west edge of its region: it pushes the cell outward and then
+# fails. Every cell is therefore moved wholly inside its stripe first.
+proc clamp {inst x0 y0 x1 y1} {
+  set box [$inst getBBox]
+  set dx [expr {max(0, $x0 - [$box xMin]) - max(0, [$box xMax] - $x1)}]
+  set dy [expr {max(0, $y0 - [$box yMin]) - max(0, [$box yMax] - $y1)}]
+  if {$dx != 0 || $dy != 0} {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+  }
+}
+
+proc legalize {} {
+  set block [ord::get_db_block]
+  set stripe_height [expr {32 * [dbu 0.27]}]
+  set fields {}
+  foreach field {west_field east_field} name {PD_OPT_WEST PD_OPT_EAST} {
+    set group [$block findGroup $name]
+    set region [$group getRegion]
+    lassign [band $field] x0 y0 x1 y1
+    set count [expr {int(ceil(double($y1 - $y0) / $stripe_height))}]
+    set stripes {}
+    for {set i 0} {$i < $count} {incr i} {
+      set stripe [odb::dbRegion_create $block ${name}_$i]
+      $stripe setRegionType EXCLUSIVE
+      odb::dbBox_create $stripe $x0 [expr {$y0 + $i * $stripe_height}] \
+        $x1 [expr {min($y1, $y0 + ($i + 1) * $stripe_height)}]
+      lappend stripes [odb::dbGroup_create $stripe ${name}_$i]
+    }
+    foreach inst [$group getInsts] {
+      set box [$inst getBBox]
+      set i [expr {(([$box yMin] + [$box yMax]) / 2 - $y0) / $stripe_height}]
+      set i [expr {max(0, min($count - 1, $i))}]
+      $group removeInst $inst
+      [lindex $stripes $i] addInst $inst
+      if {![$inst isFixed]} {
+        clamp $inst $x0 [expr {$y0 + $i * $stripe_height}] \
+          $x1 [expr {min($y1, $y0 + ($i + 1) * $stripe_height)}]
+      }
+    }
+    odb::dbGroup_destroy $group
+    lappend fields $name $region $stripes
+  }
+
+  detailed_placement
+
+  foreach {name region stripes} $fields {
+    set group [odb::dbGroup_create $region $name]
+    foreach stripe $stripes {
+      foreach inst [$stripe getInsts] {
+        $stripe removeInst $inst
+        $group addInst $inst
+      }
+      set stripe_region [$stripe getRegion]
+      odb::dbGroup_destroy $stripe
+      odb::dbRegion_destroy $stripe_region
+    }
+  }
 }

@@ -39,6 +39,45 @@ model = ["sram/fakeram7_128x64.v"]
 name = "func"
 sdc  = ["constraints/func.sdc"]
 
+[[mode]]
+name = "iso"
+sdc  = ["constraints/iso.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# --------------------------------------------------------------------------
+# Ports without a budget in the specification
+# --------------------------------------------------------------------------
+# Clocks, resets and the power request are driven like the data ports.
+[[timing.port]]
+name   = "*clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "*rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "pwr_req"
+driver = "BUFx4_ASAP7_75t_R"
+
+# pwr_ack leaves a register on clk and takes the budget of the adjacent links.
+[[timing.port]]
+name      = "pwr_ack"
+output_ns = [0.0, 0.36]
+load_ff   = 5
+
+# Scan shift times every port against its 10 ns clock.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
 # --------------------------------------------------------------------------
 # Inserted logic
 # --------------------------------------------------------------------------
