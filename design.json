@@ -13,9 +13,13 @@
   "rtl/opp_group_select.sv",
   "rtl/opp_intake.sv",
   "rtl/opp_late_select.sv",
+  "rtl/opp_literal_compare.sv",
+  "rtl/opp_literal_slice.sv",
   "rtl/opp_merge.sv",
   "rtl/opp_merge_literal.sv",
+  "rtl/opp_merge_slice.sv",
   "rtl/opp_pricing.sv",
+  "rtl/opp_rank_compare.sv",
   "rtl/opp_ring_node.sv",
   "rtl/opp_seq_port.sv",
   "rtl/opp_sequencer.sv",

@@ -177,7 +177,8 @@ module opp_core
   list_t           source;
   code_list_t      source_codes;
   list_t           s1_fresh;
-  logic [15:0] lit_price;
+  logic [2:0][15:0] lit_choice;
+  logic [2:0]       lit_pick;
 
   opp_pricing u_pricing (
     .clk           (clk),
@@ -204,7 +205,8 @@ module opp_core
     .s0_lane       (s0_lane),
     .s0_offset     (s0_offset),
     .s0_length     (s0_length),
-    .lit_price     (lit_price),
+    .lit_choice    (lit_choice),
+    .lit_pick      (lit_pick),
     .s1_fresh      (s1_fresh)
   );
 
@@ -286,12 +288,13 @@ module opp_core
   list_t        rebased;
 
   opp_merge_literal u_merge_literal (
-    .stored (next_list),
-    .source (source),
-    .price  (lit_price),
-    .merged (final_list),
-    .codes  (final_codes),
-    .trace  (final_trace)
+    .stored       (next_list),
+    .source       (source),
+    .price_choice (lit_choice),
+    .price_pick   (lit_pick),
+    .merged       (final_list),
+    .codes        (final_codes),
+    .trace        (final_trace)
   );
 
   always_comb begin

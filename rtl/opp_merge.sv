@@ -12,72 +12,43 @@ module opp_merge
 );
 
   // ------------------------------------------------------------------------
-  // Comparator matrix
+  // Stored against new records
   // ------------------------------------------------------------------------
   // A stored list is always in rank order, so of its six pairs the lower
   // slot always ranks first and needs no comparator. Of the remaining pairs
   // the lower slot wins a tie, including the tie of two invalid records.
   // stored_first[i][j]: stored record i ranks before new record j
-  // fresh_first[j][l]:  new record j ranks before new record l, j < l
-  logic [3:0] stored_first [4];
-  logic [3:0] fresh_first  [4];
+  logic [3:0][3:0] stored_first;
+
+  for (genvar i = 0; i < 4; i++) begin : stored_row
+    for (genvar j = 0; j < 4; j++) begin : fresh_column
+      opp_rank_compare u_compare (
+        .first_valid  (stored[i].valid),
+        .first_cost   (stored[i].cost),
+        .second_valid (fresh[j].valid),
+        .second_cost  (fresh[j].cost),
+        .first_ahead  (stored_first[i][j])
+      );
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // New records among themselves
+  // ------------------------------------------------------------------------
+  // These come from registered inputs only. fresh_ahead[j] is the one-hot
+  // count of new records that rank before new record j.
+  logic [3:0] fresh_first [4];
+  logic [3:0][3:0] fresh_ahead;
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++)
-        stored_first[i][j] = !fresh[j].valid |
-                             (stored[i].valid & (stored[i].cost <= fresh[j].cost));
-    end
     for (int j = 0; j < 4; j++) begin
       fresh_first[j] = '0;
       for (int l = j + 1; l < 4; l++)
         fresh_first[j][l] = !fresh[l].valid |
                             (fresh[j].valid & (fresh[j].cost <= fresh[l].cost));
     end
-  end
-
-  // ------------------------------------------------------------------------
-  // Rank of the stored records
-  // ------------------------------------------------------------------------
-  // Stored record i lands at i plus the number of new records ahead of it.
-  // The count is decoded from threshold terms rather than an adder, which
-  // keeps the decode at a few gate levels behind the comparators.
-  logic [3:0] stored_place [4];
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      logic [3:0] behind;
-      logic [4:0] at_least;
-      behind      = ~stored_first[i];
-      at_least[0] = 1'b1;
-      at_least[1] = |behind;
-      at_least[2] = (behind[0] & behind[1]) | (behind[0] & behind[2]) | (behind[0] & behind[3]) |
-                    (behind[1] & behind[2]) | (behind[1] & behind[3]) | (behind[2] & behind[3]);
-      at_least[3] = (behind[0] & behind[1] & behind[2]) | (behind[0] & behind[1] & behind[3]) |
-                    (behind[0] & behind[2] & behind[3]) | (behind[1] & behind[2] & behind[3]);
-      at_least[4] = &behind;
-      for (int k = 0; k < 4; k++) begin
-        if (k < i)
-          stored_place[i][k] = 1'b0;
-        else
-          stored_place[i][k] = at_least[k - i] & !at_least[k - i + 1];
-      end
-    end
-  end
-
-  // ------------------------------------------------------------------------
-  // Rank of the new records
-  // ------------------------------------------------------------------------
-  // The stored records ahead of a new record are a prefix of the stored
-  // list, so their count is read from the edge of stored_first[.][j]. The
-  // count of new records ahead comes from registered inputs only.
-  logic [3:0] fresh_place [4];
-
-  always_comb begin
     for (int j = 0; j < 4; j++) begin
       logic [2:0] ahead;
-      logic [3:0] ahead_is;
-      logic [4:0] prefix;
       ahead = '0;
       for (int l = 0; l < 4; l++) begin
         if (l < j)
@@ -86,36 +57,33 @@ module opp_merge
           ahead = ahead + {2'd0, !fresh_first[j][l]};
       end
       for (int a = 0; a < 4; a++)
-        ahead_is[a] = (ahead == 3'(a));
-      for (int m = 0; m < 5; m++) begin
-        logic before_edge;
-        logic after_edge;
-        before_edge = (m == 0) ? 1'b1 : stored_first[(m == 0) ? 0 : m - 1][j];
-        after_edge  = (m == 4) ? 1'b0 : stored_first[(m == 4) ? 3 : m][j];
-        prefix[m]   = before_edge & !after_edge;
-      end
-      for (int k = 0; k < 4; k++) begin
-        fresh_place[j][k] = 1'b0;
-        for (int m = 0; m <= k; m++)
-          fresh_place[j][k] = fresh_place[j][k] | (prefix[m] & ahead_is[k - m]);
-      end
+        fresh_ahead[j][a] = (ahead == 3'(a));
     end
   end
 
   // ------------------------------------------------------------------------
-  // One-hot select
+  // Record slices
   // ------------------------------------------------------------------------
-  // Stored record x never lands ahead of place x, so place k has k + 1
-  // stored candidates and four new ones.
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      merged[k] = '0;
-      for (int x = 0; x < 4; x++) begin
-        if (x <= k)
-          merged[k] = merged[k] | (stored[x] & {RECORD_BITS{stored_place[x][k]}});
-        merged[k] = merged[k] | (fresh[x] & {RECORD_BITS{fresh_place[x][k]}});
-      end
+  localparam int SLICE_BITS = RECORD_BITS / 4;
+
+  for (genvar s = 0; s < 4; s++) begin : slice
+    logic [3:0][SLICE_BITS-1:0] stored_part;
+    logic [3:0][SLICE_BITS-1:0] fresh_part;
+    logic [3:0][SLICE_BITS-1:0] merged_part;
+
+    for (genvar r = 0; r < 4; r++) begin : record
+      assign stored_part[r] = stored[r][SLICE_BITS * s +: SLICE_BITS];
+      assign fresh_part[r]  = fresh[r][SLICE_BITS * s +: SLICE_BITS];
+      assign merged[r][SLICE_BITS * s +: SLICE_BITS] = merged_part[r];
     end
+
+    opp_merge_slice #(.WIDTH(SLICE_BITS)) u_slice (
+      .stored_first (stored_first),
+      .fresh_ahead  (fresh_ahead),
+      .stored       (stored_part),
+      .fresh        (fresh_part),
+      .merged       (merged_part)
+    );
   end
 
 endmodule

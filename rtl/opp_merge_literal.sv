@@ -8,7 +8,8 @@ module opp_merge_literal
 (
   input  list_t        stored,
   input  list_t        source,
-  input  logic [15:0]  price,
+  input  logic [2:0][15:0] price_choice,
+  input  logic [2:0]   price_pick,
   output list_t        merged,
   output code_list_t   codes,
   output logic [127:0] trace
@@ -17,7 +18,12 @@ module opp_merge_literal
   // ------------------------------------------------------------------------
   // Literal steps
   // ------------------------------------------------------------------------
-  list_t fresh;
+  logic [15:0] price;
+  list_t       fresh;
+
+  assign price = (price_choice[0] & {16{price_pick[0]}}) |
+                 (price_choice[1] & {16{price_pick[1]}}) |
+                 (price_choice[2] & {16{price_pick[2]}});
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -30,68 +36,27 @@ module opp_merge_literal
   end
 
   // ------------------------------------------------------------------------
-  // Carry-save compare
+  // Compare
   // ------------------------------------------------------------------------
-  // first[i][j] is set when stored record i ranks before literal step j,
-  // that is stored cost <= source cost + price, found as the carry out of
-  // source + price + ~stored + 1 without forming the sum first.
-  logic [3:0] first [4];
+  // first[i][j] is set when stored record i ranks before literal step j.
+  // A place past 3 is never decoded, so only pairs with i + j <= 3 get a
+  // comparator.
+  logic [3:0][3:0] first;
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        logic [24:0] sum;
-        logic [24:0] carry;
-        logic [24:0] a;
-        logic [24:0] b;
-        logic [24:0] c;
-        logic        not_above;
-
-        a         = {1'b0, source[j].cost};
-        b         = {9'd0, price};
-        c         = ~{1'b0, stored[i].cost};
-        sum       = a ^ b ^ c;
-        carry     = (a & b) | (a & c) | (b & c);
-        not_above = 1'(({1'b0, sum} + {carry, 1'b0} + 26'd1) >> 25);
-        first[i][j] = !source[j].valid | (stored[i].valid & not_above);
-      end
-    end
-  end
-
-  // ------------------------------------------------------------------------
-  // Rank decode
-  // ------------------------------------------------------------------------
-  // Both inputs are in rank order, so the literal steps ahead of a stored
-  // record, and the stored records ahead of a literal step, are prefixes.
-  // Each rank is read from the edge of one row or column of first.
-  logic [3:0] stored_place [4];
-  logic [3:0] fresh_place  [4];
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      for (int k = 0; k < 4; k++) begin
-        logic before_edge;
-        logic after_edge;
-        if (k < i) begin
-          stored_place[i][k] = 1'b0;
-        end else begin
-          before_edge = (k == i) ? 1'b1 : !first[i][(k == i) ? 0 : k - i - 1];
-          after_edge  = !first[i][k - i];
-          stored_place[i][k] = before_edge & !after_edge;
-        end
-      end
-    end
-    for (int j = 0; j < 4; j++) begin
-      for (int k = 0; k < 4; k++) begin
-        logic before_edge;
-        logic after_edge;
-        if (k < j) begin
-          fresh_place[j][k] = 1'b0;
-        end else begin
-          before_edge = (k == j) ? 1'b1 : first[(k == j) ? 0 : k - j - 1][j];
-          after_edge  = (k - j == 4) ? 1'b0 : first[k - j][j];
-          fresh_place[j][k] = before_edge & !after_edge;
-        end
+  for (genvar i = 0; i < 4; i++) begin : stored_row
+    for (genvar j = 0; j < 4; j++) begin : step_column
+      if (i + j <= 3) begin : pair
+        opp_literal_compare u_compare (
+          .stored_valid (stored[i].valid),
+          .stored_cost  (stored[i].cost),
+          .source_valid (source[j].valid),
+          .source_cost  (source[j].cost),
+          .price_choice (price_choice),
+          .price_pick   (price_pick),
+          .stored_ahead (first[i][j])
+        );
+      end else begin : unused_pair
+        assign first[i][j] = 1'b0;
       end
     end
   end
@@ -117,22 +82,46 @@ module opp_merge_literal
   end
 
   // ------------------------------------------------------------------------
-  // One-hot select of records and trace entries
+  // Record slices, then codes and trace entries
   // ------------------------------------------------------------------------
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      merged[k]            = '0;
-      codes[k]             = '0;
-      trace[32 * k +: 32]  = '0;
-      for (int x = 0; x < 4; x++) begin
-        merged[k]           = merged[k] | (stored[x] & {RECORD_BITS{stored_place[x][k]}});
-        merged[k]           = merged[k] | (fresh[x] & {RECORD_BITS{fresh_place[x][k]}});
-        codes[k]            = codes[k] | (stored_code[x] & {6{stored_place[x][k]}});
-        codes[k]            = codes[k] | (fresh_code[x] & {6{fresh_place[x][k]}});
-        trace[32 * k +: 32] = trace[32 * k +: 32] | (stored_entry[x] & {32{stored_place[x][k]}});
-        trace[32 * k +: 32] = trace[32 * k +: 32] | (fresh_entry[x] & {32{fresh_place[x][k]}});
-      end
+  localparam int SLICE_BITS = RECORD_BITS / 4;
+  localparam int SIDE_BITS  = 38;
+
+  for (genvar s = 0; s < 4; s++) begin : slice
+    logic [3:0][SLICE_BITS-1:0] stored_part;
+    logic [3:0][SLICE_BITS-1:0] fresh_part;
+    logic [3:0][SLICE_BITS-1:0] merged_part;
+
+    for (genvar r = 0; r < 4; r++) begin : record
+      assign stored_part[r] = stored[r][SLICE_BITS * s +: SLICE_BITS];
+      assign fresh_part[r]  = fresh[r][SLICE_BITS * s +: SLICE_BITS];
+      assign merged[r][SLICE_BITS * s +: SLICE_BITS] = merged_part[r];
     end
+
+    opp_literal_slice #(.WIDTH(SLICE_BITS)) u_slice (
+      .first  (first),
+      .stored (stored_part),
+      .fresh  (fresh_part),
+      .merged (merged_part)
+    );
   end
+
+  logic [3:0][SIDE_BITS-1:0] stored_side;
+  logic [3:0][SIDE_BITS-1:0] fresh_side;
+  logic [3:0][SIDE_BITS-1:0] merged_side;
+
+  for (genvar r = 0; r < 4; r++) begin : side
+    assign stored_side[r]      = {stored_code[r], stored_entry[r]};
+    assign fresh_side[r]       = {fresh_code[r], fresh_entry[r]};
+    assign codes[r]            = merged_side[r][37:32];
+    assign trace[32 * r +: 32] = merged_side[r][31:0];
+  end
+
+  opp_literal_slice #(.WIDTH(SIDE_BITS)) u_side_slice (
+    .first  (first),
+    .stored (stored_side),
+    .fresh  (fresh_side),
+    .merged (merged_side)
+  );
 
 endmodule

@@ -36,7 +36,8 @@ module opp_pricing
   input  logic        s0_lane,
   input  logic [20:0] s0_offset,
   input  logic [7:0]  s0_length,
-  output logic [15:0] lit_price,
+  output logic [2:0][15:0] lit_choice,
+  output logic [2:0]  lit_pick,
 
   // stage S1
   output list_t       s1_fresh
@@ -185,7 +186,6 @@ module opp_pricing
   logic [13:0] s0_mo_rep23;
   logic        s0_buffer;
   logic        s0_first;
-  logic [2:0]  lit_pick;
   logic [15:0] lit_held;
   logic [15:0] lit_fresh;
 
@@ -215,9 +215,11 @@ module opp_pricing
     end
   end
 
-  assign lit_fresh = (lit_rdata[0][15:0] & {16{lit_pick[0]}}) |
-                     (lit_rdata[1][15:0] & {16{lit_pick[1]}});
-  assign lit_price = lit_fresh | (lit_held & {16{lit_pick[2]}});
+  // The literal merge selects the price itself, next to each of its
+  // comparators, so the memory data is not first gathered onto one net.
+  assign lit_fresh  = (lit_rdata[0][15:0] & {16{lit_pick[0]}}) |
+                      (lit_rdata[1][15:0] & {16{lit_pick[1]}});
+  assign lit_choice = {lit_held, lit_rdata[1][15:0], lit_rdata[0][15:0]};
 
   // ------------------------------------------------------------------------
   // Stage S0: new arrivals of the lane
