@@ -726,6 +726,254 @@ def append_phase(phase, block):
 
 
 # --------------------------------------------------------------------------
+# Merge networks
+# --------------------------------------------------------------------------
+# Both merges are rebuilt here from their comparator outputs, place decode
+# and one-hot select, so that a fault in one comparator or select term can
+# be placed in the model. With consistent comparisons they give the model's
+# merge, and inconsistent ones OR records together as the hardware does.
+RECORD_FIELDS = (("valid", 0, 1), ("cost", 1, 24), ("litrun", 25, 18),
+                 ("rep0", 43, 21), ("rep1", 64, 21), ("rep2", 85, 21),
+                 ("mlen", 106, 8), ("link", 114, 2))
+
+
+def pack_record(record):
+    word = 0
+    for name, low, width in RECORD_FIELDS:
+        word |= (int(getattr(record, name)) & ((1 << width) - 1)) << low
+    return word
+
+
+def unpack_record(word):
+    values = {name: (word >> low) & ((1 << width) - 1)
+              for name, low, width in RECORD_FIELDS}
+    values["valid"] = bool(values["valid"])
+    return model.Arrival(**values)
+
+
+def ranks_first(first, second):
+    return not second.valid or (first.valid and first.cost <= second.cost)
+
+
+def target_network(stored, fresh, compare):
+    stored_first = [[compare(i, j, stored[i], fresh[j]) for j in range(4)]
+                    for i in range(4)]
+    ahead = []
+    for j in range(4):
+        count = sum(ranks_first(fresh[l], fresh[j]) for l in range(j))
+        count += sum(not ranks_first(fresh[j], fresh[l]) for l in range(j + 1, 4))
+        ahead.append(count)
+    merged = [0] * 4
+    for i in range(4):
+        behind = sum(not bit for bit in stored_first[i])
+        if i + behind < 4:
+            merged[i + behind] |= pack_record(stored[i])
+    for j in range(4):
+        edges = [True] + [stored_first[m][j] for m in range(4)] + [False]
+        for m in range(5):
+            if edges[m] and not edges[m + 1] and m + ahead[j] < 4:
+                merged[m + ahead[j]] |= pack_record(fresh[j])
+    return [unpack_record(word) for word in merged]
+
+
+def literal_network(stored, steps, price, compare, select):
+    first = [[i + j <= 3 and compare(i, j, stored[i], steps[j], price)
+              for j in range(4)] for i in range(4)]
+    merged = [0] * 4
+    for k in range(4):
+        for x in range(k + 1):
+            if k == x:
+                stored_place = first[x][0]
+                step_place = not first[0][x]
+            else:
+                stored_place = not first[x][k - x - 1] and first[x][k - x]
+                step_place = first[k - x - 1][x] and not first[k - x][x]
+            if stored_place:
+                merged[k] |= pack_record(stored[x])
+            if step_place:
+                merged[k] |= select(x, k, pack_record(steps[x]))
+    return [unpack_record(word) for word in merged]
+
+
+def plain_target(i, j, first, second):
+    return ranks_first(first, second)
+
+
+def plain_literal(i, j, stored, step, price):
+    return ranks_first(stored, step)
+
+
+def plain_select(x, k, word):
+    return word
+
+
+def network_sequences(phase, target=plain_target, literal=plain_literal,
+                      select=plain_select):
+    """Sequences of phase with both merges taken through the networks."""
+    merge = model.merge
+    literal_arrival = model.literal_arrival
+    price = [0]
+
+    def step(prices, source, index, byte):
+        price[0] = prices.lit[byte]
+        return literal_arrival(prices, source, index, byte)
+
+    def network_merge(stored, fresh, origins=None):
+        if origins is None:
+            return target_network(stored, fresh, target)
+        merge(stored, fresh, origins)
+        return literal_network(stored, fresh, price[0], literal, select)
+
+    model.merge = network_merge
+    model.literal_arrival = step
+    try:
+        return phase.expected().sequences
+    finally:
+        model.merge = merge
+        model.literal_arrival = literal_arrival
+
+
+def fault_shows(block, **fault):
+    """Whether the fault changes the sequences of block, after checking
+    that the fault-free networks give the model's sequences."""
+    reference = block.expected().sequences
+    assert network_sequences(block) == reference, "merge networks disagree"
+    return network_sequences(block, **fault) != reference
+
+
+# Stored record 0 against new record 3 of the target merge with the bit 4
+# term of the block compare lost: a cost lower only from bit 4 down ties.
+def target_bit4_lost(i, j, first, second):
+    if (i, j) == (0, 3) and first.valid and second.valid:
+        same_above = first.cost >> 5 == second.cost >> 5
+        if same_above and first.cost >> 4 & 1 and not second.cost >> 4 & 1:
+            return True
+    return ranks_first(first, second)
+
+
+# Stored record 0 against literal step 2 with bit 3 of the price inverted
+def literal_price_bit3(i, j, stored, step, price):
+    if (i, j) == (0, 2) and step.valid:
+        step = model.replace(step, cost=step.cost - price + (price ^ 8))
+    return ranks_first(stored, step)
+
+
+# Literal step 1 placed at 3 loses bit 13 of rep0 (record bit 56)
+def step_rep0_bit13(x, k, word):
+    if (x, k) == (1, 3):
+        word &= ~(1 << 56)
+    return word
+
+
+# --------------------------------------------------------------------------
+# Blocks decided inside one merge
+# --------------------------------------------------------------------------
+def add_bytes(block, lanes_at, literals, last_at):
+    for position, byte in enumerate(literals):
+        block.add(lanes_at.get(position, []), byte, position == last_at)
+
+
+def rank_tie_block(rng, prices):
+    """A repeat match from arrival 3 reaches the block end E cheaper, by 16
+    to 31 with equal bits above bit 4, than the match stored there from the
+    literal run of the block start. DEAR literals keep other arrivals out."""
+    for _ in range(2000):
+        length = rng.randrange(4, 13)
+        offsets = [rng.randrange(1 << (bits - 1), 1 << bits) for bits in FAN_BITS]
+        offsets.sort(key=lambda offset: model.of_price(prices, offset + 3))
+        second = rng.randrange(3, 40)
+        end = length + second
+        run = rng.randrange(2, length)
+        a3 = (model.ll_price(prices, 0) + model.ml_price(prices, length)
+              + model.of_price(prices, offsets[3] + 3))
+        new3 = (a3 + model.ll_price(prices, 0) + model.ml_price(prices, second)
+                + model.of_price(prices, 1))
+        if new3 >> 4 & 1:
+            continue
+        lane = (model.ll_price(prices, run) + model.ml_price(prices, end - run)
+                + model.of_price(prices, 1))
+        goal = (new3 & ~31) + rng.randrange(16, 32) - lane
+        chosen = exact_bytes(prices, run, goal) if goal > 0 else None
+        if not chosen:
+            continue
+        block = Phase(0, [prices])
+        lanes = {0: [(offset, length) for offset in offsets],
+                 run: [(1, end - run)],
+                 length: [(offsets[3], second)]}
+        literals = chosen + [DEAR] * (end - run)
+        add_bytes(block, lanes, literals, end - 1)
+        if fault_shows(block, target=target_bit4_lost):
+            return block
+    raise AssertionError("no rank tie block")
+
+
+def literal_tie_block(rng, prices):
+    """Four fan matches of one offset code arrive at L at equal cost. The
+    match stored at L + 1 ties with their literal steps, or is cheaper by at
+    most 7, and byte L has price bit 3 set. A repeat of the offset of
+    arrival 2 from L + 1 then decides the parse."""
+    bytes_bit3 = [byte for byte in PRICE_BYTES
+                  if prices.lit[byte] >> 3 & 1 and byte != DEAR]
+    for _ in range(2000):
+        length = rng.randrange(4, 13)
+        code = rng.randrange(9, 15)
+        offsets = rng.sample(range((1 << code) - 3, (1 << (code + 1)) - 3), 4)
+        if offsets[1] | offsets[2] == offsets[2]:
+            continue
+        byte = rng.choice(bytes_bit3)
+        second = rng.randrange(3, 40)
+        end = length + 1 + second
+        run = rng.randrange(2, length)
+        cost = (model.ll_price(prices, 0) + model.ml_price(prices, length)
+                + model.of_price(prices, offsets[0] + 3))
+        step = cost + prices.lit[byte]
+        lane = (model.ll_price(prices, run)
+                + model.ml_price(prices, length + 1 - run) + model.of_price(prices, 1))
+        goal = step - rng.randrange(0, 8) - lane
+        chosen = exact_bytes(prices, run, goal) if goal > 0 else None
+        if not chosen:
+            continue
+        block = Phase(0, [prices])
+        lanes = {0: [(offset, length) for offset in offsets],
+                 run: [(1, length + 1 - run)],
+                 length + 1: [(offsets[2], second)]}
+        literals = chosen + [DEAR] * (length - run) + [byte] + [DEAR] * second
+        add_bytes(block, lanes, literals, end - 1)
+        if fault_shows(block, literal=literal_price_bit3):
+            return block
+    raise AssertionError("no literal tie block")
+
+
+def rep0_step_block(rng, prices):
+    """Two matches stored at L + 1 rank before the literal step of arrival 1
+    at L, whose rep0 has bit 13 set, so the step lands at place 3. A repeat
+    of that offset from L + 1 then decides the parse."""
+    cheap = [byte for byte in PRICE_BYTES if byte != DEAR]
+    for _ in range(2000):
+        length = rng.randrange(4, 60)
+        repeat = rng.randrange(1 << 13, 1 << 14) | rng.choice((0, 1 << 15, 1 << 17))
+        other = rng.randrange(1 << 4, 1 << 7)
+        second = rng.randrange(3, 40)
+        end = length + 1 + second
+        block = Phase(0, [prices])
+        lanes = {0: [(other, length), (repeat, length),
+                     (1, length + 1), (4, length + 1)],
+                 length + 1: [(repeat, second)]}
+        literals = [DEAR] * length + [rng.choice(cheap)] + [DEAR] * second
+        add_bytes(block, lanes, literals, end - 1)
+        if fault_shows(block, select=step_rep0_bit13):
+            return block
+    raise AssertionError("no rep0 step block")
+
+
+def merge_fault_blocks(phase, prices, rng):
+    """Blocks decided by one comparator or select term of each merge."""
+    for build in (rank_tie_block, literal_tie_block, rep0_step_block):
+        for _ in range(3):
+            append_phase(phase, build(rng, prices))
+
+
+# --------------------------------------------------------------------------
 # Runs
 # --------------------------------------------------------------------------
 def run_workload():
@@ -1077,6 +1325,7 @@ def run_prices():
     fifth = Phase(5, [])
     single_unit_blocks(fifth, PRICES_C, random.Random(19))
     long_run_index_block(fifth, PRICES_C, True, random.Random(21))
+    merge_fault_blocks(fifth, PRICES_C, random.Random(22))
     return [first, second, third, fourth, fifth]
 
 
