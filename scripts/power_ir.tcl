@@ -97,8 +97,8 @@ read_sdc $sdc
 # M8 and M9 have no resistance in the platform, which stops the IR solver.
 # The values are those of the kit's extraction rules.
 source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 estimate_parasitics -placement
 
 # --------------------------------------------------------------------------
@@ -126,6 +126,14 @@ if {$annotated == 0 || $pins == 0} {
 set annotated_pct [expr {100.0 * $annotated / $pins}]
 puts [format "power_ir: %d of %d pins annotated (%.1f%%) in %d s" \
   $annotated $pins $annotated_pct $vcd_seconds]
+
+# Sign-off asks for 95%. Less means a trace of another netlist, whose cell
+# names no longer match.
+set annotated_min [setting ACTIVITY_MIN_PCT 95]
+if {$annotated_pct < $annotated_min} {
+  fail [format "only %.1f%% of the pins got activity from %s, under %s%%" \
+    $annotated_pct $vcd $annotated_min]
+}
 
 # --------------------------------------------------------------------------
 # Power per rail
@@ -177,6 +185,7 @@ foreach inst [$block getInsts] {
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$figure * 1e-3}]
   }
 }
+file delete $out/misplaced.txt
 if {[llength $misplaced] > 0} {
   write_text $out/misplaced.txt [join $misplaced \n]\n
 }
@@ -213,7 +222,7 @@ set nets {VDD VDD_OPT VSS}
 foreach net_name $nets {
   set voltage [expr {$net_name eq "VSS" ? 0.0 : $supply}]
   set lines {}
-  set bumps [dict create]
+  set bump_pins {}
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     fail "no net $net_name in the database"
@@ -226,7 +235,7 @@ foreach net_name $nets {
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / 1000}]
         set size [expr {([$box yMax] - [$box yMin]) / 1000.0}]
         lappend lines [format "%.3f,%.3f,%.3f,%.3f" $x $y $size $voltage]
-        dict set bumps [format "%.0f %.0f" [expr {round($x / 50.0)}] $y] 1
+        lappend bump_pins [list $x $y $size]
       }
     }
   }
@@ -241,7 +250,17 @@ foreach net_name $nets {
   dict set grid $net_name vsrc $vsrc
   dict set grid $net_name voltage $voltage
   dict set grid $net_name sources $sources
-  dict set grid $net_name bumps [dict size $bumps]
+  # Pins of one bump share its row and lie within one pad width
+  set bumps 0
+  set last {}
+  foreach pin [lsort -real -index 1 [lsort -real -index 0 $bump_pins]] {
+    lassign $pin x y size
+    if {$last eq "" || $y != [lindex $last 1] || $x - [lindex $last 0] > $size} {
+      incr bumps
+      set last $pin
+    }
+  }
+  dict set grid $net_name bumps $bumps
   puts "power_ir: $net_name fed by $sources source squares from $vsrc"
 }
 
@@ -293,7 +312,8 @@ foreach net_name $nets {
 # --------------------------------------------------------------------------
 set summary [format "database   %s\nactivity   %s (%d of %d pins, %.1f%%)\ncorner     %s, %.2f V\nlimit      %.2f%% of supply\n\n" \
   $odb $vcd $annotated $pins $annotated_pct $corner $supply $limit_pct]
-append summary $table\n
+append summary $table
+append summary [format "%d logic instances on the other rail than their UPF domain\n\n" [llength $misplaced]]
 append summary [format "%-8s %6s %8s %9s %8s %6s\n" net bumps sources "drop mV" "drop %" seconds]
 foreach net_name $nets {
   set row [dict get $grid $net_name]

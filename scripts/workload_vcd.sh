@@ -69,22 +69,24 @@ EOF
 # --------------------------------------------------------------------------
 # Build
 # --------------------------------------------------------------------------
-# Yosys names most cells with a leading underscore, which Verilator leaves
-# out of the trace unless told. The testbench stays out of the trace, since
-# tracing its forked processes stops Verilator 5.046 with an internal error.
-{
-  echo '`verilator_config'
-  echo 'tracing_off -file "*tb/opp_slice_tb.sv"'
-  echo 'tracing_off -file "*tb/opp_slice_trace.sv"'
-} > "$work/trace.vlt"
+# Yosys names most cells with a leading underscore (_123_), which Verilator
+# leaves out of the trace. A run-time copy of the netlist gives them a
+# prefix, which is taken off again in the trace.
+prefix=u_trace
+sed -E "s/^( +[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ +)(_[0-9]+_ )/\1$prefix\2/" \
+  "$netlist" > "$work/netlist.v"
+grep -q "^ \+[A-Za-z0-9_]*_ASAP7_75t_[A-Z]* \+${prefix}_" "$work/netlist.v" \
+  || fail "no cell of $netlist was renamed"
 
+# With every cell traced, the optimizing passes of Verilator 5.046 stop with
+# an internal error on the testbench's forked tasks, so they are off (-O0).
 start=$(date +%s)
-verilator --binary --timing --trace --trace-underscore --trace-max-array 1 \
+verilator --binary --timing --trace --trace-max-array 1 \
   --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   --top-module opp_slice_trace --Mdir "$work/obj" -o trace \
   --build-jobs "$threads" --output-split 20000 --output-split-cfuncs 2000 \
-  -O1 \
-  "$work/trace.vlt" "$work/cells.v" "$work/clock_gates.v" sram/*.v "$netlist" \
+  -O0 \
+  "$work/cells.v" "$work/clock_gates.v" sram/*.v "$work/netlist.v" \
   tb/opp_slice_tb.sv tb/opp_slice_trace.sv \
   > "$work/build.log" 2>&1 || fail "Verilator build, see $work/build.log"
 echo "workload_vcd: built in $(( $(date +%s) - start )) s"
@@ -112,14 +114,17 @@ end_ps=$(awk -v ns="$traffic_end" 'BEGIN { printf "%d", ns * 1000 }')
 unit=$(head -n 20 "$vcd" | sed -n 's/^\$timescale *\([0-9]*[a-z]*\) *\$end/\1/p')
 [[ $unit == 1ps ]] || fail "trace timescale '$unit', expected 1ps"
 
-awk -v end="$end_ps" '
+awk -v end="$end_ps" -v prefix="$prefix" '
+  header && /^\$enddefinitions/ { header = 0 }
+  header && /\$scope module / { sub(" " prefix "_", " _") }
   /^#/ { if (substr($0, 2) + 0 >= end) { print; exit } }
   { print }
-' "$vcd" > "$vcd.cut"
+' header=1 "$vcd" > "$vcd.cut"
 mv "$vcd.cut" "$vcd"
 
 {
   echo "netlist       $netlist"
+  echo "sha256        $(sha256sum < "$netlist" | cut -d' ' -f1)"
   echo "start_ns      $trace_start"
   echo "end_ns        $traffic_end"
   grep -E '^FIGURE' "$work/run.log"
