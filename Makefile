@@ -67,6 +67,7 @@ $(eval $(call inputs,global_place,$(BUILD)/7_taps.odb flow/global_place.tcl flow
 $(eval $(call inputs,detail_place,$(BUILD)/8_global_place.odb flow/detail_place.tcl flow/lib.tcl $(SDC)))
 $(eval $(call inputs,checks,$(BUILD)/8_global_place.odb flow/checks.tcl flow/lib.tcl $(SDC)))
 $(eval $(call inputs,floorplan_check,$(BUILD)/8_global_place.odb scripts/floorplan_check.tcl flow/lib.tcl))
+$(eval $(call inputs,floorplan_check_final,$(BUILD)/9_detail_place.odb scripts/floorplan_check.tcl flow/lib.tcl))
 $(eval $(call inputs,report,$(BUILD)/9_detail_place.odb flow/report.tcl flow/lib.tcl $(SDC)))
 
 # --------------------------------------------------------------------------
@@ -102,7 +103,7 @@ $(eval $(call stage,taps,7_taps,6_pdn))
 # --------------------------------------------------------------------------
 # Placement
 # --------------------------------------------------------------------------
-place: $(BUILD)/report.pass
+place: $(BUILD)/report.pass $(BUILD)/floorplan_check_final.pass
 
 $(eval $(call stage,global_place,8_global_place,7_taps))
 $(eval $(call stage,detail_place,9_detail_place,8_global_place))
@@ -122,6 +123,7 @@ endef
 $(eval $(call check,checks,8_global_place,flow/checks.tcl))
 $(eval $(call check,floorplan_check,8_global_place,scripts/floorplan_check.tcl))
 $(eval $(call check,report,9_detail_place,flow/report.tcl))
+$(eval $(call check,floorplan_check_final,9_detail_place,scripts/floorplan_check.tcl))
 
 # --------------------------------------------------------------------------
 # Early sign-off

@@ -215,6 +215,10 @@ proc assign_new_cells {} {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
     if {[is_core_inst $inst]} {
       set parser 1
+    } elseif {[string first / [$inst getName]] >= 0} {
+      # A cell of u_aon or u_bus (the clamps among them) is always-on,
+      # whatever drives it.
+      continue
     } else {
       set parser 0
       foreach iterm [$inst getITerms] {

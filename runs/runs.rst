@@ -15,4 +15,5 @@ routing, which no run has reached yet.
    r01   detailed place     -888       -3,367     --     --         --    51,891              r01_first_placement.rst
    r02   detailed place     -177       -817       --     --         --    not kept            r02_timing_repair.rst
    r03   detailed place     -148.6     -620       --     --         --    51,580              r03_merge_slices.rst
+   r04   detailed place     -148.6     -620       --     --         --    51,580              r04_always_on_cells.rst
    ===== ================== ========== ========== ====== ========== ===== =================== ===============================

@@ -52,6 +52,11 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set group [$inst getGroup]
   set field ""
+  if {[regexp {^u_(aon|bus)/} [$inst getName]] && $group ne "NULL"} {
+    if {$misplaced < 20} { fail "[$inst getName] is always-on but belongs to [$group getName]" }
+    incr misplaced
+    continue
+  }
   if {$group ne "NULL"} {
     set field [dict get $fields [$group getName]]
   } elseif {[is_core_inst $inst]} {

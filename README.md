@@ -25,12 +25,12 @@ or routing yet, so every timing figure is at placement with ideal clocks.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, WNS >= 0 | WNS -148.6 ps, TNS -620 ns at placement | r03 | no |
-| ring clock | 10 ns | all ring paths met, slack above 5 ns at placement | r03 | yes, at placement |
-| planned size | about 52,000 placed cells | 93,647 logic cells, plus 11,321 taps | r03 | no (1.8 times) |
-| SRAM macros | 13, legal, on the grid | 13 placed, floorplan check and power-grid check pass | r03 | yes |
-| outline | 1.6:1, 53% starting utilization | 292.896 x 183.060 um, 53.7% | r03 | yes |
-| SLVT share | at most 32% of cells | 25.8% | r03 | yes |
+| core clock at SS, 0.63 V, 100 C | 909 ps, WNS >= 0 | WNS -148.6 ps, TNS -620 ns at placement | r04 | no |
+| ring clock | 10 ns | all ring paths met, slack above 5 ns at placement | r04 | yes, at placement |
+| planned size | about 52,000 placed cells | 93,647 logic cells, plus 11,321 taps | r04 | no (1.8 times) |
+| SRAM macros | 13, legal, on the grid | 13 placed, floorplan check and power-grid check pass | r04 | yes |
+| outline | 1.6:1, 53% starting utilization | 292.896 x 183.060 um, 53.7% at global placement, 55.4% after repair | r04 | yes |
+| SLVT share | at most 32% of cells | 25.8% | r04 | yes |
 | static IR at 1.25 x peak | 3% per rail (2.4% at peak) | VDD 12.7%, VDD_OPT 2.47%, VSS 11.4% (estimate) | power at placement, doc/power.rst | no |
 | throughput, peak workload | 1.000 cycle per slot | 0.997 | bench `+test=workload` | yes |
 | throughput, mixed traffic | 1.000 cycle per slot | 1.012 | bench `+test=mixed` | no |
