@@ -31,7 +31,7 @@ or routing yet, so every timing figure is at placement with ideal clocks.
 | SRAM macros | 13, legal, on the grid | 13 placed, floorplan check and power-grid check pass | r04 | yes |
 | outline | 1.6:1, 53% starting utilization | 292.896 x 183.060 um, 53.7% at global placement, 55.4% after repair | r04 | yes |
 | SLVT share | at most 32% of cells | 25.8% | r04 | yes |
-| static IR at 1.25 x peak | 3% per rail (2.4% at peak) | VDD 12.7%, VDD_OPT 2.47%, VSS 11.4% (estimate) | power at placement, doc/power.rst | no |
+| static IR at 1.25 x peak | 3% per rail (2.4% at peak) | VDD 12.7%, VDD_OPT 2.47%, VSS 11.4% (estimate) | r02 (scripts/power_ir.tcl, doc/power.rst) | no |
 | throughput, peak workload | 1.000 cycle per slot | 0.997 | bench `+test=workload` | yes |
 | throughput, mixed traffic | 1.000 cycle per slot | 1.012 | bench `+test=mixed` | no |
 | testbench on RTL | every run passes | 16 of 16 items | `signoff --only bench` | yes |
