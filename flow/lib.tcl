@@ -183,7 +183,11 @@ proc connect_supplies {} {
 }
 
 # Timing views at the slow corner
-proc load_timing {} {
+# The SRAM clock branch leads the registers by 90 to 120 ps at SS. The
+# middle of that window stands in for it before the tree is built.
+set ::sram_clock_lead 105
+
+proc load_timing {{ideal 1}} {
   set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
   foreach vt {L R SL} {
     foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}VT_SS_nldm_*.lib*]] {
@@ -194,6 +198,14 @@ proc load_timing {} {
     read_liberty $lib_dir/$macro.lib
   }
   read_sdc $::env(SDC)
+
+  # Until the tree is built, the SRAM branch's lead over the registers is
+  # modelled on the macros' clock pins, so that bank reads gain it and
+  # every SRAM input loses it, as they will on the real tree.
+  if {$ideal} {
+    set macros [get_cells -hierarchical * -filter "ref_name=~fakeram*"]
+    set_clock_latency -$::sram_clock_lead [get_pins -of_objects $macros -filter "name==clk"]
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
   # The platform estimates clock wires at 51 ohm/um, against 19 on M5,
   # where the tree will run.
