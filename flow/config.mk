@@ -7,7 +7,7 @@ REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 export DESIGN_NAME       = opp_slice
 export PLATFORM          = asap7
-export WORK_HOME         = $(REPO)/build/flow/orfs
+export WORK_HOME        ?= $(REPO)/build/flow/orfs
 export NUM_CORES         = 4
 
 # Sources

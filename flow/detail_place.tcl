@@ -12,6 +12,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # --------------------------------------------------------------------------
 # Electrical repair
 # --------------------------------------------------------------------------
+# Every switching port gets a buffer of its own, so that the outside
+# driver and load meet one known cell next to the pin.
+buffer_ports
+
 estimate_parasitics -placement
 repair_design
 assign_new_cells

@@ -28,8 +28,15 @@ foreach inst [east_field_insts] {
   dict set east [$inst getName] 1
 }
 set area [dict create top 0.0 west 0.0 east 0.0 macro_west 0.0 macro_east 0.0]
+set db [ord::get_db]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+
+  # Flops are counted at the size of their scan twin, which replaces them
+  # ahead of global placement.
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
+    set master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+  }
   set size [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   set field [expr {[dict exists $east [$inst getName]] ? "east" : "west"}]
   if {[$master isBlock]} {

@@ -1,12 +1,64 @@
 # ==========================================================================
 # global_place.tcl
-# Global placement within the power domain regions
+# Scan flops, global placement and scan chains
 # ==========================================================================
 
 source [file join [file dirname [info script]] lib.tcl]
 read_db $::env(IN)
-load_timing
+set db    [ord::get_db]
+set block [ord::get_db_block]
 
+# --------------------------------------------------------------------------
+# Scan flops
+# --------------------------------------------------------------------------
+# No ASAP7 scan flop has the pins of a plain flop, so the instance cannot
+# swap its master. Each DFFHQN is made again as the SDFH of its size and
+# threshold, under its own name and in its own group. Both have only QN,
+# so the functional data keeps its polarity.
+set scan_enable [$block findNet scan_en]
+
+# The parser's flops take the enable from a buffer inside their own field,
+# so that the enable's repair tree stays on VDD_OPT rows.
+set field_enable {}
+foreach name {PD_OPT_WEST PD_OPT_EAST} side {west east} {
+  set group  [$block findGroup $name]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] u_core/u_scan_enable_$side]
+  set net    [odb::dbNet_create $block u_core/scan_enable_$side]
+  [$buffer findITerm A] connect $scan_enable
+  [$buffer findITerm Y] connect $net
+  $group addInst $buffer
+  dict set field_enable $name $net
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} continue
+  set name  [$inst getName]
+  set group [$inst getGroup]
+  set nets  {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+
+  set flop [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
+  foreach pin {CLK D QN} {
+    [$flop findITerm $pin] connect [dict get $nets $pin]
+  }
+  if {$group ne "NULL"} {
+    $group addInst $flop
+    [$flop findITerm SE] connect [dict get $field_enable [$group getName]]
+  } else {
+    [$flop findITerm SE] connect $scan_enable
+  }
+  incr swapped
+}
+puts "scan: $swapped flops swapped for scan flops"
+
+# --------------------------------------------------------------------------
+# Global placement
+# --------------------------------------------------------------------------
+load_timing
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -15,6 +67,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # so timing repair is done in the detailed placement stage.
 global_placement -density 0.70
 
+# --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+source [file join [file dirname [info script]] scan_chains.tcl]
+
+assign_new_cells
 evict_top_cells
 legalize
 check_placement

@@ -212,6 +212,71 @@ proc load_timing {{ideal 1}} {
   set_wire_rc -clock -layer M5
 }
 
+# Timing views at the slow and fast corners, for the clock tree and after.
+# Setup is judged at the slow corner and hold at both.
+proc load_corners {} {
+  define_corners slow fast
+  set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+  foreach corner {slow fast} process {SS FF} {
+    foreach vt {L R SL} {
+      foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}VT_${process}_nldm_*.lib*]] {
+        read_liberty -corner $corner $file
+      }
+    }
+    foreach macro {fakeram7_64x256 fakeram_256x128 fakeram7_256x32 fakeram7_128x64} {
+      read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+  }
+  read_sdc $::env(SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
+# Clock arrival at a pin in ps, midway between its early and late arrival
+# at one corner
+proc clock_arrival {pin corner} {
+  # Arrivals are read off the timing graph, which a slack query brings up
+  # to date.
+  worst_slack -max
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [split [$path tag] " "] 1] ne $corner} continue
+      lappend times [$path arrival]
+    }
+    $paths finish
+  }
+  if {$times eq {}} {
+    error "no clock arrival at [get_full_name $pin] at $corner"
+  }
+  return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+# Clock port of a clock net, traced back through tree buffers and the
+# core clock gate
+proc clock_port {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "clock net [$net getName] has no driver"
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  error "clock net [$net getName] not traced to a port"
+}
+
 # New cells
 # Buffers that the resizer adds join no group. One driven from the parser
 # joins the field it stands in (or the nearer one), and any other stays

@@ -106,6 +106,52 @@ foreach name {VDD_OPT VSS} {
   }
 }
 
+# The always-on strips reach the column's VDD bumps over their own M8
+# straps, which are carried across both fields on the always-on grid's
+# tracks. Those tracks lie between the fields' own M8 straps, so each
+# bridge passes over the field without touching VDD_OPT.
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set ends [dict create west {} column_west {} column_east {} east {}]
+  foreach shape $others {
+    lassign $shape owner x0 y0 x1 y1
+    if {$owner ne $name} continue
+    foreach band {west_strip column east_strip} {
+      if {![inside [band $band] $x0 $y0] || ![inside [band $band] $x1 $y1]} continue
+      switch $band {
+        west_strip { dict set ends west "$y0 $y1" $x1 }
+        column     { dict set ends column_west "$y0 $y1" $x0
+                     dict set ends column_east "$y0 $y1" $x1 }
+        east_strip { dict set ends east "$y0 $y1" $x0 }
+      }
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  set bridges 0
+  foreach {from to} {west column_west column_east east} {
+    dict for {span x0} [dict get $ends $from] {
+      if {![dict exists [dict get $ends $to] $span]} continue
+      lassign $span y0 y1
+      set x1 [dict get [dict get $ends $to] $span]
+      set clear 1
+      foreach shape $others {
+        lassign $shape owner ox0 oy0 ox1 oy1
+        if {$owner ne $name && $ox0 < $x1 && $ox1 > $x0 && $oy0 < $y1 && $oy1 > $y0} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} continue
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+      incr bridges
+    }
+  }
+  puts "pdn: $bridges M8 bridges of $name across the fields"
+  if {$bridges == 0} {
+    error "no M8 bridge of $name across the fields"
+  }
+}
+
 # --------------------------------------------------------------------------
 # Bumps
 # --------------------------------------------------------------------------

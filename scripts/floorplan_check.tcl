@@ -1,6 +1,6 @@
 # ==========================================================================
 # floorplan_check.tcl
-# Placed design against the floorplan targets
+# Placed design against the floorplan and scan targets
 # ==========================================================================
 
 source [file join [file dirname [info script]] .. flow lib.tcl]
@@ -242,6 +242,83 @@ foreach net [$block getNets] {
       break
     }
   }
+}
+
+# --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+# Every flop is a scan flop on exactly one of the eight chains. A chain
+# runs from its scan input's buffer through SI and QN to the cell that
+# drives its scan output, keeps to one domain and one clock, and does not
+# end on a synchronizer's first stage.
+set flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    incr flops
+  } elseif {[is_register $inst]} {
+    fail "[$inst getName] is a $master, not a scan flop"
+  }
+}
+set stitched 0
+for {set index 0} {$index < 8} {incr index} {
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set out  [$block findBTerm "scan_out\[$index\]"]
+  if {$port eq "NULL" || $out eq "NULL"} {
+    fail "scan port pair $index is missing"
+    continue
+  }
+  set net [$port getNet]
+  set domains {}
+  set clocks {}
+  set length 0
+  set last ""
+  set ended 0
+  while {$length <= $flops} {
+    set next ""
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set next $inst
+      } elseif {$output ne "NULL" && [$output getNet] eq [$out getNet]} {
+        set ended 1
+      } elseif {[regexp {^(BUF|HB|AND2)} [[$inst getMaster] getName]]} {
+        set buffer $inst
+      }
+    }
+    if {$ended} break
+    if {$next eq ""} {
+      set next $buffer
+    }
+    if {$next eq ""} break
+    if {[string match SDFH* [[$next getMaster] getName]]} {
+      incr length
+      set last $next
+      set group [$next getGroup]
+      dict set domains [expr {$group eq "NULL" ? "PD_TOP" : [string range [$group getName] 0 5]}] 1
+      dict set clocks [clock_port [[$next findITerm CLK] getNet]] 1
+      set net [[$next findITerm QN] getNet]
+    } else {
+      set net [[$next findITerm Y] getNet]
+    }
+  }
+  if {!$ended} {
+    fail "chain $index breaks after $length flops"
+  }
+  if {[dict size $domains] != 1 || [dict size $clocks] != 1} {
+    fail "chain $index spans domains [dict keys $domains] and clocks [dict keys $clocks]"
+  }
+  if {$last ne "" && [regexp {_sync/stage\\?\[0\\?\]} [$last getName]]} {
+    fail "chain $index ends on the synchronizer stage [$last getName]"
+  }
+  puts [format "check: chain %d holds %5d flops in %s on %s" $index $length [dict keys $domains] [dict keys $clocks]]
+  incr stitched $length
+}
+if {$stitched != $flops} {
+  fail "chains hold $stitched of $flops scan flops"
 }
 
 if {$failures} {

@@ -69,6 +69,16 @@ name      = "pwr_ack"
 output_ns = [0.0, 0.36]
 load_ff   = 5
 
+# In the functional modes the scan ports carry no data, and take the
+# budget of the adjacent links.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "iso"]
+input_ns  = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
 # Scan shift times every port against its 10 ns clock.
 [[timing.port]]
 name      = "*"
