@@ -15,33 +15,33 @@ or run that covers it. Run names are those of the testbench (``+test=NAME``).
    ==== ======== ============================================================ ============================================================ =============================================
    Id   Severity Failing case                                                 Fix                                                          Covered by
    ==== ======== ============================================================ ============================================================ =============================================
-   R1   high     A target read and an older write-back meet in one            Renamed arrival store: a location table maps positions to   ``workload``, ``one``, ``two``, ``residue``
-                 single-port group. Per-group write-back queues still         rows, and each write-back goes to a free row of a group     (cycles_per_slot of each)
+   R1   high     A target read and an older write-back meet in one            Renamed arrival store: a location table maps positions to    ``workload``, ``lanes``, ``residue``
+                 single-port group. Per-group write-back queues still         rows, and each write-back goes to a free row of a group      (cycles_per_slot of each)
                  stalled, and targets in one group ran at 2 cycles per slot.  that no read uses in that cycle.
-   R2   high     The read of p + 1 into the source register has one legal     Near window of N = 4 lists, filled ahead in free cycles,    the same runs, and ``mixed``
+   R2   high     The read of p + 1 into the source register has one legal     Near window of N = 4 lists, filled ahead in free cycles,     the same runs, and ``mixed``
                  cycle with one lane per position, and a far target read in   up to two fills a cycle. Updates inside the window merge
                  the same group takes it.                                     without a bank access.
-   R3   high     An 8-bit literal run wraps at 256 on incompressible data.    Literal run of 18 bits in the record, the trace entry and   ``literals``
+   R3   high     An 8-bit literal run wraps at 256 on incompressible data.    Literal run of 18 bits in the record, the trace entry and    ``literals``
                                                                               the sequence. The walk step is clipped at the segment start.
-   R4   high     Power-down requested mid-segment stopped intake, so E was    A last flag closes the segment. Power-down completes at a   ``power``, and the power-down netlist
-                 never reached and ``pwr_ack`` never rose.                    block boundary after the walk, the stack and the sequence   simulation
+   R4   high     Power-down requested mid-segment stopped intake, so E was    A last flag closes the segment. Power-down completes at a    ``power``, and the power-down netlist
+                 never reached and ``pwr_ack`` never rose.                    block boundary after the walk, the stack and the sequence    simulation
                                                                               port register have drained.
-   R5   high     Toggle handshakes across isolation replayed a stale ring     Four-phase level handshakes, idle 0, both ends on VDD,      ``resets``, ``power``
+   R5   high     Toggle handshakes across isolation replayed a stale ring     Four-phase level handshakes, idle 0, both ends on VDD,       ``reset``, ``power``
                  command after power-up or loaded an unknown into an always-  idempotent commands, clamps on every core output.
                  on flop.
    R6   high     ``rst_n`` while off released isolation with VDD_OPT off, and The sequencer resets to off and acts on the level of         ``power``
                  ``cand_ready`` rose before any price was loaded.             ``pwr_req``. A prices-loaded bit holds ``cand_ready`` low.
-   R7   high     A voltage domain is one rectangle in OpenROAD, and always-   Each field is an exclusive region on VDD_OPT. A south band  the floorplan check in CI on the placed design
+   R7   high     A voltage domain is one rectangle in OpenROAD, and always-   Each field is an exclusive region on VDD_OPT. A south band   the floorplan check in CI on the placed design
                  on nets to the strips crossed PD_OPT rows.                   on VDD joins the strips and the column.
-   R8   high     VDD had 0 to 2 bumps depending on the array origin, and one  Bump array aligned to the bus column, VDD on the column's   IR figure per rail from placement, then the
-                 source point per bump read 4.6% of drop.                     two supply bumps, each bump feeding the straps under a      sign-off ir check
+   R8   high     VDD had 0 to 2 bumps depending on the array origin, and one  Bump array aligned to the bus column, VDD on the column's    IR figure per rail from placement, then the
+                 source point per bump read 4.6% of drop.                     two supply bumps, each bump feeding the straps under a       sign-off ir check
                                                                               16 um pad.
-   R9   medium   The merge budget omitted the derates, and a 60 ps SRAM       Budget with derates. SRAM branch leads the registers by 90  clock lead report at SS and FF, and hold at FF
-                 clock lead shrank to 24 ps at FF and missed SRAM hold.       to 120 ps at SS with at most 20 ps of spread.               in sign-off
-   R10  medium   The west field held 70% of the cells, and an average cell    Cell area derived from the flop count plus logic. The bus   per-field utilization in the floorplan check
+   R9   medium   The merge budget omitted the derates, and a 60 ps SRAM       Budget with derates. SRAM branch leads the registers by 90   clock lead report at SS and FF, and hold at FF
+                 clock lead shrank to 24 ps at FF and missed SRAM hold.       to 120 ps at SS with at most 20 ps of spread.                in sign-off
+   R10  medium   The west field held 70% of the cells, and an average cell    Cell area derived from the flop count plus logic. The bus    per-field utilization in the floorplan check
                  area left too little for logic once flops were counted.      column may move within the middle half.
-   R11  medium   Empty records with an all-ones cost wrapped when priced.     A valid bit per record. Invalid records rank last and are   every run (segment starts), and mutants on
-                                                                              never priced.                                               the valid handling
+   R11  medium   Empty records with an all-ones cost wrapped when priced.     A valid bit per record. Invalid records rank last and are    every run (segment starts), and mutants on
+                                                                              never priced.                                                the valid handling
    ==== ======== ============================================================ ============================================================ =============================================
 
 2. Second review
@@ -55,17 +55,34 @@ specification before the RTL was written.
    ==== ======== ============================================================ ============================================================ =============================================
    Id   Severity Failing case                                                 Fix                                                          Covered by
    ==== ======== ============================================================ ============================================================ =============================================
-   S1   high     A block ends at relative position 100 after a match from     The port forbids a match past its block end, and when a     ``blocks``
+   S1   high     A block ends at relative position 100 after a match from     The port forbids a match past its block end, and when a      ``blocks``
                  position 50 reached 150. The stale list at 150 later wins    block closes every list beyond E is discarded. Updates in
                  in the next block and the walk steps past its start.         flight carry a block tag and are dropped.
-   S2   high     An idle parser, or one without prices, waits for a last      The port tracks whether a block is open. With none open,    ``power``
+   S2   high     An idle parser, or one without prices, waits for a last      The port tracks whether a block is open. With none open,     ``power``
                  transfer that never comes, so ``pwr_ack`` never rises.       intake closes at once and the drain checks follow.
-   S3   high     Free rows can all lie in the groups being read, so a         Write-back to the allowed group with most free rows, and a  ``alloc``, and an assertion that no write-back
-                 write-back has nowhere to go.                                stall of the issue stage when none has a free row.          is lost
-   S4   medium   A SELECT in mid-block changes the prices of the block being  Both literal and code prices are double-buffered. A SELECT  ``blocks``
+   S3   high     Free rows can all lie in the groups being read, so a         Write-back to the allowed group with most free rows, and a   ``alloc``, and an assertion that no write-back
+                 write-back has nowhere to go.                                stall of the issue stage when none has a free row.           is lost
+   S4   medium   A SELECT in mid-block changes the prices of the block being  Both literal and code prices are double-buffered. A SELECT   ``blocks``
                  parsed, and a write may refill the buffer in use.            is carried out at a block close, and a write to the active
                                                                               buffer is discarded.
-   S5   medium   Mixed traffic leaves no cycle to catch up missed window      Up to two window fills a cycle from different groups. The   ``mixed`` (cycles_per_slot)
+   S5   medium   Mixed traffic leaves no cycle to catch up missed window      Up to two window fills a cycle from different groups. The    ``mixed`` (cycles_per_slot)
                  fills, so one lane per position to far touched targets       run with one lane per position to touched far targets
                  stalls about one cycle in four.                              measures it.
+   ==== ======== ============================================================ ============================================================ =============================================
+
+3. Findings from runs
+=====================
+
+The placed runs showed the case below. It was settled in the specification
+by lowering K, and the figures in the failing case are K = 4 figures.
+
+.. table:: Findings from runs
+
+   ==== ======== ============================================================ ============================================================ =============================================
+   Id   Severity Failing case                                                 Fix                                                          Covered by
+   ==== ======== ============================================================ ============================================================ =============================================
+   P1   high     At K = 4, run r03 placed 93,647 logic cells against a plan   K = 3 arrivals per position. Lists of 348 bits, merges of    the size check of sign-off on the synthesized
+                 of about 52,000. The arrival store held 47,633 of them,      top 3 of 6, and the odd bank of a group holds arrival 2      netlist, and every testbench run on the
+                 mostly selects of 464-bit lists for the near window, the     only. The estimate is 70,000 to 78,000 cells.                K = 3 model
+                 forwarding paths and the bank writes.
    ==== ======== ============================================================ ============================================================ =============================================

@@ -7,7 +7,7 @@ Sunstone-OPP parser specification
 
 Sunstone-OPP is the optimal parser of one slice of a Zstandard compression
 accelerator. The match finder sends one transfer per input position with the
-literal byte and up to four match candidates. The parser keeps the four
+literal byte and up to four match candidates. The parser keeps the three
 cheapest ways of reaching every position (its arrivals), each with its own
 literal run and three repeat offsets, and finds the cheapest parse of every
 segment of 256 positions by forward pricing and a backtrace. The parse leaves
@@ -24,7 +24,7 @@ in either rail state.
    ============================== =============================================
    Item                           Value
    ============================== =============================================
-   Arrivals per position (K)      4
+   Arrivals per position (K)      3
    Segment                        256 positions
    Core clock                     1.1 GHz (909 ps) at SS, 0.63 V, 100 C
    Throughput                     one cycle per offered lane, at least one per position
@@ -38,7 +38,7 @@ in either rail state.
 2.1 Arrivals
 ------------
 
-An arrival is a way of reaching a position. The list of a position holds K = 4
+An arrival is a way of reaching a position. The list of a position holds K = 3
 arrival records, sorted by rank (section 2.4), with invalid records last.
 
 .. table:: Arrival record, 128 bits
@@ -54,12 +54,12 @@ arrival records, sorted by rank (section 2.4), with invalid records last.
    105:85    rep2      third offset
    113:106   mlen      length of the match that ends here, 0 if reached by a literal
    115:114   link      match: index of the source arrival; literal: index of the
-                       arrival at the position where the literal run began
+                       arrival at the position where the literal run began (0 to 2)
    127:116   --        zero
    ========= ========= =============================================================
 
 The first position of a block has one valid arrival: cost 0, litrun 0, repeat
-offsets 1, 4 and 8, mlen 0 and link 0. Its other three records are invalid.
+offsets 1, 4 and 8, mlen 0 and link 0. Its other two records are invalid.
 
 2.2 Prices
 ----------
@@ -113,7 +113,7 @@ The price of each element is its table entry plus 256 for each extra bit:
 2.3 Pricing
 -----------
 
-A match candidate (offset O, length L after clamping) at position p gives four
+A match candidate (offset O, length L after clamping) at position p gives three
 new arrivals at target ``t = p + L``, one from each arrival ``a`` of position
 p, at index ``i`` of its list:
 
@@ -125,7 +125,7 @@ p, at index ``i`` of its list:
 #. ``cost = a.cost + LLP(a.litrun) + MLP(L) + OFP(ob)``, litrun 0, mlen L,
    link i.
 
-The literal step of position p gives four new arrivals at p + 1, one from each
+The literal step of position p gives three new arrivals at p + 1, one from each
 arrival ``a`` at index i: ``cost = a.cost + LITP[byte(p)]``, litrun
 ``a.litrun + 1`` (saturating), the same repeat offsets, mlen 0, and link i if
 ``a.mlen`` is not 0, else ``a.link``.
@@ -141,20 +141,20 @@ most 8,191 + 5,887 + 9,471 = 23,549 for at least three positions.
 2.4 Merge
 ---------
 
-A merge takes the four records of a stored list and four new records, and
-keeps the four that rank first, in rank order. Records are ranked by three
-keys in turn: valid before invalid, lower cost first, and lower slot first,
-where the stored records are slots 0 to 3 and the new records slots 4 to 7.
-The order is strict, so the result does not depend on how the network is
-built.
+A merge takes the three records of a stored list and three new records, and
+keeps the three that rank first, in rank order (top 3 of 6). Records are
+ranked by three keys in turn: valid before invalid, lower cost first, and
+lower slot first, where the stored records are slots 0 to 2 and the new
+records slots 3 to 5. The order is strict, so the result does not depend on
+how the network is built.
 
 2.5 Order of updates
 --------------------
 
 The parse is defined by applying updates in this order. For each position p
 in turn, each offered lane that survives intake (interface, section 2), in lane
-order, merges its four new arrivals into the list of its target. Then the
-literal step merges its four new arrivals into the list of p + 1. The lanes of
+order, merges its three new arrivals into the list of its target. Then the
+literal step merges its three new arrivals into the list of p + 1. The lanes of
 p target p + 3 or later, so their order against the literal step does not
 matter. A list is final once the literal step into it is done, and only a
 final list is used as a source.
@@ -175,14 +175,15 @@ When the literal step makes the list of E final, the segment closes:
 #. If E ends a block, the next segment starts a block (section 2.1), and every
    list beyond E that a match had reached is discarded.
 #. Otherwise the next segment starts at E with the first arrival of E alone,
-   its cost set to 0 and every other field kept, and three invalid records.
+   its cost set to 0 and every other field kept, and two invalid records.
 
 2.7 Backtrace
 -------------
 
-Each position p of a segment from S + 1 to E has one trace word of four 32-bit
-entries, entry i for arrival i of the final list, written at trace address
-``(p - S) mod 256`` of the segment's trace store.
+Each position p of a segment from S + 1 to E has one 128-bit trace word of
+three 32-bit entries, entry i for arrival i of the final list at bits
+32i + 31 to 32i, written at trace address ``(p - S) mod 256`` of the
+segment's trace store. Bits 127:96 of the word are written 0.
 
 .. table:: Trace entry, 32 bits
 
@@ -236,9 +237,9 @@ gives no sequence, and its literals leave with the next sequence of the block.
    Unit                       Module                  Macros                                      Job
    ========================== ======================= =========================================== =================================================
    candidate intake           ``opp_intake``          none                                        skid buffer, lane checks, clamp to E, one lane a cycle
-   expansion and pricing      ``opp_pricing``         2 x fakeram7_256x32 (literal prices)        repeat match, code prices, four new arrivals per lane,
+   expansion and pricing      ``opp_pricing``         2 x fakeram7_256x32 (literal prices)        repeat match, code prices, three new arrivals per lane,
                                                                                                   literal step
-   top-k insertion network    ``opp_merge``           none                                        top 4 of 8 records in one cycle (target and literal)
+   top-k insertion network    ``opp_merge``           none                                        top 3 of 6 records in one cycle (target and literal)
    arrival banks              ``opp_arrival_store``   8 x fakeram7_64x256                         location table, renaming, near window, forwarding
    backtrace                  ``opp_backtrace``       2 x fakeram_256x128 (trace), 1 x            walk, sequence stack, sequence output
                                                       fakeram7_128x64 (sequence stack)
@@ -262,18 +263,18 @@ Each lane passes four stages, one cycle each.
    Stage Name         Work
    ===== ============ =======================================================================
    I     intake       lane checks, clamp, target, ``MLP(L)`` and the new-offset price
-   S0    issue        location lookup and bank read of the target; pricing of the four new
+   S0    issue        location lookup and bank read of the target; pricing of the three new
                       arrivals from the source list; literal step of the position's last lane
-   S1    merge        top 4 of the stored list and the four new arrivals
+   S1    merge        top 3 of the stored list and the three new arrivals
    S2    write-back   the merged list goes to a free row of a group that no read uses
    ===== ============ =======================================================================
 
 The source list of the current position p is held in a register. In the last
 cycle of p (the cycle of its last lane, or its only cycle when it has no lane)
-the literal merge combines the four literal steps of p with the window list
+the literal merge combines the three literal steps of p with the window list
 of p + 1 and loads the result, the final list of p + 1, into the source
 register. The same cycle writes the trace word of p + 1. This literal merge is
-the second one-cycle loop of the design. The four literal steps add one price
+the second one-cycle loop of the design. The three literal steps add one price
 to every record, so they stay in rank order, and the literal merge compares
 ``a.cost + price`` against ``b.cost`` with a three-input carry-save compare.
 
@@ -285,7 +286,7 @@ comes from, in order of priority:
    (its read in S0 saw the old row);
 #. the near window entry, if the target is in the window and filled;
 #. the bank read data, if the target was stored in a bank;
-#. an empty list (four invalid records), if the target was untouched.
+#. an empty list (three invalid records), if the target was untouched.
 
 The selects are decoded in S0 and registered, so S1 has one AND-OR level in
 front of the merge network.
@@ -294,9 +295,11 @@ front of the merge network.
 -----------------
 
 A position list occupies one row of a group. A group is two banks at the same
-row: the even bank holds arrivals 0 and 1, the odd bank arrivals 2 and 3. The
-eight banks form four groups of 64 rows. Banks 0, 2, 4 and 6 stand in the west
-field and banks 1, 3, 5 and 7 in the east field.
+row. A record is stored as its bits 115:0. The even bank holds arrivals 0
+and 1 in its bits 231:0, and the odd bank holds arrival 2 in its bits 115:0
+with bits 255:116 written 0. The eight banks form four groups of 64 rows.
+Banks 0, 2, 4 and 6 stand in the west field and banks 1, 3, 5 and 7 in the
+east field.
 
 A location table of 256 entries, one for each ring position (position mod
 256), holds ``touched``, group and row. Each group has a 64-bit free-row map
@@ -355,6 +358,27 @@ so a close of one store may wait while the other store's walk or the stack's
 pops run, and walks keep the order of their closes. A segment with 64 sequences of one
 literal and one 3-byte match takes 128 walk steps and 64 pops, 192 cycles in
 all, against 256 cycles of the forward pass.
+
+3.6 Size
+--------
+
+The slice is planned at about 52,000 placed cells, and K = 3 is chosen to
+come nearer that figure. The table gives the K = 4 figures of run r03 (run
+r04 placed the same count) and the estimate for K = 3.
+
+.. table:: Placed logic cells
+
+   ============================ ===================== =====================================
+   Item                         K = 4, run r03        K = 3
+   ============================ ===================== =====================================
+   placed logic cells           93,647                70,000 to 78,000 (estimate, not run)
+   arrival store (``u_store``)  47,633                --
+   ============================ ===================== =====================================
+
+Most cells of the K = 4 arrival store were selects of 464-bit lists for the
+near window, the forwarding paths and the bank writes. A K = 3 list is 348
+bits. The estimate scales the list-wide selects, the merges and the pricing
+by three quarters.
 
 4. Clocks, resets and power
 ===========================

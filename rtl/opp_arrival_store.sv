@@ -74,8 +74,13 @@ module opp_arrival_store
   logic         s2_old_touched;
   logic [7:0]   s2_old_loc;
 
+  // copies of the one-hot slot of src_pos + 1: one per record, then one
+  // for the ready flag and one for the fill order
+  localparam int PICK_READY = K;
+  localparam int PICK_ORDER = K + 1;
+
   logic [7:0]   pos_ahead [1:6];
-  logic [3:0]   next_pick [6];
+  logic [3:0]   next_pick [K + 2];
 
   logic [1:0]   cap_valid;
   logic [1:0]   cap_slot  [2];
@@ -85,12 +90,13 @@ module opp_arrival_store
   logic [255:0] bank_rdata [8];
   list_t        group_list [4];
 
+  // The even bank of a group holds arrivals 0 and 1, the odd bank arrival 2
+  // in its low half.
   always_comb begin
     for (int g = 0; g < 4; g++) begin
       group_list[g][0] = bank_rdata[2 * g][115:0];
       group_list[g][1] = bank_rdata[2 * g][243:128];
       group_list[g][2] = bank_rdata[2 * g + 1][115:0];
-      group_list[g][3] = bank_rdata[2 * g + 1][243:128];
     end
   end
 
@@ -216,7 +222,7 @@ module opp_arrival_store
       order_loc[n]     = '0;
       order_pending[n] = 1'b0;
       for (int k = 0; k < 4; k++) begin
-        order_pick[n][k] = next_pick[5][(k - n) & 3];
+        order_pick[n][k] = next_pick[PICK_ORDER][(k - n) & 3];
         order_loc[n]     = order_loc[n] | (slot_loc[k] & {8{order_pick[n][k]}});
         order_pending[n] = order_pending[n] | (order_pick[n][k] & (slot_state[k] == SLOT_PENDING));
       end
@@ -430,7 +436,7 @@ module opp_arrival_store
   logic [255:0] wdata_odd;
 
   assign wdata_even = {12'd0, s2_list[1], 12'd0, s2_list[0]};
-  assign wdata_odd  = {12'd0, s2_list[3], 12'd0, s2_list[2]};
+  assign wdata_odd  = {140'd0, s2_list[2]};
 
   always_comb begin
     for (int g = 0; g < 4; g++) begin
@@ -995,7 +1001,7 @@ module opp_arrival_store
   logic [3:0] slot_ready;
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 6; r++) begin
+    for (int r = 0; r < K + 2; r++) begin
       if (!rst_n)
         next_pick[r] <= 4'b0010;
       else if (advance)
@@ -1008,12 +1014,12 @@ module opp_arrival_store
       slot_ready[k] = (slot_state[k] == SLOT_FILLED) | (slot_state[k] == SLOT_EMPTY);
   end
 
-  assign next_ready = ((next_pick[4] & slot_ready) != '0);
+  assign next_ready = ((next_pick[PICK_READY] & slot_ready) != '0);
 
   // Only the valid bits wait for the slot state. The other fields of an
   // invalid record are never used.
   always_comb begin
-    for (int r = 0; r < 4; r++) begin
+    for (int r = 0; r < K; r++) begin
       logic filled;
       next_list[r] = '0;
       filled       = 1'b0;

@@ -3,7 +3,9 @@
 // Trace stores, backtrace walk and sequence stack
 // ==========================================================================
 
-module opp_backtrace (
+module opp_backtrace
+  import opp_pkg::K;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         trace_we,
@@ -34,7 +36,7 @@ module opp_backtrace (
   logic [1:0]        slot_block_end;
   logic [1:0][17:0]  slot_r0;
 
-  logic [7:0]        walk_select;
+  logic [2*K-1:0]    walk_select;
   logic              walk_step;
   logic              walk_virtual;
   logic              walking;
@@ -54,9 +56,9 @@ module opp_backtrace (
   logic [1:0]        start_read;
   logic [1:0]        step_read;
   logic [1:0][7:0]   trace_addr_mux;
-  logic [7:0][31:0]  entries;
-  logic [7:0][8:0]   entry_operand;
-  logic [7:0][8:0]   entry_pos;
+  logic [2*K-1:0][31:0] entries;
+  logic [2*K-1:0][8:0]  entry_operand;
+  logic [2*K-1:0][8:0]  entry_pos;
   logic [1:0][7:0]   step_addr;
   logic [8:0]        step_pos;
   logic [31:0]       entry;
@@ -142,13 +144,13 @@ module opp_backtrace (
   // Trace stores
   // ==========================================================================
 
-  assign walk_step  = (walk_select != 8'd0);
+  assign walk_step  = (walk_select != '0);
   assign walk_start = ~walking & stack_empty & (close_pending != 2'b00);
 
   for (genvar s = 0; s < 2; s++) begin : g_port
     assign trace_write[s]    = trace_we & (trace_store == 1'(s));
     assign start_read[s]     = walk_start & (start_store == 1'(s));
-    assign step_read[s]      = (walk_select[4*s +: 4] != 4'd0);
+    assign step_read[s]      = (walk_select[K*s +: K] != '0);
     assign trace_addr_mux[s] = step_addr[s] | ({8{start_read[s]}} & slot_length[s][7:0]) | ({8{trace_write[s]}} & trace_addr);
   end
 
@@ -190,10 +192,16 @@ module opp_backtrace (
   // Every entry of both stores forms its own next position, and a one-hot
   // select of store and index picks one after the subtractors. This keeps
   // the path from read data back to the address of the same store to an
-  // operand select, one subtractor and an AND-OR.
-  assign entries = trace_rdata;
+  // operand select, one subtractor and an AND-OR. Entries past K - 1 are
+  // always zero and are not read. A link past K - 1 selects no entry, which
+  // reads as a zero run and stops the walk.
+  for (genvar s = 0; s < 2; s++) begin : g_store_entries
+    for (genvar i = 0; i < K; i++) begin : g_index
+      assign entries[K * s + i] = trace_rdata[s][32 * i +: 32];
+    end
+  end
 
-  for (genvar e = 0; e < 8; e++) begin : g_entry
+  for (genvar e = 0; e < 2 * K; e++) begin : g_entry
     assign entry_operand[e] = entries[e][31] ? {1'b0, entries[e][30:23]} : entries[e][8:0];
     assign entry_pos[e]     = walk_pos - entry_operand[e];
   end
@@ -202,8 +210,8 @@ module opp_backtrace (
     step_addr = '0;
     step_pos  = '0;
     entry     = '0;
-    for (int e = 0; e < 8; e++) begin
-      step_addr[e/4] = step_addr[e/4] | (entry_pos[e][7:0] & {8{walk_select[e]}});
+    for (int e = 0; e < 2 * K; e++) begin
+      step_addr[e/K] = step_addr[e/K] | (entry_pos[e][7:0] & {8{walk_select[e]}});
       step_pos       = step_pos | (entry_pos[e] & {9{walk_select[e]}});
       entry          = entry | (entries[e] & {32{walk_select[e]}});
     end
@@ -245,13 +253,17 @@ module opp_backtrace (
   // have completed the sequence of the match after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      walk_select  <= 8'd0;
+      walk_select  <= '0;
       walk_virtual <= 1'b0;
     end else if (walk_start) begin
-      walk_select  <= 8'd1 << {start_store, 2'd0};
+      walk_select  <= start_store ? (2*K)'(1 << K) : (2*K)'(1);
       walk_virtual <= 1'b0;
     end else begin
-      walk_select  <= (walk_step & walk_continue) ? (8'd1 << {walk_store, next_index}) : 8'd0;
+      walk_select  <= '0;
+      if (walk_step & walk_continue) begin
+        for (int i = 0; i < K; i++)
+          walk_select[K * walk_store + i] <= (next_index == 2'(i));
+      end
       walk_virtual <= walk_step & entry_match & ~match_stop & match_at_start;
     end
   end

@@ -286,6 +286,7 @@ module opp_core
   logic [127:0]    final_trace;
   list_t        block_start;
   list_t        rebased;
+  code_list_t   rebased_codes;
 
   opp_merge_literal u_merge_literal (
     .stored       (next_list),
@@ -306,6 +307,8 @@ module opp_core
     rebased               = '0;
     rebased[0]            = final_list[0];
     rebased[0].cost       = '0;
+    rebased_codes         = '0;
+    rebased_codes[0]      = final_codes[0];
   end
 
   logic [17:0] seg_r0;
@@ -334,7 +337,7 @@ module opp_core
         seg_r0       <= '0;
       end else if (at_end) begin
         source       <= rebased;
-        source_codes <= {18'd0, final_codes[0]};
+        source_codes <= rebased_codes;
         src_rel      <= src_rel + 8'd1;
         rel_last     <= (src_rel == 8'd254);
         seg_r0       <= final_list[0].litrun;

@@ -1,6 +1,6 @@
 // ==========================================================================
 // opp_merge.sv
-// Top 4 of 8 arrival records in one cycle
+// Top K of 2K arrival records in one cycle
 // ==========================================================================
 
 module opp_merge
@@ -14,14 +14,14 @@ module opp_merge
   // ------------------------------------------------------------------------
   // Stored against new records
   // ------------------------------------------------------------------------
-  // A stored list is always in rank order, so of its six pairs the lower
-  // slot always ranks first and needs no comparator. Of the remaining pairs
-  // the lower slot wins a tie, including the tie of two invalid records.
+  // A stored list is always in rank order, so of its pairs the lower slot
+  // always ranks first and needs no comparator. Of the remaining pairs the
+  // lower slot wins a tie, including the tie of two invalid records.
   // stored_first[i][j]: stored record i ranks before new record j
-  logic [3:0][3:0] stored_first;
+  logic [K-1:0][K-1:0] stored_first;
 
-  for (genvar i = 0; i < 4; i++) begin : stored_row
-    for (genvar j = 0; j < 4; j++) begin : fresh_column
+  for (genvar i = 0; i < K; i++) begin : stored_row
+    for (genvar j = 0; j < K; j++) begin : fresh_column
       opp_rank_compare u_compare (
         .first_valid  (stored[i].valid),
         .first_cost   (stored[i].cost),
@@ -37,26 +37,26 @@ module opp_merge
   // ------------------------------------------------------------------------
   // These come from registered inputs only. fresh_ahead[j] is the one-hot
   // count of new records that rank before new record j.
-  logic [3:0] fresh_first [4];
-  logic [3:0][3:0] fresh_ahead;
+  logic [K-1:0]        fresh_first [K];
+  logic [K-1:0][K-1:0] fresh_ahead;
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < K; j++) begin
       fresh_first[j] = '0;
-      for (int l = j + 1; l < 4; l++)
+      for (int l = j + 1; l < K; l++)
         fresh_first[j][l] = !fresh[l].valid |
                             (fresh[j].valid & (fresh[j].cost <= fresh[l].cost));
     end
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < K; j++) begin
       logic [2:0] ahead;
       ahead = '0;
-      for (int l = 0; l < 4; l++) begin
+      for (int l = 0; l < K; l++) begin
         if (l < j)
           ahead = ahead + {2'd0, fresh_first[l][j]};
         else if (l > j)
           ahead = ahead + {2'd0, !fresh_first[j][l]};
       end
-      for (int a = 0; a < 4; a++)
+      for (int a = 0; a < K; a++)
         fresh_ahead[j][a] = (ahead == 3'(a));
     end
   end
@@ -64,14 +64,15 @@ module opp_merge
   // ------------------------------------------------------------------------
   // Record slices
   // ------------------------------------------------------------------------
-  localparam int SLICE_BITS = RECORD_BITS / 4;
+  localparam int SLICES     = 4;
+  localparam int SLICE_BITS = RECORD_BITS / SLICES;
 
-  for (genvar s = 0; s < 4; s++) begin : slice
-    logic [3:0][SLICE_BITS-1:0] stored_part;
-    logic [3:0][SLICE_BITS-1:0] fresh_part;
-    logic [3:0][SLICE_BITS-1:0] merged_part;
+  for (genvar s = 0; s < SLICES; s++) begin : slice
+    logic [K-1:0][SLICE_BITS-1:0] stored_part;
+    logic [K-1:0][SLICE_BITS-1:0] fresh_part;
+    logic [K-1:0][SLICE_BITS-1:0] merged_part;
 
-    for (genvar r = 0; r < 4; r++) begin : record
+    for (genvar r = 0; r < K; r++) begin : record
       assign stored_part[r] = stored[r][SLICE_BITS * s +: SLICE_BITS];
       assign fresh_part[r]  = fresh[r][SLICE_BITS * s +: SLICE_BITS];
       assign merged[r][SLICE_BITS * s +: SLICE_BITS] = merged_part[r];

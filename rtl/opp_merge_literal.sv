@@ -26,7 +26,7 @@ module opp_merge_literal
                  (price_choice[2] & {16{price_pick[2]}});
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < K; j++) begin
       fresh[j]        = source[j];
       fresh[j].cost   = source[j].cost + {8'd0, price};
       fresh[j].litrun = (source[j].litrun == '1) ? source[j].litrun : source[j].litrun + 18'd1;
@@ -39,13 +39,13 @@ module opp_merge_literal
   // Compare
   // ------------------------------------------------------------------------
   // first[i][j] is set when stored record i ranks before literal step j.
-  // A place past 3 is never decoded, so only pairs with i + j <= 3 get a
-  // comparator.
-  logic [3:0][3:0] first;
+  // A place past K - 1 is never decoded, so only pairs with i + j < K get
+  // a comparator.
+  logic [K-1:0][K-1:0] first;
 
-  for (genvar i = 0; i < 4; i++) begin : stored_row
-    for (genvar j = 0; j < 4; j++) begin : step_column
-      if (i + j <= 3) begin : pair
+  for (genvar i = 0; i < K; i++) begin : stored_row
+    for (genvar j = 0; j < K; j++) begin : step_column
+      if (i + j < K) begin : pair
         opp_literal_compare u_compare (
           .stored_valid (stored[i].valid),
           .stored_cost  (stored[i].cost),
@@ -62,17 +62,17 @@ module opp_merge_literal
   end
 
   // ------------------------------------------------------------------------
-  // Trace entries and literal length codes of all eight records
+  // Trace entries and literal length codes of every record
   // ------------------------------------------------------------------------
   // The codes travel with the records into the source list, so pricing in
   // S0 starts from a registered code.
-  logic [31:0] stored_entry [4];
-  logic [31:0] fresh_entry  [4];
-  logic [5:0]  stored_code  [4];
-  logic [5:0]  fresh_code   [4];
+  logic [31:0] stored_entry [K];
+  logic [31:0] fresh_entry  [K];
+  logic [5:0]  stored_code  [K];
+  logic [5:0]  fresh_code   [K];
 
   always_comb begin
-    for (int x = 0; x < 4; x++) begin
+    for (int x = 0; x < K; x++) begin
       stored_code[x]  = ll_code(stored[x].litrun);
       fresh_code[x]   = ll_code(fresh[x].litrun);
       stored_entry[x] = trace_entry(stored[x].valid, stored[x].mlen, stored[x].link,
@@ -84,15 +84,16 @@ module opp_merge_literal
   // ------------------------------------------------------------------------
   // Record slices, then codes and trace entries
   // ------------------------------------------------------------------------
-  localparam int SLICE_BITS = RECORD_BITS / 4;
+  localparam int SLICES     = 4;
+  localparam int SLICE_BITS = RECORD_BITS / SLICES;
   localparam int SIDE_BITS  = 38;
 
-  for (genvar s = 0; s < 4; s++) begin : slice
-    logic [3:0][SLICE_BITS-1:0] stored_part;
-    logic [3:0][SLICE_BITS-1:0] fresh_part;
-    logic [3:0][SLICE_BITS-1:0] merged_part;
+  for (genvar s = 0; s < SLICES; s++) begin : slice
+    logic [K-1:0][SLICE_BITS-1:0] stored_part;
+    logic [K-1:0][SLICE_BITS-1:0] fresh_part;
+    logic [K-1:0][SLICE_BITS-1:0] merged_part;
 
-    for (genvar r = 0; r < 4; r++) begin : record
+    for (genvar r = 0; r < K; r++) begin : record
       assign stored_part[r] = stored[r][SLICE_BITS * s +: SLICE_BITS];
       assign fresh_part[r]  = fresh[r][SLICE_BITS * s +: SLICE_BITS];
       assign merged[r][SLICE_BITS * s +: SLICE_BITS] = merged_part[r];
@@ -106,15 +107,19 @@ module opp_merge_literal
     );
   end
 
-  logic [3:0][SIDE_BITS-1:0] stored_side;
-  logic [3:0][SIDE_BITS-1:0] fresh_side;
-  logic [3:0][SIDE_BITS-1:0] merged_side;
+  logic [K-1:0][SIDE_BITS-1:0] stored_side;
+  logic [K-1:0][SIDE_BITS-1:0] fresh_side;
+  logic [K-1:0][SIDE_BITS-1:0] merged_side;
 
-  for (genvar r = 0; r < 4; r++) begin : side
+  for (genvar r = 0; r < K; r++) begin : side
     assign stored_side[r]      = {stored_code[r], stored_entry[r]};
     assign fresh_side[r]       = {fresh_code[r], fresh_entry[r]};
     assign codes[r]            = merged_side[r][37:32];
     assign trace[32 * r +: 32] = merged_side[r][31:0];
+  end
+
+  if (K < 4) begin : spare_entries
+    assign trace[127:32 * K] = '0;
   end
 
   opp_literal_slice #(.WIDTH(SIDE_BITS)) u_side_slice (

@@ -3,14 +3,16 @@
 // Rank decode and record select of one merge slice
 // ==========================================================================
 
-module opp_merge_slice #(
+module opp_merge_slice
+  import opp_pkg::K;
+#(
   parameter int WIDTH = 29
 ) (
-  input  logic [3:0][3:0]       stored_first,
-  input  logic [3:0][3:0]       fresh_ahead,
-  input  logic [3:0][WIDTH-1:0] stored,
-  input  logic [3:0][WIDTH-1:0] fresh,
-  output logic [3:0][WIDTH-1:0] merged
+  input  logic [K-1:0][K-1:0]     stored_first,
+  input  logic [K-1:0][K-1:0]     fresh_ahead,
+  input  logic [K-1:0][WIDTH-1:0] stored,
+  input  logic [K-1:0][WIDTH-1:0] fresh,
+  output logic [K-1:0][WIDTH-1:0] merged
 );
 
   // Every slice decodes the ranks again from the comparator outputs, so a
@@ -20,21 +22,21 @@ module opp_merge_slice #(
   // Rank of the stored records
   // ------------------------------------------------------------------------
   // Stored record i lands at i plus the number of new records ahead of it.
-  logic [3:0] stored_place [4];
+  // at_least[m] is set when at least m new records rank before it.
+  logic [K-1:0] stored_place [K];
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      logic [3:0] behind;
-      logic [4:0] at_least;
-      behind      = ~stored_first[i];
-      at_least[0] = 1'b1;
-      at_least[1] = |behind;
-      at_least[2] = (behind[0] & behind[1]) | (behind[0] & behind[2]) | (behind[0] & behind[3]) |
-                    (behind[1] & behind[2]) | (behind[1] & behind[3]) | (behind[2] & behind[3]);
-      at_least[3] = (behind[0] & behind[1] & behind[2]) | (behind[0] & behind[1] & behind[3]) |
-                    (behind[0] & behind[2] & behind[3]) | (behind[1] & behind[2] & behind[3]);
-      at_least[4] = &behind;
-      for (int k = 0; k < 4; k++) begin
+    for (int i = 0; i < K; i++) begin
+      logic [K-1:0] behind;
+      logic [K:0]   at_least;
+      logic [2:0]   count;
+      behind = ~stored_first[i];
+      count  = '0;
+      for (int j = 0; j < K; j++)
+        count = count + {2'd0, behind[j]};
+      for (int m = 0; m <= K; m++)
+        at_least[m] = (count >= 3'(m));
+      for (int k = 0; k < K; k++) begin
         if (k < i)
           stored_place[i][k] = 1'b0;
         else
@@ -48,19 +50,19 @@ module opp_merge_slice #(
   // ------------------------------------------------------------------------
   // The stored records ahead of a new record are a prefix of the stored
   // list, so their count is read from the edge of stored_first[.][j].
-  logic [3:0] fresh_place [4];
+  logic [K-1:0] fresh_place [K];
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      logic [4:0] prefix;
-      for (int m = 0; m < 5; m++) begin
+    for (int j = 0; j < K; j++) begin
+      logic [K:0] prefix;
+      for (int m = 0; m <= K; m++) begin
         logic before_edge;
         logic after_edge;
         before_edge = (m == 0) ? 1'b1 : stored_first[(m == 0) ? 0 : m - 1][j];
-        after_edge  = (m == 4) ? 1'b0 : stored_first[(m == 4) ? 3 : m][j];
+        after_edge  = (m == K) ? 1'b0 : stored_first[(m == K) ? 0 : m][j];
         prefix[m]   = before_edge & !after_edge;
       end
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < K; k++) begin
         fresh_place[j][k] = 1'b0;
         for (int m = 0; m <= k; m++)
           fresh_place[j][k] = fresh_place[j][k] | (prefix[m] & fresh_ahead[j][k - m]);
@@ -73,9 +75,9 @@ module opp_merge_slice #(
   // ------------------------------------------------------------------------
   // Stored record x never lands ahead of place x.
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < K; k++) begin
       merged[k] = '0;
-      for (int x = 0; x < 4; x++) begin
+      for (int x = 0; x < K; x++) begin
         if (x <= k)
           merged[k] = merged[k] | (stored[x] & {WIDTH{stored_place[x][k]}});
         merged[k] = merged[k] | (fresh[x] & {WIDTH{fresh_place[x][k]}});

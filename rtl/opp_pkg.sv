@@ -20,13 +20,16 @@ package opp_pkg;
     logic        valid;
   } arrival_t;
 
-  typedef arrival_t [3:0] list_t;
+  // arrivals per position
+  localparam int K = 3;
 
-  // literal length codes of the four records of a list
-  typedef logic [3:0][5:0] code_list_t;
+  typedef arrival_t [K-1:0] list_t;
+
+  // literal length codes of the records of a list
+  typedef logic [K-1:0][5:0] code_list_t;
 
   localparam int RECORD_BITS = 116;
-  localparam int LIST_BITS   = 4 * RECORD_BITS;
+  localparam int LIST_BITS   = K * RECORD_BITS;
 
   // ------------------------------------------------------------------------
   // Near window slot states

@@ -1,6 +1,6 @@
 // ==========================================================================
 // opp_pricing.sv
-// Price tables and the four new arrivals of a lane
+// Price tables and the new arrivals of a lane
 // ==========================================================================
 
 module opp_pricing
@@ -227,7 +227,7 @@ module opp_pricing
   list_t       fresh;
 
   always_comb begin
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < K; j++) begin
       logic [5:0]  code;
       logic [11:0] ll_side [2];
       logic [11:0] ll_entry;

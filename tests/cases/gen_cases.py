@@ -199,9 +199,9 @@ class ParseEvents:
 
     Events are the link of every match and literal entry that the walk
     reads, the rank and merge slot of each step of a literal run that began
-    at arrival 2 or 3, and every set bit of the step operand (match length,
-    or literal run) of an entry after which the walk goes on, by trace
-    store and entry index.
+    at arrival 2 or later, and every set bit of the step operand (match
+    length, or literal run) of an entry after which the walk goes on, by
+    trace store and entry index.
     """
 
     def __init__(self, segments=0):
@@ -244,11 +244,11 @@ class ParseEvents:
 
 K_SLOTS = model.K
 
-WANTED = ([("match_link", i) for i in range(4)] +
-          [("literal_link", i) for i in range(4)] +
-          [("run_rank", 2, 2), ("run_rank", 3, 2)] +
+WANTED = ([("match_link", i) for i in range(K_SLOTS)] +
+          [("literal_link", i) for i in range(K_SLOTS)] +
+          [("run_rank", rank, 2) for rank in range(2, K_SLOTS)] +
           [("operand", store, index, bit) for store in range(2)
-           for index in range(4) for bit in range(8)])
+           for index in range(K_SLOTS) for bit in range(8)])
 
 
 # --------------------------------------------------------------------------
@@ -376,12 +376,12 @@ def run_match(phase, prices, run, low, high):
 
 
 def index_run_block(phase, prices, index, bits, rng):
-    """Four lanes with new offsets of distinct price fill the list of one
+    """K lanes with new offsets of distinct price fill the list of one
     target, a run of 2^b + 3 literals follows, and then a lane repeats the
     offset of arrival index. Its match loses to the literals by less than a
     wrong LL code would lower its price."""
     length = rng.randrange(3, 9)
-    offsets = [rng.randrange(1 << (high - 1), 1 << high) for high in (8, 11, 14, 17)]
+    offsets = [rng.randrange(1 << (high - 1), 1 << high) for high in FAN_BITS]
     offsets.sort(key=lambda offset: model.of_price(prices, offset + 3))
     phase.add([(offset, length) for offset in offsets], DEAR)
     for _ in range(length - 1):
@@ -499,7 +499,7 @@ def long_run_blocks(phase, prices):
 # it changes the parse. In a "down" block it loses by one, so any lower price
 # changes the parse.
 FAN_LENGTH = 3
-FAN_BITS = (8, 11, 14, 17)
+FAN_BITS = (8, 11, 14, 17)[:model.K]
 SEGMENT_CLOSE = 4
 
 
@@ -521,7 +521,7 @@ def offset_choices():
 
 
 def ll_decision_block(phase, prices, index, run, up, rng):
-    """Four fan lanes put four arrivals on one target, then a run of
+    """K fan lanes put K arrivals on one target, then a run of
     literals, then a lane repeats the offset of arrival index. Its match
     ties with the literals (up) or loses to them by one (down)."""
     offsets = [rng.randrange(1 << (bits - 1), 1 << bits) for bits in FAN_BITS]
@@ -647,14 +647,15 @@ def final_lists(block):
 
 
 def long_run_index_block(phase, prices, up, rng):
-    """A match from arrival 3 after a run of 2^14 literals decides, up or
-    down by one. Only the first arrival of a segment reaches the next, so
-    the three cheaper arrivals come from two rounds of new offsets inside
-    the last segment, which push the closing offset out of their repeat
-    offsets. The closing offset stays the second repeat offset of the run."""
+    """A match from the last arrival after a run of 2^14 literals decides,
+    up or down by one. Only the first arrival of a segment reaches the next,
+    so the cheaper arrivals come from two rounds of new offsets inside the
+    last segment, which push the closing offset out of their repeat offsets.
+    The closing offset stays the second repeat offset of the run."""
     closing_offset = (1 << 21) - 3
+    last = model.K - 1
     last_start = 65 * model.SEGMENT
-    for _ in range(100):
+    for _ in range(1000):
         block = Phase(0, [])
         second = rng.randrange(1 << 9, 1 << 12)
         block.add([(closing_offset, 3)], DEAR)
@@ -666,7 +667,7 @@ def long_run_index_block(phase, prices, up, rng):
         first_length = rng.randrange(8, 16)
         first_bits = rng.randrange(6, 14)
         fan = [(rng.randrange(1 << (first_bits - 1), 1 << first_bits), first_length)
-               for _ in range(3)]
+               for _ in range(last)]
         bytes_first = [rng.choice(ALPHABET + [RUN_BYTE]) for _ in range(first_length)]
         block.add(fan, bytes_first[0])
         for byte in bytes_first[1:]:
@@ -688,15 +689,15 @@ def long_run_index_block(phase, prices, up, rng):
         block.prices.append(prices)
 
         source = final_lists(block)[closing]
-        run = source[3]
+        run = source[last]
         if not run.valid or run.litrun < 1 << 14 or run.rep1 != closing_offset:
             continue
-        if any(closing_offset in (a.rep0, a.rep1, a.rep2) for a in source[:3]):
+        if any(closing_offset in (a.rep0, a.rep1, a.rep2) for a in source[:last]):
             continue
         close = (run.cost + model.ll_price(prices, run.litrun)
                  + model.ml_price(prices, length) + model.of_price(prices, 2))
         others = min(a.cost + model.ll_price(prices, a.litrun)
-                     + model.of_price(prices, closing_offset + 3) for a in source[:3])
+                     + model.of_price(prices, closing_offset + 3) for a in source[:last])
         if others + model.ml_price(prices, length) <= close + 200:
             continue
         chosen = exact_bytes(prices, length, close - source[0].cost - (0 if up else 1))
@@ -711,10 +712,10 @@ def long_run_index_block(phase, prices, up, rng):
             block.add([], byte)
         lane_free(block, 0, SEGMENT_CLOSE)
         block.add([], RUN_BYTE, last=True)
-        if price_changed(block, ll=(3, 33, 1 if up else -1)):
+        if price_changed(block, ll=(last, 33, 1 if up else -1)):
             append_phase(phase, block)
             return
-    raise AssertionError("no long run block for arrival 3")
+    raise AssertionError(f"no long run block for arrival {last}")
 
 
 def append_phase(phase, block):
@@ -756,31 +757,33 @@ def ranks_first(first, second):
 
 
 def target_network(stored, fresh, compare):
-    stored_first = [[compare(i, j, stored[i], fresh[j]) for j in range(4)]
-                    for i in range(4)]
+    K = model.K
+    stored_first = [[compare(i, j, stored[i], fresh[j]) for j in range(K)]
+                    for i in range(K)]
     ahead = []
-    for j in range(4):
+    for j in range(K):
         count = sum(ranks_first(fresh[l], fresh[j]) for l in range(j))
-        count += sum(not ranks_first(fresh[j], fresh[l]) for l in range(j + 1, 4))
+        count += sum(not ranks_first(fresh[j], fresh[l]) for l in range(j + 1, K))
         ahead.append(count)
-    merged = [0] * 4
-    for i in range(4):
+    merged = [0] * K
+    for i in range(K):
         behind = sum(not bit for bit in stored_first[i])
-        if i + behind < 4:
+        if i + behind < K:
             merged[i + behind] |= pack_record(stored[i])
-    for j in range(4):
-        edges = [True] + [stored_first[m][j] for m in range(4)] + [False]
-        for m in range(5):
-            if edges[m] and not edges[m + 1] and m + ahead[j] < 4:
+    for j in range(K):
+        edges = [True] + [stored_first[m][j] for m in range(K)] + [False]
+        for m in range(K + 1):
+            if edges[m] and not edges[m + 1] and m + ahead[j] < K:
                 merged[m + ahead[j]] |= pack_record(fresh[j])
     return [unpack_record(word) for word in merged]
 
 
 def literal_network(stored, steps, price, compare, select):
-    first = [[i + j <= 3 and compare(i, j, stored[i], steps[j], price)
-              for j in range(4)] for i in range(4)]
-    merged = [0] * 4
-    for k in range(4):
+    K = model.K
+    first = [[i + j < K and compare(i, j, stored[i], steps[j], price)
+              for j in range(K)] for i in range(K)]
+    merged = [0] * K
+    for k in range(K):
         for x in range(k + 1):
             if k == x:
                 stored_place = first[x][0]
@@ -841,10 +844,10 @@ def fault_shows(block, **fault):
     return network_sequences(block, **fault) != reference
 
 
-# Stored record 0 against new record 3 of the target merge with the bit 4
-# term of the block compare lost: a cost lower only from bit 4 down ties.
+# Stored record 0 against the last new record of the target merge with the
+# bit 4 term of the block compare lost: a cost lower only from bit 4 down ties.
 def target_bit4_lost(i, j, first, second):
-    if (i, j) == (0, 3) and first.valid and second.valid:
+    if (i, j) == (0, model.K - 1) and first.valid and second.valid:
         same_above = first.cost >> 5 == second.cost >> 5
         if same_above and first.cost >> 4 & 1 and not second.cost >> 4 & 1:
             return True
@@ -858,9 +861,9 @@ def literal_price_bit3(i, j, stored, step, price):
     return ranks_first(stored, step)
 
 
-# Literal step 1 placed at 3 loses bit 13 of rep0 (record bit 56)
+# Literal step 1 placed last loses bit 13 of rep0 (record bit 56)
 def step_rep0_bit13(x, k, word):
-    if (x, k) == (1, 3):
+    if (x, k) == (1, model.K - 1):
         word &= ~(1 << 56)
     return word
 
@@ -874,9 +877,9 @@ def add_bytes(block, lanes_at, literals, last_at):
 
 
 def rank_tie_block(rng, prices):
-    """A repeat match from arrival 3 reaches the block end E cheaper, by 16
-    to 31 with equal bits above bit 4, than the match stored there from the
-    literal run of the block start. DEAR literals keep other arrivals out."""
+    """A repeat match from the last arrival reaches the block end E cheaper,
+    by 16 to 31 with equal bits above bit 4, than the match stored there
+    from the literal run of the block start. DEAR literals keep other arrivals out."""
     for _ in range(2000):
         length = rng.randrange(4, 13)
         offsets = [rng.randrange(1 << (bits - 1), 1 << bits) for bits in FAN_BITS]
@@ -884,22 +887,22 @@ def rank_tie_block(rng, prices):
         second = rng.randrange(3, 40)
         end = length + second
         run = rng.randrange(2, length)
-        a3 = (model.ll_price(prices, 0) + model.ml_price(prices, length)
-              + model.of_price(prices, offsets[3] + 3))
-        new3 = (a3 + model.ll_price(prices, 0) + model.ml_price(prices, second)
-                + model.of_price(prices, 1))
-        if new3 >> 4 & 1:
+        last_cost = (model.ll_price(prices, 0) + model.ml_price(prices, length)
+                     + model.of_price(prices, offsets[-1] + 3))
+        new = (last_cost + model.ll_price(prices, 0) + model.ml_price(prices, second)
+               + model.of_price(prices, 1))
+        if new >> 4 & 1:
             continue
         lane = (model.ll_price(prices, run) + model.ml_price(prices, end - run)
                 + model.of_price(prices, 1))
-        goal = (new3 & ~31) + rng.randrange(16, 32) - lane
+        goal = (new & ~31) + rng.randrange(16, 32) - lane
         chosen = exact_bytes(prices, run, goal) if goal > 0 else None
         if not chosen:
             continue
         block = Phase(0, [prices])
         lanes = {0: [(offset, length) for offset in offsets],
                  run: [(1, end - run)],
-                 length: [(offsets[3], second)]}
+                 length: [(offsets[-1], second)]}
         literals = chosen + [DEAR] * (end - run)
         add_bytes(block, lanes, literals, end - 1)
         if fault_shows(block, target=target_bit4_lost):
@@ -908,17 +911,18 @@ def rank_tie_block(rng, prices):
 
 
 def literal_tie_block(rng, prices):
-    """Four fan matches of one offset code arrive at L at equal cost. The
+    """K fan matches of one offset code arrive at L at equal cost. The
     match stored at L + 1 ties with their literal steps, or is cheaper by at
-    most 7, and byte L has price bit 3 set. A repeat of the offset of
-    arrival 2 from L + 1 then decides the parse."""
+    most 7, and byte L has price bit 3 set. A repeat of the offset of the
+    last literal step kept at L + 1 then decides the parse."""
     bytes_bit3 = [byte for byte in PRICE_BYTES
                   if prices.lit[byte] >> 3 & 1 and byte != DEAR]
     for _ in range(2000):
         length = rng.randrange(4, 13)
         code = rng.randrange(9, 15)
-        offsets = rng.sample(range((1 << code) - 3, (1 << (code + 1)) - 3), 4)
-        if offsets[1] | offsets[2] == offsets[2]:
+        offsets = rng.sample(range((1 << code) - 3, (1 << (code + 1)) - 3), model.K)
+        repeat = offsets[model.K - 2]
+        if offsets[1] | offsets[2] == repeat:
             continue
         byte = rng.choice(bytes_bit3)
         second = rng.randrange(3, 40)
@@ -936,7 +940,7 @@ def literal_tie_block(rng, prices):
         block = Phase(0, [prices])
         lanes = {0: [(offset, length) for offset in offsets],
                  run: [(1, length + 1 - run)],
-                 length + 1: [(offsets[2], second)]}
+                 length + 1: [(repeat, second)]}
         literals = chosen + [DEAR] * (length - run) + [byte] + [DEAR] * second
         add_bytes(block, lanes, literals, end - 1)
         if fault_shows(block, literal=literal_price_bit3):
@@ -945,9 +949,9 @@ def literal_tie_block(rng, prices):
 
 
 def rep0_step_block(rng, prices):
-    """Two matches stored at L + 1 rank before the literal step of arrival 1
-    at L, whose rep0 has bit 13 set, so the step lands at place 3. A repeat
-    of that offset from L + 1 then decides the parse."""
+    """K - 2 matches stored at L + 1 rank before the literal step of arrival
+    1 at L, whose rep0 has bit 13 set, so the step lands last. A repeat of
+    that offset from L + 1 then decides the parse."""
     cheap = [byte for byte in PRICE_BYTES if byte != DEAR]
     for _ in range(2000):
         length = rng.randrange(4, 60)
@@ -956,8 +960,8 @@ def rep0_step_block(rng, prices):
         second = rng.randrange(3, 40)
         end = length + 1 + second
         block = Phase(0, [prices])
-        lanes = {0: [(other, length), (repeat, length),
-                     (1, length + 1), (4, length + 1)],
+        stored = [(1, length + 1), (4, length + 1)][:model.K - 2]
+        lanes = {0: [(other, length), (repeat, length)] + stored,
                  length + 1: [(repeat, second)]}
         literals = [DEAR] * length + [rng.choice(cheap)] + [DEAR] * second
         add_bytes(block, lanes, literals, end - 1)
@@ -966,11 +970,129 @@ def rep0_step_block(rng, prices):
     raise AssertionError("no rep0 step block")
 
 
+# Stored record 0 against literal step 2 of the literal merge with bit 2 of
+# the stored cost lost: a stored record dearer by 1 to 4 ranks first.
+def literal_stored_bit2(i, j, stored, step, price):
+    if (i, j) == (0, 2) and stored.valid:
+        stored = model.replace(stored, cost=stored.cost & ~4)
+    return ranks_first(stored, step)
+
+
+def literal_near_block(rng, prices):
+    """K fan matches of one offset code arrive at L at equal cost, and their
+    literal steps into L + 1 are cheaper by 1 to 4 than the match stored
+    there, whose cost has bit 2 set. A repeat of the offset of step 2 from
+    L + 1 then decides the parse."""
+    for _ in range(4000):
+        length = rng.randrange(4, 13)
+        code = rng.randrange(9, 15)
+        offsets = rng.sample(range((1 << code) - 3, (1 << (code + 1)) - 3), model.K)
+        byte = rng.choice([byte for byte in PRICE_BYTES if byte != DEAR])
+        second = rng.randrange(3, 40)
+        end = length + 1 + second
+        run = rng.randrange(2, length)
+        cost = (model.ll_price(prices, 0) + model.ml_price(prices, length)
+                + model.of_price(prices, offsets[0] + 3))
+        step = cost + prices.lit[byte]
+        stored = step + rng.randrange(1, 5)
+        if not stored >> 2 & 1:
+            continue
+        lane = (model.ll_price(prices, run)
+                + model.ml_price(prices, length + 1 - run) + model.of_price(prices, 1))
+        chosen = exact_bytes(prices, run, stored - lane) if stored > lane else None
+        if not chosen:
+            continue
+        block = Phase(0, [prices])
+        lanes = {0: [(offset, length) for offset in offsets],
+                 run: [(1, length + 1 - run)],
+                 length + 1: [(offsets[2], second)]}
+        literals = chosen + [DEAR] * (length - run) + [byte] + [DEAR] * second
+        add_bytes(block, lanes, literals, end - 1)
+        if fault_shows(block, literal=literal_stored_bit2):
+            return block
+    raise AssertionError("no literal near block")
+
+
+# --------------------------------------------------------------------------
+# Lists read back from the banks
+# --------------------------------------------------------------------------
+def bank_sequences(block, fault):
+    """Sequences of block with fault applied to the stored list of every
+    target merge whose lane reaches past the near window (length above 4)."""
+    clamp_lane = model.clamp_lane
+    merge = model.merge
+    lane = [0]
+
+    def clamp(*args):
+        lane[0] = clamp_lane(*args)
+        return lane[0]
+
+    def faulty_merge(stored, fresh, origins=None):
+        if origins is None and lane[0] and lane[0] > 4:
+            stored = fault(list(stored))
+        return merge(stored, fresh, origins)
+
+    model.clamp_lane = clamp
+    model.merge = faulty_merge
+    try:
+        return block.expected().sequences
+    finally:
+        model.clamp_lane = clamp_lane
+        model.merge = merge
+
+
+def last_rep1_bit4(stored):
+    if stored[-1].valid:
+        stored[-1] = model.replace(stored[-1], rep1=stored[-1].rep1 | 16)
+    return stored
+
+
+def bank_rep1_block(rng, prices):
+    """The last arrival of a list that is read back from a bank carries a
+    repeat offset R as its rep1, and a repeat of R from it decides the
+    parse. Two cheaper arrivals that lack R come first in the list. Bit 4
+    of R is 0."""
+    for _ in range(4000):
+        target = rng.randrange(30, 150)
+        middle = rng.randrange(3, target - 12)
+        probe = rng.randrange(middle + 3, target - 4)
+        repeat = rng.randrange(1 << 12, 1 << 13) & ~16
+        near = rng.randrange(16, 200)
+        fans = [rng.randrange(1 << (bits - 1), 1 << bits)
+                for bits in rng.sample(range(6, 21), model.K - 1)]
+        if near in (1, 4, 8, repeat) or repeat in fans:
+            continue
+        second = rng.randrange(3, 40)
+        end = target + second + SEGMENT_CLOSE
+        block = Phase(0, [prices])
+        lanes = {0: [(offset, target) for offset in fans] + [(repeat, middle)],
+                 middle: [(near, target - middle)],
+                 probe: [(rng.randrange(1 << 19, 1 << 21), target - probe)],
+                 target: [(repeat, second)]}
+        add_bytes(block, lanes, [DEAR] * (end + 1), end)
+        arrivals = final_lists(block).get(target)
+        if not arrivals or arrivals[-1].rep1 != repeat:
+            continue
+        if any(repeat in (a.rep0, a.rep1, a.rep2) for a in arrivals[:-1]):
+            continue
+        reference = block.expected().sequences
+        if bank_sequences(block, last_rep1_bit4) != reference:
+            return block
+    raise AssertionError("no bank rep1 block")
+
+
 def merge_fault_blocks(phase, prices, rng):
     """Blocks decided by one comparator or select term of each merge."""
-    for build in (rank_tie_block, literal_tie_block, rep0_step_block):
+    for build in (rank_tie_block, literal_tie_block, rep0_step_block,
+                  literal_near_block):
         for _ in range(3):
             append_phase(phase, build(rng, prices))
+
+
+def bank_blocks(phase, prices, rng):
+    """Blocks decided by the last arrival of lists read back from a bank."""
+    for _ in range(4):
+        append_phase(phase, bank_rep1_block(rng, prices))
 
 
 # --------------------------------------------------------------------------
@@ -1282,12 +1404,12 @@ def run_prices():
     single_unit_blocks(first, PRICES_C, random.Random(16))
 
     # phase 2, after discarded writes to LLT1. Its fans also make matches
-    # from arrivals 1 to 3 after runs of 64 to 255 decide.
+    # from every arrival but the first after runs of 64 to 255 decide.
     second = Phase(2, [])
     rng = random.Random(14)
     changes = [dict(prices=[with_prices(PRICES_C, ll={code: value})])
                for code, value in DISCARDS.items()]
-    for index in range(1, 4):
+    for index in range(1, model.K):
         for bits in (6, 7):
             index_run_block(second, PRICES_C, index, bits, rng)
             for flip in (3, 5):
@@ -1326,6 +1448,7 @@ def run_prices():
     single_unit_blocks(fifth, PRICES_C, random.Random(19))
     long_run_index_block(fifth, PRICES_C, True, random.Random(21))
     merge_fault_blocks(fifth, PRICES_C, random.Random(22))
+    bank_blocks(fifth, PRICES_C, random.Random(23))
     return [first, second, third, fourth, fifth]
 
 
@@ -1354,6 +1477,20 @@ def near_block(phase, rng, size):
     phase.prices.append(phase.prices[-1])
 
 
+def first_near_block(phase, rng, size):
+    """One to three far lanes with dear new offsets at most positions, and
+    often a near lane with offset 1 ahead of them. The near lane meets a slot
+    that has just entered the window pending, so its fill must wait until
+    the lane has passed S2."""
+    for index in range(size):
+        lanes = [(rng.randrange(1 << 16, 1 << 20), rng.randrange(5, 12))
+                 for _ in range(rng.randrange(1, 4))]
+        if rng.random() < 0.7:
+            lanes.insert(0, (1, rng.randrange(3, 5)))
+        phase.add(lanes, literal(rng), index == size - 1)
+    phase.prices.append(phase.prices[-1])
+
+
 def run_lanes_both():
     one = run_lanes(1, 2)[0]
     two = run_lanes(2, 3)[0]
@@ -1369,7 +1506,12 @@ def run_lanes_both():
     near_block(four, rng, 300)
     near_block(four, rng, 300)
     four.prices.pop()
-    return [one, two, three, four]
+    rng = random.Random(30)
+    five = Phase(5, [PRICES_A])
+    for _ in range(4):
+        first_near_block(five, rng, 150)
+    five.prices.pop()
+    return [one, two, three, four, five]
 
 
 RUNS = {
