@@ -198,6 +198,7 @@ proc load_timing {{ideal 1}} {
     read_liberty $lib_dir/$macro.lib
   }
   read_sdc $::env(SDC)
+  free_scan_enable
 
   # Until the tree is built, the SRAM branch's lead over the registers is
   # modelled on the macros' clock pins, so that bank reads gain it and
@@ -228,8 +229,16 @@ proc load_corners {} {
     }
   }
   read_sdc $::env(SDC)
+  free_scan_enable
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
+}
+
+# The functional SDC holds scan_en at 0, and the resizer leaves a constant
+# net alone, so the enable trees would stay unbuffered and the shift paths
+# without hold repair. The flow therefore leaves scan_en free.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
 }
 
 # Clock arrival at a pin in ps, midway between its early and late arrival

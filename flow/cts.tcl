@@ -1,0 +1,327 @@
+# ==========================================================================
+# cts.tcl
+# Clock trees, SRAM clock branch and timing repair
+# ==========================================================================
+
+source [file join [file dirname [info script]] lib.tcl]
+read_db $::env(IN)
+load_corners
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# --------------------------------------------------------------------------
+# Core clock gate and SRAM clock pins
+# --------------------------------------------------------------------------
+set gates [lmap inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set inst
+}]
+if {[llength $gates] != 1} {
+  error "expected one core clock gate, found [llength $gates]"
+}
+set gate [lindex $gates 0]
+set gated_net [[$gate findITerm GCLK] getNet]
+
+# The SRAMs leave the register tree, so that the tree builder neither
+# balances them with the flops nor delays them to the flops' latency. They
+# get a branch of their own below.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set clock_pin [$inst findITerm clk]
+    if {[$clock_pin getNet] ne $gated_net} {
+      error "[$inst getName] is not clocked by the core clock gate"
+    }
+    $clock_pin disconnect
+    lappend srams $inst
+  }
+}
+puts "cts: [llength $srams] SRAM clock pins taken off the register tree"
+
+# --------------------------------------------------------------------------
+# Register trees
+# --------------------------------------------------------------------------
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -dont_use_dummy_load
+
+# --------------------------------------------------------------------------
+# SRAM branch
+# --------------------------------------------------------------------------
+# The SRAMs stand in columns, so each column of SRAM clock pins is a group
+# with one buffer at its centre, and each SRAM has a leaf buffer in front
+# of its clock pin. A root buffer next to the clock gate drives the group
+# buffers. The tree builder is not used here: run a second time in one
+# session it stops in its buffer characterization (CTS-0065).
+proc place_at {inst x y} {
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc new_buffer {master name input output} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+lassign [$gate getLocation] gate_x gate_y
+set root_net [odb::dbNet_create $block u_core/sram_clock]
+set root [new_buffer BUFx16f_ASAP7_75t_L u_core/u_sram_clock_root $gated_net $root_net]
+place_at $root $gate_x $gate_y
+
+set columns {}
+foreach inst $srams {
+  set box [[$inst findITerm clk] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set key [expr {$x / [dbu 10.0]}]
+  dict lappend columns $key [list $inst $x $y]
+}
+set groups {}
+set index 0
+foreach key [lsort -integer [dict keys $columns]] {
+  set members [dict get $columns $key]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    lassign $member inst x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set group_net [odb::dbNet_create $block u_core/sram_clock_group$index]
+  set group [new_buffer BUFx12f_ASAP7_75t_L u_core/u_sram_clock_group$index $root_net $group_net]
+  set macro_box [[lindex [lindex $members 0] 0] getBBox]
+  set x [expr {$sum_x / [llength $members]}]
+  set outward [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -1 : 1}]
+  place_at $group [expr {$x + $outward * [dbu 4.0]}] [expr {$sum_y / [llength $members]}]
+  foreach member $members {
+    lassign $member inst x y
+    set macro [lindex [split [$inst getName] /] end-1]
+    set leaf_net [odb::dbNet_create $block u_core/sram_clock_$macro]
+    set leaf [new_buffer BUFx12f_ASAP7_75t_L u_core/u_sram_clock_$macro $group_net $leaf_net]
+    place_at $leaf [expr {$x + $outward * [dbu 2.5]}] $y
+    [$inst findITerm clk] connect $leaf_net
+  }
+  dict set groups u_core/u_sram_clock_group$index [lmap member $members {lindex $member 0}]
+  puts "cts: SRAM group $index drives [llength $members] leaves"
+  incr index
+}
+
+# The branch nets run up to 160 um, too long for one driver, so they get
+# repeaters like the register trees.
+repair_clock_nets -max_wire_length 50
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+proc register_mean {corner} {
+  set sum 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {![string match u_core/* $name] || [string match */u_macro/* $name]} continue
+    set sum [expr {$sum + [clock_arrival $pin $corner]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
+
+proc sram_arrivals {corner} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */u_macro/clk] {
+    lappend arrivals [clock_arrival $pin $corner]
+  }
+  return $arrivals
+}
+
+proc group_arrival {members corner} {
+  set arrivals {}
+  foreach inst $members {
+    lappend arrivals [clock_arrival [get_pins [$inst getName]/clk] $corner]
+  }
+  return [mean $arrivals]
+}
+
+# Delay buffers go in front of a buffer, next to it. Each adds about
+# 15 ps at SS, so a round inserts as many as the shortfall asks for, and
+# the arrivals are measured again after the round.
+set delays 0
+proc delay_ahead {buffers count} {
+  global delays
+  set first [[ord::get_db_block] findInst [lindex $buffers 0]]
+  set location [lmap value [$first getLocation] {microns $value}]
+  set loads [lmap name $buffers {get_pins $name/A}]
+  for {set i 0} {$i < $count} {incr i} {
+    incr delays
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads -location $location \
+      -buffer_name u_core/u_clock_delay_$delays -net_name u_core/clock_delayed_$delays
+  }
+}
+
+# Groups first: each is delayed until it is within 8 ps of the latest.
+for {set round 0} {$round < 6} {incr round} {
+  set times [dict map {name members} $groups {group_arrival $members slow}]
+  set latest [tcl::mathfunc::max {*}[dict values $times]]
+  set early [dict filter $times script {name time} {expr {$latest - $time > 8}}]
+  puts "cts: round $round, SRAM groups at [lmap time [dict values $times] {format %.0f $time}] ps"
+  if {[dict size $early] == 0} break
+  dict for {name time} $early {
+    delay_ahead [list $name] [expr {max(1, int(($latest - $time) / 15))}]
+  }
+  estimate_parasitics -placement
+}
+
+# Then the lead: a lead short of the target delays the register trees at
+# their roots, one beyond it delays the SRAM branch at its root. A delay
+# buffer moves the lead by about 17 ps, so 10 ps either side is accepted.
+set register_roots {}
+foreach iterm [$gated_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && $inst ne $root} {
+    lappend register_roots [$inst getName]
+  }
+}
+# The always-on registers on clk must keep pace with the parser's, so
+# their tree takes the same delay where it leaves the path to the clock
+# gate.
+proc upward {pin} {
+  set path {}
+  set net [$pin getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    lappend path $net $pin
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set pin [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    set net [$pin getNet]
+  }
+  return $path
+}
+set gate_path [dict keys [upward [$gate findITerm CLK]]]
+set always_on_flop ""
+foreach inst [$block getInsts] {
+  if {[string match u_bus/* [$inst getName]] && [is_register $inst]} {
+    set always_on_flop $inst
+    break
+  }
+}
+set always_on_root ""
+foreach {net pin} [upward [$always_on_flop findITerm CLK]] {
+  if {$net in $gate_path} {
+    set always_on_root [[$pin getInst] getName]
+    break
+  }
+}
+if {$always_on_root eq ""} {
+  error "the always-on clock tree does not meet the path to the clock gate"
+}
+puts "cts: always-on register tree enters at $always_on_root"
+
+set target $::sram_clock_lead
+set arrivals [sram_arrivals slow]
+set lead [expr {[register_mean slow] - [mean $arrivals]}]
+for {set round 0} {$round < 6 && abs($lead - $target) > 10} {incr round} {
+  puts [format "cts: round %d, SRAM lead %.1f ps" $round $lead]
+  set count [expr {max(1, int(abs($lead - $target) / 15))}]
+  if {$lead < $target} {
+    delay_ahead $register_roots $count
+    delay_ahead [list $always_on_root] $count
+  } else {
+    delay_ahead [list u_core/u_sram_clock_root] $count
+  }
+  estimate_parasitics -placement
+  set arrivals [sram_arrivals slow]
+  set lead [expr {[register_mean slow] - [mean $arrivals]}]
+}
+puts "cts: $delays delay buffers in the clock trees"
+set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+puts [format "cts: SRAM lead %.1f ps, spread %.1f ps at SS" $lead $spread]
+
+# --------------------------------------------------------------------------
+# Tree buffers by domain
+# --------------------------------------------------------------------------
+# Every buffer below the core clock gate belongs to the nearer field, and
+# the trees of clk and ring_clk above it stay on VDD outside the fields.
+proc field_groups {} {
+  set block [ord::get_db_block]
+  return [dict create west_field [$block findGroup PD_OPT_WEST] east_field [$block findGroup PD_OPT_EAST]]
+}
+
+proc nearest_field {inst} {
+  lassign [$inst getLocation] x y
+  set best ""
+  set distance inf
+  foreach field {west_field east_field} {
+    lassign [band $field] fx0 fy0 fx1 fy1
+    set dx [expr {max(0, max($fx0 - $x, $x - $fx1))}]
+    set dy [expr {max(0, max($fy0 - $y, $y - $fy1))}]
+    if {$dx + $dy < $distance} {
+      set distance [expr {$dx + $dy}]
+      set best $field
+    }
+  }
+  return $best
+}
+
+set groups [field_groups]
+set pending [list $gated_net]
+set joined 0
+while {$pending ne {}} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} continue
+    if {[$inst getGroup] eq "NULL"} {
+      [dict get $groups [nearest_field $inst]] addInst $inst
+      incr joined
+    }
+    lappend pending [[$inst findITerm Y] getNet]
+  }
+}
+puts "cts: $joined buffers of the gated tree joined a field"
+evict_top_cells
+legalize
+
+# --------------------------------------------------------------------------
+# Timing repair with propagated clocks
+# --------------------------------------------------------------------------
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_timing -setup -setup_margin 10 -skip_gate_cloning -repair_tns 20 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+assign_new_cells
+evict_top_cells
+legalize
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+puts "cts: after repair"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_clock_skew
+
+connect_supplies
+write_db $::env(OUT)
