@@ -5,8 +5,9 @@
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-BUILD        := build/flow
+BUILD        ?= build/flow
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/opp_slice/base
+ORFS         := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(abspath $(BUILD))/orfs
 OPENROAD     := openroad -exit -no_init -threads 4
 SDC          := constraints/func.sdc
 
@@ -19,7 +20,7 @@ export QT_QPA_PLATFORM := offscreen
 # line. DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-.PHONY: all ci ci-signoff ci-early ci-flow synth floorplan place clean FORCE
+.PHONY: all ci ci-signoff ci-early ci-flow synth floorplan place route clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -63,12 +64,16 @@ $(eval $(call inputs,macros,$(BUILD)/3_regions.odb flow/macros.tcl flow/lib.tcl)
 $(eval $(call inputs,pins,$(BUILD)/4_macros.odb flow/pins.tcl flow/lib.tcl))
 $(eval $(call inputs,pdn,$(BUILD)/5_pins.odb flow/pdn.tcl flow/lib.tcl))
 $(eval $(call inputs,taps,$(BUILD)/6_pdn.odb flow/taps.tcl flow/lib.tcl))
-$(eval $(call inputs,global_place,$(BUILD)/7_taps.odb flow/global_place.tcl flow/lib.tcl $(SDC)))
+$(eval $(call inputs,global_place,$(BUILD)/7_taps.odb flow/global_place.tcl flow/scan_chains.tcl flow/lib.tcl $(SDC)))
 $(eval $(call inputs,detail_place,$(BUILD)/8_global_place.odb flow/detail_place.tcl flow/lib.tcl $(SDC)))
 $(eval $(call inputs,checks,$(BUILD)/8_global_place.odb flow/checks.tcl flow/lib.tcl $(SDC)))
 $(eval $(call inputs,floorplan_check,$(BUILD)/8_global_place.odb scripts/floorplan_check.tcl flow/lib.tcl))
 $(eval $(call inputs,floorplan_check_final,$(BUILD)/9_detail_place.odb scripts/floorplan_check.tcl flow/lib.tcl))
 $(eval $(call inputs,report,$(BUILD)/9_detail_place.odb flow/report.tcl flow/lib.tcl $(SDC)))
+$(eval $(call inputs,cts,$(BUILD)/9_detail_place.odb flow/cts.tcl flow/lib.tcl $(SDC)))
+$(eval $(call inputs,global_route,$(BUILD)/10_cts.odb flow/global_route.tcl flow/lib.tcl $(SDC)))
+$(eval $(call inputs,detail_route,$(BUILD)/11_global_route.odb $(BUILD)/11_global_route.guide flow/detail_route.tcl flow/lib.tcl))
+$(eval $(call inputs,final,$(BUILD)/12_detail_route.odb flow/final.tcl flow/lib.tcl))
 
 # --------------------------------------------------------------------------
 # Synthesis
@@ -76,8 +81,8 @@ $(eval $(call inputs,report,$(BUILD)/9_detail_place.odb flow/report.tcl flow/lib
 synth: $(BUILD)/1_synth.odb
 
 $(BUILD)/1_synth.odb: $(BUILD)/synth.hash
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk clean_synth
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk DONT_USE_CELLS="$(DONT_USE)" synth
+	$(ORFS) clean_synth
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" synth
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 
 # --------------------------------------------------------------------------
@@ -109,6 +114,32 @@ $(eval $(call stage,global_place,8_global_place,7_taps))
 $(eval $(call stage,detail_place,9_detail_place,8_global_place))
 
 # --------------------------------------------------------------------------
+# Scan, clock tree and routing
+# --------------------------------------------------------------------------
+# Detailed routing takes its own thread count, pinned so that runs repeat.
+export ROUTE_THREADS ?= 8
+FINAL := $(BUILD)/final
+
+route: $(FINAL)/opp_slice.gds
+
+$(eval $(call stage,cts,10_cts,9_detail_place))
+$(eval $(call stage,global_route,11_global_route,10_cts))
+$(eval $(call stage,detail_route,12_detail_route,11_global_route))
+
+$(BUILD)/11_global_route.guide: $(BUILD)/11_global_route.odb
+
+# The GDS is streamed by the flow's own KLayout step from the DEF that the
+# final stage writes into the flow's results folder.
+$(FINAL)/opp_slice.odb: $(BUILD)/final.hash
+	@mkdir -p $(FINAL) $(ORFS_RESULTS) $(BUILD)/logs
+	IN=$(BUILD)/12_detail_route.odb OUT=$@ DEF=$(ORFS_RESULTS)/6_final.def NETLIST=$(FINAL)/opp_slice.v \
+	  $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/final.log; test $${PIPESTATUS[0]} -eq 0
+
+$(FINAL)/opp_slice.gds: $(FINAL)/opp_slice.odb
+	$(ORFS) do-gds
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# --------------------------------------------------------------------------
 # Checks and reports
 # --------------------------------------------------------------------------
 # A pass file is written only when its check exits cleanly.
@@ -136,6 +167,45 @@ early: $(BUILD)/8_global_place.odb
 	@mkdir -p $(BUILD)/logs
 	signoff run signoff/opp_slice.toml --early $< 2>&1 | tee $(BUILD)/logs/early.log; test $${PIPESTATUS[0]} -eq 0
 	grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)' $(BUILD)/logs/early.log
+
+# --------------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------------
+# The whole sign-off run and the project's own checks of the final layout.
+# Every check runs (make -k), each leaves a pass file only when it passed,
+# and the target fails if any did not. SIGNOFF OPEN, with every miss on the
+# pending lists, counts as run.
+CHECKS := $(BUILD)/checks
+
+.PHONY: signoff signoff-run own-checks
+signoff: route
+	$(MAKE) -k signoff-run own-checks
+
+signoff-run: $(FINAL)/opp_slice.gds
+	@mkdir -p $(BUILD)/logs
+	signoff run signoff/opp_slice.toml --out build/signoff/opp_slice 2>&1 | tee $(BUILD)/logs/signoff.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(BUILD)/logs/signoff.log
+
+own-checks: $(CHECKS)/sram_clock_lead.pass $(CHECKS)/cell_checks.pass $(CHECKS)/floorplan_final.pass
+
+$(CHECKS)/sram_clock_lead.pass: $(FINAL)/opp_slice.odb scripts/sram_clock_lead.tcl flow/lib.tcl
+	@mkdir -p $(CHECKS)
+	rm -f $@
+	IN=$< $(OPENROAD) scripts/sram_clock_lead.tcl 2>&1 | tee $(CHECKS)/sram_clock_lead.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+$(CHECKS)/cell_checks.pass: $(FINAL)/opp_slice.odb scripts/cell_checks.tcl flow/lib.tcl
+	@mkdir -p $(CHECKS)
+	rm -f $@
+	IN=$< SYNTH=$(BUILD)/1_synth.odb $(OPENROAD) scripts/cell_checks.tcl 2>&1 | tee $(CHECKS)/cell_checks.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+$(CHECKS)/floorplan_final.pass: $(FINAL)/opp_slice.odb scripts/floorplan_check.tcl flow/lib.tcl
+	@mkdir -p $(CHECKS)
+	rm -f $@
+	IN=$< $(OPENROAD) scripts/floorplan_check.tcl 2>&1 | tee $(CHECKS)/floorplan_final.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
 
 # --------------------------------------------------------------------------
 # Housekeeping

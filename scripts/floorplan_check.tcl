@@ -260,6 +260,52 @@ foreach inst [$block getInsts] {
     fail "[$inst getName] is a $master, not a scan flop"
   }
 }
+# Nets from which a scan output port is reached through buffers only
+proc port_nets {bterm} {
+  set nets {}
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    dict set nets $net 1
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return $nets
+}
+
+# The next scan flop from a net, through any tree of buffers, or "end"
+# where the net reaches the cell that drives the scan output.
+proc next_stage {net ends} {
+  set pending [list $net]
+  set seen {}
+  while {$pending ne {}} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {$output ne "NULL" && [dict exists $ends [$output getNet]]} {
+        return end
+      }
+      if {$output ne "NULL" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  return ""
+}
+
 set stitched 0
 for {set index 0} {$index < 8} {incr index} {
   set port [$block findBTerm "scan_in\[$index\]"]
@@ -268,6 +314,7 @@ for {set index 0} {$index < 8} {incr index} {
     fail "scan port pair $index is missing"
     continue
   }
+  set ends [port_nets $out]
   set net [$port getNet]
   set domains {}
   set clocks {}
@@ -275,35 +322,18 @@ for {set index 0} {$index < 8} {incr index} {
   set last ""
   set ended 0
   while {$length <= $flops} {
-    set next ""
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set output [$inst findITerm Y]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next $inst
-      } elseif {$output ne "NULL" && [$output getNet] eq [$out getNet]} {
-        set ended 1
-      } elseif {[regexp {^(BUF|HB|AND2)} [[$inst getMaster] getName]]} {
-        set buffer $inst
-      }
-    }
-    if {$ended} break
-    if {$next eq ""} {
-      set next $buffer
+    set next [next_stage $net $ends]
+    if {$next eq "end"} {
+      set ended 1
+      break
     }
     if {$next eq ""} break
-    if {[string match SDFH* [[$next getMaster] getName]]} {
-      incr length
-      set last $next
-      set group [$next getGroup]
-      dict set domains [expr {$group eq "NULL" ? "PD_TOP" : [string range [$group getName] 0 5]}] 1
-      dict set clocks [clock_port [[$next findITerm CLK] getNet]] 1
-      set net [[$next findITerm QN] getNet]
-    } else {
-      set net [[$next findITerm Y] getNet]
-    }
+    incr length
+    set last $next
+    set group [$next getGroup]
+    dict set domains [expr {$group eq "NULL" ? "PD_TOP" : [string range [$group getName] 0 5]}] 1
+    dict set clocks [clock_port [[$next findITerm CLK] getNet]] 1
+    set net [[$next findITerm QN] getNet]
   }
   if {!$ended} {
     fail "chain $index breaks after $length flops"

@@ -1,0 +1,39 @@
+# ==========================================================================
+# final.tcl
+# Fill, supplies and the hand-off database
+# ==========================================================================
+
+source [file join [file dirname [info script]] lib.tcl]
+read_db $::env(IN)
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------------
+# Fill
+# --------------------------------------------------------------------------
+# Decap and filler cells of the standard threshold fill every free site.
+# A fill cell inside a field sits on VDD_OPT rows and takes that supply.
+filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
+                  DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+connect_supplies
+
+set switched [$block findNet VDD_OPT]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  foreach field {west_field east_field} {
+    if {![inside [band $field] $x $y]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "POWER"} {
+        $iterm connect $switched
+        incr moved
+      }
+    }
+  }
+}
+puts "final: $moved fill power pins on VDD_OPT"
+check_placement
+
+write_db $::env(OUT)
+write_def $::env(DEF)
+write_verilog $::env(NETLIST)
