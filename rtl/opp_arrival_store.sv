@@ -6,39 +6,41 @@
 module opp_arrival_store
   import opp_pkg::*;
 (
-  input  logic       clk,
-  input  logic       rst_n,
+  input  logic        clk,
+  input  logic        rst_n,
 
   // source position
-  input  logic [7:0] src_pos,
+  input  logic [7:0]  src_pos,
 
   // stage I target, looked up a cycle ahead, the segment end if clamped
-  input  logic [7:0] i_lane,
-  input  logic [7:0] i_end,
-  input  logic       i_clamp,
-  input  logic       i_lane_ok,
-  input  logic       i_ending,
+  input  logic [7:0]  i_lane,
+  input  logic [15:0] i_lane_high,
+  input  logic [15:0] i_lane_low,
+  input  logic [7:0]  i_end,
+  input  logic        i_clamp,
+  input  logic        i_lane_ok,
+  input  logic        i_ending,
 
   // stage S0 and its stalls
-  input  logic       s0_valid,
-  input  logic       s0_final,
-  input  logic       s0_lane,
-  input  logic       s0_near,
-  input  logic [7:0] s0_target,
-  input  logic       at_end,
-  input  logic       other_busy,
-  output logic       s0_go,
-  output logic       advance,
-  output logic       flush,
+  input  logic        s0_valid,
+  input  logic        s0_final,
+  input  logic        s0_lane,
+  input  logic        s0_near,
+  input  logic [7:0]  s0_target,
+  input  logic        at_end,
+  input  logic        other_busy,
+  output logic        s0_go,
+  output logic        advance,
+  output logic        flush,
 
   // window list of src_pos + 1 for the literal merge
-  output list_t      next_list,
+  output list_t       next_list,
 
   // stage S1
-  output list_t      s1_stored,
-  input  list_t      s1_merged,
+  output list_t       s1_stored,
+  input  list_t       s1_merged,
 
-  output logic       busy
+  output logic        busy
 );
 
   // ------------------------------------------------------------------------
@@ -62,6 +64,7 @@ module opp_arrival_store
   logic         s1_near;
   list_t        s1_held;
   logic [3:0]   s1_bank;
+  logic [3:0]   s1_bank_key [K];
   logic         s1_old_touched;
   logic [7:0]   s1_old_loc;
 
@@ -180,32 +183,23 @@ module opp_arrival_store
   assign enter_pos  = pos_ahead[5];
   assign enter_slot = enter_pos[1:0];
 
-  // Candidates in order of need: the pending slots from src_pos + 1 on, then
-  // the position that enters the window when the source steps in this cycle.
-  // That last read is dropped at capture if the step does not happen. The
-  // choice uses registers only, and a fill that meets the group of the S0
-  // read gives way afterwards. The step candidate is offered in every cycle
-  // of a final lane, stall or not, so the stall stays out of the choice. In
-  // a stall it can only be a read that no capture takes, because it comes
-  // last in the order.
-  logic [1:0] order_slot  [5];
-  logic [7:0] order_pos   [5];
-  logic [7:0] order_loc   [5];
-  logic [4:0] order_busy;
-  logic       step_ready;
-  logic [4:0] eligible;
-  logic [4:0] fill1_pick;
-  logic [4:0] fill2_pick;
-  logic [3:0] fill1_group;
-  logic [3:0] fill2_group;
-  logic [5:0] fill_row [4];
-  logic [7:0] fill1_pos;
-  logic [7:0] fill1_loc;
-  logic [7:0] fill2_pos;
-  logic [7:0] fill2_loc;
-  logic [1:0] fill1_slot;
-  logic [1:0] fill2_slot;
-  logic       prefetch_go;
+  // Fills are planned a cycle ahead, from registers, as one request in each
+  // group, and at most two of them are read. Candidates in order of need:
+  // the pending slots from src_pos + 1 on, then src_pos + 5, which enters
+  // the window at the next step, and src_pos + 6, which enters at the step
+  // after a step in this cycle. A candidate is passed over while its fill
+  // is read, or while a lane in I, S0 or S1 targets it, which covers every
+  // lane in S0, S1 or S2 when the read is made.
+  logic [7:0] order_pos   [6];
+  logic [7:0] order_loc   [6];
+  logic [5:0] order_busy;
+  logic [5:0] order_asked;
+  logic       step_offer;
+  logic       late_offer;
+  logic       late_touched;
+  logic [7:0] late_loc;
+  logic [7:0] i_target;
+  logic [5:0] eligible;
 
   // The slots in order are picked with the one-hot copy of the slot of
   // src_pos + 1, which is faster than decoding the position.
@@ -213,11 +207,10 @@ module opp_arrival_store
   logic [3:0] order_pending;
 
   always_comb begin
-    for (int n = 0; n < 5; n++) begin
-      order_pos[n]  = pos_ahead[n + 1];
-      order_slot[n] = order_pos[n][1:0];
-    end
+    for (int n = 0; n < 6; n++)
+      order_pos[n] = pos_ahead[n + 1];
     order_loc[4] = enter_loc;
+    order_loc[5] = late_loc;
     for (int n = 0; n < 4; n++) begin
       order_loc[n]     = '0;
       order_pending[n] = 1'b0;
@@ -229,67 +222,106 @@ module opp_arrival_store
     end
   end
 
+  // requests, one in each group
+  logic [3:0] request_valid;
+  logic [3:0] request_go;
+  logic [3:0] request_late;
+  logic [3:0] request_step;
+  logic [2:0] request_rank [4];
+  logic       stepped;
+  logic [7:0] request_pos  [4];
+  logic [5:0] request_row  [4];
+
+  // The entries of src_pos + 5 and src_pos + 6 are taken without this
+  // cycle's updates, so a position that S2 writes in this cycle is not
+  // offered. The entry of src_pos + 6 is the table entry.
+  assign i_target   = i_clamp ? i_end : i_lane;
+  assign step_offer = enter_touched & (i_ending | s0_ending) & !(s2_valid & (s2_target == enter_pos));
+  assign late_offer = late_touched & s0_ending & i_ending;
+
   always_comb begin
-    for (int n = 0; n < 5; n++) begin
-      if (n == 4)
-        eligible[n] = step_ready;
+    for (int n = 0; n < 6; n++) begin
+      order_busy[n]  = (i_lane_ok & (i_target == order_pos[n])) |
+                       (s0_lane & (s0_target == order_pos[n])) |
+                       (s1_valid & (s1_target == order_pos[n]));
+      order_asked[n] = 1'b0;
+      for (int g = 0; g < 4; g++)
+        order_asked[n] = order_asked[n] | (request_go[g] & (request_pos[g] == order_pos[n]));
+      if (n == 5)
+        eligible[n] = late_offer;
+      else if (n == 4)
+        eligible[n] = step_offer;
       else
         eligible[n] = order_pending[n];
-      eligible[n] = eligible[n] & !order_busy[n];
-    end
-
-    // first fill, and the second fill worked out for every first choice
-    fill1_pick = '0;
-    fill2_pick = '0;
-    for (int n = 0; n < 5; n++) begin
-      fill1_pick[n] = eligible[n];
-      for (int m = 0; m < n; m++)
-        fill1_pick[n] = fill1_pick[n] & !eligible[m];
-    end
-    for (int a = 0; a < 5; a++) begin
-      for (int n = 0; n < 5; n++) begin
-        logic take;
-        take = fill1_pick[a] & eligible[n] & (order_loc[n][7:6] != order_loc[a][7:6]);
-        for (int m = 0; m < n; m++)
-          take = take & !(eligible[m] & (order_loc[m][7:6] != order_loc[a][7:6]));
-        fill2_pick[n] = fill2_pick[n] | take;
-      end
-    end
-    fill1_group = '0;
-    fill2_group = '0;
-    fill1_pos   = '0;
-    fill1_loc   = '0;
-    fill1_slot  = '0;
-    fill2_pos   = '0;
-    fill2_loc   = '0;
-    fill2_slot  = '0;
-    for (int n = 0; n < 5; n++) begin
-      for (int g = 0; g < 4; g++) begin
-        fill1_group[g] = fill1_group[g] | (fill1_pick[n] & (order_loc[n][7:6] == 2'(g)));
-        fill2_group[g] = fill2_group[g] | (fill2_pick[n] & (order_loc[n][7:6] == 2'(g)));
-      end
-      fill1_pos  = fill1_pos  | (order_pos[n]  & {8{fill1_pick[n]}});
-      fill1_loc  = fill1_loc  | (order_loc[n]  & {8{fill1_pick[n]}});
-      fill1_slot = fill1_slot | (order_slot[n] & {2{fill1_pick[n]}});
-      fill2_pos  = fill2_pos  | (order_pos[n]  & {8{fill2_pick[n]}});
-      fill2_loc  = fill2_loc  | (order_loc[n]  & {8{fill2_pick[n]}});
-      fill2_slot = fill2_slot | (order_slot[n] & {2{fill2_pick[n]}});
+      eligible[n] = eligible[n] & !order_busy[n] & !order_asked[n];
     end
   end
 
-  // Either fill of a group is the first candidate of that group, so the
-  // bank address needs only the row of that candidate, whichever fill it is.
+  // Each group takes its first candidate. Candidate src_pos + 6 comes from
+  // a table read late in the cycle, so it is added last, behind the choice
+  // among the others.
+  logic [3:0] pick_found;
+  logic [3:0] pick_late;
+  logic [2:0] pick_rank [4];
+  logic [7:0] pick_pos  [4];
+  logic [5:0] pick_row  [4];
+
   always_comb begin
     for (int g = 0; g < 4; g++) begin
-      logic seen;
-      seen        = 1'b0;
-      fill_row[g] = '0;
+      logic [4:0] first;
+      logic       seen;
+      seen = 1'b0;
       for (int n = 0; n < 5; n++) begin
-        if (eligible[n] & (order_loc[n][7:6] == 2'(g)) & !seen) begin
-          seen        = 1'b1;
-          fill_row[g] = order_loc[n][5:0];
-        end
+        first[n] = eligible[n] & (order_loc[n][7:6] == 2'(g)) & !seen;
+        seen     = seen | first[n];
       end
+      pick_found[g] = seen;
+      pick_late[g]  = !seen & eligible[5] & (order_loc[5][7:6] == 2'(g));
+      pick_rank[g]  = '0;
+      pick_pos[g]   = '0;
+      pick_row[g]   = '0;
+      for (int n = 0; n < 5; n++) begin
+        pick_rank[g] = pick_rank[g] | (3'(n) & {3{first[n]}});
+        pick_pos[g]  = pick_pos[g] | (order_pos[n] & {8{first[n]}});
+        pick_row[g]  = pick_row[g] | (order_loc[n][5:0] & {6{first[n]}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      if (!rst_n)
+        request_valid[g] <= 1'b0;
+      else
+        request_valid[g] <= pick_found[g] | pick_late[g];
+      request_late[g] <= pick_late[g];
+      request_step[g] <= !pick_late[g] & (pick_rank[g] == 3'd4);
+      request_rank[g] <= pick_late[g] ? 3'd5 : pick_rank[g];
+      request_pos[g]  <= pick_late[g] ? order_pos[5] : pick_pos[g];
+      request_row[g]  <= pick_late[g] ? order_loc[5][5:0] : pick_row[g];
+    end
+  end
+
+  // A request for the position that enters at the next step stands for the
+  // step candidate while the source has not stepped, and its read is dropped
+  // at capture if the step does not happen in the same cycle. A request for
+  // src_pos + 6 stands only in that way. Any other request needs its slot
+  // still pending. Whether a request is for the entering position follows
+  // from its candidate and from the step of the last cycle.
+  logic [3:0] request_entering;
+  logic [3:0] request_ok;
+  logic [3:0] request_ahead [4];
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      request_entering[g] = (request_step[g] & !stepped) | (request_late[g] & stepped);
+      if (request_entering[g])
+        request_ok[g] = request_valid[g] & enter_touched;
+      else
+        request_ok[g] = request_valid[g] & !request_late[g] &
+                        (slot_state[request_pos[g][1:0]] == SLOT_PENDING);
+      for (int h = 0; h < 4; h++)
+        request_ahead[g][h] = (request_rank[g] < request_rank[h]);
     end
   end
 
@@ -308,24 +340,30 @@ module opp_arrival_store
   logic [5:0] lowest_free [4];
 
   always_comb begin
+    for (int g = 0; g < 4; g++)
+      mask_s0[g] = read_req & (look_loc[7:6] == 2'(g));
+  end
+
+  // The groups are ranked by their free counts of the last cycle, so no
+  // count compare stands in front of the bank enables. Whether a group has
+  // a free row at all is exact.
+  always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
-      mask_s0[g]   = read_req & (look_loc[7:6] == 2'(g));
       for (int h = 0; h < 4; h++) begin
         if (h == g)
-          beats[g][h] = 1'b1;
+          beats[g][h] <= 1'b1;
         else if (h > g)
-          beats[g][h] = (free_count[g] >= free_count[h]);
+          beats[g][h] <= (free_count[g] >= free_count[h]);
         else
-          beats[g][h] = (free_count[g] > free_count[h]);
+          beats[g][h] <= (free_count[g] > free_count[h]);
       end
     end
   end
 
+  // The two requests of highest rank clear of the S0 read are the fills.
   // Fills give way first, then the lane in S0, so a write-back always has a
   // row in a group that no read uses. The outcome is worked out for every
   // group the S0 read may take, and picked once that group is known.
-  logic [4:0] plan_fill1;
-  logic [4:0] plan_fill2;
   logic [3:0] plan_fill1_mask [5];
   logic [3:0] plan_fill2_mask [5];
   logic [3:0] plan_select     [5];
@@ -334,16 +372,26 @@ module opp_arrival_store
   always_comb begin
     for (int r = 0; r < 5; r++) begin
       logic [3:0] taken;
+      logic [3:0] clear;
       logic [3:0] first_mask;
       logic [3:0] second_mask;
       logic [3:0] free_groups;
 
-      taken       = (r < 4) ? 4'(1 << r) : 4'd0;
-      first_mask  = '0;
-      second_mask = '0;
+      taken = (r < 4) ? 4'(1 << r) : 4'd0;
+      clear = request_ok & ~taken;
       for (int g = 0; g < 4; g++) begin
-        first_mask[g]  = fill1_group[g] & !taken[g];
-        second_mask[g] = fill2_group[g] & !taken[g];
+        first_mask[g] = clear[g];
+        for (int h = 0; h < 4; h++) begin
+          if (h != g)
+            first_mask[g] = first_mask[g] & !(clear[h] & request_ahead[h][g]);
+        end
+      end
+      for (int g = 0; g < 4; g++) begin
+        second_mask[g] = clear[g] & !first_mask[g];
+        for (int h = 0; h < 4; h++) begin
+          if (h != g)
+            second_mask[g] = second_mask[g] & !(clear[h] & !first_mask[h] & request_ahead[h][g]);
+        end
       end
 
       if (wb_need) begin
@@ -352,16 +400,14 @@ module opp_arrival_store
         if ((available & ~(taken | first_mask)) == '0)
           first_mask = '0;
         if ((available & ~taken) == '0) begin
-          taken         = '0;
-          first_mask    = '0;
-          second_mask   = '0;
+          taken       = '0;
+          first_mask  = '0;
+          second_mask = '0;
         end
       end
 
       plan_fill1_mask[r] = first_mask;
       plan_fill2_mask[r] = second_mask;
-      plan_fill1[r]      = (first_mask != '0);
-      plan_fill2[r]      = (second_mask != '0);
 
       free_groups = available & ~(taken | first_mask | second_mask);
       for (int g = 0; g < 4; g++) begin
@@ -388,34 +434,88 @@ module opp_arrival_store
   assign norow_stall = wb_due & few_groups;
 
   always_comb begin
-    fill1_go    = 1'b0;
-    fill2_go    = 1'b0;
-    mask_fill1  = '0;
-    mask_fill2  = '0;
-    wb_select   = '0;
+    mask_fill1 = '0;
+    mask_fill2 = '0;
+    wb_select  = '0;
     for (int r = 0; r < 5; r++) begin
       if (plan_pick[r]) begin
-        fill1_go    = fill1_go | plan_fill1[r];
-        fill2_go    = fill2_go | plan_fill2[r];
-        mask_fill1  = mask_fill1 | plan_fill1_mask[r];
-        mask_fill2  = mask_fill2 | plan_fill2_mask[r];
-        wb_select   = wb_select | plan_select[r];
+        mask_fill1 = mask_fill1 | plan_fill1_mask[r];
+        mask_fill2 = mask_fill2 | plan_fill2_mask[r];
+        wb_select  = wb_select | plan_select[r];
+      end
+    end
+    fill1_go   = (mask_fill1 != '0);
+    fill2_go   = (mask_fill2 != '0);
+    request_go = mask_fill1 | mask_fill2;
+  end
+
+  // fields of the two fills, for the capture
+  logic [1:0] fill_entering;
+  logic [7:0] fill_pos [2];
+  logic [7:0] fill_loc [2];
+  logic       prefetch_go;
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      logic [3:0] mask;
+      mask             = (j == 0) ? mask_fill1 : mask_fill2;
+      fill_entering[j] = ((mask & request_entering) != '0);
+      fill_pos[j]      = '0;
+      fill_loc[j]      = '0;
+      for (int g = 0; g < 4; g++) begin
+        fill_pos[j] = fill_pos[j] | (request_pos[g] & {8{mask[g]}});
+        fill_loc[j] = fill_loc[j] | ({2'(g), request_row[g]} & {8{mask[g]}});
       end
     end
   end
 
   assign read_go     = read_req & !norow_stall;
-  assign prefetch_go = (fill1_go & fill1_pick[4]) | (fill2_go & fill2_pick[4]);
+  assign prefetch_go = ((request_go & request_entering) != '0);
   assign read_mask   = (read_go ? mask_s0 : 4'd0) | mask_fill1 | mask_fill2;
 
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      lowest_free[g] = '0;
-      for (int r = 63; r >= 0; r--) begin
-        if (free_map[g][r])
-          lowest_free[g] = 6'(r);
-      end
+  // The lowest free row is found as a tree of four-way picks, since a
+  // priority chain over 64 rows stands in front of the bank address.
+  function automatic logic [3:0] first_of_four(input logic [3:0] bits);
+    return {bits[3] & !bits[2] & !bits[1] & !bits[0],
+            bits[2] & !bits[1] & !bits[0],
+            bits[1] & !bits[0],
+            bits[0]};
+  endfunction
+
+  // index of the first set of bits 0 to 2, else 3
+  function automatic logic [1:0] index_of_four(input logic [2:0] bits);
+    return {!bits[0] & !bits[1], !bits[0] & (bits[1] | !bits[2])};
+  endfunction
+
+  function automatic logic [5:0] lowest_set(input logic [63:0] map);
+    logic [15:0]      nibble_any;
+    logic [15:0][1:0] nibble_index;
+    logic [3:0]       quad_any;
+    logic [3:0][3:0]  quad_index;
+    logic [3:0]       quad_pick;
+    logic [5:0]       index;
+    for (int n = 0; n < 16; n++) begin
+      nibble_any[n]   = (map[4 * n +: 4] != '0);
+      nibble_index[n] = index_of_four(map[4 * n +: 3]);
     end
+    for (int q = 0; q < 4; q++) begin
+      logic [3:0] pick;
+      quad_any[q]   = (nibble_any[4 * q +: 4] != '0);
+      pick          = first_of_four(nibble_any[4 * q +: 4]);
+      quad_index[q] = {index_of_four(nibble_any[4 * q +: 3]), 2'b00};
+      for (int n = 0; n < 4; n++)
+        quad_index[q][1:0] = quad_index[q][1:0] | (nibble_index[4 * q + n] & {2{pick[n]}});
+    end
+    quad_pick = first_of_four(quad_any);
+    index     = {index_of_four(quad_any[2:0]), 4'd0};
+    for (int q = 0; q < 4; q++)
+      index[3:0] = index[3:0] | (quad_index[q] & {4{quad_pick[q]}});
+    return index;
+  endfunction
+
+  always_comb begin
+    for (int g = 0; g < 4; g++)
+      lowest_free[g] = lowest_set(free_map[g]);
     wb_group = '0;
     wb_row   = '0;
     for (int g = 0; g < 4; g++) begin
@@ -445,7 +545,7 @@ module opp_arrival_store
       if (read_go & mask_s0[g])
         group_addr[g] = look_loc[5:0];
       else if (mask_fill1[g] | mask_fill2[g])
-        group_addr[g] = fill_row[g];
+        group_addr[g] = request_row[g];
       else
         group_addr[g] = lowest_free[g];
     end
@@ -527,19 +627,43 @@ module opp_arrival_store
   // S1 stored list
   // ------------------------------------------------------------------------
   // Every source but the bank is loaded into s1_held at the end of S0, so
-  // only the bank data passes a select here.
-  logic [3:0][LIST_BITS-1:0] group_flat;
+  // only the bank data passes a select here. The valid and cost fields of
+  // each record, which the merge compares first, have their own copy of
+  // the select, so they wait for a small fanout.
+  localparam int KEY_BITS  = 25;
+  localparam int REST_BITS = RECORD_BITS - KEY_BITS;
+
+  logic [3:0][KEY_BITS-1:0]    group_key [K];
+  logic [3:0][K*REST_BITS-1:0] group_rest;
+  logic [KEY_BITS-1:0]         stored_key [K];
+  logic [K*REST_BITS-1:0]      held_rest;
+  logic [K*REST_BITS-1:0]      stored_rest;
 
   always_comb begin
-    for (int g = 0; g < 4; g++)
-      group_flat[g] = group_list[g];
+    for (int r = 0; r < K; r++) begin
+      for (int g = 0; g < 4; g++) begin
+        group_key[r][g]                           = group_list[g][r][KEY_BITS-1:0];
+        group_rest[g][REST_BITS * r +: REST_BITS] = group_list[g][r][RECORD_BITS-1:KEY_BITS];
+      end
+      held_rest[REST_BITS * r +: REST_BITS] = s1_held[r][RECORD_BITS-1:KEY_BITS];
+      s1_stored[r] = {stored_rest[REST_BITS * r +: REST_BITS], stored_key[r]};
+    end
   end
 
-  opp_group_select #(.WIDTH(LIST_BITS)) u_stored_select (
-    .early  (s1_held),
-    .groups (group_flat),
+  for (genvar r = 0; r < K; r++) begin : key_select
+    opp_group_select #(.WIDTH(KEY_BITS)) u_select (
+      .early  (s1_held[r][KEY_BITS-1:0]),
+      .groups (group_key[r]),
+      .select (s1_bank_key[r]),
+      .joined (stored_key[r])
+    );
+  end
+
+  opp_group_select #(.WIDTH(K * REST_BITS)) u_stored_select (
+    .early  (held_rest),
+    .groups (group_rest),
     .select (s1_bank),
-    .joined (s1_stored)
+    .joined (stored_rest)
   );
 
   // ------------------------------------------------------------------------
@@ -602,45 +726,6 @@ module opp_arrival_store
     end
   end
 
-  // The fill candidates are compared with the lane targets of the next
-  // cycle here, for both outcomes of the window step, and a candidate that
-  // a lane in S0, S1 or S2 will target is marked busy.
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < 5; n++) begin
-      logic lane_here;
-      logic lane_ahead;
-      logic end_here;
-      logic end_ahead;
-      logic s0_here;
-      logic s0_ahead;
-      logic s1_here;
-      logic s1_ahead;
-      logic at_s0;
-      logic at_s1;
-      logic at_s2;
-      lane_here  = (i_lane == pos_ahead[n + 1]);
-      lane_ahead = (i_lane == pos_ahead[n + 2]);
-      end_here   = (i_end == pos_ahead[n + 1]);
-      end_ahead  = (i_end == pos_ahead[n + 2]);
-      s0_here    = (s0_target == pos_ahead[n + 1]);
-      s0_ahead   = (s0_target == pos_ahead[n + 2]);
-      s1_here    = (s1_target == pos_ahead[n + 1]);
-      s1_ahead   = (s1_target == pos_ahead[n + 2]);
-      if (!s0_accept)
-        at_s0 = s0_lane & (advance ? s0_ahead : s0_here);
-      else if (i_clamp)
-        at_s0 = i_lane_ok & (advance ? end_ahead : end_here);
-      else
-        at_s0 = i_lane_ok & (advance ? lane_ahead : lane_here);
-      at_s1 = s0_go & s0_lane & !flush & (advance ? s0_ahead : s0_here);
-      at_s2 = s1_valid & !flush & (advance ? s1_ahead : s1_here);
-      if (!rst_n)
-        order_busy[n] <= 1'b0;
-      else
-        order_busy[n] <= at_s0 | at_s1 | at_s2;
-    end
-  end
-
   always_ff @(posedge clk) begin
     s1_target      <= s0_target;
     s1_near        <= s0_near;
@@ -648,6 +733,9 @@ module opp_arrival_store
     s1_old_loc     <= s0_old_loc;
     for (int g = 0; g < 4; g++)
       s1_bank[g] <= use_bank & (look_loc[7:6] == 2'(g));
+    for (int r = 0; r < K; r++)
+      for (int g = 0; g < 4; g++)
+        s1_bank_key[r][g] <= use_bank & (look_loc[7:6] == 2'(g));
 
     s2_target <= s1_target;
     s2_near   <= s1_near;
@@ -675,20 +763,18 @@ module opp_arrival_store
     if (!rst_n) begin
       cap_valid <= '0;
     end else begin
-      cap_valid[0] <= fill1_go & !flush & (!fill1_pick[4] | advance);
-      cap_valid[1] <= fill2_go & !flush & (!fill2_pick[4] | advance);
+      cap_valid[0] <= fill1_go & !flush & (!fill_entering[0] | advance);
+      cap_valid[1] <= fill2_go & !flush & (!fill_entering[1] | advance);
     end
   end
 
   always_ff @(posedge clk) begin
-    cap_slot[0]  <= fill1_slot;
-    cap_pos[0]   <= fill1_pos;
-    cap_loc[0]   <= fill1_loc;
-    cap_group[0] <= fill1_loc[7:6];
-    cap_slot[1]  <= fill2_slot;
-    cap_pos[1]   <= fill2_pos;
-    cap_loc[1]   <= fill2_loc;
-    cap_group[1] <= fill2_loc[7:6];
+    for (int j = 0; j < 2; j++) begin
+      cap_slot[j]  <= fill_pos[j][1:0];
+      cap_pos[j]   <= fill_pos[j];
+      cap_loc[j]   <= fill_loc[j];
+      cap_group[j] <= fill_loc[j][7:6];
+    end
   end
 
   // ------------------------------------------------------------------------
@@ -821,8 +907,8 @@ module opp_arrival_store
           slot_state[k] <= enter_touched ? SLOT_PENDING : SLOT_EMPTY;
       end else if ((cap_valid[0] & (cap_slot[0] == 2'(k))) | (cap_valid[1] & (cap_slot[1] == 2'(k)))) begin
         slot_state[k] <= SLOT_FILLED;
-      end else if ((fill1_go & !fill1_pick[4] & (fill1_slot == 2'(k))) |
-                   (fill2_go & !fill2_pick[4] & (fill2_slot == 2'(k)))) begin
+      end else if (((fill1_go & !fill_entering[0]) & (fill_pos[0][1:0] == 2'(k))) |
+                   ((fill2_go & !fill_entering[1]) & (fill_pos[1][1:0] == 2'(k)))) begin
         slot_state[k] <= SLOT_FILLING;
       end
     end
@@ -847,6 +933,24 @@ module opp_arrival_store
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stepped <= 1'b0;
+    else
+      stepped <= advance;
+  end
+
+  // src_pos + 6 is also kept one-hot, a flop beside each table entry, so
+  // its table read needs no address wires across the table.
+  logic [255:0] ahead_hot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ahead_hot <= 256'd1 << 6;
+    else if (advance)
+      ahead_hot <= {ahead_hot[254:0], ahead_hot[255]};
+  end
+
   // ------------------------------------------------------------------------
   // Registered table lookups
   // ------------------------------------------------------------------------
@@ -866,62 +970,101 @@ module opp_arrival_store
 
   assign ahead_pos = pos_ahead[6];
 
+  // The lane target is read through the one-hot nibbles of its address.
+  // Each entry select is kept as a net, so the nibbles drive 16 gates. The
+  // table data arrives last and passes one AND-OR into the next entries,
+  // while the forwarded updates and the other choices are formed beside it.
+  // A location still pending for the table is taken from its register.
+  logic         loc_pending;
+  logic [7:0]   loc_target;
+  logic [7:0]   loc_value;
+  (* keep *) logic [255:0] lane_select;
+  logic [8:0] lane_table;
+  logic [8:0] ahead_table;
+
   always_comb begin
-    logic [8:0] lane_entry;
-    logic [8:0] issue_entry;
+    for (int a = 0; a < 256; a++)
+      lane_select[a] = i_lane_high[a / 16] & i_lane_low[a % 16];
+    lane_table  = '0;
+    ahead_table = '0;
+    for (int a = 0; a < 256; a++) begin
+      lane_table  = lane_table  | ({tab_touched[a], tab_loc[a]} & {9{lane_select[a]}});
+      ahead_table = ahead_table | ({tab_touched[a], tab_loc[a]} & {9{ahead_hot[a]}});
+    end
+  end
+
+  always_comb begin
+    logic       lane_s2;
+    logic       lane_cap;
+    logic       lane_pend;
+    logic       lane_use;
+    logic       ahead_s2;
+    logic       ahead_cap;
+    logic       ahead_pend;
+    logic       ahead_use;
     logic [8:0] hold_entry;
-    logic [8:0] step_entry;
     logic [8:0] stay_entry;
+    logic [8:0] result_entry;
+    logic [8:0] lane_rest;
+    logic [8:0] ahead_rest;
 
-    lane_entry  = {tab_touched[i_lane], tab_loc[i_lane]};
-    end_next    = {end_touched, end_loc};
-    hold_entry  = {look_touched, look_loc};
-    step_entry  = {tab_touched[ahead_pos], tab_loc[ahead_pos]};
-    stay_entry  = {enter_touched, enter_loc};
+    result_entry = {result_touched, result_loc};
+    end_next     = {end_touched, end_loc};
+    hold_entry   = {look_touched, look_loc};
+    stay_entry   = {enter_touched, enter_loc};
+    lane_s2      = s2_valid & (s2_target == i_lane);
+    ahead_s2     = s2_valid & (s2_target == ahead_pos);
 
-    if (s2_valid & (s2_target == i_lane))
-      lane_entry = {result_touched, result_loc};
     if (s2_valid & (s2_target == i_end))
-      end_next = {result_touched, result_loc};
+      end_next = result_entry;
     if (s2_valid & (s2_target == s0_target))
-      hold_entry = {result_touched, result_loc};
-    if (s2_valid & (s2_target == ahead_pos))
-      step_entry = {result_touched, result_loc};
+      hold_entry = result_entry;
     if (s2_valid & (s2_target == enter_pos))
-      stay_entry = {result_touched, result_loc};
+      stay_entry = result_entry;
 
+    lane_cap  = 1'b0;
+    ahead_cap = 1'b0;
     for (int i = 0; i < 2; i++) begin
-      if (cap_valid[i] & (cap_pos[i] == i_lane))
-        lane_entry[8] = 1'b0;
+      lane_cap  = lane_cap  | (cap_valid[i] & (cap_pos[i] == i_lane));
+      ahead_cap = ahead_cap | (cap_valid[i] & (cap_pos[i] == ahead_pos));
       if (cap_valid[i] & (cap_pos[i] == i_end))
         end_next[8] = 1'b0;
       if (cap_valid[i] & (cap_pos[i] == s0_target))
         hold_entry[8] = 1'b0;
-      if (cap_valid[i] & (cap_pos[i] == ahead_pos))
-        step_entry[8] = 1'b0;
       if (cap_valid[i] & (cap_pos[i] == enter_pos))
         stay_entry[8] = 1'b0;
     end
 
-    issue_entry = i_clamp ? end_next : lane_entry;
-    look_next   = s0_accept ? issue_entry : hold_entry;
-    enter_next  = advance ? step_entry : stay_entry;
+    lane_pend  = loc_pending & (loc_target == i_lane);
+    ahead_pend = loc_pending & (loc_target == ahead_pos);
+    lane_use   = s0_accept & !i_clamp & !lane_s2;
+    ahead_use  = advance & !ahead_s2;
+
+    lane_rest  = lane_s2 ? {result_touched & !lane_cap, result_loc} :
+                 lane_pend ? {1'b0, loc_value} : 9'd0;
+    ahead_rest = ahead_s2 ? {result_touched & !ahead_cap, result_loc} :
+                 ahead_pend ? {1'b0, loc_value} : 9'd0;
+
+    look_next  = (s0_accept ? (i_clamp ? end_next : lane_rest) : hold_entry) |
+                 ({lane_table[8] & !lane_cap & lane_use,
+                   lane_table[7:0] & {8{lane_use & !lane_pend}}});
+    enter_next = (advance ? ahead_rest : stay_entry) |
+                 ({ahead_table[8] & !ahead_cap & ahead_use,
+                   ahead_table[7:0] & {8{ahead_use & !ahead_pend}}});
+
+    late_loc     = ahead_pend ? loc_value : ahead_table[7:0];
+    late_touched = ahead_table[8] & !ahead_s2 & !ahead_cap;
   end
 
-  // step_ready is the final lane in S0 and a touched src_pos + 5, the
-  // first part of the step candidate, registered from the next state of
-  // both.
   always_ff @(posedge clk) begin
     if (!rst_n | flush) begin
       look_touched  <= 1'b0;
       enter_touched <= 1'b0;
       end_touched   <= 1'b0;
-      step_ready    <= 1'b0;
     end else begin
       look_touched  <= look_next[8];
       enter_touched <= enter_next[8];
       end_touched   <= end_next[8];
-      step_ready    <= enter_next[8] & (s0_accept ? i_ending : s0_ending);
     end
     look_loc  <= look_next[7:0];
     enter_loc <= enter_next[7:0];
@@ -944,12 +1087,23 @@ module opp_arrival_store
     end
   end
 
-  // The location is written for every write-back, so the late advance
-  // stays out of the enables. A list that enters the window instead is
-  // marked untouched, and the location of an untouched entry is never used.
+  // The location is written a cycle after its write-back, from registers,
+  // because the row is chosen late in the cycle. It is written for every
+  // write-back, so the late advance stays out of the enables. A list that
+  // enters the window instead is marked untouched, and the location of an
+  // untouched entry is never used.
   always_ff @(posedge clk) begin
-    if (wb_need)
-      tab_loc[s2_target] <= result_loc;
+    if (!rst_n)
+      loc_pending <= 1'b0;
+    else
+      loc_pending <= wb_need;
+    loc_target <= s2_target;
+    loc_value  <= result_loc;
+  end
+
+  always_ff @(posedge clk) begin
+    if (loc_pending)
+      tab_loc[loc_target] <= loc_value;
   end
 
   // ------------------------------------------------------------------------

@@ -319,8 +319,24 @@ module opp_backtrace
 
   assign push_data = {walk_last, pend_offset, pend_mlen, push_litlen};
 
+  // A push is written to the stack a cycle later, from registers, so the
+  // stack inputs do not wait for the trace read. A pop gives way in that
+  // cycle, which only the last push of a walk can meet.
+  logic        push_q;
+  logic [6:0]  push_addr;
+  logic [47:0] push_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      push_q <= 1'b0;
+    else
+      push_q <= push;
+    push_addr <= stack_ptr;
+    push_word <= push_data;
+  end
+
   assign buffer_room = ~buffer_full[BUFFER_DEPTH-1] & ~(buffer_full[BUFFER_DEPTH-2] & pop_q);
-  assign pop         = ~walking & ~stack_empty & buffer_room;
+  assign pop         = ~walking & ~stack_empty & buffer_room & ~push_q;
   assign stack_top   = stack_ptr - 7'd1;
 
   always_ff @(posedge clk) begin
@@ -342,10 +358,10 @@ module opp_backtrace
 
   opp_sram_128x64 u_stack (
     .clk   (clk),
-    .ce    (push | pop),
-    .we    (push),
-    .addr  (walking ? stack_ptr : stack_top),
-    .wdata ({16'd0, push_data}),
+    .ce    (push_q | pop),
+    .we    (push_q),
+    .addr  (push_q ? push_addr : stack_top),
+    .wdata ({16'd0, push_word}),
     .rdata (stack_rdata)
   );
 

@@ -118,12 +118,15 @@ module opp_core
   // ------------------------------------------------------------------------
   logic        i_advance;
   logic        i_final;
+  logic        i_last;
   logic [7:0]  i_byte;
   logic [5:0]  i_ml_code;
   logic        i_clamp;
   logic [5:0]  i_room_code;
   logic [4:0]  i_offset_code;
   logic [7:0]  i_lane_target;
+  logic [15:0] i_lane_high;
+  logic [15:0] i_lane_low;
   logic [7:0]  i_end_position;
   logic        i_lane_ok;
   logic        i_ending;
@@ -148,12 +151,15 @@ module opp_core
     .prices_loaded     (prices_loaded),
     .i_advance         (i_advance),
     .i_final           (i_final),
+    .i_last            (i_last),
     .i_byte            (i_byte),
     .i_ml_code         (i_ml_code),
     .i_clamp           (i_clamp),
     .i_room_code       (i_room_code),
     .i_offset_code     (i_offset_code),
     .i_lane_target     (i_lane_target),
+    .i_lane_high       (i_lane_high),
+    .i_lane_low        (i_lane_low),
     .i_end_position    (i_end_position),
     .i_lane_ok         (i_lane_ok),
     .i_ending          (i_ending),
@@ -177,6 +183,7 @@ module opp_core
   list_t           source;
   code_list_t      source_codes;
   list_t           s1_fresh;
+  logic [K-1:0][24:0] s1_fresh_key;
   logic [2:0][15:0] lit_choice;
   logic [2:0]       lit_pick;
 
@@ -207,7 +214,8 @@ module opp_core
     .s0_length     (s0_length),
     .lit_choice    (lit_choice),
     .lit_pick      (lit_pick),
-    .s1_fresh      (s1_fresh)
+    .s1_fresh      (s1_fresh),
+    .s1_fresh_key  (s1_fresh_key)
   );
 
   // ------------------------------------------------------------------------
@@ -231,13 +239,45 @@ module opp_core
   logic        flush;
 
   // The segment closes with the literal step into E, and waits there while
-  // the other trace store is still being walked. A close of the other store
-  // in the trace stage counts as busy, because store_busy rises a cycle
-  // after the close.
-  logic other_busy;
+  // the other trace store is still being walked. The busy flags of the
+  // backtrace are taken a cycle late into registers beside the stall logic,
+  // so a close in this or the last cycle also counts as busy. Every close
+  // is of the other store by then, and its flag rises a cycle after it.
+  logic       other_busy;
+  logic [1:0] busy_seen;
+  logic       close_here;
+  logic       close_seen;
 
-  assign other_busy = store_busy[!trace_store] | (close_valid & (trace_we_store != trace_store));
-  assign at_end     = s0_final & (rel_last | s0_last);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_seen  <= '0;
+      close_here <= 1'b0;
+      close_seen <= 1'b0;
+    end else begin
+      busy_seen  <= store_busy;
+      close_here <= flush;
+      close_seen <= close_here;
+    end
+  end
+
+  assign other_busy = busy_seen[!trace_store] | close_here | close_seen;
+
+  // at_end is s0_final & (rel_last | s0_last), kept in a register that
+  // loads with the S0 slot, since the stall waits for it.
+  logic rel_last_next;
+
+  always_comb begin
+    rel_last_next = rel_last;
+    if (advance)
+      rel_last_next = (at_end & s0_last) ? 1'b0 : (src_rel == 8'd254);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      at_end <= 1'b0;
+    else if (!s0_valid | s0_go)
+      at_end <= i_final & (i_last | rel_last_next);
+  end
 
   // ------------------------------------------------------------------------
   // Arrival store, stages S0 to S2
@@ -252,6 +292,8 @@ module opp_core
     .rst_n       (rst_n),
     .src_pos     (src_pos),
     .i_lane      (i_lane_target),
+    .i_lane_high (i_lane_high),
+    .i_lane_low  (i_lane_low),
     .i_end       (i_end_position),
     .i_clamp     (i_clamp),
     .i_lane_ok   (i_lane_ok),
@@ -273,9 +315,10 @@ module opp_core
   );
 
   opp_merge u_merge_target (
-    .stored (s1_stored),
-    .fresh  (s1_fresh),
-    .merged (s1_merged)
+    .stored    (s1_stored),
+    .fresh     (s1_fresh),
+    .fresh_key (s1_fresh_key),
+    .merged    (s1_merged)
   );
 
   // ------------------------------------------------------------------------
@@ -285,6 +328,7 @@ module opp_core
   code_list_t      final_codes;
   logic [127:0]    final_trace;
   list_t        block_start;
+  code_list_t   block_codes;
   list_t        rebased;
   code_list_t   rebased_codes;
 
@@ -304,6 +348,8 @@ module opp_core
     block_start[0].rep0   = 21'd1;
     block_start[0].rep1   = 21'd4;
     block_start[0].rep2   = 21'd8;
+    block_codes           = '0;
+    block_codes[0]        = ll_hot(18'd0);
     rebased               = '0;
     rebased[0]            = final_list[0];
     rebased[0].cost       = '0;
@@ -317,7 +363,7 @@ module opp_core
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       source       <= block_start;
-      source_codes <= '0;
+      source_codes <= block_codes;
       src_pos      <= '0;
       src_rel      <= '0;
       rel_last     <= 1'b0;
@@ -331,7 +377,7 @@ module opp_core
         trace_store <= !trace_store;
       if (at_end & s0_last) begin
         source       <= block_start;
-        source_codes <= '0;
+        source_codes <= block_codes;
         src_rel      <= '0;
         rel_last     <= 1'b0;
         seg_r0       <= '0;
@@ -363,15 +409,15 @@ module opp_core
     end
   end
 
+  // These load in every cycle, since they are used only in the cycle after
+  // an advance or a close, which keeps the late advance off their enables.
   always_ff @(posedge clk) begin
-    if (advance) begin
-      trace_we_store  <= trace_store;
-      trace_addr      <= src_rel + 8'd1;
-      trace_wdata     <= final_trace;
-      close_length    <= {1'b0, src_rel} + 9'd1;
-      close_block_end <= s0_last;
-      close_r0        <= seg_r0;
-    end
+    trace_we_store  <= trace_store;
+    trace_addr      <= src_rel + 8'd1;
+    trace_wdata     <= final_trace;
+    close_length    <= {1'b0, src_rel} + 9'd1;
+    close_block_end <= s0_last;
+    close_r0        <= seg_r0;
   end
 
   // ------------------------------------------------------------------------

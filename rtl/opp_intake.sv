@@ -18,12 +18,15 @@ module opp_intake
   // stage I, towards pricing
   output logic         i_advance,
   output logic         i_final,
+  output logic         i_last,
   output logic [7:0]   i_byte,
   output logic [5:0]   i_ml_code,
   output logic         i_clamp,
   output logic [5:0]   i_room_code,
   output logic [4:0]   i_offset_code,
   output logic [7:0]   i_lane_target,
+  output logic [15:0]  i_lane_high,
+  output logic [15:0]  i_lane_low,
   output logic [7:0]   i_end_position,
   output logic         i_lane_ok,
   output logic         i_ending,
@@ -172,19 +175,53 @@ module opp_intake
   assign tail_first_lane = pick_lane(tail, tail_codes, 4'b1111);
   assign cand_first_lane = pick_lane(cand_data, cand_codes, 4'b1111);
 
+  // The target is also kept as two one-hot nibbles, which address the
+  // location table without a decoder. Each of the three targets is decoded
+  // before the late choice between them.
+  logic [7:0]  target_pop;
+  logic [7:0]  target_step;
+  logic [7:0]  target_push;
+  logic [7:0]  target_next;
+  logic [31:0] nibbles_next;
+  logic [15:0] lane_high;
+  logic [15:0] lane_low;
+
+  function automatic logic [31:0] nibbles(input logic [7:0] value);
+    return {16'(1 << value[7:4]), 16'(1 << value[3:0])};
+  endfunction
+
+  assign target_pop  = position + 8'd1 + (tail_valid ? tail_first_lane[28:21] : cand_first_lane[28:21]);
+  assign target_step = position + head_next_lane[28:21];
+  assign target_push = position + cand_first_lane[28:21];
+
+  always_comb begin
+    if (pop) begin
+      target_next  = target_pop;
+      nibbles_next = nibbles(target_pop);
+    end else if (i_advance) begin
+      target_next  = target_step;
+      nibbles_next = nibbles(target_step);
+    end else begin
+      target_next  = target_push;
+      nibbles_next = nibbles(target_push);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pop) begin
       lane_fields <= tail_valid ? tail_first_lane : cand_first_lane;
-      lane_target <= position + 8'd1 + (tail_valid ? tail_first_lane[28:21] : cand_first_lane[28:21]);
       lane_clamp  <= ({1'b0, tail_valid ? tail_first_lane[28:21] : cand_first_lane[28:21]} > room_next);
     end else if (i_advance) begin
       lane_fields <= head_next_lane;
-      lane_target <= position + head_next_lane[28:21];
       lane_clamp  <= ({1'b0, head_next_lane[28:21]} > room);
     end else if (push & !head_valid) begin
       lane_fields <= cand_first_lane;
-      lane_target <= position + cand_first_lane[28:21];
       lane_clamp  <= ({1'b0, cand_first_lane[28:21]} > room);
+    end
+    if (pop | i_advance | (push & !head_valid)) begin
+      lane_target <= target_next;
+      lane_high   <= nibbles_next[31:16];
+      lane_low    <= nibbles_next[15:0];
     end
   end
 
@@ -198,6 +235,7 @@ module opp_intake
   assign i_final   = ((remaining & ~current) == 4'd0);
   assign pop       = i_advance & i_final;
   assign i_byte    = head[123:116];
+  assign i_last    = last;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -228,6 +266,8 @@ module opp_intake
   assign i_room_code    = room_code;
   assign i_offset_code  = offset_code;
   assign i_lane_target  = lane_target;
+  assign i_lane_high    = lane_high;
+  assign i_lane_low     = lane_low;
   assign i_end_position = end_position;
   assign target         = clamp ? end_position : lane_target;
   assign i_lane_ok      = head_valid & lane_ok;

@@ -6,9 +6,10 @@
 module opp_merge
   import opp_pkg::*;
 (
-  input  list_t stored,
-  input  list_t fresh,
-  output list_t merged
+  input  list_t               stored,
+  input  list_t               fresh,
+  input  logic [K-1:0][24:0]  fresh_key,
+  output list_t               merged
 );
 
   // ------------------------------------------------------------------------
@@ -17,7 +18,9 @@ module opp_merge
   // A stored list is always in rank order, so of its pairs the lower slot
   // always ranks first and needs no comparator. Of the remaining pairs the
   // lower slot wins a tie, including the tie of two invalid records.
-  // stored_first[i][j]: stored record i ranks before new record j
+  // stored_first[i][j]: stored record i ranks before new record j. The
+  // compares take the valid and cost fields of the new records from their
+  // own register copy, so the record register drives only the selects.
   logic [K-1:0][K-1:0] stored_first;
 
   for (genvar i = 0; i < K; i++) begin : stored_row
@@ -25,8 +28,8 @@ module opp_merge
       opp_rank_compare u_compare (
         .first_valid  (stored[i].valid),
         .first_cost   (stored[i].cost),
-        .second_valid (fresh[j].valid),
-        .second_cost  (fresh[j].cost),
+        .second_valid (fresh_key[j][0]),
+        .second_cost  (fresh_key[j][24:1]),
         .first_ahead  (stored_first[i][j])
       );
     end
@@ -44,8 +47,8 @@ module opp_merge
     for (int j = 0; j < K; j++) begin
       fresh_first[j] = '0;
       for (int l = j + 1; l < K; l++)
-        fresh_first[j][l] = !fresh[l].valid |
-                            (fresh[j].valid & (fresh[j].cost <= fresh[l].cost));
+        fresh_first[j][l] = !fresh_key[l][0] |
+                            (fresh_key[j][0] & (fresh_key[j][24:1] <= fresh_key[l][24:1]));
     end
     for (int j = 0; j < K; j++) begin
       logic [2:0] ahead;

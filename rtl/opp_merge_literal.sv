@@ -68,13 +68,13 @@ module opp_merge_literal
   // S0 starts from a registered code.
   logic [31:0] stored_entry [K];
   logic [31:0] fresh_entry  [K];
-  logic [5:0]  stored_code  [K];
-  logic [5:0]  fresh_code   [K];
+  logic [LL_CODES-1:0] stored_code [K];
+  logic [LL_CODES-1:0] fresh_code  [K];
 
   always_comb begin
     for (int x = 0; x < K; x++) begin
-      stored_code[x]  = ll_code(stored[x].litrun);
-      fresh_code[x]   = ll_code(fresh[x].litrun);
+      stored_code[x]  = ll_hot(stored[x].litrun);
+      fresh_code[x]   = ll_hot(fresh[x].litrun);
       stored_entry[x] = trace_entry(stored[x].valid, stored[x].mlen, stored[x].link,
                                     stored[x].rep0, stored[x].litrun);
       fresh_entry[x]  = {1'b0, 11'd0, fresh[x].link, fresh[x].litrun} & {32{fresh[x].valid}};
@@ -86,7 +86,7 @@ module opp_merge_literal
   // ------------------------------------------------------------------------
   localparam int SLICES     = 4;
   localparam int SLICE_BITS = RECORD_BITS / SLICES;
-  localparam int SIDE_BITS  = 38;
+  localparam int SIDE_BITS  = 32 + LL_CODES;
 
   for (genvar s = 0; s < SLICES; s++) begin : slice
     logic [K-1:0][SLICE_BITS-1:0] stored_part;
@@ -114,7 +114,7 @@ module opp_merge_literal
   for (genvar r = 0; r < K; r++) begin : side
     assign stored_side[r]      = {stored_code[r], stored_entry[r]};
     assign fresh_side[r]       = {fresh_code[r], fresh_entry[r]};
-    assign codes[r]            = merged_side[r][37:32];
+    assign codes[r]            = merged_side[r][SIDE_BITS-1:32];
     assign trace[32 * r +: 32] = merged_side[r][31:0];
   end
 

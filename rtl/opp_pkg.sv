@@ -25,9 +25,6 @@ package opp_pkg;
 
   typedef arrival_t [K-1:0] list_t;
 
-  // literal length codes of the records of a list
-  typedef logic [K-1:0][5:0] code_list_t;
-
   localparam int RECORD_BITS = 116;
   localparam int LIST_BITS   = K * RECORD_BITS;
 
@@ -46,32 +43,33 @@ package opp_pkg;
   localparam int ML_CODES = 44;
   localparam int OF_CODES = 22;
 
+  // literal length codes of the records of a list, one-hot
+  typedef logic [K-1:0][LL_CODES-1:0] code_list_t;
+
   // ------------------------------------------------------------------------
   // Literal length code
   // ------------------------------------------------------------------------
-  function automatic logic [5:0] ll_code(input logic [17:0] n);
-    logic [5:0] code;
-    code = 6'd35;
-    if (n[17:16] != '0) begin
-      code = 6'd35;
-    end else if (n[15:6] != '0) begin
-      for (int b = 6; b < 16; b++) begin
-        if (n[b])
-          code = 6'(b + 19);
-      end
-    end else if (n[5:4] == 2'b00) begin
-      code = {2'b00, n[3:0]};
-    end else if (n[5:4] == 2'b01) begin
-      if (n[3])
-        code = n[2] ? 6'd21 : 6'd20;
-      else
-        code = 6'd16 + {4'd0, n[2:1]};
-    end else if (n[5:4] == 2'b10) begin
-      code = n[3] ? 6'd23 : 6'd22;
-    end else begin
-      code = 6'd24;
-    end
-    return code;
+  // One-hot form, formed straight from the run so that no priority chain
+  // and decoder follow each other.
+  function automatic logic [LL_CODES-1:0] ll_hot(input logic [17:0] n);
+    logic [LL_CODES-1:0] hot;
+    logic                below;
+    below = (n[17:6] == '0);
+    for (int c = 0; c < 16; c++)
+      hot[c] = below & (n[5:0] == 6'(c));
+    hot[16] = below & (n[5:1] == 5'b01000);
+    hot[17] = below & (n[5:1] == 5'b01001);
+    hot[18] = below & (n[5:1] == 5'b01010);
+    hot[19] = below & (n[5:1] == 5'b01011);
+    hot[20] = below & (n[5:2] == 4'b0110);
+    hot[21] = below & (n[5:2] == 4'b0111);
+    hot[22] = below & (n[5:3] == 3'b100);
+    hot[23] = below & (n[5:3] == 3'b101);
+    hot[24] = below & (n[5:4] == 2'b11);
+    for (int b = 6; b < 16; b++)
+      hot[b + 19] = n[b] & ((n >> (b + 1)) == '0);
+    hot[35] = (n[17:16] != '0);
+    return hot;
   endfunction
 
   function automatic logic [4:0] ll_bits(input logic [5:0] code);

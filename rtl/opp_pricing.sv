@@ -40,7 +40,8 @@ module opp_pricing
   output logic [2:0]  lit_pick,
 
   // stage S1
-  output list_t       s1_fresh
+  output list_t       s1_fresh,
+  output logic [K-1:0][24:0] s1_fresh_key
 );
 
   // ------------------------------------------------------------------------
@@ -86,32 +87,61 @@ module opp_pricing
   // ------------------------------------------------------------------------
   // Code price tables, two buffers
   // ------------------------------------------------------------------------
-  logic [11:0] llt [2][LL_CODES];
-  logic [11:0] mlt [2][ML_CODES];
-  logic [11:0] oft [2][OF_CODES];
+  // Each table holds the whole price of a code, its table entry plus 256
+  // for each extra bit, added as the entry is written. A write is applied a
+  // cycle after the command, from registers. It never meets a read, since
+  // writes go to the inactive buffer only.
+  logic [12:0] llp [2][LL_CODES];
+  logic [12:0] mlp [2][ML_CODES];
+  logic [13:0] ofp [2][OF_CODES];
+  logic        write_go;
+  logic        write_buffer;
+  logic [6:0]  write_index;
+  logic [11:0] write_data;
+  logic [5:0]  write_ml_code;
+  logic [4:0]  write_of_code;
+  logic [12:0] llp_data;
+  logic [12:0] mlp_data;
+  logic [13:0] ofp_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_go <= 1'b0;
+    else
+      write_go <= code_we;
+    write_buffer <= code_buffer;
+    write_index  <= code_index;
+    write_data   <= code_data;
+  end
+
+  assign write_ml_code = 6'(write_index - 7'(LL_CODES));
+  assign write_of_code = 5'(write_index - 7'(LL_CODES + ML_CODES));
+  assign llp_data      = {1'b0, write_data} + {ll_bits(write_index[5:0]), 8'd0};
+  assign mlp_data      = {1'b0, write_data} + {2'd0, ml_bits(write_ml_code), 8'd0};
+  assign ofp_data      = {2'd0, write_data} + {1'b0, write_of_code, 8'd0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int b = 0; b < 2; b++) begin
         for (int c = 0; c < LL_CODES; c++)
-          llt[b][c] <= '0;
+          llp[b][c] <= {ll_bits(6'(c)), 8'd0};
         for (int c = 0; c < ML_CODES; c++)
-          mlt[b][c] <= '0;
+          mlp[b][c] <= {2'd0, ml_bits(6'(c)), 8'd0};
         for (int c = 0; c < OF_CODES; c++)
-          oft[b][c] <= '0;
+          ofp[b][c] <= {1'b0, 5'(c), 8'd0};
       end
-    end else if (code_we) begin
+    end else if (write_go) begin
       for (int c = 0; c < LL_CODES; c++) begin
-        if (code_index == 7'(c))
-          llt[code_buffer][c] <= code_data;
+        if (write_index == 7'(c))
+          llp[write_buffer][c] <= llp_data;
       end
       for (int c = 0; c < ML_CODES; c++) begin
-        if (code_index == 7'(c + LL_CODES))
-          mlt[code_buffer][c] <= code_data;
+        if (write_index == 7'(c + LL_CODES))
+          mlp[write_buffer][c] <= mlp_data;
       end
       for (int c = 0; c < OF_CODES; c++) begin
-        if (code_index == 7'(c + LL_CODES + ML_CODES))
-          oft[code_buffer][c] <= code_data;
+        if (write_index == 7'(c + LL_CODES + ML_CODES))
+          ofp[write_buffer][c] <= ofp_data;
       end
     end
   end
@@ -119,29 +149,28 @@ module opp_pricing
   // ------------------------------------------------------------------------
   // Stage I: match length and offset prices
   // ------------------------------------------------------------------------
-  logic [11:0]         rep1_entry;
-  logic [11:0]         rep23_entry;
-  logic [ML_CODES-1:0] lane_hot;
-  logic [ML_CODES-1:0] room_hot;
-  logic [OF_CODES-1:0] offset_hot;
-  logic [11:0]         lane_side   [2];
-  logic [11:0]         room_side   [2];
-  logic [11:0]         offset_side [2];
-  logic [11:0]         lane_entry;
-  logic [11:0]         room_entry;
-  logic [11:0]         offset_entry;
-  logic [11:0]         match_entry;
-  logic [2:0]          match_bits;
-  logic [13:0]         mo_new;
-  logic [13:0]         mo_rep1;
-  logic [13:0]         mo_rep23;
-
   // The codes come from the intake, worked out before the lane is chosen.
   // The tables are read through one-hot selects, and the price of a lane
   // clamped to the segment end is looked up beside that of the lane, so
   // neither the wide select nor the clamp waits for the other. Both buffers
   // are read, and active picks between the two entries last, so it drives
   // a few selects instead of every table bit.
+  logic [ML_CODES-1:0] lane_hot;
+  logic [ML_CODES-1:0] room_hot;
+  logic [OF_CODES-1:0] offset_hot;
+  logic [12:0]         lane_side   [2];
+  logic [12:0]         room_side   [2];
+  logic [13:0]         offset_side [2];
+  logic [12:0]         lane_price;
+  logic [12:0]         room_price;
+  logic [12:0]         match_price;
+  logic [13:0]         offset_price;
+  logic [13:0]         rep1_price;
+  logic [13:0]         rep23_price;
+  logic [13:0]         mo_new;
+  logic [13:0]         mo_rep1;
+  logic [13:0]         mo_rep23;
+
   always_comb begin
     for (int c = 0; c < ML_CODES; c++) begin
       lane_hot[c] = (i_ml_code == 6'(c));
@@ -155,28 +184,26 @@ module opp_pricing
       room_side[b]   = '0;
       offset_side[b] = '0;
       for (int c = 0; c < ML_CODES; c++) begin
-        lane_side[b] = lane_side[b] | (mlt[b][c] & {12{lane_hot[c]}});
-        room_side[b] = room_side[b] | (mlt[b][c] & {12{room_hot[c]}});
+        lane_side[b] = lane_side[b] | (mlp[b][c] & {13{lane_hot[c]}});
+        room_side[b] = room_side[b] | (mlp[b][c] & {13{room_hot[c]}});
       end
       for (int c = 0; c < OF_CODES; c++)
-        offset_side[b] = offset_side[b] | (oft[b][c] & {12{offset_hot[c]}});
+        offset_side[b] = offset_side[b] | (ofp[b][c] & {14{offset_hot[c]}});
     end
 
-    lane_entry   = active ? lane_side[1] : lane_side[0];
-    room_entry   = active ? room_side[1] : room_side[0];
-    offset_entry = active ? offset_side[1] : offset_side[0];
-    rep1_entry   = oft[active][0];
-    rep23_entry  = oft[active][1];
+    lane_price   = active ? lane_side[1] : lane_side[0];
+    room_price   = active ? room_side[1] : room_side[0];
+    offset_price = active ? offset_side[1] : offset_side[0];
+    rep1_price   = ofp[active][0];
+    rep23_price  = ofp[active][1];
   end
 
-  // Each sum is written as one expression, so synthesis builds a single
-  // carry-save tree with the extra bits as their own operand.
-  assign match_entry      = i_clamp ? room_entry : lane_entry;
-  assign match_bits       = i_clamp ? ml_bits(i_room_code) : ml_bits(i_ml_code);
-  assign mo_new           = {2'd0, match_entry} + {3'd0, match_bits, 8'd0} +
-                            {2'd0, offset_entry} + {1'b0, i_offset_code, 8'd0};
-  assign mo_rep1          = {2'd0, match_entry} + {3'd0, match_bits, 8'd0} + {2'd0, rep1_entry};
-  assign mo_rep23         = {2'd0, match_entry} + {3'd0, match_bits, 8'd0} + {2'd0, rep23_entry} + 14'd256;
+  // A repeat offset costs OFP(1) for rep0 and OFP(2) or OFP(3) for the
+  // others, the entries of codes 0 and 1.
+  assign match_price = i_clamp ? room_price : lane_price;
+  assign mo_new      = {1'b0, match_price} + offset_price;
+  assign mo_rep1     = {1'b0, match_price} + rep1_price;
+  assign mo_rep23    = {1'b0, match_price} + rep23_price;
 
   // ------------------------------------------------------------------------
   // Stage S0 registers
@@ -224,38 +251,64 @@ module opp_pricing
   // ------------------------------------------------------------------------
   // Stage S0: new arrivals of the lane
   // ------------------------------------------------------------------------
+  // A late 13-bit price is added to an early sum. The high bits are formed
+  // beforehand with and without the carry, and the carry picks one.
+  function automatic logic [23:0] add_late(input logic [23:0] early,
+                                           input logic [12:0] late);
+    logic [13:0] low;
+    logic [10:0] high;
+    logic [10:0] high_carry;
+    low        = {1'b0, early[12:0]} + {1'b0, late};
+    high       = early[23:13];
+    high_carry = early[23:13] + 11'd1;
+    return {low[13] ? high_carry : high, low[12:0]};
+  endfunction
+
   list_t       fresh;
 
   always_comb begin
     for (int j = 0; j < K; j++) begin
-      logic [5:0]  code;
-      logic [11:0] ll_side [2];
-      logic [11:0] ll_entry;
-      logic [13:0] mo;
+      logic [LL_CODES-1:0] code;
+      logic [12:0] ll_side [2];
+      logic [12:0] ll_price;
+      logic [23:0] base_rep1;
+      logic [23:0] base_rep23;
+      logic [23:0] base_new;
+      logic [23:0] cost_rep1;
+      logic [23:0] cost_rep23;
+      logic [23:0] cost_new;
       logic        rep0_hit;
       logic        rep1_hit;
       logic        rep2_hit;
 
-      code     = source_codes[j];
+      code = source_codes[j];
       for (int b = 0; b < 2; b++) begin
         ll_side[b] = '0;
         for (int c = 0; c < LL_CODES; c++)
-          ll_side[b] = ll_side[b] | (llt[b][c] & {12{code == 6'(c)}});
+          ll_side[b] = ll_side[b] | (llp[b][c] & {13{code[c]}});
       end
-      ll_entry = s0_buffer ? ll_side[1] : ll_side[0];
+      ll_price = s0_buffer ? ll_side[1] : ll_side[0];
       rep0_hit = (s0_offset == source[j].rep0);
       rep1_hit = (s0_offset == source[j].rep1);
       rep2_hit = (s0_offset == source[j].rep2);
 
-      if (rep0_hit)
-        mo = s0_mo_rep1;
-      else if (rep1_hit | rep2_hit)
-        mo = s0_mo_rep23;
-      else
-        mo = s0_mo_new;
+      // The cost is summed for each match price and picked by the repeat
+      // compare afterwards, so the compare and the adders run side by side.
+      // The literal length price comes last, into the low bits only.
+      base_rep1  = source[j].cost + {10'd0, s0_mo_rep1};
+      base_rep23 = source[j].cost + {10'd0, s0_mo_rep23};
+      base_new   = source[j].cost + {10'd0, s0_mo_new};
+      cost_rep1  = add_late(base_rep1, ll_price);
+      cost_rep23 = add_late(base_rep23, ll_price);
+      cost_new   = add_late(base_new, ll_price);
 
       fresh[j].valid  = source[j].valid & s0_lane;
-      fresh[j].cost   = source[j].cost + {12'd0, ll_entry} + {11'd0, ll_bits(code), 8'd0} + {10'd0, mo};
+      if (rep0_hit)
+        fresh[j].cost = cost_rep1;
+      else if (rep1_hit | rep2_hit)
+        fresh[j].cost = cost_rep23;
+      else
+        fresh[j].cost = cost_new;
       fresh[j].litrun = '0;
       fresh[j].mlen   = s0_length;
       fresh[j].link   = 2'(j);
@@ -283,6 +336,8 @@ module opp_pricing
   // S1 is empty after a stall in S0, so the new records load every cycle.
   always_ff @(posedge clk) begin
     s1_fresh <= fresh;
+    for (int j = 0; j < K; j++)
+      s1_fresh_key[j] <= fresh[j][24:0];
   end
 
 endmodule
