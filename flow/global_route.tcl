@@ -21,6 +21,12 @@ global_route \
   -allow_congestion \
   -verbose
 
+save_image -resolution 0.25 \
+  -display_option {Nets/* false} \
+  -display_option {Instances/Physical/* false} \
+  -display_option {Heat Maps/Routing Congestion true} \
+  $out.congestion.png
+
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1

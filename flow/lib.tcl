@@ -417,7 +417,9 @@ proc legalize {} {
     lappend fields $name $region $stripes
   }
 
-  detailed_placement
+  # A stripe is only 32 rows high, so a cell that finds its neighbourhood
+  # full must be free to move far along its rows.
+  detailed_placement -max_displacement {3000 32}
 
   foreach {name region stripes} $fields {
     set group [odb::dbGroup_create $region $name]

@@ -58,10 +58,17 @@ set top [put [bank 6] $x0 [expr {$y1 - $bank_height}] MY west_field]
 set top [put $litp0 $x0 [expr {$top - $litp_height}] MY west_field]
 put $litp1 $x0 [expr {$top - $litp_height}] MY west_field
 
+# The stack of banks 0, 2 and 4 stands between the pricing column and the
+# merge networks, and everything from bank 6 and the pricing logic to the
+# merges crosses it. Over a bank only M6 runs east to west, which
+# overflowed at global routing (run r05), so the stack's spare height goes
+# into two channels between the banks, with rows and horizontal tracks.
+set stack_gap [expr {(($y1 - $y0) - 3 * $bank_height) / 2}]
 set stack_x [expr {$x1 - $merge_channel - $bank_width}]
 set top $y1
 foreach n {0 2 4} {
   set top [put [bank $n] $stack_x [expr {$top - $bank_height}] MY west_field]
+  set top [expr {$top - $stack_gap}]
 }
 
 # --------------------------------------------------------------------------
