@@ -70,9 +70,16 @@ Every other cell of ``u_core`` joins the west field.
 =========
 
 Every macro keeps its pins on a vertical edge (R0 or MY), because the pins
-are M4 shapes on the left edge of the LEF outline. Stacked macros abut, so no
-short row forms between them, and the macros at the field edges stand flush
-with them. Rows within 1 um of a macro are cut, which is the keep-out.
+are M4 shapes on the left edge of the LEF outline. The macros at the field
+edges stand flush with them. Rows within 1 um of a macro are cut, which is
+the keep-out.
+
+Everything from bank 6 and the pricing logic to the merge networks crosses
+the stack of banks 0, 2 and 4, and over a bank only M6 runs east to west.
+Abutted, that stack overflowed global routing by 14,086 of 14,133 (run r05),
+so its spare height now forms two channels of about 16 um between the banks,
+each wider than the 14 um below which a row gets no tap. The stack of banks
+1, 3 and 5 still abuts, as the traffic across it is that of bank 7 alone.
 
 Channels in front of the pins are sized from the pins that face them, with
 one M5 track (48 nm) for every four pins and at least 6 um. Wires from the
@@ -85,7 +92,7 @@ their channel is the least one.
    Macros                           Field        Facing   Channel
    ================================ ============ ======== ============================
    bank 6 over litp0 and litp1      west, edge   east     pricing, 8.1 um and spare
-   banks 0, 2, 4 (stacked)          west         east     merge, 18.8 um and spare
+   banks 0, 2, 4 (stacked, spaced)  west         east     merge, 18.8 um and spare
    banks 1, 3, 5 (stacked)          east         west     register, 6.0 um
    bank 7 over trace store 1        east         west     bank, 9.5 um
    trace store 0 over the stack     east, edge   east     backtrace, 6.0 um
@@ -140,6 +147,13 @@ pad, and each bump is a pin on the straps of its net under its pad.
    VSS       9
    ========= =======
 
+The always-on grid's own M8 straps in the strips and the column are carried
+across both fields as bridges, on the tracks between the fields' VDD_OPT and
+VSS straps, so the strips reach the column's VDD bumps over about 14 straps
+per field rather than over the south band alone. VSS gets the same bridges.
+The bridges cross the fields' M9 straps without vias, so they never touch
+VDD_OPT.
+
 6. Placement
 ============
 
@@ -170,3 +184,68 @@ is taken after the electrical repair, before setup repair.
    endpoints under the margin       --           7,304        6,398
    failing endpoints                --           --           6,193
    ================================ ============ ============ ============
+
+7. Scan
+=======
+
+Every flop is a scan flop. Synthesis maps flops to DFFHQN, which has no scan
+twin of the same footprint, so the global placement stage rebuilds each one
+as the SDFH of its drive and threshold under its own name. Both cells have
+only a QN output, so the functional polarity is kept. The flops of each field
+take ``scan_en`` from a buffer inside that field, so the enable's repair tree
+stays on VDD_OPT rows. The floorplan is sized with the scan flops.
+
+Once placed, the flops are stitched into eight chains, each within one power
+domain and one clock. Each chain runs in serpentine order over bands of eight
+rows, with every SI driven from the QN of the flop before, so the data
+inverts once per stage. A chain never ends on the first stage of a
+synchronizer; such a flop moves to the head of its chain.
+
+.. table:: Scan chains
+
+   ======= ========== ========== =====================================
+   Chain   Domain     Clock      Flops
+   ======= ========== ========== =====================================
+   0       PD_TOP     clk        bus stages and port registers
+   1       PD_TOP     ring_clk   register ring and its crossing ends
+   2 to 6  PD_OPT     clk        west field, split into equal parts
+   7       PD_OPT     clk        east field
+   ======= ========== ========== =====================================
+
+The PD_OPT chains leave through the scan output clamps of ``u_aon``, so they
+shift only while the parser is powered and isolation is released. The
+floorplan check traces each chain from its scan input to its scan output and
+fails on a broken chain, a chain that spans two domains or clocks, a chain
+that ends on a synchronizer's first stage, or a flop on no chain.
+
+8. Clock trees
+==============
+
+``clk`` enters on the south edge. Its tree feeds the always-on registers
+directly and the parser through the one clock gate in the bus column. Below
+the gate the tree builder makes the parser's register tree, and every buffer
+of it joins the field it stands nearer to, so the gated tree is on VDD_OPT and
+stops with the rail. The trees of ``clk`` above the gate and of ``ring_clk``
+stay on VDD rows outside the fields.
+
+The 13 SRAM clock pins are taken off the tree before it is built and get a
+branch of their own from a root buffer next to the clock gate. The SRAMs
+stand in columns, and each column has a group buffer in front of its pins,
+with one leaf buffer for each SRAM. The tree builder is not used for this
+branch, because a second run in one session stops in its buffer
+characterization (CTS-0065). The stage then balances the groups with delay
+buffers in front of the early ones, and sets the lead over the parser's
+registers to the middle of the 90 to 120 ps window at SS: a short lead
+delays the register trees of both domains at their roots by the same number
+of buffers, and a long one delays the SRAM branch.
+
+9. Routing
+==========
+
+Signals are routed on M2 to M7, with M1 for pin access only, and the clock
+trees on M4 to M7. M8 and M9 carry only the grids. Global routing derates
+every signal layer by 25%, runs up to 20 congestion iterations, and writes
+its congestion report and a picture of the congestion heat map beside its
+database. Detailed routing follows the global guides on a pinned thread
+count, and is started only once global routing leaves no overflow. Fill and
+decap cells then take every free site, those inside a field on VDD_OPT.

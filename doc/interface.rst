@@ -230,7 +230,8 @@ low the sequencer then powers the parser up.
    Step  Power-down (``pwr_req`` high while on)
    ===== ========================================================================================
    1     If a block is open (a transfer accepted and its last transfer not yet), ``cand_ready``
-         stays as it is until the last transfer is accepted. Otherwise ``cand_ready`` falls at once.
+         stays as it is until the last transfer is accepted. Otherwise ``cand_ready`` falls once
+         the request has passed its synchronizer, about five ``clk`` cycles after the rise.
    2     The slice waits until the parser holds no position, the backtrace and the sequence
          stack are empty, the sequence port register is empty, and both ring channels are idle.
    3     Isolation is asserted, the parser clock stops, the parser reset is asserted, and
@@ -300,7 +301,7 @@ The outcome is fixed wherever two requests meet on one resource:
    SELECT while a block is open                    carried out when the block closes
    write while the command channel is busy         refused, nothing written
    pwr_req rise while a block is open              the block completes before ``cand_ready`` falls
-   pwr_req rise with no block open                 ``cand_ready`` falls at once
+   pwr_req rise with no block open                 ``cand_ready`` falls about five ``clk`` cycles later
    rst_n while pwr_req is high                     the parser stays off
    =============================================== =================================================================
 

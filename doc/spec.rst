@@ -262,9 +262,11 @@ Each lane passes four stages, one cycle each.
    ===== ============ =======================================================================
    Stage Name         Work
    ===== ============ =======================================================================
-   I     intake       lane checks, clamp, target, ``MLP(L)`` and the new-offset price
-   S0    issue        location lookup and bank read of the target; pricing of the three new
-                      arrivals from the source list; literal step of the position's last lane
+   I     intake       lane checks, clamp, target, ``MLP(L)`` and the new-offset price,
+                      location lookup of the target, one fill request for each group
+   S0    issue        bank read of the target and of up to two fills; pricing of the three
+                      new arrivals from the source list; literal step of the position's
+                      last lane
    S1    merge        top 3 of the stored list and the three new arrivals
    S2    write-back   the merged list goes to a free row of a group that no read uses
    ===== ============ =======================================================================
@@ -289,7 +291,19 @@ comes from, in order of priority:
 #. an empty list (three invalid records), if the target was untouched.
 
 The selects are decoded in S0 and registered, so S1 has one AND-OR level in
-front of the merge network.
+front of the merge network. The valid bit and cost of every stored record
+pass a select of their own, so the rank compares start before the rest of
+the record has arrived.
+
+Every choice that decides a bank access is made a cycle ahead from
+registers, because an SRAM input must settle about 105 ps before the
+register clock edge (section 4.1). The location lookup of a lane is done in
+I. It is forwarded, in order of priority, from the write-back of the same
+cycle, from the location written back in the cycle before (the table entry
+is written one cycle after its write-back), and from the table. Code prices
+are held as the price of the code plus 256 times its extra bits, so a price
+is one table read and one add, and a table write takes effect one cycle
+after its command.
 
 3.3 Arrival store
 -----------------
@@ -306,8 +320,10 @@ A location table of 256 entries, one for each ring position (position mod
 and a free count. The rules are:
 
 #. A write-back goes to the lowest free row of the group with the most free
-   rows, among the groups that no read uses in that cycle. Ties go to the
-   lower group number. The old row of the list is freed in the same cycle.
+   rows in the cycle before, among the groups that have a free row and that
+   no read uses in that cycle. Ties go to the lower group number. The old row
+   of the list is freed in the same cycle. The table entry is written one
+   cycle later.
 #. When a list moves into the near window, its row is freed and its table
    entry is marked untouched.
 #. When a block closes, every table entry and window entry beyond E is
@@ -335,12 +351,18 @@ into the slot at the end of S1. A lane whose target is a pending slot takes the
 bank path.
 
 When the source advances to p + 1, the slot of p + 1 is released and takes
-position p + N + 1: empty if untouched, else pending. A pending slot is filled
-by a bank read in any cycle in which its group is not read by S0 and its
-position is not the target of the lanes in S0, S1 or S2. Up to two slots are
-filled in one cycle, from different groups. The list of p + 1 must be filled
-before the literal merge of p; if it is not, S0 stalls and the fill takes the
-next cycle.
+position p + N + 1: empty if untouched, else pending, or already being filled.
+Fills are requested a cycle ahead, one for each group. In I each group
+requests the first of these that needs a fill: the pending slots p + 1 to
+p + 4, then p + 5, which enters the window at the next step, then p + 6,
+which enters at the step after a step in this cycle. A candidate is passed
+over while a lane in I, S0 or S1 targets it, while its own fill is in
+progress, or while S2 writes it. In S0 a request stands only if its slot is
+still pending (or, for an entering position, still touched), and the two
+highest-ranked requests whose groups the lane's read does not use are read.
+A fill gives way to a write-back. The list of p + 1 must be filled before
+the literal merge of p; if it is not, S0 stalls, and the fill takes up to two
+cycles.
 
 3.5 Backtrace and sequence stack
 --------------------------------
@@ -355,30 +377,36 @@ store when it ends. The stack (128 entries) then pops the sequences in forward
 order to the sequence port register, one per cycle while the link is ready. The
 next walk starts once the stack is empty. Each store has its own close slot,
 so a close of one store may wait while the other store's walk or the stack's
-pops run, and walks keep the order of their closes. A segment with 64 sequences of one
-literal and one 3-byte match takes 128 walk steps and 64 pops, 192 cycles in
-all, against 256 cycles of the forward pass.
+pops run, and walks keep the order of their closes. A stack write takes
+place one cycle after its push, so a walk ends with one cycle before the
+first pop. The forward pass sees the other store's busy flag one cycle late
+and may wait one extra cycle at E. A segment with 64 sequences of one
+literal and one 3-byte match takes 128 walk steps, one cycle and 64 pops,
+193 cycles in all, against 256 cycles of the forward pass.
 
 3.6 Size
 --------
 
 The slice is planned at about 52,000 placed cells, and K = 3 is chosen to
 come nearer that figure. The table gives the K = 4 figures of run r03 (run
-r04 placed the same count) and the estimate for K = 3.
+r04 placed the same count) and the K = 3 figures of the placement of run
+r07, with scan flops and port buffers.
 
 .. table:: Placed logic cells
 
-   ============================ ===================== =====================================
-   Item                         K = 4, run r03        K = 3
-   ============================ ===================== =====================================
-   placed logic cells           93,647                70,000 to 78,000 (estimate, not run)
-   arrival store (``u_store``)  47,633                --
-   ============================ ===================== =====================================
+   ============================ ===================== =====================
+   Item                         K = 4, run r03        K = 3, run r07
+   ============================ ===================== =====================
+   placed logic cells           93,647                82,350
+   arrival store (``u_store``)  47,633                38,096
+   pricing (``u_pricing``)      18,765                19,487
+   ============================ ===================== =====================
 
-Most cells of the K = 4 arrival store were selects of 464-bit lists for the
-near window, the forwarding paths and the bank writes. A K = 3 list is 348
-bits. The estimate scales the list-wide selects, the merges and the pricing
-by three quarters.
+Most cells of the arrival store are selects of lists (464 bits at K = 4,
+348 at K = 3) for the near window, the forwarding paths and the bank writes.
+Run r07 also counts the scan flops, the port buffers and the repair buffers,
+which run r03 did not. K = 3 is still 1.6 times the planned size, so the
+planned size is not met with either value of K.
 
 4. Clocks, resets and power
 ===========================

@@ -13,7 +13,7 @@ set out [file dirname $::env(IN)]
 # --------------------------------------------------------------------------
 # Timing at SS, func mode
 # --------------------------------------------------------------------------
-puts "report: clocks ideal, scan flops not yet swapped in"
+puts "report: clocks ideal, SRAM clock lead modelled"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 20 -format end -digits 1

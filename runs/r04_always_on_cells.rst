@@ -1,6 +1,6 @@
-==========================================
+===============================================
 Run r04: always-on cells kept out of the fields
-==========================================
+===============================================
 
 The power estimate on the r02 placement found 111 cells of ``u_aon`` (the
 clamps, 96 cells of the sequence port and four gates) in the groups of the

@@ -3,9 +3,11 @@ Sunstone-OPP run table
 ==============================
 
 Each run below took the full RTL through the flow of its commit. Timing is
-at SS in the func mode with 5% derates (10% on the SRAMs), 25 ps of setup
-uncertainty and ideal clocks. Hold, overflow and DRC need the clock tree and
-routing, which no run has reached yet.
+at SS in the func mode with 5% derates (10% on the SRAMs) and 25 ps of setup
+uncertainty, with ideal clocks up to detailed placement (from run r05 with
+the SRAM clock lead of 105 ps modelled on the macros) and propagated clocks
+after the tree. Hold is at FF. Runs r01 to r04 are at K = 4, from r05 on at
+K = 3. No run has reached detailed routing, so no DRC count is given.
 
 .. table:: Runs
 
@@ -16,4 +18,9 @@ routing, which no run has reached yet.
    r02   detailed place     -177       -817       --     --         --    not kept            r02_timing_repair.rst
    r03   detailed place     -148.6     -620       --     --         --    51,580              r03_merge_slices.rst
    r04   detailed place     -148.6     -620       --     --         --    51,580              r04_always_on_cells.rst
+   r05   detailed place     -101.4     -268       --     --         --    50,346              r05_clock_tree_and_global_route.rst
+   r05   clock tree         -145.0     -376       +8.3   --         --    50,346              r05_clock_tree_and_global_route.rst
+   r05   global route       -262.7     -666       -32.2  14,133     --    50,346              r05_clock_tree_and_global_route.rst
+   r06   detailed place     -73.3      --         --     --         --    50,346              r07_pipeline_and_channels.rst
+   r07   detailed place     -51.7      -22        --     --         --    51,116              r07_pipeline_and_channels.rst
    ===== ================== ========== ========== ====== ========== ===== =================== ===============================

@@ -72,11 +72,15 @@ EOF
 # Yosys names most cells with a leading underscore (_123_), which Verilator
 # leaves out of the trace. A run-time copy of the netlist gives them a
 # prefix, which is taken off again in the trace.
+# A netlist written by OpenROAD has escaped hierarchical names and needs
+# no prefix.
 prefix=u_trace
 sed -E "s/^( +[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ +)(_[0-9]+_ )/\1$prefix\2/" \
   "$netlist" > "$work/netlist.v"
-grep -q "^ \+[A-Za-z0-9_]*_ASAP7_75t_[A-Z]* \+${prefix}_" "$work/netlist.v" \
-  || fail "no cell of $netlist was renamed"
+if grep -q "^ \+[A-Za-z0-9_]*_ASAP7_75t_[A-Z]* \+_[0-9]\+_ " "$netlist"; then
+  grep -q "^ \+[A-Za-z0-9_]*_ASAP7_75t_[A-Z]* \+${prefix}_" "$work/netlist.v" \
+    || fail "no cell of $netlist was renamed"
+fi
 
 # With every cell traced, the optimizing passes of Verilator 5.046 stop with
 # an internal error on the testbench's forked tasks, so they are off (-O0).

@@ -3,45 +3,47 @@
 Sunstone-OPP is the multi-arrival optimal parser of one slice of a Zstandard
 compression accelerator, implemented as the flat block `opp_slice` in ASAP7 at
 1.1 GHz. It takes one transfer per input position with the literal and up to
-four match candidates, keeps the four cheapest arrivals of every position in
-eight renamed SRAM banks, and sends the cheapest parse of each 256-position
-segment as a stream of sequences. The parser core sits on VDD_OPT, which the
-chip switches off; the register ring, sequencer, port registers, clamps and
-the 544-bit inter-slice bus pipeline stay on VDD.
+four match candidates, keeps the three cheapest arrivals of every position
+(K = 3) in eight renamed SRAM banks, and sends the cheapest parse of each
+256-position segment as a stream of sequences. The parser core sits on
+VDD_OPT, which the chip switches off; the register ring, sequencer, port
+registers, clamps and the 544-bit inter-slice bus pipeline stay on VDD.
 
-![Placed layout](runs/layout.png)
+![Placed layout, run r07](runs/layout.png)
 
-**Status: not signed off.** The design is at detailed placement. Timing at
-placement misses the 909 ps clock by 148.6 ps, and the first static IR
-estimate misses on VDD and VSS. Scan, clock tree, routing, GDS and the whole
-sign-off run in every mode are the next work (see `signoff/pending` and
-`runs/`).
+**Status: not signed off.** The design has reached the clock tree and global
+routing (run r05). Detailed routing, the GDS and the whole sign-off run have
+not been run, because global routing still overflowed and setup was short
+after the clock tree. The RTL is not frozen. Open items stand in
+`signoff/pending`, runs and their records in `runs/`.
 
 ## Targets and results
 
 The table gives each target of the specification against the newest
-measured figure and the run that made it. No run has reached the clock tree
-or routing yet, so every timing figure is at placement with ideal clocks.
+measured figure and the run that made it. Timing is at SS in the `func`
+mode with 5% derates and 25 ps of setup uncertainty.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, WNS >= 0 | WNS -148.6 ps, TNS -620 ns at placement | r04 | no |
-| ring clock | 10 ns | all ring paths met, slack above 5 ns at placement | r04 | yes, at placement |
-| planned size | about 52,000 placed cells | 93,647 logic cells, plus 11,321 taps | r04 | no (1.8 times) |
-| SRAM macros | 13, legal, on the grid | 13 placed, floorplan check and power-grid check pass | r04 | yes |
-| outline | 1.6:1, 53% starting utilization | 292.896 x 183.060 um, 53.7% at global placement, 55.4% after repair | r04 | yes |
-| SLVT share | at most 32% of cells | 25.8% | r04 | yes |
-| static IR at 1.25 x peak | 3% per rail (2.4% at peak) | VDD 12.7%, VDD_OPT 2.47%, VSS 11.4% (estimate) | r02 (scripts/power_ir.tcl, doc/power.rst) | no |
+| core clock at SS, 0.63 V, 100 C | 909 ps, WNS >= 0 | placement: WNS -51.7 ps, TNS -22.2 ns (SRAM lead modelled, scan flops in) | r07 | no |
+| core clock after the clock tree | 909 ps | WNS -145.0 ps, TNS -376 ns; hold +8.3 ps at FF | r05 (RTL before the pipeline merge) | no |
+| global routing | no overflow | 14,133, over the abutted bank stack | r05 | no |
+| ring clock | 10 ns | all ring paths met at placement | r07 | yes, at placement |
+| planned size | about 52,000 placed cells | 82,350 logic cells, plus 11,302 taps | r07 | no (1.6 times) |
+| SRAM macros | 13, legal, on the grid | 13 placed, floorplan and power-grid checks pass | r07 | yes |
+| SRAM clock lead | 90 to 120 ps at SS, spread at most 20 ps | 84.3 to 117.3 ps, spread 33.0 ps at SS; 51.7 to 65.6 ps at FF | r05 (`scripts/sram_clock_lead.tcl`) | no |
+| outline | 1.6:1, 53% starting utilization | 291.600 x 182.250 um, 53% starting, 55.3% after placement repair | r07 | yes |
+| SLVT share | at most 32% of cells | 25.1% | r07 | yes |
+| scan | every flop on a chain, one domain and clock each | 8 chains, every flop on one, floorplan check passes | r07 | yes, at placement |
+| static IR at 1.25 x peak | 3% per rail (2.4% at peak) | see `signoff/pending` | -- | no |
 | throughput, peak workload | 1.000 cycle per slot | 0.997 | bench `+test=workload` | yes |
-| throughput, mixed traffic | 1.000 cycle per slot | 1.012 | bench `+test=mixed` | no |
+| throughput, mixed traffic | 1.000 cycle per slot | 1.013 | bench `+test=mixed` | no |
 | testbench on RTL | every run passes | 16 of 16 items | `signoff --only bench` | yes |
-| coverage | 90% lines and branches | pass | `signoff --only coverage` | yes |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | `signoff --only mutants` | yes |
+| coverage | 90% lines and branches | 3 of 3 items pass | `signoff --only coverage` | yes |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | `signoff --only mutants` | yes |
 | constraints of every mode | func, iso, shift | early check passes lock, placement, exceptions, constrained, sdc | `make early` | yes, early only |
-| signals M1 to M7, grids M8 and M9 | as stated | grids on M8 and M9; no routing yet | -- | not run |
-| power-down netlist simulation | no unknown at outputs or always-on flops | not run | -- | not run |
-
-Open items stand in `signoff/pending`, runs and their records in `runs/`.
+| signals M1 to M7, grids M8 and M9 | as stated | grids on M8 and M9, signals routed globally on M2 to M7 | r05 | yes, at global route |
+| power-down netlist simulation | no unknown at outputs or always-on flops | run on a placed netlist only | `scripts/powerdown_sim.sh` | not on the final netlist |
 
 ## Layout of the repository
 
@@ -49,26 +51,31 @@ Open items stand in `signoff/pending`, runs and their records in `runs/`.
 |---|---|
 | `rtl/` | SystemVerilog of the slice, one module per file |
 | `sram/` | behavioural models of the four SRAM macros |
-| `tb/`, `tests/cases/` | self-checking testbench and its generated test inputs |
+| `tb/`, `tests/cases/` | self-checking testbench, netlist simulation tops and generated test inputs |
 | `model/` | reference model of the parser (Python) |
 | `constraints/`, `upf/` | SDC for the modes func, iso and shift, and the power intent |
-| `flow/`, `scripts/` | synthesis settings, the OpenROAD stages and the floorplan check |
+| `flow/` | synthesis settings and the OpenROAD stages from floorplan to GDS |
+| `scripts/` | the project's own checks: floorplan and scan, SRAM clock lead, cells, power and IR, netlist simulations |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, integration notes, floorplan, design review |
+| `doc/` | specification, interface, integration notes, floorplan, power, verification, design review |
 | `runs/` | run table, run records and the layout picture |
 
 ## Tools
 
 The project needs the installed OpenROAD flow scripts (`$FLOW_HOME`, default
 `/opt/orfs/flow`) with the ASAP7 platform, Yosys with `read_slang`, OpenROAD,
-Verilator, Python 3 and the `signoff` command, which is the project's
-sign-off.
+KLayout, Verilator, Icarus Verilog, Python 3 and the `signoff` command, which
+is the project's sign-off.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off checks `lock`, `design`, `bench` and `mutants`, synthesis through global placement with the flow checks and the floorplan check, and `signoff run --early` on the placed database |
-| `make place` | the flow through detailed placement and its report |
+| `make ci` | the test command: sign-off checks `lock`, `design`, `bench` and `mutants`, synthesis through global placement with the flow checks and the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make place` | the flow through detailed placement, its report and the floorplan check |
+| `make route` | clock tree, global and detailed routing, fill and the GDS |
+| `make signoff` | `make route`, the whole sign-off run and the project's own checks of the final layout |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make clean` | removes `build/flow` |
+
+Any target takes `BUILD=build/NAME` to run in a folder of its own.
