@@ -48,7 +48,10 @@ no handshake.
 Scan ports are functional only with ``scan_en`` high. Chain 0 holds the
 always-on registers on ``clk``, chain 1 the always-on registers on ``ring_clk``,
 and chains 2 to 7 the parser registers. Outputs of chains 2 to 7 pass the
-isolation clamps, so they read 0 while the parser is isolated.
+isolation clamps, which ``scan_en`` holds open, because the isolation
+register itself is on chain 0 and takes chain data during shift. Shift
+therefore needs the parser powered, and with ``scan_en`` low the outputs of
+chains 2 to 7 read 0 while the parser is isolated.
 
 2. Candidate transfer
 =====================
@@ -268,8 +271,10 @@ reads and writes work as in section 4, and the bus passes data.
    rst_n        4 clk cycles     the sequencer goes to off (isolated, clock stopped, parser in
                                  reset, ``pwr_ack`` high), port registers empty, the parser's
                                  state is lost. The ring and the bus are not affected.
-   ring_rst_n   4 ring_clk       the ring node and the handshake state of both channels clear. A
-                cycles           held command is lost. A write that the parser has begun may or may
+   ring_rst_n   4 ring_clk       the ring node and the handshake state of both channels clear,
+                cycles           the parser's end of both channels from the third ``clk`` edge
+                                 after ``ring_rst_n`` falls, so the parser takes no command from
+                                 ring state of before the reset. A held command is lost. A write that the parser has begun may or may
                                  not be carried out, and a SELECT waiting for a block close is
                                  dropped, so software reads STATUS to learn the active buffer. The
                                  ring's copy of the parser status bits is kept. The parser, the

@@ -76,6 +76,22 @@ module opp_aon (
     .q     (ring_clk_rst_n)
   );
 
+  // The ring reset, seen on clk, also holds the core end of both channels.
+  // Until the ring end has taken its own reset, three ring_clk edges after
+  // ring_rst_n falls, its request may hold any value, and the parser must
+  // not take it for a command.
+  logic ring_rst_n_on_clk;
+  logic channel_rst_n;
+
+  opp_sync u_ring_rst_clk_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (ring_rst_n),
+    .q     (ring_rst_n_on_clk)
+  );
+
+  assign channel_rst_n = clk_rst_n & ring_rst_n_on_clk;
+
   // No reset, so a request held through rst_n keeps the parser off
   opp_sync u_pwr_req_sync (
     .clk   (clk),
@@ -126,10 +142,17 @@ module opp_aon (
     .q      (idle_clamped)
   );
 
+  // The isolation flop sits on scan chain 0 and takes chain data during
+  // shift, so scan_en holds the scan output clamps open. Shift therefore
+  // needs the parser powered.
+  logic scan_out_enable;
+
+  assign scan_out_enable = isolation_n | scan_en;
+
   opp_clamp #(
     .WIDTH (6)
   ) u_clamp_scan_out (
-    .enable (isolation_n),
+    .enable (scan_out_enable),
     .d      (core_scan_out),
     .q      (scan_out_clamped)
   );
@@ -218,14 +241,14 @@ module opp_aon (
 
   opp_sync u_cmd_req_sync (
     .clk   (clk),
-    .rst_n (clk_rst_n),
+    .rst_n (channel_rst_n),
     .d     (cmd_req_ring),
     .q     (core_cmd_req)
   );
 
   opp_sync u_stat_ack_sync (
     .clk   (clk),
-    .rst_n (clk_rst_n),
+    .rst_n (channel_rst_n),
     .d     (stat_ack_ring),
     .q     (core_stat_ack)
   );
