@@ -187,7 +187,40 @@ signoff-run: $(FINAL)/opp_slice.gds
 	  test $${PIPESTATUS[0]} -eq 0
 	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(BUILD)/logs/signoff.log
 
-own-checks: $(CHECKS)/sram_clock_lead.pass $(CHECKS)/cell_checks.pass $(CHECKS)/floorplan_final.pass
+own-checks: $(CHECKS)/sram_clock_lead.pass $(CHECKS)/cell_checks.pass $(CHECKS)/floorplan_final.pass \
+            $(CHECKS)/xcheck.pass $(CHECKS)/powerdown.pass $(CHECKS)/scan_shift.pass $(CHECKS)/power_ir.pass
+
+$(FINAL)/opp_slice.v: $(FINAL)/opp_slice.odb
+
+# Netlist simulations of the final layout: four-state reset, power-down
+# with the parser's outputs forced unknown, and shift through every chain
+$(CHECKS)/xcheck.pass: $(FINAL)/opp_slice.v scripts/xcheck_sim.sh tb/opp_slice_xcheck.sv
+	@mkdir -p $(CHECKS)
+	rm -f $@
+	bash scripts/xcheck_sim.sh $<
+	touch $@
+
+$(CHECKS)/powerdown.pass: $(FINAL)/opp_slice.v $(FINAL)/opp_slice.odb scripts/powerdown_sim.sh tb/opp_slice_powerdown.sv
+	@mkdir -p $(CHECKS)
+	rm -f $@
+	bash scripts/powerdown_sim.sh $< $(FINAL)/opp_slice.odb
+	touch $@
+
+$(CHECKS)/scan_shift.pass: $(FINAL)/opp_slice.v scripts/scan_shift_sim.sh
+	@mkdir -p $(CHECKS)
+	rm -f $@
+	bash scripts/scan_shift_sim.sh $<
+	touch $@
+
+# Power and static IR per rail with maps, from a trace of the peak workload
+# on the final netlist
+$(CHECKS)/power_ir.pass: $(FINAL)/opp_slice.v $(FINAL)/opp_slice.odb scripts/power_ir.tcl scripts/workload_vcd.sh
+	@mkdir -p $(CHECKS)
+	rm -f $@
+	NETLIST=$< WORK=$(CHECKS)/workload bash scripts/workload_vcd.sh
+	ODB=$(FINAL)/opp_slice.odb VCD=$(CHECKS)/workload/opp_slice.vcd OUT=$(CHECKS)/power_ir \
+	  $(OPENROAD) scripts/power_ir.tcl 2>&1 | tee $(CHECKS)/power_ir.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
 
 $(CHECKS)/sram_clock_lead.pass: $(FINAL)/opp_slice.odb scripts/sram_clock_lead.tcl flow/lib.tcl
 	@mkdir -p $(CHECKS)

@@ -156,8 +156,10 @@ proc group_arrival {members corner} {
 # Delay buffers go in front of a buffer, next to it. Each adds about
 # 15 ps at SS, so a round inserts as many as the shortfall asks for, and
 # the arrivals are measured again after the round.
+# Buffers below the clock gate take parser names, so that they join a
+# field; those of the always-on tree take top-level names and stay on VDD.
 set delays 0
-proc delay_ahead {buffers count} {
+proc delay_ahead {buffers count {prefix u_core/}} {
   global delays
   set first [[ord::get_db_block] findInst [lindex $buffers 0]]
   set location [lmap value [$first getLocation] {microns $value}]
@@ -165,7 +167,7 @@ proc delay_ahead {buffers count} {
   for {set i 0} {$i < $count} {incr i} {
     incr delays
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads -location $location \
-      -buffer_name u_core/u_clock_delay_$delays -net_name u_core/clock_delayed_$delays
+      -buffer_name ${prefix}u_clock_delay_$delays -net_name ${prefix}clock_delayed_$delays
   }
 }
 
@@ -241,7 +243,7 @@ for {set round 0} {$round < 6 && abs($lead - $target) > 10} {incr round} {
   set count [expr {max(1, int(abs($lead - $target) / 15))}]
   if {$lead < $target} {
     delay_ahead $register_roots $count
-    delay_ahead [list $always_on_root] $count
+    delay_ahead [list $always_on_root] $count {}
   } else {
     delay_ahead [list u_core/u_sram_clock_root] $count
   }
