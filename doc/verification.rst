@@ -45,10 +45,10 @@ are selected, and that the power handshake keeps its order.
 ==========
 
 The K = 3 figures come from ``signoff run signoff/opp_slice.toml --only
-bench,mutants`` and ``--only coverage`` on the K = 3 RTL with the pipeline
-of the specification, section 3.2, and the cases of this record. The K = 4
-figures come from the same checks on the commit "Tests: near-tie blocks for
-the sliced merge comparators".
+bench,mutants,coverage --out build/verif2/run`` on the K = 3 RTL with the
+pipeline of the specification, section 3.2, and the cases of this record.
+The K = 4 figures come from the same checks on the commit "Tests: near-tie
+blocks for the sliced merge comparators".
 
 .. table:: Results of the function checks
 
@@ -57,18 +57,15 @@ the sliced merge comparators".
    ================================= ======================== ========================
    bench                             16 of 16 items pass      16 of 16 items pass
    cycles per slot, workload         0.997                    0.997
-   cycles per slot, lanes            1.008                    --
-   cycles per slot, residue          0.996                    --
-   cycles per slot, mixed            1.012 (listed open)      1.012 (listed open)
-   cycles per slot, alloc            1.000                    --
-   coverage, lines and branches      99.2% and 98.4%          3 of 3 items pass
-   mutants, all modules              28 of 30 caught (bar 26) 28 of 30 caught (bar 26)
-   mutants, control                  16 of 20 caught (bar 14) 16 of 20 caught (bar 14)
+   cycles per slot, mixed            1.013 (listed open)      1.012 (listed open)
+   coverage, lines and branches      99.4% and 98.8%          3 of 3 items pass
+   mutants, all modules              27 of 30 caught (bar 26) 28 of 30 caught (bar 26)
+   mutants, control                  17 of 20 caught (bar 14) 16 of 20 caught (bar 14)
    ================================= ======================== ========================
 
-The first K = 3 draw left three mutants of the data path alive. Each was
-answered with cases written from the specification, and the table gives the
-case that now catches it.
+The first K = 3 draws left mutants of the data path and of the register
+interface alive. Each was answered with cases written from the
+specification, and the table gives the case that now catches it.
 
 .. table:: Mutants caught by added cases
 
@@ -81,6 +78,12 @@ case that now catches it.
    inverted (``u_stored_select``)                         holds rep1 = R with bit 4 clear, and a repeat of R from it decides
    bit 2 of a carry-save term stuck at 1 in the literal   ``prices`` phase 5: the literal steps into L + 1 are cheaper by 1
    compare of stored record 0 against step 2              to 4 than the match stored there, whose cost has bit 2 set
+   reset value of the offset code price table             ``literals`` phases 2 and 4: buffers selected after a parser reset
+   (``ofp``)                                              with literal prices alone, where a match of every offset code loses
+                                                          by one or ties with its literals
+   acknowledge term of the ring command channel           ``sweep``: bursts of SELECT frames, one a ring cycle, with the core
+   (``channel_free``)                                     clock at 40 ns, and STATUS must show the last SELECT that came back
+                                                          done
    ====================================================== ====================================================================
 
 3. Surviving mutants
@@ -99,10 +102,43 @@ found for each.
                                                           clock would be stopped
    isolation stuck on the scan output clamp               the RTL ties the parser's scan outputs low until the chains are
                                                           stitched
-   second window fill picks the first fill's group        reads the same row twice into the same slot, and no output changes
-   write-back planning term ``!s1_near`` (``wb_due``)     feeds only the stall taken when fewer than two groups have a free
-                                                          row, which no run reaches
-   intake end flag (``i_ending``) and the source step     only slow the ``mixed`` run, from 1.012 to 1.025 and 1.029 cycles
-   enable (``step_ready``)                                per slot. The testbench bounds no throughput, because the target
-                                                          of 1.000 is already missed on that run.
+   LL code of a long run in the side slice of the         not caught by ``literals`` phases 2 to 4, which probe runs on both
+   literal merge (``(n >> (b + 1)) == '0``)               sides of every power of two to 2^17 and at segment starts, in
+                                                          prices that rise and fall with the code. The path through the
+                                                          side slice is not known from the specification.
+   reset value of the LL code price table (``llp``)       not caught by ``literals`` phases 2 and 4, in which every LL code
+                                                          from 16 is priced after a parser reset in both buffers, losing by
+                                                          one and, up to code 32 and for code 35, tying
+   write-back planning terms ``!flush`` and ``!s1_near``  feed only the stall taken when fewer than two groups have a free
+   (``wb_due``)                                           row, which no run reaches. A stall changes no sequence.
    ====================================================== ====================================================================
+
+4. Checks of the layout and the netlist
+=======================================
+
+The project's own scripts cover what the sign-off command does not measure.
+Each was seen to fail once on a bad input, and each fails when it cannot run.
+
+.. table:: Own checks
+
+   =============================== ============================================= ==============================================
+   Script                          Bad input it failed on                        Result on the newest database
+   =============================== ============================================= ==============================================
+   ``scripts/floorplan_check.tcl`` one SI disconnected: chain 3 breaks after     run r07 placement: pass, 8 chains
+                                   1,284 flops
+   ``scripts/cell_checks.tcl``     20,000 cells swapped to SLVT: 50.1%           run r07 placement: pass, SLVT 25.1%, starting
+                                                                                 utilization 53.1%
+   ``scripts/sram_clock_lead.tcl`` a database without a clock tree               run r05 clock tree: fail, lead 84.3 to 117.3 ps,
+                                                                                 spread 33.0 ps at SS
+   ``scripts/xcheck_sim.sh``       the D input of the ``pwr_ack`` flop cut       synthesized netlist of commit 419ecdc: pass
+   ``scripts/powerdown_sim.sh``    the ``stat_req`` clamp replaced by a buffer   run r05 placement: pass (5,291 cycles, off for
+                                                                                 1,128); run r05 clock tree: fail (always-on
+                                                                                 clock through VDD_OPT buffers, since fixed)
+   ``scripts/scan_shift_sim.sh``   one chain 3 SI cut, one chain 1 SE open       run r08 placement: pass, all eight chains
+   =============================== ============================================= ==============================================
+
+The four-state check found the parser leaving reset before the ring's reset
+had acted, and the shift check found the scan output clamps toggled by the
+isolation flop on chain 0. Both were fixed in the RTL (commit 419ecdc). The
+power-down check cannot see a missing ``cand_ready`` clamp, because the
+candidate port also gates on the parser being off; that weakness is open.

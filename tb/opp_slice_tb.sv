@@ -149,12 +149,14 @@ module opp_slice_tb;
   // ------------------------------------------------------------------------
   // Case files
   // ------------------------------------------------------------------------
-  localparam int PRICE_SETS = 5;
+  localparam int PRICE_SETS = 7;
   localparam int SET_A      = 0;
   localparam int SET_B      = 1;
   localparam int SET_C      = 2;
   localparam int SET_D      = 3;
   localparam int SET_E      = 4;
+  localparam int SET_F      = 5;
+  localparam int SET_G      = 6;
 
   logic [175:0] cands    [0:MAX_CANDS];
   logic [55:0]  seqs     [0:MAX_SEQS];
@@ -162,6 +164,8 @@ module opp_slice_tb;
   logic [27:0]  prices_b [0:MAX_PROGRAM];
   logic [27:0]  prices_c [0:MAX_PROGRAM];
   logic [27:0]  prices_d [0:MAX_PROGRAM];
+  logic [27:0]  prices_f [0:MAX_PROGRAM];
+  logic [27:0]  prices_g [0:MAX_PROGRAM];
   logic [27:0]  discards [0:MAX_PROGRAM];
 
   function automatic logic [27:0] price_entry(input int set, input int index);
@@ -170,6 +174,8 @@ module opp_slice_tb;
       SET_B:   return prices_b[index];
       SET_C:   return prices_c[index];
       SET_D:   return prices_d[index];
+      SET_F:   return prices_f[index];
+      SET_G:   return prices_g[index];
       default: return discards[index];
     endcase
   endfunction
@@ -199,6 +205,8 @@ module opp_slice_tb;
       prices_b[i] = '0;
       prices_c[i] = '0;
       prices_d[i] = '0;
+      prices_f[i] = '0;
+      prices_g[i] = '0;
       discards[i] = '0;
     end
     $readmemh({base, "_cand.hex"}, cands);
@@ -207,6 +215,8 @@ module opp_slice_tb;
     $readmemh("tests/cases/prices_b.hex", prices_b);
     $readmemh("tests/cases/prices_c.hex", prices_c);
     $readmemh("tests/cases/prices_d.hex", prices_d);
+    $readmemh("tests/cases/prices_f.hex", prices_f);
+    $readmemh("tests/cases/prices_g.hex", prices_g);
     $readmemh("tests/cases/discards.hex", discards);
     cand_count = int'(cands[0]);
     seq_count = int'(seqs[0]);
@@ -906,6 +916,35 @@ module opp_slice_tb;
     finish_run();
   endtask
 
+  // Set F writes literal prices alone, so phases 2 and 4 run on the code
+  // prices of a parser reset, in buffer 0 and then in buffer 1. Phases 2
+  // and 3 take about 135,000 cycles each, and phase 4 about 70,000.
+  task automatic run_literals();
+    start_run(1'b0);
+    load_and_select(SET_A, 1'b1);
+    expect_status(ALL_BITS, 6'b000011, "prices loaded");
+    ring_filler = 1'b1;
+    seq_mode = 1;
+    run_phase(1, 100000);
+
+    load_and_select(SET_F, 1'b0);
+    expect_status(ALL_BITS, 6'b000001, "literal prices alone in buffer 0");
+    run_phase(2, 200000);
+    load_and_select(SET_G, 1'b1);
+    expect_status(ALL_BITS, 6'b000011, "set G in buffer 1");
+    run_phase(3, 200000);
+
+    core_reset(4);
+    wait_power_up(18, 60);
+    expect_status(ALL_BITS, 6'b000000, "after the parser reset");
+    load_and_select(SET_F, 1'b1);
+    expect_status(ALL_BITS, 6'b000011, "literal prices alone in buffer 1");
+    run_phase(4, 200000);
+    seq_mode = 0;
+    expect_status(ALL_BITS, 6'b000011, "after the long runs");
+    finish_run();
+  endtask
+
   task automatic run_blocks();
     start_run(1'b0);
     load_and_select(SET_A, 1'b1);
@@ -1036,6 +1075,46 @@ module opp_slice_tb;
     finish_run();
   endtask
 
+  // Bursts of SELECT frames, one a ring cycle, with the core clock four
+  // times slower than the ring clock. A write taken before the acknowledge
+  // of the previous one has fallen can reach the core while it still sees
+  // the old request high, and is then lost although it came back done.
+  localparam int BURST = 40;
+
+  task automatic select_bursts(input int bursts);
+    logic [7:0] tags [BURST];
+    logic [5:0] status;
+    bit         active;
+    real        saved_low;
+    real        saved_high;
+    saved_low = clk_low_ns;
+    saved_high = clk_high_ns;
+    @(negedge clk);
+    clk_low_ns = 20.0;
+    clk_high_ns = 20.0;
+    for (int burst = 0; burst < bursts; burst++) begin
+      ring_idle($urandom_range(1, 7));
+      read_status(status);
+      active = status[ST_ACTIVE];
+      for (int i = 0; i < BURST; i++)
+        ring_send(frame(4'd0, 1'b1, FRAME_PENDING, ADDR_SELECT,
+                        {15'd0, 1'((i + burst) % 2)}), tags[i]);
+      for (int i = 0; i < BURST; i++) begin
+        ring_wait(tags[i]);
+        if (!ring_result_lost[tags[i]] && ring_result_status[tags[i]] == FRAME_DONE)
+          active = 1'((i + burst) % 2);
+      end
+      ring_idle(100);
+      read_status(status);
+      if (status[ST_PENDING] || status[ST_ACTIVE] != active)
+        fail($sformatf("STATUS %b after SELECT burst %0d, last SELECT done was of buffer %0d",
+                       status, burst, active));
+    end
+    @(negedge clk);
+    clk_low_ns = saved_low;
+    clk_high_ns = saved_high;
+  endtask
+
   // A command is followed by a reset at every offset over its handshake.
   task automatic run_sweep();
     logic [7:0] tag;
@@ -1081,6 +1160,7 @@ module opp_slice_tb;
       select(1'b1);
       expect_status(6'b000110, 6'b000010, $sformatf("SELECT %0d cycles after a SELECT", offset));
     end
+    select_bursts(12);
 
     load_and_select(SET_A, 1'b0);
     price_check_on = 1'b1;
@@ -1273,7 +1353,7 @@ module opp_slice_tb;
       end
       "lanes", "residue", "mixed", "alloc":
         run_throughput(1'b1, 0, 1'b1, 1'b0);
-      "literals":  run_throughput(1'b0, 1, 1'b1, 1'b0);
+      "literals":  run_literals();
       "prices":    run_prices();
       "blocks":    run_blocks();
       "registers": run_registers();

@@ -1189,6 +1189,270 @@ def run_alloc():
     return [phase]
 
 
+# --------------------------------------------------------------------------
+# Long literal runs
+# --------------------------------------------------------------------------
+# Set F writes literal prices alone, so its code prices stay those of the
+# parser reset. In set G the price of LL codes 25 to 35 falls as the code
+# rises. A probe match that loses by one then shows a wrong LL code for a
+# long run as a lower price in one set or the other. Bytes 0x00 to 0x0F cost
+# one power of two each and byte 0x10 is free, so any sum below 2^16 can be
+# laid under a probe.
+FREE_BYTE = 0x10
+STEP_BYTE = 0x20
+PROBE_LENGTH = 20
+LEAD_LENGTH = 100
+LEAD_OFFSET = 6
+PROBE_BITS = range(6, 18)
+SHORT_BITS = (6, 7)
+
+
+def falling_ll():
+    ll = [0xFFF] * model.LL_CODES
+    for code in range(25, model.LL_CODES):
+        ll[code] = 4096 + 20 * (35 - code) - 256 * model.LL_BITS[code]
+    return ll
+
+
+def long_run_prices(ll, steps=()):
+    lit = [0] * 256
+    for bit in range(16):
+        lit[bit] = 1 << bit
+    lit[RUN_BYTE] = 200
+    lit[DEAR] = 0xFFFF
+    for index, price in enumerate(steps):
+        lit[STEP_BYTE + index] = price
+    return model.Prices(lit, ll, [0] * model.ML_CODES, [0] * model.OF_CODES)
+
+
+def run_steps(prices):
+    """Price differences between the two probes of each pair."""
+    return {abs(model.ll_price(prices, 1 << bits) - model.ll_price(prices, (1 << bits) - 1))
+            for bits in PROBE_BITS}
+
+
+# The steps that are no power of two get bytes of their own
+STEP_PRICES = sorted(step for step in
+                     run_steps(long_run_prices([0] * model.LL_CODES))
+                     | run_steps(long_run_prices(falling_ll()))
+                     if step & (step - 1))
+PRICES_F = long_run_prices([0] * model.LL_CODES, STEP_PRICES)
+PRICES_G = long_run_prices(falling_ll(), STEP_PRICES)
+LONG_RUN_BYTES = list(range(16)) + [FREE_BYTE, RUN_BYTE, DEAR] + [
+    STEP_BYTE + index for index in range(len(STEP_PRICES))]
+
+
+def long_run_writes(prices, codes):
+    writes = [(byte, prices.lit[byte]) for byte in LONG_RUN_BYTES]
+    if codes:
+        writes += price_writes(prices)[-(model.LL_CODES + model.ML_CODES
+                                         + model.OF_CODES):]
+    return writes
+
+
+def fill(phase, count):
+    while count > 0:
+        chunk = min(count, 1 << 16)
+        phase.add([], RUN_BYTE, repeat=chunk - 1)
+        count -= chunk
+
+
+# Dear matches of length 3 reach the two positions of the probes from
+# three positions before, so that the literal steps into them merge with a
+# stored list that has just been written.
+DECOY_OFFSET = (1 << 20) + 7
+
+
+def approach(phase, count):
+    fill(phase, count - 3)
+    phase.add([(DECOY_OFFSET, 3)], RUN_BYTE)
+    phase.add([(DECOY_OFFSET, 3)], RUN_BYTE)
+    phase.add([], RUN_BYTE)
+
+
+def probe_pair(phase, prices, run, offset):
+    """Two lanes with one new offset, from runs of run - 1 and run literals.
+    Each match costs one more than the literals under it."""
+    by_price = {prices.lit[byte]: byte for byte in LONG_RUN_BYTES}
+    by_price[0] = FREE_BYTE
+    fixed = (model.ml_price(prices, PROBE_LENGTH) + model.of_price(prices, offset + 3)
+             - 1)
+    first = model.ll_price(prices, run - 1) + fixed
+    step = model.ll_price(prices, run) + fixed - first
+    head = by_price[max(0, -step)]
+    tail = by_price[max(0, step)]
+    middle = first - prices.lit[head]
+    window = [bit for bit in range(16) if middle >> bit & 1]
+    assert 0 <= middle < 1 << 16 and len(window) < PROBE_LENGTH
+    window = [head] + window + [FREE_BYTE] * (PROBE_LENGTH - 1 - len(window)) + [tail]
+    phase.add([(offset, PROBE_LENGTH)], window[0])
+    phase.add([(offset, PROBE_LENGTH)], window[1])
+    for byte in window[2:]:
+        phase.add([], byte)
+    return len(window)
+
+
+def probe_offset(bits):
+    return (1 << (bits - 3)) + 1
+
+
+def single_probe(phase, prices, run, offset, ob, tie):
+    """One lane from a run of run literals whose match costs one more than
+    the literals under it, or the same (tie), where the match is kept."""
+    middle = (model.ll_price(prices, run) + model.ml_price(prices, PROBE_LENGTH)
+              + model.of_price(prices, ob) - (0 if tie else 1))
+    window = [bit for bit in range(16) if middle >> bit & 1]
+    assert 0 <= middle < 1 << 16 and len(window) <= PROBE_LENGTH
+    window += [FREE_BYTE] * (PROBE_LENGTH - len(window))
+    phase.add([(offset, PROBE_LENGTH)], window[0])
+    for byte in window[1:]:
+        phase.add([], byte)
+    return len(window)
+
+
+def lead_block(phase, prices, run):
+    """A lead match ends run literals before a segment end, so the run is
+    probed at the start of the next segment."""
+    lead = -run % model.SEGMENT or model.SEGMENT
+    before = max(0, lead - 255)
+    if before:
+        phase.add([], DEAR, repeat=before - 1)
+    phase.add([(LEAD_OFFSET, lead - before)], DEAR)
+    phase.add([], DEAR, repeat=lead - before - 2)
+    approach(phase, run)
+    single_probe(phase, prices, run, probe_offset(model.hb(run)),
+                 probe_offset(model.hb(run)) + 3, False)
+    fill(phase, 8)
+    phase.add([], RUN_BYTE, last=True)
+    phase.prices.append(prices)
+
+
+def code_block(phase, prices, run, offset, ob, tie):
+    fill(phase, run)
+    single_probe(phase, prices, run, offset, ob, tie)
+    fill(phase, 8)
+    phase.add([], RUN_BYTE, last=True)
+    phase.prices.append(prices)
+
+
+TIE_CODES = 33
+
+
+def code_blocks(phase, prices):
+    """A match that loses by one and a match that ties for LL codes 16 to
+    24 and for every offset code from 1, so that any code price other than
+    the one of the reset shows."""
+    count = 0
+    for code in range(16, 25):
+        for tie in (False, True):
+            code_block(phase, prices, ll_min_run(code), 3, 6, tie)
+            count += 1 + tie
+    for code in range(25, TIE_CODES):
+        code_block(phase, prices, 1 << (code - 19), 3, 6, True)
+        count += 2
+    for code in range(1, model.OF_CODES):
+        offset, ob = (4, 2) if code == 1 else ((1 << code) - 1, (1 << code) + 2)
+        for tie in (False, True):
+            code_block(phase, prices, 2, offset, ob, tie)
+            count += 1 + tie
+    return count
+
+
+def short_run_block(phase, prices, bits):
+    """A run from the block start, probed at 2^bits - 1 and 2^bits."""
+    approach(phase, (1 << bits) - 1)
+    probe_pair(phase, prices, 1 << bits, probe_offset(bits))
+    fill(phase, 8)
+    phase.add([], RUN_BYTE, last=True)
+    phase.prices.append(prices)
+
+
+def long_run_block(phase, prices, top):
+    """A lead match, then one run of up to 2^17 literals, probed on both
+    sides of every power of two from 2^8 and at the start of the segment
+    after, and closed by a match that ties. Each probe has a segment of its own, because a
+    probe path restarts its run and would price a later probe with a cheap
+    LL code."""
+    phase.add([(LEAD_OFFSET, LEAD_LENGTH)], DEAR)
+    phase.add([], DEAR, repeat=LEAD_LENGTH - 2)
+    position = LEAD_LENGTH
+    for bits in PROBE_BITS:
+        if bits in SHORT_BITS or bits > top:
+            continue
+        start = LEAD_LENGTH + (1 << bits) - 1
+        approach(phase, start - position)
+        position = start + probe_pair(phase, prices, 1 << bits, probe_offset(bits))
+        start = (1 << bits) + model.SEGMENT
+        if start & (start - 1) == 0:
+            continue
+        approach(phase, start - position)
+        run = start - LEAD_LENGTH
+        offset = probe_offset(bits)
+        position = start + single_probe(phase, prices, run, offset, offset + 3, False)
+
+    # a match that ties closes the run with LL code 35
+    start = position + 300
+    approach(phase, start - position)
+    offset = probe_offset(top)
+    single_probe(phase, prices, start - LEAD_LENGTH, offset, offset + 3, True)
+    fill(phase, 200)
+    phase.add([], RUN_BYTE, last=True)
+    phase.prices.append(prices)
+
+
+LEAD_RUNS = (63, 64, 127, 128, 256)
+
+
+def long_run_phase(number, prices, codes, top=max(PROBE_BITS)):
+    phase = Phase(number, [])
+    for bits in SHORT_BITS:
+        short_run_block(phase, prices, bits)
+    for run in LEAD_RUNS:
+        lead_block(phase, prices, run)
+    long_run_block(phase, prices, top)
+    sequences = phase.expected().sequences
+    assert len(sequences) == len(SHORT_BITS) + 2 * len(LEAD_RUNS) + 3, \
+        "a probe match was taken"
+    if codes:
+        count = code_blocks(phase, prices)
+        sequences = phase.expected().sequences
+        assert len(sequences) == (len(SHORT_BITS) + 2 * len(LEAD_RUNS) + 3
+                                  + count), "a code block went the wrong way"
+    return phase
+
+
+def shifted_code(bits, shift):
+    """LL price in which runs of 2^bits to 2^(bits+1) - 1 take code + shift."""
+    def price(prices, n):
+        if n < 64 or model.hb(n) != bits:
+            return ll_price(prices, n)
+        code = min(max(model.ll_code(n) + shift, 0), model.LL_CODES - 1)
+        return prices.ll[code] + 256 * model.LL_BITS[code]
+    return price
+
+
+def check_long_runs(rising, falling):
+    for bits in PROBE_BITS:
+        assert differs(rising, price_function=shifted_code(bits, -1)), \
+            f"LL code of 2^{bits} one lower"
+        if model.ll_code(1 << bits) < model.LL_CODES - 1:
+            assert differs(falling, price_function=shifted_code(bits, 1)), \
+                f"LL code of 2^{bits} one higher"
+    # code prices other than those of the reset
+    for table in ("ll", "of"):
+        raised = {code: 1 for code in range(len(getattr(PRICES_F, table)))}
+        assert differs(rising, [with_prices(PRICES_F, **{table: raised})]
+                       * len(rising.prices)), f"{table} table above the reset value"
+    assert differs(rising, price_function=lambda prices, n: prices.ll[model.ll_code(n)]), \
+        "LL extra bits"
+    reference = rising.expected().sequences
+    model.of_price = lambda prices, ob: prices.of[model.hb(ob)]
+    try:
+        assert rising.expected().sequences != reference, "OF extra bits"
+    finally:
+        model.of_price = of_price
+
+
 def run_literals():
     rng = random.Random(7)
     offsets = Offsets(rng)
@@ -1210,7 +1474,14 @@ def run_literals():
                   position == size - 1)
 
     random_block(phase, rng, offsets, 200, lanes=(0, 3), gap=0.2)
-    return [phase]
+
+    # phase 2 on buffer 0 with the code prices of the reset, phase 3 on
+    # buffer 1 with set G, and phase 4 on buffer 1 after a parser reset
+    rising = long_run_phase(2, PRICES_F, True)
+    falling = long_run_phase(3, PRICES_G, False)
+    check_long_runs(rising, falling)
+    reset = long_run_phase(4, PRICES_F, True, 16)
+    return [phase, rising, falling, reset]
 
 
 def malformed_lane(rng, offsets):
@@ -1346,6 +1617,7 @@ def ll_price_changed(bits, flip):
 
 
 ll_price = model.ll_price
+of_price = model.of_price
 model_ml_price = model.ml_price
 match_arrival = model.match_arrival
 
@@ -1565,6 +1837,10 @@ def main():
         write_file(f"{name}.hex", words, 7)
     words = [(0x200 + code) << 16 | value for code, value in DISCARDS.items()]
     write_file("discards.hex", words, 7)
+    for name, prices, codes in (("prices_f", PRICES_F, False),
+                                ("prices_g", PRICES_G, True)):
+        words = [address << 16 | data for address, data in long_run_writes(prices, codes)]
+        write_file(f"{name}.hex", words, 7)
 
     for name, build in RUNS.items():
         transfers, sequences = write_run(name, build())
