@@ -83,7 +83,25 @@ port and enable buffers. The placed size is 1.6 times the planned 52,000
 cells. The arrival store holds 38,096 of them, mostly list-wide selects of
 the window, the forwarding and the bank writes, and the pricing 19,487.
 
-3. Not run
+3. Clock tree and run r08
+=========================
+
+The clock-tree stage of run r07 repaired to WNS -94.7 ps, TNS -16 ns and
+hold +6.0 ps with 2,677 hold buffers, then stopped before writing its
+database, because its script was being rewritten while it was read. Run
+r08 placed the RTL of commit 419ecdc with WNS -50.2 ps and TNS -2.0 ns,
+and its clock tree gave::
+
+   cts: SRAM lead 106.6 ps, spread 56.6 ps at SS
+   [INFO RSZ-0032] Inserted 2810 hold buffers.
+   worst slack max -123.0
+   tns max -92476.7
+   worst slack min 5.7
+
+The group balancing of the SRAM branch did not settle within its rounds,
+and global routing was not run on r07 or r08.
+
+4. Not run
 ==========
 
 Run r06 was stopped after placement once the new RTL had passed its bench.

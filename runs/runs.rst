@@ -23,4 +23,7 @@ K = 3. No run has reached detailed routing, so no DRC count is given.
    r05   global route       -262.7     -666       -32.2  14,133     --    50,346              r05_clock_tree_and_global_route.rst
    r06   detailed place     -73.3      --         --     --         --    50,346              r07_pipeline_and_channels.rst
    r07   detailed place     -51.7      -22        --     --         --    51,116              r07_pipeline_and_channels.rst
+   r07   clock tree         -94.7      -16        +6.0   --         --    51,116              r07_pipeline_and_channels.rst
+   r08   detailed place     -50.2      -2         --     --         --    51,116              r07_pipeline_and_channels.rst
+   r08   clock tree         -123.0     -92        +5.7   --         --    51,116              r07_pipeline_and_channels.rst
    ===== ================== ========== ========== ====== ========== ===== =================== ===============================

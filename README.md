@@ -25,25 +25,27 @@ mode with 5% derates and 25 ps of setup uncertainty.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, WNS >= 0 | placement: WNS -51.7 ps, TNS -22.2 ns (SRAM lead modelled, scan flops in) | r07 | no |
-| core clock after the clock tree | 909 ps | WNS -145.0 ps, TNS -376 ns; hold +8.3 ps at FF | r05 (RTL before the pipeline merge) | no |
+| core clock at SS, 0.63 V, 100 C | 909 ps, WNS >= 0 | placement: WNS -50.2 ps, TNS -2.0 ns (SRAM lead modelled, scan flops in) | r08 | no |
+| core clock after the clock tree | 909 ps | WNS -123.0 ps, TNS -92 ns; hold +5.7 ps at FF | r08 | no |
 | global routing | no overflow | 14,133, over the abutted bank stack | r05 | no |
 | ring clock | 10 ns | all ring paths met at placement | r07 | yes, at placement |
-| planned size | about 52,000 placed cells | 82,350 logic cells, plus 11,302 taps | r07 | no (1.6 times) |
+| planned size | about 52,000 placed cells | 82,247 logic cells, plus taps | r08 | no (1.6 times) |
 | SRAM macros | 13, legal, on the grid | 13 placed, floorplan and power-grid checks pass | r07 | yes |
 | SRAM clock lead | 90 to 120 ps at SS, spread at most 20 ps | 84.3 to 117.3 ps, spread 33.0 ps at SS; 51.7 to 65.6 ps at FF | r05 (`scripts/sram_clock_lead.tcl`) | no |
 | outline | 1.6:1, 53% starting utilization | 291.600 x 182.250 um, 53% starting, 55.3% after placement repair | r07 | yes |
 | SLVT share | at most 32% of cells | 25.1% | r07 | yes |
 | scan | every flop on a chain, one domain and clock each | 8 chains, every flop on one, floorplan check passes | r07 | yes, at placement |
-| static IR at 1.25 x peak | 3% per rail (2.4% at peak) | see `signoff/pending` | -- | no |
+| static IR at 1.25 x peak | 3% per rail (2.4% at peak) | VDD 3.51% at peak (estimate); VDD_OPT and VSS not finished | r05 (`scripts/power_ir.tcl`) | no |
 | throughput, peak workload | 1.000 cycle per slot | 0.997 | bench `+test=workload` | yes |
 | throughput, mixed traffic | 1.000 cycle per slot | 1.013 | bench `+test=mixed` | no |
 | testbench on RTL | every run passes | 16 of 16 items | `signoff --only bench` | yes |
 | coverage | 90% lines and branches | 3 of 3 items pass | `signoff --only coverage` | yes |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | `signoff --only mutants` | yes |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff --only mutants` | yes |
 | constraints of every mode | func, iso, shift | early check passes lock, placement, exceptions, constrained, sdc | `make early` | yes, early only |
 | signals M1 to M7, grids M8 and M9 | as stated | grids on M8 and M9, signals routed globally on M2 to M7 | r05 | yes, at global route |
-| power-down netlist simulation | no unknown at outputs or always-on flops | run on a placed netlist only | `scripts/powerdown_sim.sh` | not on the final netlist |
+| power-down netlist simulation | no unknown at outputs or always-on flops | pass on the r05 placement netlist; failed on the r05 clock-tree netlist (always-on clock through VDD_OPT buffers, since fixed) | `scripts/powerdown_sim.sh` | not on the final netlist |
+| four-state reset check | no control output unknown after reset | pass on the synthesized netlist of commit 419ecdc | `scripts/xcheck_sim.sh` | yes, on that netlist |
+| scan shift | every chain shifts | all eight chains pass on the r08 placement netlist | `scripts/scan_shift_sim.sh` | yes, at placement |
 
 ## Layout of the repository
 
