@@ -24,6 +24,14 @@ if {[llength $gates] != 1} {
 set gate [lindex $gates 0]
 set gated_net [[$gate findITerm GCLK] getNet]
 
+# The wirelength-driven placer leaves the gate next to its enable's
+# register. It is moved to the middle of the bus column, so that the
+# trees of both fields and the SRAM branch start from the centre of the
+# die, and legalized with the tree below.
+lassign [band column] column_x0 column_y0 column_x1 column_y1
+$gate setLocation [expr {($column_x0 + $column_x1) / 2}] [expr {($column_y0 + $column_y1) / 2}]
+$gate setPlacementStatus PLACED
+
 # The SRAMs leave the register tree, so that the tree builder neither
 # balances them with the flops nor delays them to the flops' latency. They
 # get a branch of their own below.
@@ -83,7 +91,7 @@ foreach inst $srams {
   set key [expr {$x / [dbu 10.0]}]
   dict lappend columns $key [list $inst $x $y]
 }
-set groups {}
+set leaves {}
 set index 0
 foreach key [lsort -integer [dict keys $columns]] {
   set members [dict get $columns $key]
@@ -107,15 +115,16 @@ foreach key [lsort -integer [dict keys $columns]] {
     set leaf [new_buffer BUFx12f_ASAP7_75t_L u_core/u_sram_clock_$macro $group_net $leaf_net]
     place_at $leaf [expr {$x + $outward * [dbu 2.5]}] $y
     [$inst findITerm clk] connect $leaf_net
+    dict set leaves [$inst getName] [$leaf getName]
   }
-  dict set groups u_core/u_sram_clock_group$index [lmap member $members {lindex $member 0}]
   puts "cts: SRAM group $index drives [llength $members] leaves"
   incr index
 }
 
-# The branch nets run up to 160 um, too long for one driver, so they get
-# repeaters like the register trees.
-repair_clock_nets -max_wire_length 50
+# The branch nets run up to 180 um. Repeaters go only where a net is
+# longer than 150 um, the length at which a BUFx12f and its wire are
+# fastest, so that the branch stays well ahead of the register trees.
+repair_clock_nets -max_wire_length 150
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -145,20 +154,12 @@ proc sram_arrivals {corner} {
   return $arrivals
 }
 
-proc group_arrival {members corner} {
-  set arrivals {}
-  foreach inst $members {
-    lappend arrivals [clock_arrival [get_pins [$inst getName]/clk] $corner]
-  }
-  return [mean $arrivals]
-}
-
-# Delay buffers go in front of a buffer, next to it. Each adds about
-# 15 ps at SS, so a round inserts as many as the shortfall asks for, and
-# the arrivals are measured again after the round.
-# Buffers below the clock gate take parser names, so that they join a
-# field; those of the always-on tree take top-level names and stay on VDD.
+# Delay buffers go in front of a buffer, next to it, and each adds about
+# 18 ps at SS. Buffers below the clock gate take parser names, so that they
+# join a field; those of the always-on tree take top-level names and stay
+# on VDD.
 set delays 0
+set delay_step 18.0
 proc delay_ahead {buffers count {prefix u_core/}} {
   global delays
   set first [[ord::get_db_block] findInst [lindex $buffers 0]]
@@ -171,22 +172,33 @@ proc delay_ahead {buffers count {prefix u_core/}} {
   }
 }
 
-# Groups first: each is delayed until it is within 8 ps of the latest.
-for {set round 0} {$round < 6} {incr round} {
-  set times [dict map {name members} $groups {group_arrival $members slow}]
-  set latest [tcl::mathfunc::max {*}[dict values $times]]
-  set early [dict filter $times script {name time} {expr {$latest - $time > 8}}]
-  puts "cts: round $round, SRAM groups at [lmap time [dict values $times] {format %.0f $time}] ps"
-  if {[dict size $early] == 0} break
-  dict for {name time} $early {
-    delay_ahead [list $name] [expr {max(1, int(($latest - $time) / 15))}]
+# SRAM leaves are balanced to the latest leaf of the first measurement,
+# which stays the target. Each early leaf takes the nearest whole number
+# of delay buffers, and the next round mends what a round missed by more
+# than half a buffer.
+estimate_parasitics -placement
+set latest ""
+for {set round 0} {$round < 4} {incr round} {
+  set times [dict map {sram leaf} $leaves {clock_arrival [get_pins $sram/clk] slow}]
+  if {$latest eq ""} {
+    set latest [tcl::mathfunc::max {*}[dict values $times]]
   }
+  puts "cts: round $round, SRAM leaves at [lmap time [dict values $times] {format %.0f $time}] ps"
+  set changed 0
+  dict for {sram time} $times {
+    set count [expr {round(($latest - $time) / $delay_step)}]
+    if {$count > 0} {
+      delay_ahead [list [dict get $leaves $sram]] $count
+      incr changed
+    }
+  }
+  if {$changed == 0} break
   estimate_parasitics -placement
 }
 
 # Then the lead: a lead short of the target delays the register trees at
-# their roots, one beyond it delays the SRAM branch at its root. A delay
-# buffer moves the lead by about 17 ps, so 10 ps either side is accepted.
+# their roots, one beyond it delays the SRAM branch at its root. Half a
+# delay buffer's step either side is accepted.
 set register_roots {}
 foreach iterm [$gated_net getITerms] {
   set inst [$iterm getInst]
@@ -235,12 +247,15 @@ if {$always_on_root eq ""} {
 }
 puts "cts: always-on register tree enters at $always_on_root"
 
+# The step of a delay buffer is measured again after each round, since a
+# buffer in front of the register roots drives more wire than one in the
+# SRAM branch.
 set target $::sram_clock_lead
 set arrivals [sram_arrivals slow]
 set lead [expr {[register_mean slow] - [mean $arrivals]}]
-for {set round 0} {$round < 6 && abs($lead - $target) > 10} {incr round} {
+for {set round 0} {$round < 6 && abs($lead - $target) > $delay_step / 2} {incr round} {
   puts [format "cts: round %d, SRAM lead %.1f ps" $round $lead]
-  set count [expr {max(1, int(abs($lead - $target) / 15))}]
+  set count [expr {max(1, round(abs($lead - $target) / $delay_step))}]
   if {$lead < $target} {
     delay_ahead $register_roots $count
     delay_ahead [list $always_on_root] $count {}
@@ -249,7 +264,9 @@ for {set round 0} {$round < 6 && abs($lead - $target) > 10} {incr round} {
   }
   estimate_parasitics -placement
   set arrivals [sram_arrivals slow]
+  set previous $lead
   set lead [expr {[register_mean slow] - [mean $arrivals]}]
+  set delay_step [expr {max(10.0, abs($lead - $previous) / $count)}]
 }
 puts "cts: $delays delay buffers in the clock trees"
 set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
@@ -311,6 +328,15 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_timing -setup -setup_margin 10 -skip_gate_cloning -repair_tns 20 -verbose
 repair_timing -hold -hold_margin 10 -verbose
+assign_new_cells
+evict_top_cells
+legalize
+
+# Legalizing the hold buffers moves cells by up to 35 um, and on run r09
+# took setup from -11 ps back to -124 ps, so setup is repaired once more
+# on the legal placement.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -skip_gate_cloning -repair_tns 20 -verbose
 assign_new_cells
 evict_top_cells
 legalize

@@ -62,10 +62,13 @@ load_timing
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Wirelength-driven only, so that CI stays short. At this size a timing-
-# driven pass takes about 18 minutes and diverged in the dense west field,
-# so timing repair is done in the detailed placement stage.
-global_placement -density 0.70
+# Routability-driven, not timing-driven: at this size a timing-driven pass
+# takes about 18 minutes and diverged in the dense west field, so timing
+# repair is done in the detailed placement stage. The west field holds 59%
+# of its rows in cells, and a target density of 0.70 packed the band
+# between the pricing column and banks 0, 2 and 4 until global routing
+# overflowed there. At 0.62 the field is filled evenly.
+global_placement -density 0.62 -routability_driven
 
 # --------------------------------------------------------------------------
 # Scan chains

@@ -24,7 +24,7 @@ global_route \
 save_image -resolution 0.25 \
   -display_option {Nets/* false} \
   -display_option {Instances/Physical/* false} \
-  -display_option {Heat Maps/Routing Congestion true} \
+  -display_option {{Heat Maps/Routing Congestion} true} \
   $out.congestion.png
 
 estimate_parasitics -global_routing

@@ -7,7 +7,11 @@ at SS in the func mode with 5% derates (10% on the SRAMs) and 25 ps of setup
 uncertainty, with ideal clocks up to detailed placement (from run r05 with
 the SRAM clock lead of 105 ps modelled on the macros) and propagated clocks
 after the tree. Hold is at FF. Runs r01 to r04 are at K = 4, from r05 on at
-K = 3. No run has reached detailed routing, so no DRC count is given.
+K = 3. No run has reached detailed routing, so no DRC count is given. A row
+"placement, GR" is global routing of the detailed placement with 5
+congestion rounds, which judges a placement in a few minutes; the r08
+global route row, after the tree and with 20 rounds, ended before timing
+was read.
 
 .. table:: Runs
 
@@ -26,4 +30,9 @@ K = 3. No run has reached detailed routing, so no DRC count is given.
    r07   clock tree         -94.7      -16        +6.0   --         --    51,116              r07_pipeline_and_channels.rst
    r08   detailed place     -50.2      -2         --     --         --    51,116              r07_pipeline_and_channels.rst
    r08   clock tree         -123.0     -92        +5.7   --         --    51,116              r07_pipeline_and_channels.rst
+   r08   global route       --         --         --     18,978     --    51,116              r09_sram_branch_and_congestion.rst
+   r08   placement, GR      --         --         --     3,697      --    51,116              r09_sram_branch_and_congestion.rst
+   r09   clock tree         -124.4     -64        -4.6   --         --    51,116              r09_sram_branch_and_congestion.rst
+   r11   detailed place     -30.4      -3.9       --     --         --    51,116              r09_sram_branch_and_congestion.rst
+   r11   placement, GR      --         --         --     265        --    51,116              r09_sram_branch_and_congestion.rst
    ===== ================== ========== ========== ====== ========== ===== =================== ===============================

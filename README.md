@@ -9,12 +9,13 @@ four match candidates, keeps the three cheapest arrivals of every position
 VDD_OPT, which the chip switches off; the register ring, sequencer, port
 registers, clamps and the 544-bit inter-slice bus pipeline stay on VDD.
 
-![Placed layout, run r07](runs/layout.png)
+![Placed layout, run r11](runs/layout.png)
 
 **Status: not signed off.** The design has reached the clock tree and global
-routing (run r05). Detailed routing, the GDS and the whole sign-off run have
-not been run, because global routing still overflowed and setup was short
-after the clock tree. The RTL is not frozen. Open items stand in
+routing (runs r08 to r11). Detailed routing, the GDS and the whole sign-off
+run have not been run, because global routing of the clock-tree database
+still overflowed and setup was short after the clock tree. The RTL is not
+frozen. Open items stand in
 `signoff/pending`, runs and their records in `runs/`.
 
 ## Targets and results
@@ -25,15 +26,15 @@ mode with 5% derates and 25 ps of setup uncertainty.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, WNS >= 0 | placement: WNS -50.2 ps, TNS -2.0 ns (SRAM lead modelled, scan flops in) | r08 | no |
-| core clock after the clock tree | 909 ps | WNS -123.0 ps, TNS -92 ns; hold +5.7 ps at FF | r08 | no |
-| global routing | no overflow | 14,133, over the abutted bank stack | r05 | no |
+| core clock at SS, 0.63 V, 100 C | 909 ps, WNS >= 0 | placement: WNS -30.4 ps, TNS -3.9 ns (SRAM lead modelled, scan flops in) | r11 | no |
+| core clock after the clock tree | 909 ps | WNS -124.4 ps, TNS -64 ns; hold -4.6 ps | r09 | no |
+| global routing | no overflow | 18,978 on the clock-tree database (r08); 265 on the r11 placement before the tree | r08, r11 | no |
 | ring clock | 10 ns | all ring paths met at placement | r07 | yes, at placement |
-| planned size | about 52,000 placed cells | 82,247 logic cells, plus taps | r08 | no (1.6 times) |
+| planned size | about 52,000 placed cells | 82,567 logic cells, plus taps | r11 | no (1.6 times) |
 | SRAM macros | 13, legal, on the grid | 13 placed, floorplan and power-grid checks pass | r07 | yes |
-| SRAM clock lead | 90 to 120 ps at SS, spread at most 20 ps | 84.3 to 117.3 ps, spread 33.0 ps at SS; 51.7 to 65.6 ps at FF | r05 (`scripts/sram_clock_lead.tcl`) | no |
+| SRAM clock lead | 90 to 120 ps at SS, spread at most 20 ps | 96.2 to 116.1 ps, spread 20.0 ps at SS; 44.2 to 60.3 ps at FF | r09 (`scripts/sram_clock_lead.tcl`) | yes, after the tree; not on a routed layout |
 | outline | 1.6:1, 53% starting utilization | 291.600 x 182.250 um, 53% starting, 55.3% after placement repair | r07 | yes |
-| SLVT share | at most 32% of cells | 25.1% | r07 | yes |
+| SLVT share | at most 32% of cells | 25.3% | r11 | yes |
 | scan | every flop on a chain, one domain and clock each | 8 chains, every flop on one, floorplan check passes | r07 | yes, at placement |
 | static IR at 1.25 x peak | 3% per rail (2.4% at peak) | VDD 3.51% at peak (estimate); VDD_OPT and VSS not finished | r05 (`scripts/power_ir.tcl`) | no |
 | throughput, peak workload | 1.000 cycle per slot | 0.997 | bench `+test=workload` | yes |
