@@ -157,7 +157,11 @@ VDD_OPT.
 6. Placement
 ============
 
-Global placement is driven by wirelength alone, at a target density of 0.70.
+Global placement runs in the placer's routability mode at a target density
+of 0.62, a little above the west field's cell share of its rows (59%). At
+0.70 it packed the band between the pricing column and banks 0, 2 and 4,
+and global routing overflowed there (record r09_sram_branch_and_congestion,
+section 4).
 The detailed placer legalizes each field as a stack of stripes 32 rows high,
 because its run time grows with the square of the number of cells in one
 region. The detailed placement stage then repairs slew and capacitance,
@@ -222,7 +226,9 @@ that ends on a synchronizer's first stage, or a flop on no chain.
 ==============
 
 ``clk`` enters on the south edge. Its tree feeds the always-on registers
-directly and the parser through the one clock gate in the bus column. Below
+directly and the parser through the one clock gate in the bus column. The
+placer leaves the gate next to its enable's register, so the clock-tree
+stage moves it to the middle of the column first. Below
 the gate the tree builder makes the parser's register tree, and every buffer
 of it joins the field it stands nearer to, so the gated tree is on VDD_OPT and
 stops with the rail. The trees of ``clk`` above the gate and of ``ring_clk``
@@ -233,8 +239,10 @@ branch of their own from a root buffer next to the clock gate. The SRAMs
 stand in columns, and each column has a group buffer in front of its pins,
 with one leaf buffer for each SRAM. The tree builder is not used for this
 branch, because a second run in one session stops in its buffer
-characterization (CTS-0065). The stage then balances the groups with delay
-buffers in front of the early ones, and sets the lead over the parser's
+characterization (CTS-0065). Repeaters go only on branch nets longer than
+150 um. The stage then balances the 13 leaves with delay buffers (about
+18 ps each at SS) in front of the early ones, against the latest leaf of the
+first measurement, and sets the lead over the parser's
 registers to the middle of the 90 to 120 ps window at SS: a short lead
 delays the register trees of both domains at their roots by the same number
 of buffers, and a long one delays the SRAM branch.
