@@ -160,8 +160,8 @@ VDD_OPT.
 Global placement runs in the placer's routability mode at a target density
 of 0.62, a little above the west field's cell share of its rows (59%). At
 0.70 it packed the band between the pricing column and banks 0, 2 and 4,
-and global routing overflowed there (record r09_sram_branch_and_congestion,
-section 4).
+and global routing overflowed there (run record "Runs r08 to r11:
+congestion, SRAM branch and global place", section 4).
 The detailed placer legalizes each field as a stack of stripes 32 rows high,
 because its run time grows with the square of the number of cells in one
 region. The detailed placement stage then repairs slew and capacitance,

@@ -2,7 +2,8 @@
 Runs r08 to r11: congestion, SRAM branch and global place
 =========================================================
 
-Run r08 (RTL of commit 419ecdc, record r07_pipeline_and_channels.rst) was
+Run r08 (RTL of commit 419ecdc, run record "Runs r06 and r07: channels and
+the pipeline") was
 taken through global routing with the stage script of this commit, on its
 clock-tree database. Runs r09 and r10 rebuilt the clock tree on the r08
 placement with the changed ``flow/cts.tcl``. Run r11 placed the same RTL
