@@ -3,14 +3,13 @@ Runs r08 to r11: congestion, SRAM branch and global place
 =========================================================
 
 Run r08 (RTL of commit 419ecdc, run record "Runs r06 and r07: channels and
-the pipeline") was
-taken through global routing with the stage script of this commit, on its
-clock-tree database. Runs r09 and r10 rebuilt the clock tree on the r08
-placement with the changed ``flow/cts.tcl``. Run r11 placed the same RTL
-again with the changed ``flow/global_place.tcl``. Each stage was started by hand
-with the Makefile's command line (``IN=... OUT=... openroad -threads 4``,
-eight threads for the tree), since the r08 folder's hashes had been
-written by an earlier Makefile.
+the pipeline") was taken through global routing with the stage script of
+this commit, on its clock-tree database. Runs r09 and r10 rebuilt the clock
+tree on the r08 placement with the changed ``flow/cts.tcl``. Run r11 placed
+the same RTL again with the changed ``flow/global_place.tcl``. Each stage
+was started by hand with the Makefile's command line (``IN=... OUT=...
+openroad -threads 4``, eight threads for the tree), since the r08 folder's
+hashes had been written by an earlier Makefile.
 
 1. Global routing of run r08
 ============================
