@@ -5,8 +5,8 @@ Sunstone-OPP power and IR drop
 1. Method
 =========
 
-The power of ``opp_slice`` is estimated on the placed database, before the
-clock tree and routing, from the activity of the peak workload. The
+The power of ``opp_slice`` is estimated on the clock-tree database, before
+routing, from the activity of the peak workload. The
 specification's sign-off measures the same figures on the final netlist with
 extracted parasitics. The estimate is there to find a weak grid or a hot spot
 while the floorplan can still change.
@@ -36,70 +36,62 @@ current. VSS carries the current of both rails and is held to the same limit.
 2. Power per rail
 =================
 
-The figures below come from one run of ``scripts/power_ir.tcl`` at each
-corner on the database of run r02 after detailed placement, with the trace that
-``scripts/workload_vcd.sh`` made from the same synthesized netlist. In that
-run 97.9% of the pins (334,393 of 341,617) took their activity from the
-trace. The traffic window is 2,780 ns (3,059 cycles of 909 ps) at 0.997
-cycles per slot. Every later synthesis needs a new trace, because the cell
+The figures below come from one run of ``scripts/power_ir.tcl`` at the
+typical corner on the clock-tree database of run r05, which has the M8
+bridges of the always-on grid, with the trace that ``scripts/workload_vcd.sh``
+made from that database's own netlist. Every pin (329,381) took its
+activity from the trace. The traffic window is the workload run at 0.997
+cycles per slot. Every later netlist needs a new trace, because the cell
 names change.
 
-.. table:: Power per rail at the typical corner (TT, 0.70 V)
+.. table:: Power per rail at the typical corner (TT, 0.70 V), run r05 clock tree
 
    ========= ======== ========= ========== ========= ============ ==========
-   Rail      Cells    Internal  Switching  Leakage   SRAM macros  Total
+   Rail      Cells    Internal  Switching  Leakage   SRAM figures Total
              (count)  (mW)      (mW)       (mW)      (mW)         (mW)
    ========= ======== ========= ========== ========= ============ ==========
-   VDD       10,036   5.83      5.58       0.02      0            11.4
-   VDD_OPT   93,558   6.42      7.48       2.00      69.3         81.9
+   VDD       14,806   8.07      8.71       0.02      0            16.8
+   VDD_OPT   84,204   60.31     9.63       1.96      66.0         137.9
    ========= ======== ========= ========== ========= ============ ==========
 
-The SRAM column holds the macros' own Liberty power (3.3 mW) and the
-specification's figures (66 mW for eight 64x256, two 256x128, two 256x32 and
-one 128x64 macro). The internal, switching and leakage columns include the
-Liberty part of the macros. The macros take 74% of the block's 93.3 mW. At
-the slow corner (SS, 0.63 V, with the same trace) the rails draw 9.3 and
-81.1 mW.
+The internal, switching and leakage columns include the Liberty power of the
+macros (40.2 mW). The SRAM column holds the specification's figures (66 mW
+for eight 64x256, two 256x128, two 256x32 and one 128x64 macro), which come
+on top. The clock network takes 10.7 mW. In this database 1,717 cells of the
+always-on clock tree sat in the fields and are counted on VDD_OPT; the
+clock-tree stage has kept them on VDD since.
 
 3. Static IR drop
 =================
 
 Each net is fed from its own bumps only. The drop is the worst node of the
-net against its bump voltage, in percent of 0.70 V.
+net against its bump voltage, in percent of 0.70 V, at the power of
+section 2.
 
-.. table:: Static IR drop at the workload's power (TT)
+.. table:: Static IR drop at the workload's power (TT), run r05 clock tree
 
    ========= ======= ========== ========== ============ ========
-   Net       Bumps   Bump pins  Drop (mV)  Drop (%)     Limit
+   Net       Bumps   Sources    Drop (mV)  Drop (%)     Limit
    ========= ======= ========== ========== ============ ========
-   VDD       2       2          89.0       12.7         2.4
-   VDD_OPT   7       8          17.3       2.47         2.4
-   VSS       9       14         79.6       11.4         2.4
+   VDD       2       4          24.6       3.51         2.4
+   VDD_OPT   7       11         23.9       3.41         2.4
+   VSS       9       14         44.7       6.39         2.4
    ========= ======= ========== ========== ============ ========
 
-No net meets the limit on this database. The worst drop of VDD and VSS lies
-in the west always-on strip, whose cells (the candidate port and its
-clamps) reach the bumps only through the straps of the south band. The
-highest drop of VDD_OPT is at the north end of the east field. At SS the drops
-are 13.5%, 3.03% and 11.7%. The run writes a map of the drop on M1 for each
-net (``build/power/tt/ir_VDD.png`` and the same for VDD_OPT and VSS) beside
-its summary.
-
-In the same database, 111 always-on instances (96 cells of the sequence port,
-the clamps and four gates of ``u_aon``) sit in the groups of the fields and
-take their supply from VDD_OPT. Their power is counted on VDD_OPT above. The
-detailed-placement stage had joined every cell driven by a parser output to
-a field, which is right for repair buffers and wrong for the clamps. From
-run r04 on, cells of ``u_aon`` and ``u_bus`` never join a field, and the
-floorplan check fails on any that does.
+No net meets the limit. The bridges took VDD from 12.7% (run r02, before
+them) to 3.51%. VSS carries the current of both rails, 154.7 mW in all, and
+its worst drop lies at the north and south ends of the bus column. The maps
+of the three nets on M1 are ``runs/ir_VDD_r05.png``,
+``runs/ir_VDD_OPT_r05.png`` and ``runs/ir_VSS_r05.png``. The block draws
+154.7 mW here against 93.3 mW on the placed database of run r02 (K = 4,
+without a clock tree), and the grid has not been changed for that power.
 
 4. Estimates and gaps
 =====================
 
 The following figures are estimates and will move at sign-off:
 
-* Wire load comes from placement, without the clock tree, its buffers or
-  routed parasitics.
+* Wire load comes from placement, without routed parasitics.
 * The SRAM macros have typical views only, and their figures are the
   specification's allowances rather than a model of their access pattern.
 * Cells that placement added (repair buffers, tie cells) have no trace and

@@ -114,7 +114,12 @@ field, and ends in the target merge::
   -124.4   slack (VIOLATED)
 
 Run r10 adds a second setup repair after the legalization of the hold
-buffers (section 5 gives its result).
+buffers. It took the legal placement from -126.8 ps to -37.2 ps in 1,140
+iterations, and was then stopped, since run r11 (section 5) tries the same
+stage on the new placement::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -126.815 |    -5892.2 |   -69009.7 |   2707 | u_core/u_store/slot_list\[2\]\[116\]$_DFF_P_/D
+    1140* |      15 |     391 |      163 |      0 |   145 |    +0.1% |  -37.190 |    -1085.6 |    -5159.0 |   2707 | u_core/u_pricing/s0_mo_rep23\[13\]$_DFFE_PP
 
 .. table:: Before and after
 
@@ -127,10 +132,10 @@ buffers (section 5 gives its result).
    SRAM spread at SS (stage)        56.6 ps         16.6 ps         16.6 ps
    WNS before repair                -134.2 ps       -93.7 ps        -93.7 ps
    hold before repair               -49.1 ps        -74.6 ps        -74.6 ps
-   WNS after repair                 -123.0 ps       -124.4 ps       see section 5
-   TNS after repair                 -92 ns          -64 ns          see section 5
-   hold after repair                +5.7 ps         -4.6 ps         see section 5
-   hold buffers                     2,810           2,875           see section 5
+   WNS after repair                 -123.0 ps       -124.4 ps       stopped
+   TNS after repair                 -92 ns          -64 ns          stopped
+   hold after repair                +5.7 ps         -4.6 ps         stopped
+   hold buffers                     2,810           2,875           2,875
    ================================ =============== =============== ===============
 
 4. Global placement for routability (run r11)

@@ -36,7 +36,8 @@ mode with 5% derates and 25 ps of setup uncertainty.
 | outline | 1.6:1, 53% starting utilization | 291.600 x 182.250 um, 53% starting, 55.3% after placement repair | r07 | yes |
 | SLVT share | at most 32% of cells | 25.3% | r11 | yes |
 | scan | every flop on a chain, one domain and clock each | 8 chains, every flop on one, floorplan check passes | r07 | yes, at placement |
-| static IR at 1.25 x peak | 3% per rail (2.4% at peak) | VDD 3.51% at peak (estimate); VDD_OPT and VSS not finished | r05 (`scripts/power_ir.tcl`) | no |
+| static IR at 1.25 x peak | 3% per rail (2.4% at peak) | VDD 3.51%, VDD_OPT 3.41%, VSS 6.39% at peak (estimate on the clock-tree database, TT, maps in `runs/`) | r05 (`scripts/power_ir.tcl`) | no |
+| power, peak workload | per rail, for IR | VDD 16.8 mW, VDD_OPT 137.9 mW with 66 mW of SRAM figures (TT, clock-tree database) | r05 (`scripts/power_ir.tcl`) | estimate |
 | throughput, peak workload | 1.000 cycle per slot | 0.997 | bench `+test=workload` | yes |
 | throughput, mixed traffic | 1.000 cycle per slot | 1.013 | bench `+test=mixed` | no |
 | testbench on RTL | every run passes | 16 of 16 items | `signoff --only bench` | yes |
