@@ -34,7 +34,7 @@ all: place
 ci: ci-signoff ci-flow ci-early
 
 ci-signoff:
-	signoff run signoff/opp_slice.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/opp_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci-early: ci-flow
 	signoff run signoff/opp_slice.toml --early $(BUILD)/8_global_place.odb
