@@ -179,9 +179,31 @@ with 402,000 um more wire than its placement. The clock trees, the 2,810
 hold buffers and the detours of the extra rounds all take part in that,
 and the run does not separate them. Section 5 gives the tree on r11.
 
+5. Clock tree on the r11 placement (run r11)
+============================================
+
+The clock-tree stage of this commit (gate in the column, leaf balancing,
+second setup repair) ran on the r11 placement with six threads::
+
+   cts: round 0, SRAM lead 12.9 ps
+   cts: 21 delay buffers in the clock trees
+   cts: SRAM lead 107.5 ps, spread 21.4 ps at SS
+   worst slack max -136.2
+   worst slack min -107.0
+
+The first setup repair ended at -43.9 ps, hold repair inserted 2,797
+buffers, and their legalization (HPWL +2%, cells moved up to 30.6 um, against
++6% and 33.6 um in r09) left -66.2 ps. The second setup repair had reached
+-40.9 ps after 780 iterations when the run was stopped, 70 minutes into the
+stage, so no database was written. Most of that time goes to the TNS
+phase of ``repair_timing -repair_tns 20``. The spread at the stage's
+measurement, 21.4 ps, is over the 20 ps limit, which again points to a
+finer last balancing step.
+
 6. Not run
 ==========
 
 Detailed routing, fill, the GDS and the whole sign-off run were not started
-on any of these runs, because global routing overflowed. The power-down,
+on any of these runs: global routing of the r08 clock-tree database
+overflowed, and the r11 tree did not finish. The power-down,
 scan-shift and IR scripts were not run on the r09 or r10 databases.

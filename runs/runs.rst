@@ -11,7 +11,8 @@ K = 3. No run has reached detailed routing, so no DRC count is given. A row
 "placement, GR" is global routing of the detailed placement with 5
 congestion rounds, which judges a placement in a few minutes; the r08
 global route row, after the tree and with 20 rounds, ended before timing
-was read.
+was read. The r11 clock tree was stopped in its second setup repair, and
+its row gives the repair's state then.
 
 .. table:: Runs
 
@@ -35,4 +36,5 @@ was read.
    r09   clock tree         -124.4     -64        -4.6   --         --    51,116              r09_sram_branch_and_congestion.rst
    r11   detailed place     -30.4      -3.9       --     --         --    51,116              r09_sram_branch_and_congestion.rst
    r11   placement, GR      --         --         --     265        --    51,116              r09_sram_branch_and_congestion.rst
+   r11   clock tree, stop   -40.9      -24        --     --         --    51,116              r09_sram_branch_and_congestion.rst
    ===== ================== ========== ========== ====== ========== ===== =================== ===============================

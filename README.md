@@ -27,7 +27,7 @@ mode with 5% derates and 25 ps of setup uncertainty.
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 909 ps, WNS >= 0 | placement: WNS -30.4 ps, TNS -3.9 ns (SRAM lead modelled, scan flops in) | r11 | no |
-| core clock after the clock tree | 909 ps | WNS -124.4 ps, TNS -64 ns; hold -4.6 ps | r09 | no |
+| core clock after the clock tree | 909 ps | WNS -124.4 ps, TNS -64 ns; hold -4.6 ps (r09); -40.9 ps in the repair of r11 when stopped | r09, r11 | no |
 | global routing | no overflow | 18,978 on the clock-tree database (r08); 265 on the r11 placement before the tree | r08, r11 | no |
 | ring clock | 10 ns | all ring paths met at placement | r07 | yes, at placement |
 | planned size | about 52,000 placed cells | 82,567 logic cells, plus taps | r11 | no (1.6 times) |
