@@ -33,9 +33,9 @@ mode with 5% derates and 25 ps of setup uncertainty.
 | planned size | about 52,000 placed cells | 82,567 logic cells, plus taps | r11 | no (1.6 times) |
 | SRAM macros | 13, legal, on the grid | 13 placed, floorplan and power-grid checks pass | r07 | yes |
 | SRAM clock lead | 90 to 120 ps at SS, spread at most 20 ps | 96.2 to 116.1 ps, spread 20.0 ps at SS; 44.2 to 60.3 ps at FF | r09 (`scripts/sram_clock_lead.tcl`) | yes, after the tree; not on a routed layout |
-| outline | 1.6:1, 53% starting utilization | 291.600 x 182.250 um, 53% starting, 55.3% after placement repair | r07 | yes |
+| outline | 1.6:1, 53% starting utilization | 291.600 x 182.250 um, 53% starting, 55.5% after placement repair | r11 | yes |
 | SLVT share | at most 32% of cells | 25.3% | r11 | yes |
-| scan | every flop on a chain, one domain and clock each | 8 chains, every flop on one, floorplan check passes | r07 | yes, at placement |
+| scan | every flop on a chain, one domain and clock each | 8 chains, every flop on one, floorplan check passes | r11 | yes, at placement |
 | static IR at 1.25 x peak | 3% per rail (2.4% at peak) | VDD 3.51%, VDD_OPT 3.41%, VSS 6.39% at peak (estimate on the clock-tree database, TT, maps in `runs/`) | r05 (`scripts/power_ir.tcl`) | no |
 | power, peak workload | per rail, for IR | VDD 16.8 mW, VDD_OPT 137.9 mW with 66 mW of SRAM figures (TT, clock-tree database) | r05 (`scripts/power_ir.tcl`) | estimate |
 | throughput, peak workload | 1.000 cycle per slot | 0.997 | bench `+test=workload` | yes |
