@@ -64,11 +64,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Routability-driven, not timing-driven: at this size a timing-driven pass
 # takes about 18 minutes and diverged in the dense west field, so timing
-# repair is done in the detailed placement stage. The west field holds 59%
-# of its rows in cells, and a target density of 0.70 packed the band
-# between the pricing column and banks 0, 2 and 4 until global routing
-# overflowed there. At 0.62 the field is filled evenly.
-global_placement -density 0.62 -routability_driven
+# repair is done in the detailed placement stage. On the floorplan of run
+# r13 a target density of 0.70 packed the west field until global routing
+# overflowed there. On the balanced fields (about 45% of their rows in
+# cells) 0.62 still left rows empty and packed the rest: the run r17
+# placement, routed globally in 5 rounds, overflowed 96 times and read
+# -213.9 ps after detailed placement. At 0.55 the same netlist and
+# floorplan overflowed 11 times, read -96.1 ps and routed in 2.6% less
+# wire. At 0.50 the placer diverged (GPL-0305).
+global_placement -density 0.55 -routability_driven
 
 # --------------------------------------------------------------------------
 # Scan chains
