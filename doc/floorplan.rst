@@ -154,15 +154,24 @@ The grid, the bump map and their derivation are in the power document
 ============
 
 Global placement runs in the placer's routability mode at a target density
-of 0.62. A target of 0.55 spread the cells further from the column and
-overflowed more (run r14e). The detailed placer legalizes each field as a
+of 0.55. On the floorplan of run r14e, 0.55 spread the cells further from
+the column and overflowed more than 0.62. On the balanced floorplan with
+the flow of run r17, 0.62 left rows of both fields empty and packed the
+rest, and 0.55 used the whole field: global routing of the placement in 5
+rounds fell from 96 overflows to 11 and its wire from 1,590,876 to
+1,549,871 um, and the worst slack after detailed placement from -213.9 to
+-96.1 ps (runs r17 and r18, run record r17). A target of 0.50 made the
+placer diverge. The detailed placer legalizes each field as a
 stack of stripes 32 rows high, because its run time grows with the square of
 the number of cells in one region. The detailed placement stage then
 repairs slew and capacitance, repairs setup with ideal clocks and a margin
 of 20 ps, puts every new buffer on a parser net into the field that it
 stands in (or the nearer one) under the parser's prefix, and legalizes
 again. Buffers driven from always-on logic
-stay outside the fields. The floorplan check holds each field to at most
+stay outside the fields. Before electrical repair, every constant pin gets
+a tie cell of its own, named in its load's module so that it joins the
+load's field; synthesis leaves one tie cell a module, and in run r16 one
+of them drove 656 SRAM pins across every bank. The floorplan check holds each field to at most
 52% of its rows and within 8 points of the other at global placement.
 
 .. table:: Field utilization at global placement
@@ -173,7 +182,12 @@ stay outside the fields. The floorplan check holds each field to at most
    r13                56.6%         7.8%          27 overflows (flat 25%)
    r14d               44.2%         47.9%         1,440 overflows (flat 25%)
    r14f               44.2%         47.9%         89 overflows (per layer)
+   r17, density 0.62  46.7%         42.3%         96 overflows (per layer)
+   r18, density 0.55  46.7%         42.3%         11 overflows (per layer)
    ================== ============= ============= ==============================
+
+The rows of runs r17 and r18 give the global route of the detailed
+placement; the others that of the global placement.
 
 8. Scan
 =======

@@ -542,16 +542,17 @@ hold figures rest on the typical-only SRAM views and are estimates.
    ============================ =========================================================================
    Key                          Figure
    ============================ =========================================================================
-   ``placed_wns``               -217.9 ps, TNS -38.4 ns at SS after placement of the balanced floorplan
-                                (run r16, estimate), -30.4 ps on the floorplan of run r13
-   ``cts_wns``                  -279.8 ps, TNS -67.4 ns at SS after the clock tree, hold +7.3 ps at FF
-                                with 2,721 hold buffers (run r16, estimate)
-   ``global_route_overflow``    187 after 5 rounds, none after the 30-round retry (run r16), against
-                                none within 5 rounds
+   ``placed_wns``               -96.1 ps, TNS -22.0 ns at SS after placement of the balanced floorplan
+                                at density 0.55 (run r18, estimate), -30.4 ps on the floorplan of run r13
+   ``cts_wns``                  -278.9 ps, TNS -50.3 ns at SS after the clock tree, hold +8.0 ps at FF
+                                with 2,782 hold buffers (run r17, density 0.62, estimate)
+   ``global_route_overflow``    202 after 5 rounds on the clock tree, none after the 30-round retry
+                                (run r17); 11 on the run r18 placement; against none within 5 rounds
    ``global_route_timing``      -425.9 ps setup and -182.0 ps hold after repair on the routes (run r16,
                                 estimate), against -279.8 ps after the tree
    ``detailed_route``           no finished route, 114,436 violations after the first iteration of
-                                run r16, 108,164 after that of run r13
+                                run r16 (twice), about a quarter fewer an iteration of over an hour;
+                                108,164 after the first iteration of run r13
    ``sram_clock_lead``          SS 109.2 ps with 6.9 ps spread, FF 53.6 ps with 16.2 ps spread on
                                 estimated clock wires (run r16), not measured on a routed layout
    ``throughput``               1.013 (mixed) and 1.010 (adversarial) cycles per slot against 1.000
