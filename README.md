@@ -72,10 +72,10 @@ estimate.
 | power, peak workload | per rail, for IR | VDD 13.6 mW, VDD_OPT 78.1 mW with the SRAM figures (TT, r13 placement, no clock tree) | r13 placement (`scripts/power_ir.tcl`) | estimate |
 | throughput, peak workload | 1.000 cycle per slot | 0.997 | r13 unrouted sign-off, bench `+test=workload` | yes |
 | throughput, mixed traffic | 1.000 cycle per slot | `mixed` 1.013, `adversarial` 1.010 (`scripts/throughput_check.sh`) | bench run of commit 1fb8ea5 | no |
-| testbench on RTL | every run passes | 16 of 16 items with 12 runs, two of them folded pairs (`lanes` with `residue`, `mixed` with `adversarial`); gatesim not run since r13 | `signoff` bench in CI at 1145254 | yes on RTL |
-| coverage | 90% lines and branches | 99.75% of lines (1,206 of 1,209), 99.76% of branches (414 of 415) | run of the bench of commit 1fb8ea5; coverage passes in CI at 1145254 | yes |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20; six survivors of known kinds listed in the verification plan | run of the bench of commit 1fb8ea5; mutants pass in CI at 1145254 | yes |
-| constraints of every mode | func, iso, shift | early check passes lock and placement on the global placement | `make early` in CI at 1145254 | yes, early only |
+| testbench on RTL | every run passes | 16 of 16 items with 12 runs, two of them folded pairs (`lanes` with `residue`, `mixed` with `adversarial`); gatesim not run since r13 | `signoff` bench in CI at 31fdf35 | yes on RTL |
+| coverage | 90% lines and branches | 99.75% of lines (1,206 of 1,209), 99.76% of branches (414 of 415) | run of the bench of commit 1fb8ea5; coverage passes in CI at 31fdf35 | yes |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20; six survivors of known kinds listed in the verification plan | run of the bench of commit 1fb8ea5; mutants pass in CI at 31fdf35 | yes |
+| constraints of every mode | func, iso, shift | early check passes lock, placement, sdc, constrained and exceptions on the global placement | `make early` in CI at 31fdf35 | yes, early only |
 | signals M1 to M7, grids M8 and M9 | as stated | grids on M8 and M9, signals routed globally on M2 to M7 | r05 | yes, at global route |
 | power-down netlist simulation | no unknown at outputs or always-on flops; ring, bus and parser intact | pass on the unrouted r13 final netlist, zero delay: 24,751 cycles, 4,595 off in three power-downs, 170 sequences, 1,443 ring frames, 24,701 bus cycles; fails with the `seq_valid` or `stat_req` clamp replaced by a buffer | r13 unrouted final (`scripts/powerdown_sim.sh`) | yes, on that netlist; not on a routed one |
 | hand-off views | LEF pins and bumps as laid out, each corner's model within 5 ps of the block at every port | pins and bumps pass; models 12 to 31 ps optimistic at inputs and in output hold at 2,087 port slacks, since the installed model writer drops derates and keeps one clock-to-output arc (`scripts/view_check.tcl`) | copy of the r15 placement with a tree, estimated parasitics | no |
