@@ -63,8 +63,12 @@ module, so that it joins the load's field and supply.
    Hold buffers                   2,721              2,782
    Clock tree, 5-round GR         187 overflows      202 overflows
    GR before repair, WNS / hold   -779.4 / -57.3 ps  -606.8 / -103.7 ps
-   GR after repair, WNS / hold    -425.9 / -182.0 ps not ended
+   GR after repair, WNS / hold    -425.9 / -182.0 ps -558.0 / -129.3 ps
    ============================== ================== ==================
+
+After repair, legalizing and incremental routing, run r17 read::
+
+   global route: after repair  setup  -558.0 ps at SS, TNS    -392.2 ns, hold  -129.3 ps at FF, TNS     -4.1 ns
 
 The tie cells remove the largest nets but change the congestion little:
 the east bank column still overflows after 5 rounds (M5 137, M6 57 in
@@ -119,7 +123,9 @@ layer adjustments (M5 and M6 on the clock nets), as the run table's
   ``layout.png``) and packed the rest. At 0.55 the same cells used the
   whole field: overflow fell from 96 to 11, the wire by 2.6%, and the
   worst slack after detailed placement from -213.9 to -96.1 ps. Commit
-  31fdf35 takes 0.55 into the flow.
+  31fdf35 takes 0.55 into the flow. The picture
+  ``congestion_r17_density.png`` shows both routes, 0.62 on the left and
+  0.55 on the right.
 * Padding. One site of padding on each side of every cell, legalized on
   the run r16 global routes, addresses the largest class of the first
   routing iteration (end-of-line keep-out at cell pins on M2, 23,238),

@@ -22,7 +22,7 @@ and their slack is read on the placement. The r15 clock-tree row gives
 the state after setup repair, when a fault of the flow stopped the stage.
 The r16 global-route row gives the overflow after 5 rounds and after the
 30-round retry, and the timing after repair and incremental routing. The
-r17 global-route row gives the timing before repair. Run r18 is run r17
+r17 global-route row gives the timing after repair. Run r18 is run r17
 with the placement density of 0.55, and r18e is r18 with channels in the
 east stacks.
 
@@ -71,7 +71,7 @@ east stacks.
    r17   detailed place     -213.9     -26.9      --     --         --      51,116              r17_ties_and_density.rst
    r17   placement, GR      --         --         --     96         --      51,116              r17_ties_and_density.rst
    r17   clock tree         -278.9     -50.3      +8.0   --         --      51,116              r17_ties_and_density.rst
-   r17   global route       -606.8     -419.3     -103.7 202 / 0    --      51,116              r17_ties_and_density.rst
+   r17   global route       -558.0     -392.2     -129.3 202 / 0    --      51,116              r17_ties_and_density.rst
    r18   detailed place     -96.1      -22.0      --     --         --      51,116              r17_ties_and_density.rst
    r18   placement, GR      --         --         --     11         --      51,116              r17_ties_and_density.rst
    r18e  detailed place     -201.8     -64.5      --     --         --      51,116              r17_ties_and_density.rst

@@ -59,7 +59,7 @@ estimate.
 |---|---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 909 ps, WNS >= 0 | placement: WNS -96.1 ps, TNS -22.0 ns on the balanced floorplan at placement density 0.55 (bank addresses across the column, pricing s0 and s1 registers); -213.9 ps at 0.62 (r17); -30.4 ps, TNS -3.9 ns on the floorplan of r13 (SRAM lead modelled, scan flops in) | r18 (commit 31fdf35), r17, r13 | no |
 | core clock after the clock tree | 909 ps | balanced floorplan: WNS -279.8 ps, TNS -67.4 ns, hold +7.3 ps at FF with 2,721 hold buffers, every scan input met; r13: WNS -35.1 ps, TNS -16.8 ns, hold -0.9 ps | r16, r13 | no |
-| global routing | no overflow within 5 rounds, setup within 60 ps of the tree | placement at density 0.55: 11 after 5 rounds (r18); clock tree at 0.62: 202 after 5 rounds, none after 30, setup -606.8 ps and hold -103.7 ps before repair (r17); r16: -425.9 ps, hold -182.0 ps after repair and incremental routing | r18, r17, r16 | no |
+| global routing | no overflow within 5 rounds, setup within 60 ps of the tree | placement at density 0.55: 11 after 5 rounds (r18); clock tree at 0.62: 202 after 5 rounds, none after 30, setup -558.0 ps and hold -129.3 ps after repair and incremental routing (r17; r16: -425.9 ps, -182.0 ps) | r18, r17, r16 | no |
 | ring clock | 10 ns | all ring paths met at placement | r07 | yes, at placement |
 | size | 87,137 placed cells after the clock tree, at most 104,000 (ceiling) | 77,178 cells after synthesis, 87,137 placed after the clock tree (`scripts/cell_checks.tcl`); the first estimate of about 52,000 was set before the arrival store was designed (specification, section 3.6) | r13 | yes |
 | SRAM macros | 13, legal, on the grid | 13 placed, floorplan check passes at global placement; the grid with rows cut before it has not been through a sign-off run | r16 global placement | yes at placement |
