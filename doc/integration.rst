@@ -544,17 +544,17 @@ hold figures rest on the typical-only SRAM views and are estimates.
    ============================ =========================================================================
    ``placed_wns``               -96.1 ps, TNS -22.0 ns at SS after placement of the balanced floorplan
                                 at density 0.55 (run r18, estimate), -30.4 ps on the floorplan of run r13
-   ``cts_wns``                  -278.9 ps, TNS -50.3 ns at SS after the clock tree, hold +8.0 ps at FF
-                                with 2,782 hold buffers (run r17, density 0.62, estimate)
-   ``global_route_overflow``    202 after 5 rounds on the clock tree, none after the 30-round retry
-                                (run r17); 11 on the run r18 placement; against none within 5 rounds
+   ``cts_wns``                  -141.4 ps, TNS -58.3 ns at SS after the clock tree, hold +8.2 ps at FF
+                                with 2,039 hold buffers (run r18, density 0.55, estimate)
+   ``global_route_overflow``    93 after 5 rounds on the run r18 clock tree (202 in run r17, none
+                                after its 30-round retry), against none within 5 rounds
    ``global_route_timing``      -425.9 ps setup and -182.0 ps hold after repair on the routes (run r16,
                                 estimate), against -279.8 ps after the tree
    ``detailed_route``           no finished route, 114,436 violations after the first iteration of
                                 run r16 (twice), about a quarter fewer an iteration of over an hour;
                                 108,164 after the first iteration of run r13
-   ``sram_clock_lead``          SS 109.2 ps with 6.9 ps spread, FF 53.6 ps with 16.2 ps spread on
-                                estimated clock wires (run r16), not measured on a routed layout
+   ``sram_clock_lead``          SS 103.9 ps with 10.8 ps spread, FF 48.0 ps with 25.6 ps spread, above
+                                20 ps, on estimated clock wires (run r18), not measured on a routed layout
    ``throughput``               1.013 (mixed) and 1.010 (adversarial) cycles per slot against 1.000
                                 (bench run of commit 1fb8ea5)
    ``power_ir``                 VDD 1.98%, VDD_OPT 1.59%, VSS 2.36% at 1.25 times the placed power

@@ -155,14 +155,30 @@ layer adjustments (M5 and M6 on the clock nets), as the run table's
 Run r18 is commit 31fdf35 (ties and density 0.55); run r18e is the same
 with the east stack channels. Both were started from the run r17
 databases, r18 from global placement and r18e from macro placement.
-Run r18 was building its clock tree when this was written.
+Run r18e was stopped in its clock tree (section 4). Run r18 built its
+tree and started global routing::
+
+   cts: SRAM lead 103.9 ps, spread 10.8 ps at SS
+   cts: SRAM lead 48.0 ps, spread 25.6 ps at FF
+   cts: setup -141.4 ps at SS, TNS -58.3 ns, hold 8.2 ps at FF, TNS 0.0 ns
+   cts: shift hold 8.2 ps, 0 of 11344 scan inputs failing, after repair
+
+with 2,039 hold buffers (run r17: 2,782). Global routing of the tree left
+93 overflows after 5 rounds (M6 47, M5 34, M4 12) in 1,592,088 um of wire,
+against 202 in 1,705,047 um for run r17, and went on to the 30-round
+retry. The SRAM clock spread at FF, 25.6 ps, is above the limit of 20 ps
+(run r16: 16.2 ps), on estimated clock wires. The stage had not ended
+when this record was written; its database is kept outside the checkout
+for detailed routing.
 
 6. Next step
 ============
 
 Run r18 is the candidate for detailed routing: its placement routes
-globally with 11 overflows in 5 rounds, and its placement timing is
--96.1 ps, against 96 and -213.9 ps for run r17. Detailed routing is to
+globally with 11 overflows in 5 rounds, its tree with 93, and it reads
+-96.1 ps after placement and -141.4 ps after the tree, against 96, 202,
+-213.9 and -278.9 ps for run r17. Its SRAM clock spread at FF (25.6 ps)
+needs the tree's balance for both corners looked at again. Detailed routing is to
 start from its global routes with nothing else on the machine, and its
 first iteration decides whether the placement density alone brings the
 count near the limit of 30,000. If it does not, the open causes are the

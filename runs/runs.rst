@@ -74,5 +74,6 @@ east stacks.
    r17   global route       -558.0     -392.2     -129.3 202 / 0    --      51,116              r17_ties_and_density.rst
    r18   detailed place     -96.1      -22.0      --     --         --      51,116              r17_ties_and_density.rst
    r18   placement, GR      --         --         --     11         --      51,116              r17_ties_and_density.rst
+   r18   clock tree         -141.4     -58.3      +8.2   --         --      51,116              r17_ties_and_density.rst
    r18e  detailed place     -201.8     -64.5      --     --         --      51,116              r17_ties_and_density.rst
    ===== ================== ========== ========== ====== ========== ======= =================== ===============================

@@ -32,8 +32,9 @@ not route within the four hours allowed. Run r17 gave every constant pin
 a tie cell of its own (one tie cell had driven 656 SRAM pins), which
 changed congestion little, and run r18 placed the fields at a target
 density of 0.55 in place of 0.62: the placement's 5-round global route
-fell from 96 overflows to 11 and placement timing from -213.9 ps to
--96.1 ps. With the stock flow's layer derating of 0.5 the run r17
+fell from 96 overflows to 11, placement timing from -213.9 ps to
+-96.1 ps, and after the tree from -278.9 ps to -141.4 ps, with 93
+overflows after 5 rounds against 202. With the stock flow's layer derating of 0.5 the run r17
 placement overflowed 149,737 times, so the wire that the slice needs is
 close to what the frozen outline holds. Every open item
 stands in `signoff/pending`, and runs and their records are in `runs/`.
@@ -58,12 +59,12 @@ estimate.
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 909 ps, WNS >= 0 | placement: WNS -96.1 ps, TNS -22.0 ns on the balanced floorplan at placement density 0.55 (bank addresses across the column, pricing s0 and s1 registers); -213.9 ps at 0.62 (r17); -30.4 ps, TNS -3.9 ns on the floorplan of r13 (SRAM lead modelled, scan flops in) | r18 (commit 31fdf35), r17, r13 | no |
-| core clock after the clock tree | 909 ps | balanced floorplan: WNS -279.8 ps, TNS -67.4 ns, hold +7.3 ps at FF with 2,721 hold buffers, every scan input met; r13: WNS -35.1 ps, TNS -16.8 ns, hold -0.9 ps | r16, r13 | no |
-| global routing | no overflow within 5 rounds, setup within 60 ps of the tree | placement at density 0.55: 11 after 5 rounds (r18); clock tree at 0.62: 202 after 5 rounds, none after 30, setup -558.0 ps and hold -129.3 ps after repair and incremental routing (r17; r16: -425.9 ps, -182.0 ps) | r18, r17, r16 | no |
+| core clock after the clock tree | 909 ps | balanced floorplan at density 0.55: WNS -141.4 ps, TNS -58.3 ns, hold +8.2 ps at FF with 2,039 hold buffers, every scan input met; at 0.62: -278.9 ps (r17); r13: WNS -35.1 ps, TNS -16.8 ns, hold -0.9 ps | r18, r17, r13 | no |
+| global routing | no overflow within 5 rounds, setup within 60 ps of the tree | placement at density 0.55: 11 after 5 rounds, clock tree 93 after 5 rounds (r18, 30-round retry not ended); clock tree at 0.62: 202 after 5 rounds, none after 30, setup -558.0 ps and hold -129.3 ps after repair and incremental routing (r17; r16: -425.9 ps, -182.0 ps) | r18, r17, r16 | no |
 | ring clock | 10 ns | all ring paths met at placement | r07 | yes, at placement |
 | size | 87,137 placed cells after the clock tree, at most 104,000 (ceiling) | 77,178 cells after synthesis, 87,137 placed after the clock tree (`scripts/cell_checks.tcl`); the first estimate of about 52,000 was set before the arrival store was designed (specification, section 3.6) | r13 | yes |
 | SRAM macros | 13, legal, on the grid | 13 placed, floorplan check passes at global placement; the grid with rows cut before it has not been through a sign-off run | r16 global placement | yes at placement |
-| SRAM clock lead | 90 to 120 ps at SS, spread at most 20 ps | SS: 109.2 ps, spread 6.9 ps; FF: 53.6 ps, spread 16.2 ps, on estimated clock wires (r13 read 25.7 ps at FF); not yet measured on a routed layout | r16 clock tree | yes on estimates |
+| SRAM clock lead | 90 to 120 ps at SS, spread at most 20 ps | SS: 103.9 ps, spread 10.8 ps; FF: 48.0 ps, spread 25.6 ps, on estimated clock wires (r16: 16.2 ps at FF, r13: 25.7 ps); not yet measured on a routed layout | r18 clock tree, r16 | no (FF spread) |
 | outline | 1.6:1, 53% starting utilization | 291.600 x 182.250 um (frozen with the RTL), 53.1% starting | r16 floorplan stage | yes |
 | field balance | each field at most 52% of its rows, within 8 points of the other | west 46.7%, east 42.3% at global placement (`scripts/floorplan_check.tcl`) | r16 (r15 the same) | yes |
 | SLVT share | at most 32% of cells | 25.4% (22,104 of 87,137) after the clock tree | r13 (`scripts/cell_checks.tcl`) | yes, before the threshold ECO |
