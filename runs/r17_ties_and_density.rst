@@ -166,7 +166,11 @@ tree and started global routing::
 with 2,039 hold buffers (run r17: 2,782). Global routing of the tree left
 93 overflows after 5 rounds (M6 47, M5 34, M4 12) in 1,592,088 um of wire,
 against 202 in 1,705,047 um for run r17, and went on to the 30-round
-retry. The SRAM clock spread at FF, 25.6 ps, is above the limit of 20 ps
+retry, which cleared them; before repair its routes read::
+
+   global route: before repair setup  -333.9 ps at SS, TNS    -120.9 ns, hold   -26.7 ps at FF, TNS     -0.1 ns
+
+against -606.8 ps and -103.7 ps for run r17. The SRAM clock spread at FF, 25.6 ps, is above the limit of 20 ps
 (run r16: 16.2 ps), on estimated clock wires. The stage had not ended
 when this record was written; its database is kept outside the checkout
 for detailed routing.
