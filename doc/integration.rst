@@ -546,8 +546,8 @@ hold figures rest on the typical-only SRAM views and are estimates.
                                 at density 0.55 (run r18, estimate), -30.4 ps on the floorplan of run r13
    ``cts_wns``                  -141.4 ps, TNS -58.3 ns at SS after the clock tree, hold +8.2 ps at FF
                                 with 2,039 hold buffers (run r18, density 0.55, estimate)
-   ``global_route_overflow``    93 after 5 rounds on the run r18 clock tree (202 in run r17, none
-                                after its 30-round retry), against none within 5 rounds
+   ``global_route_overflow``    93 after 5 rounds on the run r18 clock tree, none after its 30-round
+                                retry (run r17: 202), against none within 5 rounds
    ``global_route_timing``      -425.9 ps setup and -182.0 ps hold after repair on the routes (run r16,
                                 estimate), against -279.8 ps after the tree
    ``detailed_route``           no finished route, 114,436 violations after the first iteration of
