@@ -489,10 +489,14 @@ proc assign_new_cells {} {
 # The placer keeps field cells inside their field but lets always-on cells
 # drift into it. Each such cell is moved just past the nearer side edge of
 # its field, so that legalizing finds it a VDD row close by.
-proc evict_top_cells {} {
+# Given a list, only those cells are moved.
+proc evict_top_cells {{insts {}}} {
   set block [ord::get_db_block]
   set moved 0
-  foreach inst [$block getInsts] {
+  if {$insts eq {}} {
+    set insts [$block getInsts]
+  }
+  foreach inst $insts {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
     lassign [$inst getLocation] x y
     foreach field {west_field east_field} {
@@ -511,18 +515,22 @@ proc evict_top_cells {} {
 }
 
 # Legalizing
-# The detailed placer swaps the cells of a region at random, a hundred
-# times per cell, and copies the region's member list on every swap, so
-# its run time grows with the square of the region's size. With one
-# region a field, the west field took six minutes. For the placer, each
-# field's cells are therefore split by location into stripes of 32 rows,
-# each a region of its own, and put back into their field's group after.
-# A region box cannot be removed, so the field group is destroyed and
-# made again, and the field regions keep their outlines.
-
-# The placer's search for a free site never starts from a cell that lies
-# across the west edge of its region: it pushes the cell outward and then
-# fails. Every cell is therefore moved wholly inside its stripe first.
+# The detailed placer legalizes the cells of a group (a field) with an
+# algorithm of its own, which moves cells that were already legal: in run
+# r18 the first legalization of the detailed placement stage moved 17,474
+# cells, 5,653 of them by more than 5 um, to put 7,458 new ones, and piled
+# them against the field and macro edges, where 52 bins of 5 um reached 80%
+# of their rows or more (against 0.43 to 0.59 in the same bins before). A
+# window of 50 um from that run, routed alone, left 228 violations per
+# bin above 80% after the first iteration of detailed routing and 30 to 50
+# in bins of 40 to 70% (run record r19, section 1). The fields are
+# therefore legalized without groups: one pass over every cell, in which
+# the placer keeps the legal ones where they stand, and then one pass for
+# each field and one for the always-on cells, each moving only the cells
+# that the first pass left outside their area, with every other cell
+# locked and hard blockages over the rest of the die. On the same
+# database this moved 1,956 cells more than 5 um, 30,400 um in all
+# against 81,468 um, and left 25 such bins.
 proc clamp {inst x0 y0 x1 y1} {
   set box [$inst getBBox]
   set dx [expr {max(0, $x0 - [$box xMin]) - max(0, [$box xMax] - $x1)}]
@@ -533,52 +541,133 @@ proc clamp {inst x0 y0 x1 y1} {
   }
 }
 
+# The area of a cell: west, east (its field group) or top (no group)
+proc home_area {inst} {
+  set group [$inst getGroup]
+  if {$group eq "NULL"} {
+    return top
+  }
+  return [dict get {PD_OPT_WEST west PD_OPT_EAST east} [$group getName]]
+}
+
+proc in_area {inst area} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set west [inside [band west_field] $x $y]
+  set east [inside [band east_field] $x $y]
+  switch $area {
+    west {return $west}
+    east {return $east}
+    top {return [expr {!$west && !$east}]}
+  }
+}
+
 proc legalize {} {
   set block [ord::get_db_block]
-  set stripe_height [expr {32 * [dbu 0.27]}]
+  set home [dict create]
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed]} {
+      dict set home [$inst getName] [home_area $inst]
+    }
+  }
+  # The field groups are taken apart for the placer and made again after.
+  # A region box cannot be removed, so the field regions keep their
+  # outlines.
   set fields {}
-  foreach field {west_field east_field} name {PD_OPT_WEST PD_OPT_EAST} {
+  foreach name {PD_OPT_WEST PD_OPT_EAST} {
     set group [$block findGroup $name]
     set region [$group getRegion]
-    lassign [band $field] x0 y0 x1 y1
-    set count [expr {int(ceil(double($y1 - $y0) / $stripe_height))}]
-    set stripes {}
-    for {set i 0} {$i < $count} {incr i} {
-      set stripe [odb::dbRegion_create $block ${name}_$i]
-      $stripe setRegionType EXCLUSIVE
-      odb::dbBox_create $stripe $x0 [expr {$y0 + $i * $stripe_height}] \
-        $x1 [expr {min($y1, $y0 + ($i + 1) * $stripe_height)}]
-      lappend stripes [odb::dbGroup_create $stripe ${name}_$i]
-    }
-    foreach inst [$group getInsts] {
-      set box [$inst getBBox]
-      set i [expr {(([$box yMin] + [$box yMax]) / 2 - $y0) / $stripe_height}]
-      set i [expr {max(0, min($count - 1, $i))}]
+    set members [$group getInsts]
+    foreach inst $members {
       $group removeInst $inst
-      [lindex $stripes $i] addInst $inst
-      if {![$inst isFixed]} {
-        clamp $inst $x0 [expr {$y0 + $i * $stripe_height}] \
-          $x1 [expr {min($y1, $y0 + ($i + 1) * $stripe_height)}]
-      }
     }
     odb::dbGroup_destroy $group
-    lappend fields $name $region $stripes
+    lappend fields $name $region $members
   }
 
-  # A stripe is only 32 rows high, so a cell that finds its neighbourhood
-  # full must be free to move far along its rows.
+  # A cell that finds its neighbourhood full must be free to move far
+  # along its rows.
   detailed_placement -max_displacement {3000 32}
 
-  foreach {name region stripes} $fields {
-    set group [odb::dbGroup_create $region $name]
-    foreach stripe $stripes {
-      foreach inst [$stripe getInsts] {
-        $stripe removeInst $inst
-        $group addInst $inst
+  set die [$block getDieArea]
+  lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] dx0 dy0 dx1 dy1
+  lassign [band west_field] wx0 wy0 wx1 wy1
+  lassign [band east_field] ex0 ey0 ex1 ey1
+  foreach area {west east top} {
+    set strays [dict create]
+    dict for {name where} $home {
+      if {$where ne $area} continue
+      set inst [$block findInst $name]
+      if {![in_area $inst $area]} {
+        dict set strays $name $inst
       }
-      set stripe_region [$stripe getRegion]
-      odb::dbGroup_destroy $stripe
-      odb::dbRegion_destroy $stripe_region
     }
+    puts "legalize: [dict size $strays] cells of the $area area placed outside it"
+    if {[dict size $strays] == 0} continue
+    # The placer's search for a free site never starts from a cell that
+    # lies across the edge of its area: each stray first moves wholly
+    # inside its field, or just past the nearer side of a field for an
+    # always-on cell.
+    switch $area {
+      west {
+        set open [list $wx0 $wy0 $wx1 $wy1]
+        set boxes [list [list $dx0 $dy0 $wx0 $dy1] [list $wx1 $dy0 $dx1 $dy1] \
+          [list $wx0 $dy0 $wx1 $wy0] [list $wx0 $wy1 $wx1 $dy1]]
+      }
+      east {
+        set open [list $ex0 $ey0 $ex1 $ey1]
+        set boxes [list [list $dx0 $dy0 $ex0 $dy1] [list $ex1 $dy0 $dx1 $dy1] \
+          [list $ex0 $dy0 $ex1 $ey0] [list $ex0 $ey1 $ex1 $dy1]]
+      }
+      top {
+        set open {}
+        set boxes [list [list $wx0 $wy0 $wx1 $wy1] [list $ex0 $ey0 $ex1 $ey1]]
+      }
+    }
+    dict for {name inst} $strays {
+      if {$open ne {}} {
+        clamp $inst {*}$open
+      }
+    }
+    if {$area eq "top"} {
+      evict_top_cells [dict values $strays]
+    }
+    set blockages {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x1 > $x0 && $y1 > $y0} {
+        lappend blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+      }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed] || [dict exists $strays [$inst getName]]} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    detailed_placement -max_displacement {3000 32}
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach blockage $blockages {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+
+  foreach {name region members} $fields {
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+      $group addInst $inst
+    }
+  }
+  set left 0
+  dict for {name where} $home {
+    if {![in_area [$block findInst $name] $where]} {
+      incr left
+    }
+  }
+  if {$left > 0} {
+    error "legalize: $left cells outside their area"
   }
 }

@@ -22,10 +22,10 @@ and their slack is read on the placement. The r15 clock-tree row gives
 the state after setup repair, when a fault of the flow stopped the stage.
 The r16 global-route row gives the overflow after 5 rounds and after the
 30-round retry, and the timing after repair and incremental routing. The
-r17 global-route row gives the timing after repair, the r18 row the timing
-before repair, which had not ended. Run r18 is run r17
+r17 and r18 global-route rows give the timing after repair. Run r18 is run r17
 with the placement density of 0.55, and r18e is r18 with channels in the
-east stacks.
+east stacks. Run r19 is run r18 with the legalization without groups
+(run record r19).
 
 .. table:: Runs
 
@@ -76,6 +76,6 @@ east stacks.
    r18   detailed place     -96.1      -22.0      --     --         --      51,116              r17_ties_and_density.rst
    r18   placement, GR      --         --         --     11         --      51,116              r17_ties_and_density.rst
    r18   clock tree         -141.4     -58.3      +8.2   --         --      51,116              r17_ties_and_density.rst
-   r18   global route       -333.9     -120.9     -26.7  93 / 0     --      51,116              r17_ties_and_density.rst
+   r18   global route       -237.7     -81.7      -24.8  93 / 0     --      51,116              r19_legalization.rst
    r18e  detailed place     -201.8     -64.5      --     --         --      51,116              r17_ties_and_density.rst
    ===== ================== ========== ========== ====== ========== ======= =================== ===============================
