@@ -161,9 +161,15 @@ rest, and 0.55 used the whole field: global routing of the placement in 5
 rounds fell from 96 overflows to 11 and its wire from 1,590,876 to
 1,549,871 um, and the worst slack after detailed placement from -213.9 to
 -96.1 ps (runs r17 and r18, run record r17). A target of 0.50 made the
-placer diverge. The detailed placer legalizes each field as a
-stack of stripes 32 rows high, because its run time grows with the square of
-the number of cells in one region. The detailed placement stage then
+placer diverge. Legalizing takes the field groups apart, since the
+detailed placer's algorithm for a group moves legal cells too: in run r18
+it moved 17,474 cells to place 7,458 new ones and piled them against the
+field and macro edges, where a routed window read four times the
+violations (run record r19, section 1). One pass over every cell keeps
+the legal ones in place, and one pass for each field and for the
+always-on cells then moves only the cells left outside their area, with
+all others locked and hard blockages over the rest of the die. The
+detailed placement stage then
 repairs slew and capacitance, repairs setup with ideal clocks and a margin
 of 20 ps, puts every new buffer on a parser net into the field that it
 stands in (or the nearer one) under the parser's prefix, and legalizes
