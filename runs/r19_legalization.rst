@@ -156,3 +156,30 @@ The checks of continuous integration passed on the run r19 global
 placement (``checks: PASS``, ``floorplan check: PASS``, utilization 53.7%
 of the core). Its legalization from the placer's result moved the cells
 18,002 um in all, 0.2 um on average.
+
+After detailed placement, setup read -96.3 ps with a TNS of -14.6 ns
+(run r18: -96.1 ps and -22.0 ns), and 24 bins of 5 um were above 80% of
+their rows, against 56 on the run r18 detailed placement. The ones left
+are the two ends of the bus column and the west die edge (port buffers,
+the bus stages, hold buffers), and strips 5 um wide against the pin edges
+of the banks, where electrical repair put the buffers of the bank read
+data (53 of them, 12.9 um2, in the bin at x = 105 to 110 um, y = 80 to
+85 um). A window over the pin edge of bank 0 (x = 85 to 135 um,
+y = 130 to 180 um), routed alone, read 2,662 violations for 6,349 nets
+on run r19 and 2,611 for 6,351 on run r18, so the new legalization did
+not change that kind of place; per net it reads about as the west window
+does now (0.42 against 0.35).
+
+
+4. Ideas judged and not taken
+=============================
+
+Soft blockages against the pin edges. On the run r19 floorplan, soft
+placement blockages 5 um wide along the pin edge of every macro, held
+during global placement only, were meant to leave room for the buffers
+that electrical repair puts at the SRAM pins. The placer raised the
+target density of two regions to 0.65 and 0.72 (GPL-0302), since the
+channels between the east banks and the trace stores are only 9.4 um
+wide, and after the detailed-placement stage setup read -208.9 ps with a
+TNS of -50.9 ns against -96.3 ps and -14.6 ns, with 25 bins above 80%
+against 24. Not taken.

@@ -15,28 +15,26 @@ registers, clamps and the 544-bit inter-slice bus pipeline stay on VDD.
 (runs r14 to r16, floorplan record section 2): the location table and its
 free-row map moved into the east field, so both fields carry a fair share
 (46.7% and 42.3% of their rows at global placement, against 56.6% and 7.8%
-in run r13). Run r16, the first whole run on this floorplan, reached
-detailed routing. Placement timing fell from -30.4 ps to -217.9 ps, because
-the window's fill planning and the bank addresses cross the bus column,
-where no repeater can stand (run record r16), and a split that keeps them
-west (r15x) reads -78.5 ps but fails the field balance. After the clock
-tree, setup is -279.8 ps with hold met at FF. Global routing of the tree
-needed 30 rounds to clear 187 overflows along the east bank column, and
-its detours took setup to -425.9 ps after repair. The first detailed-routing
-iteration left 114,436 violations (r13: 108,164), so the field split alone
-does not make the slice routable, and no routed layout exists yet, so timing with extracted parasitics, DRC, LVS, IR on a
-routed layout and the whole sign-off run are still to come. Given the
-same routes again (run r17 record), the router removed about a quarter of
-the violations an iteration, at over an hour each, so that layout would
-not route within the four hours allowed. Run r17 gave every constant pin
-a tie cell of its own (one tie cell had driven 656 SRAM pins), which
-changed congestion little, and run r18 placed the fields at a target
-density of 0.55 in place of 0.62: the placement's 5-round global route
-fell from 96 overflows to 11, placement timing from -213.9 ps to
--96.1 ps, and after the tree from -278.9 ps to -141.4 ps, with 93
-overflows after 5 rounds against 202. With the stock flow's layer derating of 0.5 the run r17
-placement overflowed 149,737 times, so the wire that the slice needs is
-close to what the frozen outline holds. Every open item
+in run r13). No routed layout exists yet, so timing with extracted
+parasitics, DRC, LVS, IR on a routed layout and the whole sign-off run are
+still to come. Runs r13 and r16 left 108,164 and 114,436 violations after
+the first detailed-routing iteration, about a quarter fewer an iteration
+at over an hour each. Run r17 gave every constant pin a tie cell of its own
+(one tie cell had driven 656 SRAM pins), and run r18 placed the fields at a
+target density of 0.55 in place of 0.62: placement timing went from
+-213.9 ps to -96.1 ps, and after the tree from -278.9 ps to -141.4 ps, with
+93 global-route overflows after 5 rounds, none after 30, and -237.7 ps
+after repair on the routes. Routing one window of 50 um alone
+(`scripts/route_window.tcl`, run record r19) then showed that the router's
+violations follow the local cell density, and that the legalizer made the
+dense spots: its algorithm for a placement group moved 17,474 legal cells
+to place 7,458 new ones and piled them against the field and macro edges.
+Legalizing without groups moved 1,956 cells more than 5 um in place of
+5,653, halved the 5 um bins above 80% of their rows, and cut the window's
+violations after the first iteration from 10,699 to 2,611. Run r19, the
+flow with that legalization, read -96.3 ps (TNS -14.6 ns, against
+-22.0 ns) after detailed placement and was in its clock-tree stage when
+these figures were written. Every open item
 stands in `signoff/pending`, and runs and their records are in `runs/`.
 
 The RTL is frozen at commit 419ecdc, with three changes since, each asked
@@ -58,9 +56,9 @@ estimate.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, WNS >= 0 | placement: WNS -96.1 ps, TNS -22.0 ns on the balanced floorplan at placement density 0.55 (bank addresses across the column, pricing s0 and s1 registers); -213.9 ps at 0.62 (r17); -30.4 ps, TNS -3.9 ns on the floorplan of r13 (SRAM lead modelled, scan flops in) | r18 (commit 31fdf35), r17, r13 | no |
+| core clock at SS, 0.63 V, 100 C | 909 ps, WNS >= 0 | placement: WNS -96.3 ps, TNS -14.6 ns with the legalization without groups (r19, commit 5e923d9); -96.1 ps, TNS -22.0 ns on the balanced floorplan at placement density 0.55 (bank addresses across the column, pricing s0 and s1 registers); -213.9 ps at 0.62 (r17); -30.4 ps, TNS -3.9 ns on the floorplan of r13 (SRAM lead modelled, scan flops in) | r19, r18 (commit 31fdf35), r17, r13 | no |
 | core clock after the clock tree | 909 ps | balanced floorplan at density 0.55: WNS -141.4 ps, TNS -58.3 ns, hold +8.2 ps at FF with 2,039 hold buffers, every scan input met; at 0.62: -278.9 ps (r17); r13: WNS -35.1 ps, TNS -16.8 ns, hold -0.9 ps | r18, r17, r13 | no |
-| global routing | no overflow within 5 rounds, setup within 60 ps of the tree | placement at density 0.55: 11 after 5 rounds, clock tree 93 after 5 rounds, none after 30, setup -333.9 ps and hold -26.7 ps before repair (r18, repair not ended); clock tree at 0.62: 202 after 5 rounds, none after 30, setup -558.0 ps and hold -129.3 ps after repair and incremental routing (r17; r16: -425.9 ps, -182.0 ps) | r18, r17, r16 | no |
+| global routing | no overflow within 5 rounds, setup within 60 ps of the tree | placement at density 0.55: 11 after 5 rounds, clock tree 93 after 5 rounds, none after 30, setup -333.9 ps and hold -26.7 ps before repair, -237.7 ps and -24.8 ps after repair, legalizing and incremental routing (r18); clock tree at 0.62: 202 after 5 rounds, none after 30, setup -558.0 ps and hold -129.3 ps after repair and incremental routing (r17; r16: -425.9 ps, -182.0 ps) | r18, r17, r16 | no |
 | ring clock | 10 ns | all ring paths met at placement | r07 | yes, at placement |
 | size | 87,137 placed cells after the clock tree, at most 104,000 (ceiling) | 77,178 cells after synthesis, 87,137 placed after the clock tree (`scripts/cell_checks.tcl`); the first estimate of about 52,000 was set before the arrival store was designed (specification, section 3.6) | r13 | yes |
 | SRAM macros | 13, legal, on the grid | 13 placed, floorplan check passes at global placement; the grid with rows cut before it has not been through a sign-off run | r16 global placement | yes at placement |
@@ -82,7 +80,7 @@ estimate.
 | hand-off views | LEF pins and bumps as laid out, each corner's model within 5 ps of the block at every port | pins and bumps pass; models 12 to 31 ps optimistic at inputs and in output hold at 2,087 port slacks, since the installed model writer drops derates and keeps one clock-to-output arc (`scripts/view_check.tcl`) | copy of the r15 placement with a tree, estimated parasitics | no |
 | four-state reset check | no control output unknown after reset | pass on the r13 clock-tree netlist | r13 (`scripts/xcheck_sim.sh`) | yes, on that netlist |
 | scan shift | every chain shifts | all eight chains shift with 0 mismatches on the r13 clock-tree netlist | r13 (`scripts/scan_shift_sim.sh`) | yes, on the clock-tree netlist |
-| detailed routing, DRC, LVS | clean, under 30,000 violations after the first iteration | r16: 114,436 violations after the first iteration (61 to 69 min, 39 GB on 8 threads, the same count in two starts), 104,682 at 30% of the second (27 min, 41 GB), when it was stopped; r13: 108,164 | r16, r13 | not run on a routed layout |
+| detailed routing, DRC, LVS | clean, under 30,000 violations after the first iteration | r16: 114,436 violations after the first iteration (61 to 69 min, 39 GB on 8 threads, the same count in two starts), 104,682 at 30% of the second (27 min, 41 GB), when it was stopped; r13: 108,164; a 50 um window routed alone: 10,699 with the group legalization, 2,611 without groups | r16, r13, r19 record section 1 | not run on a routed layout |
 | clock-domain crossings | every crossing listed with its scheme | 10 of 10 items pass on the r13 clock-tree netlist | r13 clock tree, `signoff --only crossings` | yes |
 | equivalence | RTL against netlist | equiv 6 of 6 pass; the rtl check found 64 differences in cycle 0 at constant trace bits, which commits d4edf85 and 9d40bf9 remove; not run since | `signoff` (r13 unrouted) | no |
 
