@@ -171,6 +171,21 @@ not change that kind of place; per net it reads about as the west window
 does now (0.42 against 0.35).
 
 
+The clock tree took 92 minutes (run r18: 53) and ended at::
+
+   cts: setup -148.1 ps at SS, TNS -34.7 ns, hold 6.2 ps at FF, TNS 0.0 ns
+   cts: shift hold 6.2 ps, 0 of 11344 scan inputs failing, after repair
+
+against -141.4 ps, TNS -58.3 ns and +8.2 ps in run r18, with 1,937 hold
+buffers against 2,039. The SRAM branch came out as in run r18 (SS lead
+104.7 ps, spread 10.8 ps; FF lead 48.4 ps, spread 25.6 ps).
+
+Windows of the run r19 detailed placement, routed alone, read after the
+first iteration: the west window 2,700 violations for 7,370 nets, the
+pin edge of bank 0 2,662 for 6,349 nets, and the north end of the bus
+column (x = 135 to 185 um, y = 132 um to the edge) 1,105 for 3,325 nets,
+0.33 to 0.42 violations a net.
+
 4. Ideas judged and not taken
 =============================
 
@@ -183,3 +198,16 @@ channels between the east banks and the trace stores are only 9.4 um
 wide, and after the detailed-placement stage setup read -208.9 ps with a
 TNS of -50.9 ns against -96.3 ps and -14.6 ns, with 25 bins above 80%
 against 24. Not taken.
+
+Sizing the SRAM leaves for both corners. The SRAM branch is balanced at
+SS, and its FF spread of 25.6 ps comes from two leaves: the latest at
+both corners (349 ps at SS, 230 ps at FF) and one that is 7 ps earlier at
+SS but 26 ps earlier at FF. Two objectives for the leaf sizing were tried
+on the run r19 detailed placement, in a copy of the stage that ends after
+the branch: the sum of the variances at SS and FF gave spreads of
+13.6 ps at SS and 24.9 ps at FF, and the larger of the two spreads gave
+22 ps and 23 ps after three passes (the stage's own objective: 10.8 ps
+and 25.6 ps). Sizing alone cannot speed up the latest leaf, which is
+already the largest size that gains; the delay buffers, counted at SS
+only, would have to be chosen for both corners. Not taken.
+

@@ -78,4 +78,6 @@ east stacks. Run r19 is run r18 with the legalization without groups
    r18   clock tree         -141.4     -58.3      +8.2   --         --      51,116              r17_ties_and_density.rst
    r18   global route       -237.7     -81.7      -24.8  93 / 0     --      51,116              r19_legalization.rst
    r18e  detailed place     -201.8     -64.5      --     --         --      51,116              r17_ties_and_density.rst
+   r19   detailed place     -96.3      -14.6      --     --         --      51,116              r19_legalization.rst
+   r19   clock tree         -148.1     -34.7      +6.2   --         --      51,116              r19_legalization.rst
    ===== ================== ========== ========== ====== ========== ======= =================== ===============================

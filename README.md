@@ -33,8 +33,9 @@ Legalizing without groups moved 1,956 cells more than 5 um in place of
 5,653, halved the 5 um bins above 80% of their rows, and cut the window's
 violations after the first iteration from 10,699 to 2,611. Run r19, the
 flow with that legalization, read -96.3 ps (TNS -14.6 ns, against
--22.0 ns) after detailed placement and was in its clock-tree stage when
-these figures were written. Every open item
+-22.0 ns) after detailed placement and -148.1 ps (TNS -34.7 ns, against
+-58.3 ns) after the tree with hold met at FF, and was in global routing
+when these figures were written. Every open item
 stands in `signoff/pending`, and runs and their records are in `runs/`.
 
 The RTL is frozen at commit 419ecdc, with three changes since, each asked
@@ -57,7 +58,7 @@ estimate.
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 909 ps, WNS >= 0 | placement: WNS -96.3 ps, TNS -14.6 ns with the legalization without groups (r19, commit 5e923d9); -96.1 ps, TNS -22.0 ns on the balanced floorplan at placement density 0.55 (bank addresses across the column, pricing s0 and s1 registers); -213.9 ps at 0.62 (r17); -30.4 ps, TNS -3.9 ns on the floorplan of r13 (SRAM lead modelled, scan flops in) | r19, r18 (commit 31fdf35), r17, r13 | no |
-| core clock after the clock tree | 909 ps | balanced floorplan at density 0.55: WNS -141.4 ps, TNS -58.3 ns, hold +8.2 ps at FF with 2,039 hold buffers, every scan input met; at 0.62: -278.9 ps (r17); r13: WNS -35.1 ps, TNS -16.8 ns, hold -0.9 ps | r18, r17, r13 | no |
+| core clock after the clock tree | 909 ps | legalization without groups: WNS -148.1 ps, TNS -34.7 ns, hold +6.2 ps at FF with 1,937 hold buffers, shift hold met (r19); balanced floorplan at density 0.55: WNS -141.4 ps, TNS -58.3 ns, hold +8.2 ps at FF with 2,039 hold buffers, every scan input met (r18); at 0.62: -278.9 ps (r17); r13: WNS -35.1 ps, TNS -16.8 ns, hold -0.9 ps | r19, r18, r17, r13 | no |
 | global routing | no overflow within 5 rounds, setup within 60 ps of the tree | placement at density 0.55: 11 after 5 rounds, clock tree 93 after 5 rounds, none after 30, setup -333.9 ps and hold -26.7 ps before repair, -237.7 ps and -24.8 ps after repair, legalizing and incremental routing (r18); clock tree at 0.62: 202 after 5 rounds, none after 30, setup -558.0 ps and hold -129.3 ps after repair and incremental routing (r17; r16: -425.9 ps, -182.0 ps) | r18, r17, r16 | no |
 | ring clock | 10 ns | all ring paths met at placement | r07 | yes, at placement |
 | size | 87,137 placed cells after the clock tree, at most 104,000 (ceiling) | 77,178 cells after synthesis, 87,137 placed after the clock tree (`scripts/cell_checks.tcl`); the first estimate of about 52,000 was set before the arrival store was designed (specification, section 3.6) | r13 | yes |
