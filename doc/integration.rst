@@ -544,8 +544,8 @@ hold figures rest on the typical-only SRAM views and are estimates.
    ============================ =========================================================================
    ``placed_wns``               -96.3 ps, TNS -14.6 ns at SS after placement of the balanced floorplan
                                 (run r19, estimate), -30.4 ps on the floorplan of run r13
-   ``cts_wns``                  -141.4 ps, TNS -58.3 ns at SS after the clock tree, hold +8.2 ps at FF
-                                with 2,039 hold buffers (run r18, density 0.55, estimate)
+   ``cts_wns``                  -148.1 ps, TNS -34.7 ns at SS after the clock tree, hold +6.2 ps at FF
+                                with 1,937 hold buffers (run r19, estimate)
    ``global_route_overflow``    93 after 5 rounds on the run r18 clock tree, none after its 30-round
                                 retry (run r17: 202), against none within 5 rounds
    ``global_route_timing``      -237.7 ps setup and -24.8 ps hold after repair on the routes (run r18,
@@ -554,8 +554,8 @@ hold figures rest on the typical-only SRAM views and are estimates.
                                 run r16 (twice), about a quarter fewer an iteration of over an hour;
                                 a 50 um window routed alone read 2,611 in place of 10,699 with the
                                 legalization without groups (run record r19), not yet routed in full
-   ``sram_clock_lead``          SS 103.9 ps with 10.8 ps spread, FF 48.0 ps with 25.6 ps spread, above
-                                20 ps, on estimated clock wires (run r18), not measured on a routed layout
+   ``sram_clock_lead``          SS 104.7 ps with 10.8 ps spread, FF 48.4 ps with 25.6 ps spread, above
+                                20 ps, on estimated clock wires (run r19), not measured on a routed layout
    ``throughput``               1.013 (mixed) and 1.010 (adversarial) cycles per slot against 1.000
                                 (bench run of commit 1fb8ea5)
    ``power_ir``                 VDD 1.98%, VDD_OPT 1.59%, VSS 2.36% at 1.25 times the placed power
