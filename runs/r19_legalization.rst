@@ -206,7 +206,7 @@ SS but 26 ps earlier at FF. Two objectives for the leaf sizing were tried
 on the run r19 detailed placement, in a copy of the stage that ends after
 the branch: the sum of the variances at SS and FF gave spreads of
 13.6 ps at SS and 24.9 ps at FF, and the larger of the two spreads gave
-22 ps and 23 ps after three passes (the stage's own objective: 10.8 ps
+22 ps and 23 ps after each of two passes (a third was stopped) (the stage's own objective: 10.8 ps
 and 25.6 ps). Sizing alone cannot speed up the latest leaf, which is
 already the largest size that gains; the delay buffers, counted at SS
 only, would have to be chosen for both corners. Not taken.
