@@ -186,6 +186,34 @@ pin edge of bank 0 2,662 for 6,349 nets, and the north end of the bus
 column (x = 135 to 185 um, y = 132 um to the edge) 1,105 for 3,325 nets,
 0.33 to 0.42 violations a net.
 
+Global routing of the tree read 99 overflows after 5 rounds (M4 20, M5
+52, M6 27; run r18: 93) and none after its 30-round retry, in
+1,518,741 um of wire against 1,598,793 um in run r18, and before repair::
+
+   global route: before repair setup  -240.6 ps at SS, TNS     -66.7 ns, hold   -19.7 ps at FF, TNS     -0.0 ns
+
+against -333.9 ps, -120.9 ns and -26.7 ps in run r18.
+
+The west window of the run r19 clock-tree database, routed alone for
+several iterations as the run r18 one was in section 1.1, read:
+
+.. table:: Window 0-50 x 70-120 um of the clock-tree databases
+
+   ========== ============================= =============================
+   Iteration  Run r18 (group legalization)  Run r19 (without groups)
+   ========== ============================= =============================
+   0          12,071                        2,923
+   1          9,411                         488
+   2          9,574                         437
+   3          8,108                         48
+   4          stopped                       4
+   5          --                            0
+   ========== ============================= =============================
+
+The run r19 window routed clean in six iterations and 27 minutes on 4
+threads at a peak of 4.7 GB, where the run r18 window had spent 55
+minutes on its fourth iteration alone and kept 8,108 violations.
+
 4. Ideas judged and not taken
 =============================
 
