@@ -546,14 +546,15 @@ hold figures rest on the typical-only SRAM views and are estimates.
                                 (run r19, estimate), -30.4 ps on the floorplan of run r13
    ``cts_wns``                  -148.1 ps, TNS -34.7 ns at SS after the clock tree, hold +6.2 ps at FF
                                 with 1,937 hold buffers (run r19, estimate)
-   ``global_route_overflow``    93 after 5 rounds on the run r18 clock tree, none after its 30-round
-                                retry (run r17: 202), against none within 5 rounds
+   ``global_route_overflow``    99 after 5 rounds on the run r19 clock tree, none after its 30-round
+                                retry (run r18: 93), against none within 5 rounds
    ``global_route_timing``      -237.7 ps setup and -24.8 ps hold after repair on the routes (run r18,
                                 estimate), against -141.4 ps after the tree
    ``detailed_route``           no finished route, 114,436 violations after the first iteration of
                                 run r16 (twice), about a quarter fewer an iteration of over an hour;
                                 a 50 um window routed alone read 2,611 in place of 10,699 with the
-                                legalization without groups (run record r19), not yet routed in full
+                                legalization without groups, and on the run r19 clock tree routed
+                                clean in six iterations (run record r19), not yet routed in full
    ``sram_clock_lead``          SS 104.7 ps with 10.8 ps spread, FF 48.4 ps with 25.6 ps spread, above
                                 20 ps, on estimated clock wires (run r19), not measured on a routed layout
    ``throughput``               1.013 (mixed) and 1.010 (adversarial) cycles per slot against 1.000
