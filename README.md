@@ -39,8 +39,9 @@ flow with that legalization, read -96.3 ps (TNS -14.6 ns, against
 -240.6 ps before repair (run r18: -333.9 ps). The west window of its
 clock-tree database, routed alone, ended clean after six iterations in
 27 minutes (2,923, 488, 437, 48, 4, 0 violations), where the run r18
-window kept 8,108 after four. The full detailed route of run r19 had not
-started when these figures were written. Every open item
+window kept 8,108 after four. When these figures were written, run r19's
+global-route stage was still in setup repair on its routes (-217.3 ps),
+and its full detailed route had not started. Every open item
 stands in `signoff/pending`, and runs and their records are in `runs/`.
 
 The RTL is frozen at commit 419ecdc, with three changes since, each asked
