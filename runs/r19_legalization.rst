@@ -215,7 +215,7 @@ threads at a peak of 4.7 GB, where the run r18 window had spent 55
 minutes on its fourth iteration alone and kept 8,108 violations.
 
 When this record was written, the stage was still in setup repair on the
-routes, at -217.3 ps after 626 moves of its second pass, and the
+routes, at -217.3 ps after 626 of its iterations, and the
 detailed route had not started; its figures go into a later record.
 
 4. Ideas judged and not taken
