@@ -218,6 +218,10 @@ When this record was written, the stage was still in setup repair on the
 routes, at -217.3 ps after 626 of its iterations, and the
 detailed route had not started; its figures go into a later record.
 
+The picture ``placement_r19.png`` shows the run r19 clock-tree database
+(cells and macros, no nets), written by ``save_image`` in a headless
+OpenROAD session.
+
 4. Ideas judged and not taken
 =============================
 

@@ -22,7 +22,8 @@ and their slack is read on the placement. The r15 clock-tree row gives
 the state after setup repair, when a fault of the flow stopped the stage.
 The r16 global-route row gives the overflow after 5 rounds and after the
 30-round retry, and the timing after repair and incremental routing. The
-r17 and r18 global-route rows give the timing after repair. Run r18 is run r17
+r17 and r18 global-route rows give the timing after repair, the r19 row the
+timing before repair, which had not ended when the table was written. Run r18 is run r17
 with the placement density of 0.55, and r18e is r18 with channels in the
 east stacks. Run r19 is run r18 with the legalization without groups
 (run record r19).
@@ -80,4 +81,5 @@ east stacks. Run r19 is run r18 with the legalization without groups
    r18e  detailed place     -201.8     -64.5      --     --         --      51,116              r17_ties_and_density.rst
    r19   detailed place     -96.3      -14.6      --     --         --      51,116              r19_legalization.rst
    r19   clock tree         -148.1     -34.7      +6.2   --         --      51,116              r19_legalization.rst
+   r19   global route       -240.6     -66.7      -19.7  99 / 0     --      51,116              r19_legalization.rst
    ===== ================== ========== ========== ====== ========== ======= =================== ===============================

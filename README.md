@@ -9,7 +9,7 @@ four match candidates, keeps the three cheapest arrivals of every position
 VDD_OPT, which the chip switches off; the register ring, sequencer, port
 registers, clamps and the 544-bit inter-slice bus pipeline stay on VDD.
 
-![Run r16 after the clock tree and global routing, the balanced floorplan (west field, bus column, east field); no routed layout exists yet](runs/layout.png)
+![Run r19 after the clock tree, the balanced floorplan (west field, bus column, east field) legalized without groups; no routed layout exists yet](runs/placement_r19.png)
 
 **Status: not signed off.** The floorplan was redesigned from the data flow
 (runs r14 to r16, floorplan record section 2): the location table and its
