@@ -100,13 +100,15 @@ report_corners "before repair"
 # --------------------------------------------------------------------------
 # Timing repair on the global routes
 # --------------------------------------------------------------------------
-# Setup repair stops after 300 moves. On the run r19 routes the worst path
-# (a bank address across the bus column) stood at -226.4 ps from move 72
-# to move 800, while the endpoint TNS fell from -60.8 ns to -19.0 ns by
-# move 436 at about six seconds a move; the rest is left to the routed ECO.
+# Setup repair takes the worst 5% of the failing endpoints. On the run r19
+# routes the worst path (a bank address across the bus column) stood at
+# -226.4 ps from move 72 to move 800 of a repair of the worst 20%, while
+# the endpoint TNS fell from -60.8 ns to -19.0 ns by move 436, at about
+# six seconds a move; the rest is left to the routed ECO. A cap on the
+# moves (-max_iterations 300) crashed the tool as it stopped (abort in
+# dbDatabase::commitEco, run r20).
 repair_design
-repair_timing -setup -setup_margin 10 -skip_gate_cloning -repair_tns 20 -max_passes 1 \
-  -max_iterations 300 -verbose
+repair_timing -setup -setup_margin 10 -skip_gate_cloning -repair_tns 5 -max_passes 1 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
 # New cells join their field before the placer sees them, and the nets of
