@@ -8,6 +8,40 @@ read_db $::env(IN)
 set block [ord::get_db_block]
 
 # --------------------------------------------------------------------------
+# Names of the switched clock tree
+# --------------------------------------------------------------------------
+# The buffers below the core clock gate stand in a field on VDD_OPT
+# (flow/cts.tcl), but keep the tree builder's top-level names, while the
+# power intent places cells in the parser's domain by the name u_core. On
+# the run r19 clock-tree database 1,318 of them sat on VDD_OPT under a
+# top-level name, which scripts/power_ir.tcl reports as cells off their
+# domain. Each cell with signal pins in a field's group, whose supply pins
+# connect_supplies puts on VDD_OPT, takes the parser's prefix here, so that
+# the netlist and its power intent agree.
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[is_core_inst $inst]} continue
+  set group [$inst getGroup]
+  if {$group eq "NULL" || [$group getName] ni {PD_OPT_WEST PD_OPT_EAST}} continue
+  set signals 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  if {$signals == 0} continue
+  set name "u_core/[$inst getName]"
+  for {set n 1} {[$block findInst $name] ne "NULL"} {incr n} {
+    set name "u_core/[$inst getName]_$n"
+  }
+  if {![$inst rename $name]} {
+    error "final: [$inst getName] cannot take the parser's prefix"
+  }
+  incr renamed
+}
+puts "final: $renamed cells on VDD_OPT took the parser's prefix"
+
+# --------------------------------------------------------------------------
 # Fill
 # --------------------------------------------------------------------------
 # Decap and filler cells fill every free site. The placer matches each
