@@ -187,6 +187,12 @@ PD_OPT_WEST and PD_OPT_EAST. PD_OPT has the states ON and OFF, and PD_TOP
 is always on. The block contains no power switch and no retention, because
 VDD_OPT is switched by the chip.
 
+The UPF places cells by name. The clock buffers below the core clock gate
+stand in the fields on VDD_OPT and clock only parser registers; the final
+stage gives them the prefix ``u_core/`` (``u_core/clkbuf_leaf_7_core_clk``
+and the like), so that the hand-off netlist and the UPF agree on every
+cell's domain (run record r20, section 3).
+
 Isolation is written in the RTL as AND gates on VDD in ``u_aon``, driven by
 the sequencer's ``isolation_n``, and the UPF names these gates, so no
 isolation cell is to be inserted. Each gate holds its output at 0 while the
@@ -548,8 +554,9 @@ hold figures rest on the typical-only SRAM views and are estimates.
                                 with 1,937 hold buffers (run r19, estimate)
    ``global_route_overflow``    99 after 5 rounds on the run r19 clock tree, none after its 30-round
                                 retry (run r18: 93), against none within 5 rounds
-   ``global_route_timing``      -237.7 ps setup and -24.8 ps hold after repair on the routes (run r18,
-                                estimate), against -141.4 ps after the tree
+   ``global_route_timing``      -274.2 ps setup and -58.5 ps hold after repair, legalizing and
+                                incremental routing (run r20, estimate; -217.3 ps and +10.0 ps right
+                                after the repairs), against -148.1 ps after the tree
    ``detailed_route``           no finished route, 114,436 violations after the first iteration of
                                 run r16 (twice), about a quarter fewer an iteration of over an hour;
                                 a 50 um window routed alone read 2,611 in place of 10,699 with the
@@ -559,9 +566,10 @@ hold figures rest on the typical-only SRAM views and are estimates.
                                 20 ps, on estimated clock wires (run r19), not measured on a routed layout
    ``throughput``               1.013 (mixed) and 1.010 (adversarial) cycles per slot against 1.000
                                 (bench run of commit 1fb8ea5)
-   ``power_ir``                 VDD 1.98%, VDD_OPT 1.59%, VSS 2.36% at 1.25 times the placed power
-                                against 3% on the run r13 placement with the old floorplan (estimate),
-                                balanced floorplan not judged
+   ``power_ir``                 not run on a routed layout; on a stand-in final database (run r19
+                                clock tree with fill, no signal routing) VDD 1.51%, VDD_OPT 2.29%,
+                                VSS 2.31% against 2.4%, within 3% at 1.25 times the power (run
+                                record r20, section 3, estimate)
    ``view_check``               timing models differ from the block by more than 5 ps at 2,087 port
                                 slacks of every corner (estimated parasitics), pins and bumps pass
    ``opp_slice:routing``        26 shorts of VDD_OPT and VSS M2 followpins with the SRAM obstructions

@@ -294,15 +294,35 @@ A copy of the final grid's database with one always-on flop
 (``u_aon/cmd_ack_launch$_SDFF_PN0_``) moved to VDD_OPT fails with that one
 pin, and the unchanged copy passes the check.
 
+On a stand-in final database of the balanced floorplan (the run r19
+clock-tree database through the final stage, without signal routing), the
+check failed with 1,318 pins: the clock buffers below the core clock gate,
+which stand in the fields under the tree builder's top-level names. The
+final stage now gives them the ``u_core/`` prefix, and the check then
+passed and read, at 153.9 mW (TT, the workload trace of that netlist
+before the renaming, so the 1,318 renamed cells took no activity from it):
+
+.. table:: Worst static drop per net on the stand-in final database (%)
+
+   ========= ========= ========= ================================================
+   Net       Drop      x 1.25    Worst point
+   ========= ========= ========= ================================================
+   VDD       1.51      1.89      bus output buffer ``output952``, 147.0 2.4 um
+   VDD_OPT   2.29      2.86      bank 1, 214.9 156.7 um
+   VSS       2.31      2.89      sequence stack, 266.0 38.1 um
+   ========= ========= ========= ================================================
+
+These are the first figures on the balanced floorplan with a clock tree
+(run record r20, section 3). The routed layout has not been judged.
+
 7. Estimates and gaps
 =====================
 
 The following figures are estimates and will move at sign-off:
 
-* The figures of sections 3 and 4 rest on the old floorplan. The grid script
-  derives every coordinate from the bands and the bump array, and it built a
-  clean grid on a copy of the pin database with the bus column moved 35 um
-  west, but no placement of the new floorplan has been judged.
+* The figures of sections 3 and 4 rest on the old floorplan. Those of
+  section 6 are the only ones on the balanced floorplan, on a database with
+  its clock tree but without signal routing.
 * Wire load comes from placement, without routed parasitics, and the clock
   tree is missing (section 3).
 * The SRAM macros have typical views only, and their figures are the

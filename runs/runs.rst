@@ -9,8 +9,8 @@ at SS in the func mode with 5% derates (10% on the SRAMs) and 25 ps of setup
 uncertainty, with ideal clocks up to detailed placement (from run r05 with
 the SRAM clock lead of 105 ps modelled on the macros) and propagated clocks
 after the tree. Hold is at FF. Runs r01 to r04 are at K = 4, from r05 on at
-K = 3. Runs r13 and r16 started detailed routing, which had not finished when
-their sessions ended. Their DRC figures are the router's counts after the
+K = 3. Runs r13, r16 and r20 started detailed routing, which had not finished when
+the table was written. Their DRC figures are the router's counts after the
 first iteration, not those of a finished route. A row
 "placement, GR" is global routing of the detailed placement with 5
 congestion rounds, which judges a placement in a few minutes; the r08
@@ -26,7 +26,10 @@ r17 and r18 global-route rows give the timing after repair, the r19 row the
 timing before repair, which had not ended when the table was written. Run r18 is run r17
 with the placement density of 0.55, and r18e is r18 with channels in the
 east stacks. Run r19 is run r18 with the legalization without groups
-(run record r19).
+(run record r19). Run r20 is the global route and detailed route of the
+run r19 clock-tree database with the flow of commit aec0310; its
+global-route row gives the timing after repair, and its detailed-route
+row the count after the first iteration (run record r20).
 
 .. table:: Runs
 
@@ -82,4 +85,6 @@ east stacks. Run r19 is run r18 with the legalization without groups
    r19   detailed place     -96.3      -14.6      --     --         --      51,116              r19_legalization.rst
    r19   clock tree         -148.1     -34.7      +6.2   --         --      51,116              r19_legalization.rst
    r19   global route       -240.6     -66.7      -19.7  99 / 0     --      51,116              r19_legalization.rst
+   r20   global route       -274.2     -22.8      -58.5  99 / 0     --      51,116              r20_routed_pass.rst
+   r20   detailed route     --         --         --     --         48,901  51,116              r20_routed_pass.rst
    ===== ================== ========== ========== ====== ========== ======= =================== ===============================

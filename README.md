@@ -39,9 +39,17 @@ flow with that legalization, read -96.3 ps (TNS -14.6 ns, against
 -240.6 ps before repair (run r18: -333.9 ps). The west window of its
 clock-tree database, routed alone, ended clean after six iterations in
 27 minutes (2,923, 488, 437, 48, 4, 0 violations), where the run r18
-window kept 8,108 after four. When these figures were written, run r19's
-global-route stage was still in setup repair on its routes (-217.3 ps),
-and its full detailed route had not started. Every open item
+window kept 8,108 after four. Run r20 took that database through the
+global-route stage (setup repair of the worst 5% of endpoints, hold
+repair, legalizing, incremental routing: -274.2 ps, TNS -22.8 ns, hold
+-58.5 ps at FF) and into detailed routing, whose first iteration left
+48,901 violations in 48 minutes at 36.6 GB on 8 threads (run r16:
+114,436), 28,074 of them on M2. When these figures were written the
+route was in its second iteration. A trial of the later
+stages on a stand-in database found the switched clock tree's cells under
+top-level names, against the power intent; the final stage now gives them
+the parser's prefix, and the IR script then passed on that stand-in
+(VDD 1.51%, VDD_OPT 2.29%, VSS 2.31% against 2.4%; run record r20). Every open item
 stands in `signoff/pending`, and runs and their records are in `runs/`.
 
 The RTL is frozen at commit 419ecdc, with three changes since, each asked
@@ -65,7 +73,7 @@ estimate.
 |---|---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 909 ps, WNS >= 0 | placement: WNS -96.3 ps, TNS -14.6 ns with the legalization without groups (r19, commit 5e923d9); -96.1 ps, TNS -22.0 ns on the balanced floorplan at placement density 0.55 (bank addresses across the column, pricing s0 and s1 registers); -213.9 ps at 0.62 (r17); -30.4 ps, TNS -3.9 ns on the floorplan of r13 (SRAM lead modelled, scan flops in) | r19, r18 (commit 31fdf35), r17, r13 | no |
 | core clock after the clock tree | 909 ps | legalization without groups: WNS -148.1 ps, TNS -34.7 ns, hold +6.2 ps at FF with 1,937 hold buffers, shift hold met (r19); balanced floorplan at density 0.55: WNS -141.4 ps, TNS -58.3 ns, hold +8.2 ps at FF with 2,039 hold buffers, every scan input met (r18); at 0.62: -278.9 ps (r17); r13: WNS -35.1 ps, TNS -16.8 ns, hold -0.9 ps | r19, r18, r17, r13 | no |
-| global routing | no overflow within 5 rounds, setup within 60 ps of the tree | r19: clock tree 99 after 5 rounds, none after 30, 1,518,741 um, setup -240.6 ps and hold -19.7 ps before repair; placement at density 0.55: 11 after 5 rounds, clock tree 93 after 5 rounds, none after 30, setup -333.9 ps and hold -26.7 ps before repair, -237.7 ps and -24.8 ps after repair, legalizing and incremental routing (r18); clock tree at 0.62: 202 after 5 rounds, none after 30, setup -558.0 ps and hold -129.3 ps after repair and incremental routing (r17; r16: -425.9 ps, -182.0 ps) | r19, r18, r17, r16 | no |
+| global routing | no overflow within 5 rounds, setup within 60 ps of the tree | r20 (r19 clock tree): -274.2 ps, TNS -22.8 ns, hold -58.5 ps at FF after repair, legalizing and incremental routing (-217.3 ps and +10.0 ps right after the repairs); r19: clock tree 99 after 5 rounds, none after 30, 1,518,741 um, setup -240.6 ps and hold -19.7 ps before repair; placement at density 0.55: 11 after 5 rounds, clock tree 93 after 5 rounds, none after 30, setup -333.9 ps and hold -26.7 ps before repair, -237.7 ps and -24.8 ps after repair, legalizing and incremental routing (r18); clock tree at 0.62: 202 after 5 rounds, none after 30, setup -558.0 ps and hold -129.3 ps after repair and incremental routing (r17; r16: -425.9 ps, -182.0 ps) | r20, r19, r18, r17, r16 | no |
 | ring clock | 10 ns | all ring paths met at placement | r07 | yes, at placement |
 | size | 87,137 placed cells after the clock tree, at most 104,000 (ceiling) | 77,178 cells after synthesis, 87,137 placed after the clock tree (`scripts/cell_checks.tcl`); the first estimate of about 52,000 was set before the arrival store was designed (specification, section 3.6) | r13 | yes |
 | SRAM macros | 13, legal, on the grid | 13 placed, floorplan check passes at global placement; the grid with rows cut before it has not been through a sign-off run | r16 global placement | yes at placement |
@@ -74,7 +82,7 @@ estimate.
 | field balance | each field at most 52% of its rows, within 8 points of the other | west 46.7%, east 42.3% at global placement (`scripts/floorplan_check.tcl`) | r16 (r15 the same) | yes |
 | SLVT share | at most 32% of cells | 25.4% (22,104 of 87,137) after the clock tree | r13 (`scripts/cell_checks.tcl`) | yes, before the threshold ECO |
 | scan | every flop on a chain, one domain and clock each | 8 chains, every flop on one, floorplan check passes on the clock-tree layout | r13 | yes |
-| static IR at 1.25 x peak | 3% per rail (2.4% at peak) | VDD 1.98%, VDD_OPT 1.59%, VSS 2.36% at 1.25 times the placed power (1.59%, 1.27%, 1.89% at that power), with the grid of commit 2320c87 on the r13 placement (old floorplan, no clock tree, TT); not judged on the balanced floorplan or a routed layout | r13 placement (`scripts/power_ir.tcl`) | estimate only |
+| static IR at 1.25 x peak | 3% per rail (2.4% at peak) | stand-in final database of the balanced floorplan (r19 clock tree with fill, no signal routing): VDD 1.51%, VDD_OPT 2.29%, VSS 2.31% at the workload power, 1.89%, 2.86%, 2.89% at 1.25 times it (153.9 mW, TT; run record r20, section 3); VDD 1.98%, VDD_OPT 1.59%, VSS 2.36% at 1.25 times the placed power (1.59%, 1.27%, 1.89% at that power), with the grid of commit 2320c87 on the r13 placement (old floorplan, no clock tree, TT); not judged on the balanced floorplan or a routed layout | r20 stand-in, r13 placement (`scripts/power_ir.tcl`) | estimate only, not on a routed layout |
 | power, peak workload | per rail, for IR | VDD 13.6 mW, VDD_OPT 78.1 mW with the SRAM figures (TT, r13 placement, no clock tree) | r13 placement (`scripts/power_ir.tcl`) | estimate |
 | throughput, peak workload | 1.000 cycle per slot | 0.997 | r13 unrouted sign-off, bench `+test=workload` | yes |
 | throughput, mixed traffic | 1.000 cycle per slot | `mixed` 1.013, `adversarial` 1.010 (`scripts/throughput_check.sh`) | bench run of commit 1fb8ea5 | no |
@@ -87,7 +95,7 @@ estimate.
 | hand-off views | LEF pins and bumps as laid out, each corner's model within 5 ps of the block at every port | pins and bumps pass; models 12 to 31 ps optimistic at inputs and in output hold at 2,087 port slacks, since the installed model writer drops derates and keeps one clock-to-output arc (`scripts/view_check.tcl`) | copy of the r15 placement with a tree, estimated parasitics | no |
 | four-state reset check | no control output unknown after reset | pass on the r13 clock-tree netlist | r13 (`scripts/xcheck_sim.sh`) | yes, on that netlist |
 | scan shift | every chain shifts | all eight chains shift with 0 mismatches on the r13 clock-tree netlist | r13 (`scripts/scan_shift_sim.sh`) | yes, on the clock-tree netlist |
-| detailed routing, DRC, LVS | clean, under 30,000 violations after the first iteration | r16: 114,436 violations after the first iteration (61 to 69 min, 39 GB on 8 threads, the same count in two starts), 104,682 at 30% of the second (27 min, 41 GB), when it was stopped; r13: 108,164; a 50 um window routed alone: 10,699 with the group legalization, 2,611 without groups; on the r19 clock tree that window routes clean in six iterations (27 min, 4 threads) | r16, r13, r19 record sections 1 and 3 | not run on a routed layout |
+| detailed routing, DRC, LVS | clean, under 30,000 violations after the first iteration | r20: 48,901 violations after the first iteration (48 min, 36.6 GB on 8 threads), not finished when these figures were written; r16: 114,436 violations after the first iteration (61 to 69 min, 39 GB on 8 threads, the same count in two starts), 104,682 at 30% of the second (27 min, 41 GB), when it was stopped; r13: 108,164; a 50 um window routed alone: 10,699 with the group legalization, 2,611 without groups; on the r19 clock tree that window routes clean in six iterations (27 min, 4 threads) | r20, r16, r13, r19 record sections 1 and 3 | no |
 | clock-domain crossings | every crossing listed with its scheme | 10 of 10 items pass on the r13 clock-tree netlist | r13 clock tree, `signoff --only crossings` | yes |
 | equivalence | RTL against netlist | equiv 6 of 6 pass; the rtl check found 64 differences in cycle 0 at constant trace bits, which commits d4edf85 and 9d40bf9 remove; not run since | `signoff` (r13 unrouted) | no |
 
