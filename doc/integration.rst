@@ -557,11 +557,9 @@ hold figures rest on the typical-only SRAM views and are estimates.
    ``global_route_timing``      -274.2 ps setup and -58.5 ps hold after repair, legalizing and
                                 incremental routing (run r20, estimate; -217.3 ps and +10.0 ps right
                                 after the repairs), against -148.1 ps after the tree
-   ``detailed_route``           no finished route, 114,436 violations after the first iteration of
-                                run r16 (twice), about a quarter fewer an iteration of over an hour;
-                                a 50 um window routed alone read 2,611 in place of 10,699 with the
-                                legalization without groups, and on the run r19 clock tree routed
-                                clean in six iterations (run record r19), not yet routed in full
+   ``detailed_route``           no finished route; on the run r20 global routes 48,901 violations
+                                after the first iteration and 13,138 after the second, at about an
+                                hour each (run r16: 114,436 after the first)
    ``sram_clock_lead``          SS 104.7 ps with 10.8 ps spread, FF 48.4 ps with 25.6 ps spread, above
                                 20 ps, on estimated clock wires (run r19), not measured on a routed layout
    ``throughput``               1.013 (mixed) and 1.010 (adversarial) cycles per slot against 1.000

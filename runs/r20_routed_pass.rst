@@ -75,7 +75,35 @@ M2 holds 28,074 of them, 17,295 of those end-of-line keep-outs, where the
 routes leave the cells' pins; every layer above M4 holds fewer than
 2,800. The route used 1,360,961 um of wire and 1,249,463 vias.
 
-When this record was written, the route was in its second iteration.
+The second iteration took 59 minutes at a peak of 39.8 GB and left
+13,138, a quarter of the first count, where the run r16 route had kept
+about three quarters from one iteration to the next::
+
+   [INFO DRT-0199]   Number of violations = 13138.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      3      0      0      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    265      0    260      0     58      0     31      0
+   EOL                  0    866      0    248      0    199      0     71      0     16      0      1
+   Metal Spacing      269    237      0   1601      0    238      0     68      0     24      0      1
+   Recheck              2    216      0    204      0     41      0      3      0      0      0      0
+   Short                0    611     20    493      5    374      5    117      4     85      3      5
+   eolKeepOut           0   4152      0    809      0   1059      0    378      0     93      0      3
+
+.. table:: Detailed route of run r20 by iteration
+
+   ========== ============ ========= ==========
+   Iteration  Violations   Minutes   Peak (GB)
+   ========== ============ ========= ==========
+   0          48,901       48        36.6
+   1          13,138       59        39.8
+   ========== ============ ========= ==========
+
+At about an hour an iteration, the stage's 17 iterations cannot end
+within the four hours that the specification allows, however fast the
+count falls; the window of section 3 of run record r19 needed six
+iterations to end clean. When this record was written the route was in
+its third iteration, and the session's end stops it, since the router
+keeps its state in memory only.
 
 3. The stages after routing on a stand-in database
 ==================================================
