@@ -51,6 +51,13 @@ The stage took 122 minutes (02:41 to 04:43). Setup lost 57 ps and hold
 routing; which paths moved was not read before the detailed route
 started.
 
+The picture ``congestion_r20.png`` is the stage's routing-congestion map
+after incremental routing (``save_image`` in the stage). The heaviest
+use lies on the pin edges of the banks (east of the west bank stack and
+west of the east one), in an arc through the east field around the east
+banks, and at the north end of the bus column; the bus column itself and
+the far west are lighter.
+
 2. Detailed route
 =================
 
@@ -160,3 +167,24 @@ routing.
 ===========================
 
 Nothing after the detailed route has run on the routed design yet.
+
+5. What the run leaves open
+===========================
+
+* Detailed routing does not end within four hours: each iteration takes
+  about an hour on 8 threads, and M2 holds most of the violations
+  (28,074 of 48,901 after the first iteration, 17,295 of them end-of-line
+  keep-outs where the routes leave the cells' pins). The window trials of
+  run record r19 (section 1.1) cut a window's first count by a third with
+  global-route adjustments of 0.65, 0.45 and 0.30 on M2 to M4 and by a
+  seventh with one site of padding; neither has been through a full
+  route.
+* The global-route stage lost 57 ps of setup and 68 ps of hold between
+  its repairs and its report after legalizing and incremental routing;
+  which paths moved has not been read.
+* Setup repair on the routes spends 88 minutes on the worst 5% of the
+  endpoints and leaves the worst path (a bank address across the bus
+  column) where it stood.
+* The threshold ECO swaps cells for setup only; no stage after the
+  detailed route repairs hold.
+
