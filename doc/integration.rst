@@ -558,8 +558,8 @@ hold figures rest on the typical-only SRAM views and are estimates.
                                 incremental routing (run r20, estimate; -217.3 ps and +10.0 ps right
                                 after the repairs), against -148.1 ps after the tree
    ``detailed_route``           no finished route; on the run r20 global routes 48,901 violations
-                                after the first iteration and 13,138 after the second, at about an
-                                hour each (run r16: 114,436 after the first)
+                                after the first iteration, 13,138 after the second and 12,701 after
+                                the third, at about an hour each (run r16: 114,436 after the first)
    ``sram_clock_lead``          SS 104.7 ps with 10.8 ps spread, FF 48.4 ps with 25.6 ps spread, above
                                 20 ps, on estimated clock wires (run r19), not measured on a routed layout
    ``throughput``               1.013 (mixed) and 1.010 (adversarial) cycles per slot against 1.000

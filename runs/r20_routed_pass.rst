@@ -103,13 +103,19 @@ about three quarters from one iteration to the next::
    ========== ============ ========= ==========
    0          48,901       48        36.6
    1          13,138       59        39.8
+   2          12,701       44        39.8
    ========== ============ ========= ==========
+
+The third iteration, which routes with the second's costs at another
+offset, took 3% off (M2 5,044, M3 3,947, M4 2,641; M2 end-of-line
+keep-outs 3,451), so the count levels off at the first costs, as in the
+window of run record r19 before its costs rose.
 
 At about an hour an iteration, the stage's 17 iterations cannot end
 within the four hours that the specification allows, however fast the
 count falls; the window of section 3 of run record r19 needed six
 iterations to end clean. When this record was written the route was in
-its third iteration, and the session's end stops it, since the router
+its fourth iteration, and the session's end stops it, since the router
 keeps its state in memory only.
 
 3. The stages after routing on a stand-in database

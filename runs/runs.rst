@@ -29,8 +29,7 @@ east stacks. Run r19 is run r18 with the legalization without groups
 (run record r19). Run r20 is the global route and detailed route of the
 run r19 clock-tree database with the flow of commit aec0310; its
 global-route row gives the timing after repair, and its detailed-route
-rows the counts after the first and the second iteration (run record
-r20).
+rows the counts after the first three iterations (run record r20).
 
 .. table:: Runs
 
@@ -89,4 +88,5 @@ r20).
    r20   global route       -274.2     -22.8      -58.5  99 / 0     --      51,116              r20_routed_pass.rst
    r20   detailed route     --         --         --     --         48,901  51,116              r20_routed_pass.rst
    r20   detailed route, 2  --         --         --     --         13,138  51,116              r20_routed_pass.rst
+   r20   detailed route, 3  --         --         --     --         12,701  51,116              r20_routed_pass.rst
    ===== ================== ========== ========== ====== ========== ======= =================== ===============================
