@@ -114,9 +114,9 @@ window of run record r19 before its costs rose.
 At about an hour an iteration, the stage's 17 iterations cannot end
 within the four hours that the specification allows, however fast the
 count falls; the window of section 3 of run record r19 needed six
-iterations to end clean. When this record was written the route was in
-its fourth iteration, and the session's end stops it, since the router
-keeps its state in memory only.
+iterations to end clean. The route was stopped in its fourth iteration,
+to leave the machine to the checks of continuous integration; the router
+keeps its state in memory only, so nothing of it was saved.
 
 3. The stages after routing on a stand-in database
 ==================================================

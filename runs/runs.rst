@@ -9,8 +9,8 @@ at SS in the func mode with 5% derates (10% on the SRAMs) and 25 ps of setup
 uncertainty, with ideal clocks up to detailed placement (from run r05 with
 the SRAM clock lead of 105 ps modelled on the macros) and propagated clocks
 after the tree. Hold is at FF. Runs r01 to r04 are at K = 4, from r05 on at
-K = 3. Runs r13, r16 and r20 started detailed routing, which had not finished when
-the table was written. Their DRC figures are the router's counts after the
+K = 3. Runs r13, r16 and r20 started detailed routing, which was stopped before
+it finished. Their DRC figures are the router's counts after the
 first iteration, not those of a finished route. A row
 "placement, GR" is global routing of the detailed placement with 5
 congestion rounds, which judges a placement in a few minutes; the r08

@@ -45,9 +45,9 @@ repair, legalizing, incremental routing: -274.2 ps, TNS -22.8 ns, hold
 -58.5 ps at FF) and into detailed routing, whose first iteration left
 48,901 violations in 48 minutes at 36.6 GB on 8 threads (run r16:
 114,436), 28,074 of them on M2, its second 13,138 in 59 minutes at
-39.8 GB and its third 12,701 in 44 minutes. When these figures were
-written the route was in its fourth iteration; at that pace it cannot end
-within the specification's four hours. A trial of the later
+39.8 GB and its third 12,701 in 44 minutes. The route was stopped in
+its fourth iteration; at that pace it cannot end within the
+specification's four hours. A trial of the later
 stages on a stand-in database found the switched clock tree's cells under
 top-level names, against the power intent; the final stage now gives them
 the parser's prefix, and the IR script then passed on that stand-in
@@ -97,7 +97,7 @@ estimate.
 | hand-off views | LEF pins and bumps as laid out, each corner's model within 5 ps of the block at every port | pins and bumps pass; models 12 to 31 ps optimistic at inputs and in output hold at 2,087 port slacks, since the installed model writer drops derates and keeps one clock-to-output arc (`scripts/view_check.tcl`) | copy of the r15 placement with a tree, estimated parasitics | no |
 | four-state reset check | no control output unknown after reset | pass on the r13 clock-tree netlist | r13 (`scripts/xcheck_sim.sh`) | yes, on that netlist |
 | scan shift | every chain shifts | all eight chains shift with 0 mismatches on the r13 clock-tree netlist | r13 (`scripts/scan_shift_sim.sh`) | yes, on the clock-tree netlist |
-| detailed routing, DRC, LVS | clean, under 30,000 violations after the first iteration | r20: 48,901 violations after the first iteration (48 min, 36.6 GB on 8 threads), 13,138 after the second (59 min, 39.8 GB), 12,701 after the third (44 min), not finished when these figures were written; r16: 114,436 violations after the first iteration (61 to 69 min, 39 GB on 8 threads, the same count in two starts), 104,682 at 30% of the second (27 min, 41 GB), when it was stopped; r13: 108,164; a 50 um window routed alone: 10,699 with the group legalization, 2,611 without groups; on the r19 clock tree that window routes clean in six iterations (27 min, 4 threads) | r20, r16, r13, r19 record sections 1 and 3 | no |
+| detailed routing, DRC, LVS | clean, under 30,000 violations after the first iteration | r20: 48,901 violations after the first iteration (48 min, 36.6 GB on 8 threads), 13,138 after the second (59 min, 39.8 GB), 12,701 after the third (44 min), stopped in the fourth; r16: 114,436 violations after the first iteration (61 to 69 min, 39 GB on 8 threads, the same count in two starts), 104,682 at 30% of the second (27 min, 41 GB), when it was stopped; r13: 108,164; a 50 um window routed alone: 10,699 with the group legalization, 2,611 without groups; on the r19 clock tree that window routes clean in six iterations (27 min, 4 threads) | r20, r16, r13, r19 record sections 1 and 3 | no |
 | clock-domain crossings | every crossing listed with its scheme | 10 of 10 items pass on the r13 clock-tree netlist | r13 clock tree, `signoff --only crossings` | yes |
 | equivalence | RTL against netlist | equiv 6 of 6 pass; the rtl check found 64 differences in cycle 0 at constant trace bits, which commits d4edf85 and 9d40bf9 remove; not run since | `signoff` (r13 unrouted) | no |
 
