@@ -248,17 +248,25 @@ foreach script [glob [file join [file dirname [info script]] .. flow *.tcl]] {
 if {$layer_settings == 0} {
   fail "no routing layer setting found in the flow"
 }
+# Each routed signal net's wire is walked segment by segment and via by
+# via; a placed database has no wires, and the count says so.
+set wired 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_signal_layer} {
-      fail "net [$net getName] is wired above M$top_signal_layer"
+  incr wired
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal_layer} {
+      fail "net [$net getName] is wired on [$layer getName], above M$top_signal_layer"
       break
     }
   }
 }
+puts "check: $wired routed signal nets walked for wires above M$top_signal_layer"
 
 # --------------------------------------------------------------------------
 # Scan chains
