@@ -29,7 +29,12 @@ east stacks. Run r19 is run r18 with the legalization without groups
 (run record r19). Run r20 is the global route and detailed route of the
 run r19 clock-tree database with the flow of commit aec0310; its
 global-route row gives the timing after repair, and its detailed-route
-rows the counts after the first three iterations (run record r20).
+rows the counts after the first three iterations (run record r20). Run
+r21 is the detailed route of the run r20 global routes to its end (the
+second row gives the count after the last of its 17 iterations), and
+r21s the later stages and the whole sign-off run on a stand-in, the
+failed stage's database with its 6 violations (run record r21); its
+figures are from extracted parasitics.
 
 .. table:: Runs
 
@@ -89,4 +94,7 @@ rows the counts after the first three iterations (run record r20).
    r20   detailed route     --         --         --     --         48,901  51,116              r20_routed_pass.rst
    r20   detailed route, 2  --         --         --     --         13,138  51,116              r20_routed_pass.rst
    r20   detailed route, 3  --         --         --     --         12,701  51,116              r20_routed_pass.rst
+   r21   detailed route     --         --         --     --         48,901  51,116              r21_routed_layout.rst
+   r21   detailed route, 17 --         --         --     --         6       51,116              r21_routed_layout.rst
+   r21s  routed ECO         -228.9     -20.7      -35.7  --         6       51,116              r21_routed_layout.rst
    ===== ================== ========== ========== ====== ========== ======= =================== ===============================
