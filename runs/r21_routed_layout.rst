@@ -170,7 +170,7 @@ ones.
                                               power-downs, 170 sequences, 1,443 ring frames,
                                               19 STATUS reads, 24,701 bus cycles, 71,842
                                               unknown checks, 1,803 s
-   ``scripts/power_ir.tcl``          see text VDD 1.51%, VDD_OPT 2.29% at 154.2 mW (TT)
+   ``scripts/power_ir.tcl``          PASS     VDD 1.51%, VDD_OPT 2.29%, VSS 2.31% at 154.2 mW (TT)
    ================================= ======== ================================================
 
 The floorplan check had never met a routed wire: its routing-layer part
@@ -179,6 +179,20 @@ Commit 2bc21c7 walks each wire with the wire decoder, and a copy of the
 run r19 global placement with one net wired on M8 fails it (``FAIL: net
 bus_in[0] is wired on M8, above M7``). The fixed script passed on the
 stand-in's final database.
+
+.. table:: Static IR on the run r21 stand-in (``scripts/power_ir.tcl``, TT, fed only at the bumps)
+
+   ======== ====== ======== ========= ======== ============ ==================================================
+   Rail     Bumps  Sources  Drop (mV) Drop (%) x 1.25 (%)   Worst point
+   ======== ====== ======== ========= ======== ============ ==================================================
+   VDD      2      6        10.60     1.514    1.893        ``output952``, M1 at (147.0, 2.4) um
+   VDD_OPT  7      19       16.00     2.286    2.857        ``u_core/u_store/u_bank1/u_macro``, M1 at (214.9, 156.7) um
+   VSS      9      25       16.20     2.314    2.893        ``u_core/u_backtrace/u_stack/u_macro``, M1 at (266.0, 38.1) um
+   ======== ====== ======== ========= ======== ============ ==================================================
+
+Every rail is within 2.4% and, at 1.25 times the power, within 3%; the
+script ran 396 s. The maps are ``ir_VDD_r21.png``, ``ir_VDD_OPT_r21.png``
+and ``ir_VSS_r21.png``, scaled down.
 
 The power script read 15.8 mW on VDD and 138.4 mW on VDD_OPT (72.4 mW of
 cells, 40.2 mW of SRAM Liberty power and the specification's 66.0 mW on

@@ -61,8 +61,8 @@ estimate.
 | field balance | each field at most 52% of its rows, within 8 points of the other | final layout: west 51.3%, east 49.5%; global placement of r16: west 46.7%, east 42.3% (`scripts/floorplan_check.tcl`) | r21s, r16 | yes |
 | SLVT share | at most 32% of cells | 29.9% (26,576 of 88,856) after the threshold ECO (`scripts/cell_checks.tcl`); utilization 57.0% of the core | r21s | yes |
 | scan | every flop on a chain, one domain and clock each | 8 chains, every flop on one, floorplan check passes on the clock-tree layout | r13 | yes |
-| static IR at 1.25 x peak | 3% per rail (2.4% at peak) | stand-in final database of the balanced floorplan (r19 clock tree with fill, no signal routing): VDD 1.51%, VDD_OPT 2.29%, VSS 2.31% at the workload power, 1.89%, 2.86%, 2.89% at 1.25 times it (153.9 mW, TT; run record r20, section 3); VDD 1.98%, VDD_OPT 1.59%, VSS 2.36% at 1.25 times the placed power (1.59%, 1.27%, 1.89% at that power), with the grid of commit 2320c87 on the r13 placement (old floorplan, no clock tree, TT); not judged on the balanced floorplan or a routed layout | r20 stand-in, r13 placement (`scripts/power_ir.tcl`) | estimate only, not on a routed layout |
-| power, peak workload | per rail, for IR | VDD 13.6 mW, VDD_OPT 78.1 mW with the SRAM figures (TT, r13 placement, no clock tree) | r13 placement (`scripts/power_ir.tcl`) | estimate |
+| static IR at 1.25 x peak | 3% per rail (2.4% at peak) | routed final layout of the stand-in (6 detailed-route violations), fed only at the bumps: VDD 1.51%, VDD_OPT 2.29%, VSS 2.31% at the workload power, 1.89%, 2.86%, 2.89% at 1.25 times it (154.2 mW, TT; worst points at an SRAM or output buffer pin, run record r21, section 4; maps `runs/ir_*_r21.png`); the sign-off ir check had not reported when this table was written | r21s (`scripts/power_ir.tcl`) | yes, on the stand-in |
+| power, peak workload | per rail, for IR | VDD 15.8 mW, VDD_OPT 138.4 mW (72.4 mW of cells, 40.2 mW SRAM Liberty power, 66.0 mW the specification's figure on top), 154.2 mW in all (TT, workload trace of the routed netlist) | r21s (`scripts/power_ir.tcl`) | estimate |
 | throughput, peak workload | 1.000 cycle per slot | 0.997 | r13 unrouted sign-off, bench `+test=workload` | yes |
 | throughput, mixed traffic | 1.000 cycle per slot | `mixed` 1.013, `adversarial` 1.010 (`scripts/throughput_check.sh`) | bench run of commit 1fb8ea5 | no |
 | testbench on RTL | every run passes | 16 of 16 items with 12 runs, two of them folded pairs (`lanes` with `residue`, `mixed` with `adversarial`); gatesim not run since r13 | `signoff` bench in CI at 31fdf35 | yes on RTL |
