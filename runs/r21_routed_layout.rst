@@ -128,8 +128,12 @@ marked "not reported" had not ended when this record was written.
    drc          PASS     3 of 3, on 114 of the die's 570 windows (the tool's sample);
                          the SRAMs are black boxes taken as their LEF pins
    routing      --       not reported
-   ir           --       not reported
-   rtl          --       not reported
+   ir           FAIL     3 of 4: its items pass (VDD 1.59%, VDD_OPT 1.98%, VSS 1.95%
+                         against 2.4%, fed at the M9 pin shapes of the bumps); the fail
+                         is the stale pending row
+   rtl          FAIL     7 of 8: its items pass (133 of 37,503 compare points rest on
+                         20,000 random cycles; compared with ``scan_en`` = 0); the fail
+                         is the stale pending row of the r13 differences
    clocks, sdc, --       not reported
    constrained,
    exceptions
@@ -215,6 +219,10 @@ SRAMs, on their own branch, arrive 127.8 to 169.8 ps before it.
   repairs neither hold nor slew.
 * SRAM clock lead on the routed wires: 127.8 to 169.8 ps at SS, spread
   42.0 ps at SS and 21.8 ps at FF.
-* Crossings: the static entry now names ``cmd_addr`` (commit 2bc21c7).
-* The pending rows of parasitics, power and corners were stale: those
-  checks pass on the routed layout, and the rows are gone.
+* Crossings: the static entry to ``scan_out`` names ``cmd_addr`` in
+  place of ``cmd_data``; ``signoff run --only crossings`` on the same
+  stand-in then passed its 10 items (naming both failed, since an entry
+  whose source matches no crossing fails too).
+* The pending rows of parasitics, power, corners, ir and rtl were stale:
+  those checks' own items pass on the routed layout, and the rows are
+  gone.

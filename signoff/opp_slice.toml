@@ -118,9 +118,9 @@ reason = "each reset is asserted asynchronously and released through a synchroni
 
 [[crossing]]
 scheme = "static"
-from   = ["u_aon.u_ring_node.cmd_addr", "u_aon.u_ring_node.cmd_data"]
+from   = ["u_aon.u_ring_node.cmd_addr"]
 to     = ["scan_out"]
-reason = "the ring chain ends on a ring_clk register of the ring node at scan_out[1] (cmd_data on the run r13 placement, cmd_addr on that of run r19, as the chains are stitched by location), which the chip reads only in the shift mode, where every clock runs at 10 ns"
+reason = "the ring chain ends on a ring_clk register of the ring node at scan_out[1] (cmd_addr on the run r19 placement, cmd_data on that of run r13, as the chains are stitched by location), which the chip reads only in the shift mode, where every clock runs at 10 ns"
 
 [[crossing]]
 scheme = "qualified"

@@ -61,7 +61,7 @@ estimate.
 | field balance | each field at most 52% of its rows, within 8 points of the other | final layout: west 51.3%, east 49.5%; global placement of r16: west 46.7%, east 42.3% (`scripts/floorplan_check.tcl`) | r21s, r16 | yes |
 | SLVT share | at most 32% of cells | 29.9% (26,576 of 88,856) after the threshold ECO (`scripts/cell_checks.tcl`); utilization 57.0% of the core | r21s | yes |
 | scan | every flop on a chain, one domain and clock each | 8 chains, every flop on one, floorplan check passes on the clock-tree layout | r13 | yes |
-| static IR at 1.25 x peak | 3% per rail (2.4% at peak) | routed final layout of the stand-in (6 detailed-route violations), fed only at the bumps: VDD 1.51%, VDD_OPT 2.29%, VSS 2.31% at the workload power, 1.89%, 2.86%, 2.89% at 1.25 times it (154.2 mW, TT; worst points at an SRAM or output buffer pin, run record r21, section 4; maps `runs/ir_*_r21.png`); the sign-off ir check had not reported when this table was written | r21s (`scripts/power_ir.tcl`) | yes, on the stand-in |
+| static IR at 1.25 x peak | 3% per rail (2.4% at peak) | routed final layout of the stand-in (6 detailed-route violations), fed only at the bumps: VDD 1.51%, VDD_OPT 2.29%, VSS 2.31% at the workload power, 1.89%, 2.86%, 2.89% at 1.25 times it (154.2 mW, TT; worst points at an SRAM or output buffer pin, run record r21, section 4; maps `runs/ir_*_r21.png`); sign-off's ir check at the workload power: VDD 1.59%, VDD_OPT 1.98%, VSS 1.95% against 2.4% | r21s (`scripts/power_ir.tcl`, sign-off run) | yes, on the stand-in |
 | power, peak workload | per rail, for IR | VDD 15.8 mW, VDD_OPT 138.4 mW (72.4 mW of cells, 40.2 mW SRAM Liberty power, 66.0 mW the specification's figure on top), 154.2 mW in all (TT, workload trace of the routed netlist) | r21s (`scripts/power_ir.tcl`) | estimate |
 | throughput, peak workload | 1.000 cycle per slot | 0.997 | r13 unrouted sign-off, bench `+test=workload` | yes |
 | throughput, mixed traffic | 1.000 cycle per slot | `mixed` 1.013, `adversarial` 1.010 (`scripts/throughput_check.sh`) | bench run of commit 1fb8ea5 | no |
@@ -75,8 +75,8 @@ estimate.
 | four-state reset check | no control output unknown after reset | pass on the routed final netlist of the stand-in (52 s) | r21s (`scripts/xcheck_sim.sh`) | yes, on the stand-in |
 | scan shift | every chain shifts | all eight chains shift with 0 mismatches and 0 unknowns on the routed final netlist of the stand-in (1,354 s) | r21s (`scripts/scan_shift_sim.sh`) | yes, on the stand-in |
 | detailed routing, DRC, LVS | clean, under 30,000 violations after the first iteration, within four hours | r21: 48,901 after the first iteration, 6 after the last (17 iterations, 4 h 0 min with pin access, 39.8 GB on 8 threads; five M4 wires at SRAM pin edges, one M3 short to a VDD_OPT strap); sign-off on the stand-in: DRC passes (114 of 570 windows), LVS 6 of 7 items with that one short; r16: 114,436 after the first iteration | r21, r21s sign-off run, r16 | no |
-| clock-domain crossings | every crossing listed with its scheme | 8 of 10 items on the stand-in: the ring chain now ends on `cmd_addr`, which the static entry to `scan_out` did not name; the entry names it since commit 2bc21c7, not yet run | r21s sign-off run | no |
-| equivalence | RTL against netlist | equiv 6 of 6 pass; the rtl check found 64 differences in cycle 0 at constant trace bits, which commits d4edf85 and 9d40bf9 remove; not run since | `signoff` (r13 unrouted) | no |
+| clock-domain crossings | every crossing listed with its scheme | 8 of 10 items in the whole run on the stand-in, since the ring chain now ends on `cmd_addr`, which the static entry to `scan_out` did not name; with the entry of commit 2bc21c7 corrected to name `cmd_addr` alone, `signoff run --only crossings` on the same layout passes all 10 (the eleventh item was the pending row, now removed) | r21s sign-off run and its crossings rerun | yes, on the stand-in |
+| equivalence | RTL against netlist | on the routed final netlist of the stand-in: equiv 6 of 6; the rtl check's own items all pass (7 of 8, the eighth being the pending row of run r13, now removed; 133 of 37,503 compare points rest on 20,000 random cycles, compared with `scan_en` = 0) | r21s sign-off run | yes, on the stand-in |
 
 ## Layout of the repository
 
