@@ -127,7 +127,9 @@ marked "not reported" had not ended when this record was written.
    corners      FAIL     14 of 15: the same stale pending row
    drc          PASS     3 of 3, on 114 of the die's 570 windows (the tool's sample);
                          the SRAMs are black boxes taken as their LEF pins
-   routing      --       not reported
+   routing      OPEN     4 of 7: the router's 6 violations (5 M4 spacing at SRAM pin
+                         edges, 1 M3 short to VDD_OPT); no followpin short (run r13
+                         had 26)
    ir           FAIL     3 of 4: its items pass (VDD 1.59%, VDD_OPT 1.98%, VSS 1.95%
                          against 2.4%, fed at the M9 pin shapes of the bumps); the fail
                          is the stale pending row
