@@ -71,7 +71,7 @@ estimate.
 | constraints of every mode | func, iso, shift | early check passes lock, placement, sdc, constrained and exceptions on the global placement | `make early` in CI at 31fdf35 | yes, early only |
 | signals M1 to M7, grids M8 and M9 | as stated | grids on M8 and M9, signals routed globally on M2 to M7 | r05 | yes, at global route |
 | power-down netlist simulation | no unknown at outputs or always-on flops; ring, bus and parser intact | pass on the routed final netlist of the stand-in: 24,751 cycles, 4,595 off in three power-downs, 170 sequences, 1,443 ring frames, 19 STATUS reads, 24,701 bus cycles, 71,842 unknown checks, 1,803 s; on the r13 netlist it failed with the `seq_valid` or `stat_req` clamp replaced by a buffer | r21s (`scripts/powerdown_sim.sh`) | yes, on the stand-in |
-| hand-off views | LEF pins and bumps as laid out, each corner's model within 5 ps of the block at every port | pins and bumps pass; models 12 to 31 ps optimistic at inputs and in output hold at 2,087 port slacks, since the installed model writer drops derates and keeps one clock-to-output arc (`scripts/view_check.tcl`) | copy of the r15 placement with a tree, estimated parasitics | no |
+| hand-off views | LEF pins and bumps as laid out, each corner's model within 5 ps of the block at every port | views of the routed stand-in (`make views`, `make view-check`): 1,370 of 1,370 pins and every bump agree; models differ at 2,723 port slacks per corner (SS: bus_in 19 to 37 ps optimistic, bus_out hold 40 to 49 ps optimistic, worst rst_n +397.9 ps and scan_out[2] hold +179.1 ps), since the installed model writer drops derates, keeps one clock-to-output arc and cannot model latency-free bounds | r21s | no |
 | four-state reset check | no control output unknown after reset | pass on the routed final netlist of the stand-in (52 s) | r21s (`scripts/xcheck_sim.sh`) | yes, on the stand-in |
 | scan shift | every chain shifts | all eight chains shift with 0 mismatches and 0 unknowns on the routed final netlist of the stand-in (1,354 s) | r21s (`scripts/scan_shift_sim.sh`) | yes, on the stand-in |
 | detailed routing, DRC, LVS | clean, under 30,000 violations after the first iteration, within four hours | r21: 48,901 after the first iteration, 6 after the last (17 iterations, 4 h 0 min with pin access, 39.8 GB on 8 threads; five M4 wires at SRAM pin edges, one M3 short to a VDD_OPT strap); sign-off on the stand-in: routing 4 of 7 items with those 6 and no followpin short (r13 had 26), DRC passes (114 of 570 windows), LVS 6 of 7 items with that one short; r16: 114,436 after the first iteration | r21, r21s sign-off run, r16 | no |
