@@ -313,7 +313,17 @@ before the renaming, so the 1,318 renamed cells took no activity from it):
    ========= ========= ========= ================================================
 
 These are the first figures on the balanced floorplan with a clock tree
-(run record r20, section 3). The routed layout has not been judged.
+(run record r20, section 3).
+
+On the routed final database of the run r21 stand-in (the detailed
+route's last iteration with 6 violations, through the threshold ECO and
+the final stage; run record r21, section 4), whose netlist the workload
+trace was taken from, the script read the same drops to the hundredth
+(1.514%, 2.286% and 2.314%; 1.893%, 2.857% and 2.893% at 1.25 times) at
+154.2 mW, with the same worst points, in 396 s. Sign-off's ir check on
+that layout read VDD 1.59%, VDD_OPT 1.98% and VSS 1.95% against 2.4%.
+The flow's own final layout does not exist yet, since its detailed-route
+stage failed on those 6 violations.
 
 7. Estimates and gaps
 =====================
