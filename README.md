@@ -54,22 +54,22 @@ estimate.
 | global routing | no overflow within 5 rounds, setup within 60 ps of the tree | r20 (r19 clock tree): -274.2 ps, TNS -22.8 ns, hold -58.5 ps at FF after repair, legalizing and incremental routing (-217.3 ps and +10.0 ps right after the repairs); r19: clock tree 99 after 5 rounds, none after 30, 1,518,741 um, setup -240.6 ps and hold -19.7 ps before repair; placement at density 0.55: 11 after 5 rounds, clock tree 93 after 5 rounds, none after 30, setup -333.9 ps and hold -26.7 ps before repair, -237.7 ps and -24.8 ps after repair, legalizing and incremental routing (r18); clock tree at 0.62: 202 after 5 rounds, none after 30, setup -558.0 ps and hold -129.3 ps after repair and incremental routing (r17; r16: -425.9 ps, -182.0 ps) | r20, r19, r18, r17, r16 | no |
 | core clock on the routed layout | 909 ps, WNS >= 0; hold >= 0 in every mode | stand-in final database (6 detailed-route violations), extracted: setup -228.9 ps at SS in func, 792 of 24,466 endpoints, TNS -20.7 ns (-382.1 ps before the threshold ECO); hold at FF -35.7 ps in func (28 endpoints, mostly scan Q to SI), -29.0 ps in iso, -35.7 ps in shift, and misses of up to -28.9 ps at SS and TT; slew over 0.32 ns at 2,843 pins at SS (worst 0.83 ns) | r21s sign-off run | no |
 | ring clock | 10 ns | all ring paths met at placement | r07 | yes, at placement |
-| size | 87,137 placed cells after the clock tree, at most 104,000 (ceiling) | 77,178 cells after synthesis, 87,137 placed after the clock tree (`scripts/cell_checks.tcl`); the first estimate of about 52,000 was set before the arrival store was designed (specification, section 3.6) | r13 | yes |
-| SRAM macros | 13, legal, on the grid | 13 placed, floorplan check passes at global placement; the grid with rows cut before it has not been through a sign-off run | r16 global placement | yes at placement |
+| size | 87,137 placed cells after the clock tree, at most 104,000 (ceiling) | 77,178 cells after synthesis, 87,137 placed after the clock tree (r13), 88,856 on the final layout of the r21 stand-in (`scripts/cell_checks.tcl`); the first estimate of about 52,000 was set before the arrival store was designed (specification, section 3.6) | r13, r21s | yes |
+| SRAM macros | 13, legal, on the grid | 13 placed; sign-off macros 19 of 19 items and grid 9 of 9 on the routed stand-in, whose routing check found no followpin short over an SRAM (r13 had 26) | r21s sign-off run | yes |
 | SRAM clock lead | 90 to 120 ps at SS, spread at most 20 ps | routed clock wires: SS 127.8 to 169.8 ps (spread 42.0 ps), FF 73.9 to 95.7 ps (spread 21.8 ps), `scripts/sram_clock_lead.tcl`; on estimated clock wires after the r19 tree: SS 104.7 ps with 10.8 ps spread, FF spread 25.6 ps | r21s, r19 | no |
 | outline | 1.6:1, 53% starting utilization | 291.600 x 182.250 um (frozen with the RTL), 53.1% starting | r16 floorplan stage | yes |
 | field balance | each field at most 52% of its rows, within 8 points of the other | final layout: west 51.3%, east 49.5%; global placement of r16: west 46.7%, east 42.3% (`scripts/floorplan_check.tcl`) | r21s, r16 | yes |
 | SLVT share | at most 32% of cells | 29.9% (26,576 of 88,856) after the threshold ECO (`scripts/cell_checks.tcl`); utilization 57.0% of the core | r21s | yes |
-| scan | every flop on a chain, one domain and clock each | 8 chains, every flop on one, floorplan check passes on the clock-tree layout | r13 | yes |
+| scan | every flop on a chain, one domain and clock each | 8 chains, every flop on one, floorplan and scan check passes on the final layout of the stand-in | r21s | yes |
 | static IR at 1.25 x peak | 3% per rail (2.4% at peak) | routed final layout of the stand-in (6 detailed-route violations), fed only at the bumps: VDD 1.51%, VDD_OPT 2.29%, VSS 2.31% at the workload power, 1.89%, 2.86%, 2.89% at 1.25 times it (154.2 mW, TT; worst points at an SRAM or output buffer pin, run record r21, section 4; maps `runs/ir_*_r21.png`); sign-off's ir check at the workload power: VDD 1.59%, VDD_OPT 1.98%, VSS 1.95% against 2.4% | r21s (`scripts/power_ir.tcl`, sign-off run) | yes, on the stand-in |
 | power, peak workload | per rail, for IR | VDD 15.8 mW, VDD_OPT 138.4 mW (72.4 mW of cells, 40.2 mW SRAM Liberty power, 66.0 mW the specification's figure on top), 154.2 mW in all (TT, workload trace of the routed netlist) | r21s (`scripts/power_ir.tcl`) | estimate |
-| throughput, peak workload | 1.000 cycle per slot | 0.997 | r13 unrouted sign-off, bench `+test=workload` | yes |
+| throughput, peak workload | 1.000 cycle per slot | 0.997 (sign-off goal `bench_cycles_per_slot`) | r21s sign-off run, bench `+test=workload` | yes |
 | throughput, mixed traffic | 1.000 cycle per slot | `mixed` 1.013, `adversarial` 1.010 (`scripts/throughput_check.sh`) | bench run of commit 1fb8ea5 | no |
-| testbench on RTL | every run passes | 16 of 16 items with 12 runs, two of them folded pairs (`lanes` with `residue`, `mixed` with `adversarial`); gatesim not run since r13 | `signoff` bench in CI at 31fdf35 | yes on RTL |
+| testbench on RTL and netlist | every run passes | bench 16 of 16 items with 12 runs, two of them folded pairs (`lanes` with `residue`, `mixed` with `adversarial`); gatesim on the synthesized netlist 24 of 24 | r21s sign-off run | yes |
 | coverage | 90% lines and branches | 99.75% of lines (1,206 of 1,209), 99.76% of branches (414 of 415) | run of the bench of commit 1fb8ea5; coverage passes in CI at 31fdf35 | yes |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20; six survivors of known kinds listed in the verification plan | run of the bench of commit 1fb8ea5; mutants pass in CI at 31fdf35 | yes |
 | constraints of every mode | func, iso, shift | early check passes lock, placement, sdc, constrained and exceptions on the global placement | `make early` in CI at 31fdf35 | yes, early only |
-| signals M1 to M7, grids M8 and M9 | as stated | grids on M8 and M9, signals routed globally on M2 to M7 | r05 | yes, at global route |
+| signals M1 to M7, grids M8 and M9 | as stated | no signal wire above M7 on the final layout of the stand-in (floorplan check); grids on M8 and M9 | r21s | yes |
 | power-down netlist simulation | no unknown at outputs or always-on flops; ring, bus and parser intact | pass on the routed final netlist of the stand-in: 24,751 cycles, 4,595 off in three power-downs, 170 sequences, 1,443 ring frames, 19 STATUS reads, 24,701 bus cycles, 71,842 unknown checks, 1,803 s; on the r13 netlist it failed with the `seq_valid` or `stat_req` clamp replaced by a buffer | r21s (`scripts/powerdown_sim.sh`) | yes, on the stand-in |
 | hand-off views | LEF pins and bumps as laid out, each corner's model within 5 ps of the block at every port | views of the routed stand-in (`make views`, `make view-check`): 1,370 of 1,370 pins and every bump agree; models differ at 2,723 port slacks per corner (SS: bus_in 19 to 37 ps optimistic, bus_out hold 40 to 49 ps optimistic, worst rst_n +397.9 ps and scan_out[2] hold +179.1 ps), since the installed model writer drops derates, keeps one clock-to-output arc and cannot model latency-free bounds | r21s | no |
 | four-state reset check | no control output unknown after reset | pass on the routed final netlist of the stand-in (52 s) | r21s (`scripts/xcheck_sim.sh`) | yes, on the stand-in |
