@@ -592,11 +592,8 @@ hold figures rest on the typical-only SRAM views and are estimates.
                                 iso (run r21 stand-in, extracted; SRAM arcs typical only)
    ``opp_slice:electrical``     slew over 0.32 ns at 2,843 pins at SS, capacitance over at 4 or 5 pins
                                 (run r21 stand-in)
-   ``opp_slice:clocks``         not yet reported by a sign-off run on a routed layout (run r21)
-   ``opp_slice:sdc``            not yet reported by a sign-off run on a routed layout (run r21)
-   ``opp_slice:exceptions``     not yet reported by a sign-off run on a routed layout (run r21)
-   ``opp_slice:constrained``    not yet reported by a sign-off run on a routed layout (run r21)
-   ``opp_slice:record``         no row in the sign-off record yet
+   ``opp_slice:clocks``         port skew of ``clk`` 58.0 ps against 45.5 ps at SS, clock slew 158.7 ps
+                                against 60 ps at TT on ``ring_clk`` leaves (run r21 stand-in)
    ============================ =========================================================================
 
 Until these close, the timing model, the parasitics and the IR figures are

@@ -91,8 +91,14 @@ layout (scaled down), the README's picture.
 ``signoff run signoff/opp_slice.toml --record`` on the stand-in's final
 database and GDS (from 12:58).
 
-Each line is the tool's own verdict line for its check; the checks
-marked "not reported" had not ended when this record was written.
+Each line is the tool's own verdict line for its check. The run took
+4,083 s and ended ``SIGNOFF FAIL``: 14 checks passed; rtl, crossings,
+power, ir, corners, parasitics, sdc, constrained, exceptions and record
+failed, all but crossings only on pending rows of the unrouted run r13
+that no longer fail; routing, lvs, slack, clocks and electrical are open
+on their pending rows. Its figures went into ``runs/signoff.csv``
+(``--record``): setup -0.229 ns, hold -0.036 ns, 54,043 timed endpoints,
+1.361 m of wire, 149.9 mW, 12,492 um2 of cells.
 
 .. table:: Sign-off checks on the run r21 stand-in
 
@@ -136,10 +142,14 @@ marked "not reported" had not ended when this record was written.
    rtl          FAIL     7 of 8: its items pass (133 of 37,503 compare points rest on
                          20,000 random cycles; compared with ``scan_en`` = 0); the fail
                          is the stale pending row of the r13 differences
-   clocks, sdc, --       not reported
-   constrained,
-   exceptions
-   record       --       not reported
+   clocks       OPEN     15 of 24: port skew of ``clk`` 58.0 ps at SS in func (45.5 ps
+                         allowed; 57 of 1,476 port registers), 82.1 ps in iso; clock
+                         slew 158.7 ps at TT (60 ps allowed) at 59 ``ring_clk`` pins
+   exceptions   FAIL     3 of 4: the stale pending row
+   constrained  FAIL     26 of 27: the stale pending row
+   sdc          FAIL     30 of 31: the stale pending row
+   goals        PASS     5 of 5
+   record       FAIL     0 of 1: the stale pending row; 19 figures written
    ============ ======== ==================================================================
 
 The worst setup path runs from ``u_core/u_store/ahead_hot[12]`` to
@@ -225,6 +235,10 @@ SRAMs, on their own branch, arrive 127.8 to 169.8 ps before it.
   place of ``cmd_data``; ``signoff run --only crossings`` on the same
   stand-in then passed its 10 items (naming both failed, since an entry
   whose source matches no crossing fails too).
-* The pending rows of parasitics, power, corners, ir and rtl were stale:
+* Clocks: port skew of ``clk`` at the port registers (58.0 ps against
+  45.5 ps) and clock slew at TT on the ring clock's leaves (158.7 ps
+  against 60 ps).
+* The pending rows of parasitics, power, corners, ir, rtl, sdc,
+  constrained, exceptions and record were stale:
   those checks' own items pass on the routed layout, and the rows are
   gone.

@@ -28,7 +28,11 @@ scan shift and power-down netlist simulations pass on the routed
 netlist. The balanced floorplan that made this route (runs r14 to r19,
 floorplan record section 2) holds both fields at 51.3% and 49.5% of
 their rows on the final layout. Every open item stands in
-`signoff/pending`; runs and their records are in `runs/`.
+`signoff/pending`; runs and their records are in `runs/`. The whole
+sign-off run on the stand-in (4,083 s) ended SIGNOFF FAIL: its real misses
+are routing, LVS, slack, clocks and electrical, and the crossing entry and
+the stale pending rows that made the other failures are corrected since;
+its figures are recorded in `runs/signoff.csv`.
 
 The RTL is frozen at commit 419ecdc, with three changes since, each asked
 for by a report or a failing test:
@@ -68,7 +72,7 @@ estimate.
 | testbench on RTL and netlist | every run passes | bench 16 of 16 items with 12 runs, two of them folded pairs (`lanes` with `residue`, `mixed` with `adversarial`); gatesim on the synthesized netlist 24 of 24 | r21s sign-off run | yes |
 | coverage | 90% lines and branches | 99.75% of lines (1,206 of 1,209), 99.76% of branches (414 of 415) | run of the bench of commit 1fb8ea5; coverage passes in CI at 31fdf35 | yes |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20; six survivors of known kinds listed in the verification plan | run of the bench of commit 1fb8ea5; mutants pass in CI at 31fdf35 | yes |
-| constraints of every mode | func, iso, shift | early check passes lock, placement, sdc, constrained and exceptions on the global placement | `make early` in CI at 31fdf35 | yes, early only |
+| constraints of every mode | func, iso, shift | sign-off sdc, constrained and exceptions items all pass on the routed stand-in (their one failing item each was a stale pending row, now removed); clocks: port skew of `clk` 58.0 ps at SS against 45.5 ps (57 of 1,476 port registers), clock slew 158.7 ps at TT against 60 ps at 59 `ring_clk` pins | r21s sign-off run | no (clocks) |
 | signals M1 to M7, grids M8 and M9 | as stated | no signal wire above M7 on the final layout of the stand-in (floorplan check); grids on M8 and M9 | r21s | yes |
 | power-down netlist simulation | no unknown at outputs or always-on flops; ring, bus and parser intact | pass on the routed final netlist of the stand-in: 24,751 cycles, 4,595 off in three power-downs, 170 sequences, 1,443 ring frames, 19 STATUS reads, 24,701 bus cycles, 71,842 unknown checks, 1,803 s; on the r13 netlist it failed with the `seq_valid` or `stat_req` clamp replaced by a buffer | r21s (`scripts/powerdown_sim.sh`) | yes, on the stand-in |
 | hand-off views | LEF pins and bumps as laid out, each corner's model within 5 ps of the block at every port | views of the routed stand-in (`make views`, `make view-check`): 1,370 of 1,370 pins and every bump agree; models differ at 2,723 port slacks per corner (SS: bus_in 19 to 37 ps optimistic, bus_out hold 40 to 49 ps optimistic, worst rst_n +397.9 ps and scan_out[2] hold +179.1 ps), since the installed model writer drops derates, keeps one clock-to-output arc and cannot model latency-free bounds | r21s | no |
