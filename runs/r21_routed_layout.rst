@@ -91,7 +91,8 @@ layout (scaled down), the README's picture.
 ``signoff run signoff/opp_slice.toml --record`` on the stand-in's final
 database and GDS (from 12:58).
 
-Each line is the tool's own verdict line for its check. The run took
+The table gives each check's verdict and item count as the tool printed
+them, with the failing items in short. The run took
 4,083 s and ended ``SIGNOFF FAIL``: 14 checks passed; rtl, crossings,
 power, ir, corners, parasitics, sdc, constrained, exceptions and record
 failed, all but crossings only on pending rows of the unrouted run r13
