@@ -128,7 +128,7 @@ on their pending rows. Its figures went into ``runs/signoff.csv``
                          capacitance over at 4 to 5 pins
    power        FAIL     4 of 5: the same stale pending row
    slack        OPEN     41 of 51: setup -228.9 ps at SS in func, 792 of 24,466
-                         endpoints, TNS -20.7 ns; hold at FF -35.7 ps (func, 28
+                         endpoints, TNS -20.7 ns (iso +14.1 ps, TT +1.7 ps); hold at FF -35.7 ps (func, 28
                          endpoints), -29.0 ps (iso), -35.7 ps (shift); hold misses
                          at SS and TT down to -28.9 ps
    corners      FAIL     14 of 15: the same stale pending row
