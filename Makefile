@@ -73,7 +73,7 @@ $(eval $(call inputs,report,$(BUILD)/9_detail_place.odb flow/report.tcl flow/lib
 $(eval $(call inputs,cts,$(BUILD)/9_detail_place.odb flow/cts.tcl flow/lib.tcl $(SDC)))
 $(eval $(call inputs,global_route,$(BUILD)/10_cts.odb flow/global_route.tcl flow/lib.tcl $(SDC)))
 $(eval $(call inputs,detail_route,$(BUILD)/11_global_route.odb $(BUILD)/11_global_route.guide flow/detail_route.tcl flow/lib.tcl))
-$(eval $(call inputs,eco,$(BUILD)/12_detail_route.odb flow/eco.tcl flow/lib.tcl $(SDC)))
+$(eval $(call inputs,eco,$(BUILD)/12_detail_route.odb $(BUILD)/12_detail_route.drc.rpt $(BUILD)/11_global_route.guide flow/eco.tcl flow/eco_repair.tcl flow/lib.tcl $(SDC)))
 $(eval $(call inputs,final,$(BUILD)/13_eco.odb flow/final.tcl flow/lib.tcl))
 
 # --------------------------------------------------------------------------
@@ -135,13 +135,18 @@ $(eval $(call stage,detail_route,12_detail_route,11_global_route))
 
 $(BUILD)/11_global_route.guide: $(BUILD)/11_global_route.odb
 
+$(BUILD)/12_detail_route.drc.rpt: $(BUILD)/12_detail_route.odb
+
 # Threshold swaps on the routed database, chosen with extracted parasitics
-# in one session and applied to the routed database in another
+# in one session and applied to the routed database in another, which then
+# repairs electrical rules, hold and the ring clock's west leaves, and
+# routes the changed nets and those of the detailed route's violations
 $(BUILD)/13_eco.odb: $(BUILD)/eco.hash
 	@mkdir -p $(BUILD)/logs
 	IN=$(BUILD)/12_detail_route.odb OUT=$@ STEP=choose $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0
-	IN=$(BUILD)/12_detail_route.odb OUT=$@ STEP=apply $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/logs/eco.log; \
+	IN=$(BUILD)/12_detail_route.odb OUT=$@ STEP=repair GUIDE=$(BUILD)/11_global_route.guide \
+	  DRC=$(BUILD)/12_detail_route.drc.rpt $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/logs/eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 # The GDS is streamed by the flow's own KLayout step from the DEF that the

@@ -27,15 +27,22 @@ detailed_route \
 # --------------------------------------------------------------------------
 # Violation check
 # --------------------------------------------------------------------------
+# Runs r20 and r21 left 6 violations after iteration 16 (five M4 wires at
+# SRAM pin edges, one M3 short to a strap), down from 1,645 after the
+# fourth iteration, and the floorplan of run r13 left 108,164 after the
+# first. A route with up to 50 left goes on: the ECO stage routes their
+# nets again, with its own changes, and fails on any violation (flow/
+# eco_repair.tcl). A route with more goes back to the floorplan, and is
+# kept beside the stage's output for inspection.
+set violation_limit 50
 set violations [drt::detailed_route_num_drvs]
 if {![string is integer -strict $violations]} {
   error "detailed route: no violation count from the router"
 }
-puts "detailed route: $violations violations"
-# A failed route is kept beside the stage's output for inspection.
-if {$violations > 0} {
+puts "detailed route: $violations violations (limit $violation_limit)"
+if {$violations > $violation_limit} {
   write_db $out.failed.odb
-  error "detailed route: $violations violations remain, see $out.drc.rpt"
+  error "detailed route: $violations violations remain, more than $violation_limit, see $out.drc.rpt"
 }
 
 write_db $::env(OUT)

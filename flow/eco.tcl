@@ -1,13 +1,15 @@
 # ==========================================================================
 # eco.tcl
-# Threshold swaps on the routed database
+# Threshold swaps on the routed database, and the routed repair after them
 # ==========================================================================
 
 # The three thresholds of a cell share one layout, so a swap to SLVT needs
 # no routing change. Extraction drops the router's patches from the
-# database in memory, so the swaps are chosen in one session (STEP choose)
-# and applied to a fresh copy of the routed database in another (STEP
-# apply).
+# database in memory, so the swaps are chosen in one session (STEP choose),
+# which also writes the extracted parasitics, and applied to a fresh copy
+# of the routed database in another (STEP repair, flow/eco_repair.tcl),
+# which then repairs electrical rules, hold and the ring clock's west
+# leaves and routes every changed net again.
 
 source [file join [file dirname [info script]] lib.tcl]
 read_db $::env(IN)
@@ -15,23 +17,14 @@ set block [ord::get_db_block]
 set out [file rootname $::env(OUT)]
 set swaps_file $out.swaps
 
-if {$::env(STEP) eq "apply"} {
-  set channel [open $swaps_file]
-  set swapped 0
-  foreach line [split [read $channel] \n] {
-    if {$line eq ""} continue
-    lassign $line name master_name
-    set inst [$block findInst $name]
-    set master [[ord::get_db] findMaster $master_name]
-    if {$inst eq "NULL" || $master eq "NULL"} {
-      error "eco: cannot swap $name to $master_name"
-    }
-    $inst swapMaster $master
-    incr swapped
-  }
-  close $channel
-  puts "eco: $swapped cells swapped to SLVT"
-  write_db $::env(OUT)
+proc report_slack {label} {
+  puts [format "eco: %-8s setup %7.1f ps, TNS %8.1f ns, hold %6.1f ps" $label \
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}] \
+    [expr {1e12 * [sta::worst_slack_cmd min]}]]
+}
+
+if {$::env(STEP) eq "repair"} {
+  source [file join [file dirname [info script]] eco_repair.tcl]
   exit
 }
 
@@ -48,11 +41,6 @@ foreach corner {slow fast} {
   read_spef -corner $corner $out.spef
 }
 
-proc report_slack {label} {
-  puts [format "eco: %-8s setup %7.1f ps, TNS %8.1f ns, hold %6.1f ps" $label \
-    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}] \
-    [expr {1e12 * [sta::worst_slack_cmd min]}]]
-}
 report_slack before
 
 # --------------------------------------------------------------------------

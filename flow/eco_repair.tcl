@@ -1,0 +1,303 @@
+# ==========================================================================
+# eco_repair.tcl
+# Routed repair: threshold swaps, electrical rules, hold, the ring clock's
+# west leaves, and the incremental route of every changed net
+# ==========================================================================
+
+# Sourced by flow/eco.tcl (STEP repair) with the routed database read,
+# after the session of STEP choose wrote the swaps and the extracted
+# parasitics. The detailed route stage may leave a few violations (its
+# limit is in flow/detail_route.tcl); their nets are routed again here, and
+# this stage fails on any violation left.
+
+# --------------------------------------------------------------------------
+# Threshold swaps
+# --------------------------------------------------------------------------
+set channel [open $swaps_file]
+set swapped 0
+foreach line [split [read $channel] \n] {
+  if {$line eq ""} continue
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "eco: cannot swap $name to $master_name"
+  }
+  $inst swapMaster $master
+  incr swapped
+}
+close $channel
+puts "eco: $swapped cells swapped to SLVT"
+
+# --------------------------------------------------------------------------
+# Timing on the extracted parasitics of the routed database
+# --------------------------------------------------------------------------
+# The swaps change no wire, so the parasitics that STEP choose extracted
+# stand. A net that the repairs below change is estimated from its
+# placement until it is routed.
+set ::clock_tree_built 1
+load_corners
+foreach corner {slow fast} {
+  read_spef -corner $corner $out.spef
+}
+report_slack swapped
+
+# The global routes of the global route stage, which the incremental
+# global route below keeps for every net that it does not route again.
+# Layers and their adjustments are those of the global route stage
+# (flow/global_route.tcl, where they are derived): signals on M2 to M7,
+# clocks on M5 and M6.
+set_routing_layers -signal M2-M7 -clock M5-M6
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.00
+set_global_routing_layer_adjustment M7 0.00
+read_guides $::env(GUIDE)
+
+# --------------------------------------------------------------------------
+# Snapshot
+# --------------------------------------------------------------------------
+# Each cell's master footprint and place, and each net's pins, before the
+# repairs. A net whose pins change, or that touches a cell that moved or
+# changed its footprint, is routed again.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} name
+  return $name
+}
+
+proc cell_state {inst} {
+  return [list [footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc routed_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set pins_before [dict create]
+foreach net [routed_nets $block] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+
+# --------------------------------------------------------------------------
+# The ring clock's west leaves
+# --------------------------------------------------------------------------
+# The tree builder rooted the ring clock's tree in the bus column, among
+# its sinks' centre, so the leaves that clock the ring node's registers at
+# the west edge run about 135 um over the west field from buffers in the
+# column, and their slew at TT read 158.7 ps against 60 ps (run r21
+# stand-in sign-off run). The ring_clk pin and its input buffer stand at
+# that edge. Each leaf buffer whose sinks all stand west of the west field
+# moves to its sinks' centre in the always-on strip there and takes its
+# clock from the input buffer's net. The column buffers left without a
+# load are removed.
+proc strip_net {block port x_limit} {
+  set net [[$block findBTerm $port] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      if {[lindex [$inst getLocation] 0] >= $x_limit} continue
+      set next [[$inst findITerm Y] getNet]
+    }
+    if {$next eq ""} {
+      return $net
+    }
+    set net $next
+  }
+  error "eco: no end of the $port input buffers"
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set strip_x [lindex [band west_field] 0]
+set feed [strip_net $block ring_clk $strip_x]
+puts "eco: ring clock feed net [$feed getName]"
+set moved_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || $net eq $feed} continue
+  set driver [driver_of $net]
+  if {$driver eq ""} continue
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  if {[catch {clock_port $net} port] || $port ne "ring_clk"} continue
+  if {[lindex [$buffer getLocation] 0] < $strip_x} continue
+  set sinks 0
+  set west 1
+  set sx 0
+  set sy 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok || $x >= $strip_x} {
+      set west 0
+    }
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    incr sinks
+  }
+  if {!$west || $sinks == 0} continue
+  set width [[$buffer getMaster] getWidth]
+  set x [expr {min($sx / $sinks, $strip_x - $width - [dbu 0.5])}]
+  $buffer setLocation [expr {int($x)}] [expr {int($sy / $sinks)}]
+  set input [$buffer findITerm A]
+  set old [$input getNet]
+  $input disconnect
+  $input connect $feed
+  puts "eco: leaf [$net getName] ($sinks sinks) now fed from the strip"
+  incr moved_leaves
+}
+puts "eco: $moved_leaves ring clock leaves moved to the west strip"
+
+set removed_buffers 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  set dead {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      lappend dead $inst
+    }
+  }
+  if {$dead eq {}} break
+  foreach inst $dead {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed_buffers
+  }
+}
+puts "eco: $removed_buffers ring clock buffers left without a load removed"
+
+# --------------------------------------------------------------------------
+# Electrical rules and hold
+# --------------------------------------------------------------------------
+# The routed stand-in of run r21 read 2,843 pins over the slew limit at SS
+# (scan flops' QN into the arrival store's table selects, among others)
+# and hold at FF -35.7 ps (scan Q to SI), and no earlier stage saw either
+# on extracted wires. The hold margin covers the shift checks at SS, which
+# this session does not load (its slow corner judges func setup).
+repair_design -verbose
+report_slack "electrical"
+repair_timing -hold -hold_margin 15 -verbose
+report_slack "hold"
+
+# --------------------------------------------------------------------------
+# Legalizing
+# --------------------------------------------------------------------------
+assign_new_cells
+legalize
+
+# --------------------------------------------------------------------------
+# Nets to route again
+# --------------------------------------------------------------------------
+set changed_cells 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} continue
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach net [routed_nets $block] {
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name 1
+  }
+}
+
+# The nets of the detailed route stage's violations
+set violation_nets 0
+set channel [open $::env(DRC)]
+foreach line [split [read $channel] \n] {
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: violation net $name not in the database"
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $touched $name]} {
+      incr violation_nets
+    }
+    dict set touched $name 1
+  }
+}
+close $channel
+
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $changed_cells cells new, moved or resized; $rerouted nets to route again,\
+  $violation_nets of them only for the detailed route's violations"
+
+global_route -end_incremental -congestion_report_file $out.incremental.rpt
+
+# --------------------------------------------------------------------------
+# Incremental detailed route
+# --------------------------------------------------------------------------
+# The router keeps the wires of the nets left alone. On the run r21 route
+# its first iteration took about 3.5 minutes for each tenth of the die.
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route \
+  -output_drc $out.drc.rpt \
+  -droute_end_iter 16 \
+  -drc_report_iter_step 4 \
+  -verbose 1
+
+set violations [drt::detailed_route_num_drvs]
+if {![string is integer -strict $violations]} {
+  error "eco: no violation count from the router"
+}
+puts "eco: $violations violations after the incremental route"
+if {$violations > 0} {
+  write_db $out.failed.odb
+  error "eco: $violations violations remain, see $out.drc.rpt"
+}
+
+connect_supplies
+write_db $::env(OUT)
