@@ -100,7 +100,12 @@ foreach net [routed_nets $block] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-global_route -start_incremental
+# Without a bound, the incremental global route of the first try of run
+# r22 was still in its maze rounds after 30 minutes on 11,285 nets, where
+# the whole design's global route takes 8. It gets the global route
+# stage's five rounds, and a route left with overflow goes on to the
+# detailed router, which judges it.
+global_route -start_incremental -allow_congestion -congestion_iterations 5
 
 # --------------------------------------------------------------------------
 # The ring clock's west leaves
@@ -275,7 +280,8 @@ foreach name [dict keys $touched] {
 puts "eco: $changed_cells cells new, moved or resized; $rerouted nets to route again,\
   $violation_nets of them only for the detailed route's violations"
 
-global_route -end_incremental -congestion_report_file $out.incremental.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+  -congestion_report_file $out.incremental.rpt
 
 # --------------------------------------------------------------------------
 # Incremental detailed route
