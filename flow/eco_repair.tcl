@@ -1,7 +1,8 @@
 # ==========================================================================
 # eco_repair.tcl
-# Routed repair: threshold swaps, electrical rules, hold, the ring clock's
-# west leaves, and the incremental route of every changed net
+# Routed repair: threshold swaps, the ring clock's west leaves, and the
+# incremental route of every changed net and of the detailed route's
+# violations
 # ==========================================================================
 
 # Sourced by flow/eco.tcl (STEP repair) with the routed database read,
@@ -210,21 +211,39 @@ puts "eco: $removed_buffers ring clock buffers left without a load removed"
 # --------------------------------------------------------------------------
 # Electrical rules and hold
 # --------------------------------------------------------------------------
-# The routed stand-in of run r21 read 2,843 pins over the slew limit at SS
-# (scan flops' QN into the arrival store's table selects, among others)
-# and hold at FF -35.7 ps (scan Q to SI), and no earlier stage saw either
-# on extracted wires. The hold margin covers the shift checks at SS, which
-# this session does not load (its slow corner judges func setup).
-repair_design -verbose
-report_slack "electrical"
-repair_timing -hold -hold_margin 15 -verbose
-report_slack "hold"
+# Not repaired here. The routed stand-in of run r21 read 2,843 pins over
+# the slew limit at SS and hold at FF -35.7 ps, and this session, with
+# the same parasitics, agreed on hold. The first try of run r22 repaired
+# both here (427 buffers and 92 resized cells for 399 slew and 2
+# capacitance misses, 1,766 hold buffers for a 15 ps margin), and the
+# nets of those cells and of the cells that legalizing pushed aside,
+# 11,285 spread over the die, made the detailed router work like a whole
+# route: 45,991 violations after its first iteration (43 minutes, 43.9
+# GB), against 48,901 for the whole route of run r21. A repair spread over
+# the die therefore costs a whole detailed route; it belongs before the
+# detailed route, on global routes with margins for what extraction adds.
+report_slack "unrepaired"
 
 # --------------------------------------------------------------------------
 # Legalizing
 # --------------------------------------------------------------------------
+# Only the cells that the repairs added, resized or moved may move: every
+# other placed cell is locked while the new ones find their sites, so that
+# the route of its nets stands.
 assign_new_cells
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [$inst getPlacementStatus] eq "NONE"} continue
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+puts "eco: [llength $locked] unchanged cells locked for legalizing"
 legalize
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # --------------------------------------------------------------------------
 # Nets to route again
