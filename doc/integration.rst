@@ -577,7 +577,8 @@ hold figures rest on the typical-only SRAM views and are estimates.
    ``global_route_timing``      -274.2 ps setup and -58.5 ps hold after repair, legalizing and
                                 incremental routing (run r20, estimate), against -148.1 ps after the tree
    ``detailed_route``           6 violations after 17 iterations in 4 h 0 min (run r21; 48,901 after the
-                                first, against 30,000)
+                                first, against 30,000); the stage now hands up to 50 to the ECO stage,
+                                whose route of their nets (run r22) had no result yet
    ``sram_clock_lead``          routed clock wires: SS 127.8 to 169.8 ps (spread 42.0 ps), FF spread 21.8
                                 ps (run r21 stand-in)
    ``throughput``               1.013 (mixed) and 1.010 (adversarial) cycles per slot against 1.000
@@ -593,7 +594,8 @@ hold figures rest on the typical-only SRAM views and are estimates.
    ``opp_slice:electrical``     slew over 0.32 ns at 2,843 pins at SS, capacitance over at 4 or 5 pins
                                 (run r21 stand-in)
    ``opp_slice:clocks``         port skew of ``clk`` 58.0 ps against 45.5 ps at SS, clock slew 158.7 ps
-                                against 60 ps at TT on ``ring_clk`` leaves (run r21 stand-in)
+                                against 60 ps at TT on ``ring_clk`` leaves (run r21 stand-in); both
+                                trees cross a field from the bus column to an edge strip
    ============================ =========================================================================
 
 Until these close, the timing model, the parasitics and the IR figures are

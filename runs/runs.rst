@@ -34,7 +34,13 @@ r21 is the detailed route of the run r20 global routes to its end (the
 second row gives the count after the last of its 17 iterations), and
 r21s the later stages and the whole sign-off run on a stand-in, the
 failed stage's database with its 6 violations (run record r21); its
-figures are from extracted parasitics.
+figures are from extracted parasitics. Run r22 is the routed ECO stage on
+that stand-in (run record r22): the r22b row is its second try, with
+slew and hold repair, stopped after the first iteration of its detailed
+route, and the r22 row the ECO as committed, with the count after the
+first iteration of its detailed route. Their slack is the repair
+session's before routing, on the extracted parasitics of run r21 with
+new nets estimated from their placement.
 
 .. table:: Runs
 
@@ -97,4 +103,6 @@ figures are from extracted parasitics.
    r21   detailed route     --         --         --     --         48,901  51,116              r21_routed_layout.rst
    r21   detailed route, 17 --         --         --     --         6       51,116              r21_routed_layout.rst
    r21s  routed ECO         -228.9     -20.7      -35.7  --         6       51,116              r21_routed_layout.rst
+   r22b  routed ECO, repair -228.1     -18.1      +15.0  --         45,991  51,116              r22_routed_eco.rst
+   r22   routed ECO         -228.9     -20.7      -35.7  --         1,695   51,116              r22_routed_eco.rst
    ===== ================== ========== ========== ====== ========== ======= =================== ===============================

@@ -34,6 +34,20 @@ are routing, LVS, slack, clocks and electrical, and the crossing entry and
 the stale pending rows that made the other failures are corrected since;
 its figures are recorded in `runs/signoff.csv`.
 
+Run r22 (run record r22) made the detailed-route stage hand up to 50
+violations to a new routed ECO stage, which routes their nets again with
+the threshold swaps and a fix of the ring clock's west leaves. On the r21
+stand-in a first version of that stage also repaired slew and hold
+(1,766 hold buffers, 427 buffers and 92 resized cells for slew); with
+11,285 nets to route again, its detailed route reworked the whole die
+(45,991 violations after the first iteration, against 48,901 for the
+whole route of r21), so those repairs are to move ahead of the detailed
+route. The ECO as committed changes 58 nets; its detailed route left
+1,695 violations after its first iteration (35.5 minutes), 8 after its
+fourth and 5 after its sixth, the same SRAM-edge violations as in r21:
+they stand where two SRAMs abut one above the other, so their cure is in
+the macro placement. No figure of the table below comes from run r22.
+
 The RTL is frozen at commit 419ecdc, with three changes since, each asked
 for by a report or a failing test:
 
