@@ -132,6 +132,17 @@ buffer at the field edge.
 The bank channel keeps its rows. Without them (run r14g) the east logic
 crowded under the bank stack and global routing overflowed there.
 
+Abutting macros cost the route. The kit's SRAMs have their first pin
+48 nm above the bottom edge and block M1 to M4 over their whole area, and
+at five of the six boundaries where one macro stands on another (banks 1
+on 3 and 3 on 5, bank 7 on trace store 1, trace store 0 on the stack,
+litp0 on litp1) the M4 wire into that pin breaks its spacing to the
+lower macro's blockage. The detailed route of run r21 ended with these
+five, and the ECO of run r22 routed their nets again and met them at the
+same places (run record r22, section 5). No run has yet tried a gap
+between stacked macros or orientations that keep the first pin off the
+shared edge.
+
 5. Pins
 =======
 
