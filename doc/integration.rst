@@ -578,7 +578,7 @@ hold figures rest on the typical-only SRAM views and are estimates.
                                 incremental routing (run r20, estimate), against -148.1 ps after the tree
    ``detailed_route``           6 violations after 17 iterations in 4 h 0 min (run r21; 48,901 after the
                                 first, against 30,000); the stage now hands up to 50 to the ECO stage,
-                                whose route of their nets (run r22) had no result yet
+                                whose route of their nets (run r22) left the five at SRAM edges
    ``sram_clock_lead``          routed clock wires: SS 127.8 to 169.8 ps (spread 42.0 ps), FF spread 21.8
                                 ps (run r21 stand-in)
    ``throughput``               1.013 (mixed) and 1.010 (adversarial) cycles per slot against 1.000

@@ -113,26 +113,37 @@ own routing (GRT-0273). The detailed route, from 18:27 on 8 threads:
    3         8            3.0        44.3
    4         8            0.7        44.3
    5         5            13.3       44.3
+   6         5            0.6        44.3
+   7         5            6.1        44.3
+   10        5            0.6        44.3
+   11        5            5.6        44.3
+   15        5            0.6        44.3
+   16        5            4.9        44.3
    ========= ============ ========== ==========
 
 Even 58 changed nets cost the router a pass over the whole die in each
 of its first iterations, and iteration 0 left 1,695 violations where
 the experiment of section 2, with 6 nets, had counted 38 at 30% of it.
-Iterations 4 and up alternate guide tiles and stubborn tiles. When this
-record was written the route was in iteration 7 with 5 violations; the
-report after iteration 4 lists the six of run r21 (section 5) and two
-new ones on M2 (``u_core/u_store/net5004`` against
-``clknet_2_3_0_core_clk``, ``u_core/clock_delayed_127540`` against
-VDD_OPT), which iteration 5 cleared.
+From iteration 4 the router alternated guide tiles and stubborn tiles
+and left out iterations 8, 9 and 12 to 14. The route took 1 hour 50.5
+minutes in all (18:27 to 20:16) and ended with 5 violations, so the
+stage failed as written and kept ``13_eco.failed.odb``. The report after
+iteration 4 listed the six of run r21 (section 5) and two new ones on M2
+(``u_core/u_store/net5004`` against ``clknet_2_3_0_core_clk``,
+``u_core/clock_delayed_127540`` against VDD_OPT), which iteration 5
+cleared. The last report holds the five M4 spacing violations of run
+r21 and no other: the M3 short of ``u_core/u_store/net3308`` to VDD_OPT,
+whose wires the ECO destroyed, routed clean this time, in the router's
+count. No sign-off check has read this database.
 
 4. Sign-off and own checks
 ==========================
 
-Not run on this run's database: when this record was written the ECO's
-detailed route had not ended (section 3), so there was no final
-database, GDS or netlist of run r22. The figures of sign-off and of the
-project's checks stand as run r21 left them (run record r21, sections 3
-and 4).
+Not run: the ECO stage failed on its 5 violations (section 3), so the
+flow made no final database, GDS or netlist of run r22, and the session
+had no time left for a whole sign-off run on the failed database. The
+figures of sign-off and of the project's checks stand as run r21 left
+them (run record r21, sections 3 and 4).
 
 5. Causes of what stays open
 ============================
@@ -153,8 +164,8 @@ boundary, ``u_bank6`` on ``u_litp0``, routed clean in run r21. A gap
 between stacked SRAMs, or orientations that keep the first pin away from
 the shared edge, is the cure, in the macro placement stage.
 The M3 short of ``net3308`` to
-VDD_OPT at (190.74, 32.65) um came back too; its cause has not been
-read yet.
+VDD_OPT at (190.74, 32.65) um came back in the first iterations and
+was gone at the end.
 
 **Ring clock slew.** The tree builder rooted the ring clock's tree in the
 bus column, at the centre of its sinks, which stand in the west strip
@@ -198,8 +209,9 @@ fill planning, across the bus column; the threshold swaps stop at
 6. Open
 =======
 
-* The ECO of try 3 has no result yet (section 3), so routing, LVS and
-  the ring clock's slew are not judged on a database of run r22.
+* The ECO of try 3 ended with the five M4 violations at the SRAM edges
+  (section 3), which need the macro placement changed (section 5); LVS
+  and the ring clock's slew are not judged on a database of run r22.
 * Hold at FF (-35.7 ps) and slew at SS (2,843 pins) stay as run r21
   left them. The repair that try 1 made (hold +15.0 ps and no slew or
   capacitance miss in the session) cannot stand in the ECO at the cost

@@ -37,8 +37,8 @@ failed stage's database with its 6 violations (run record r21); its
 figures are from extracted parasitics. Run r22 is the routed ECO stage on
 that stand-in (run record r22): the r22b row is its second try, with
 slew and hold repair, stopped after the first iteration of its detailed
-route, and the r22 row the ECO as committed, with the count after the
-first iteration of its detailed route. Their slack is the repair
+route, and the r22 rows the ECO as committed, with the counts after the
+first and the last iteration of its detailed route. Their slack is the repair
 session's before routing, on the extracted parasitics of run r21 with
 new nets estimated from their placement.
 
@@ -105,4 +105,5 @@ new nets estimated from their placement.
    r21s  routed ECO         -228.9     -20.7      -35.7  --         6       51,116              r21_routed_layout.rst
    r22b  routed ECO, repair -228.1     -18.1      +15.0  --         45,991  51,116              r22_routed_eco.rst
    r22   routed ECO         -228.9     -20.7      -35.7  --         1,695   51,116              r22_routed_eco.rst
+   r22   routed ECO, 17     --         --         --     --         5       51,116              r22_routed_eco.rst
    ===== ================== ========== ========== ====== ========== ======= =================== ===============================
