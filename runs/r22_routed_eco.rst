@@ -134,7 +134,24 @@ iteration 4 listed the six of run r21 (section 5) and two new ones on M2
 cleared. The last report holds the five M4 spacing violations of run
 r21 and no other: the M3 short of ``u_core/u_store/net3308`` to VDD_OPT,
 whose wires the ECO destroyed, routed clean this time, in the router's
-count. No sign-off check has read this database.
+count. No sign-off check has read this database. The router's last
+report (``13_eco.drc.rpt``)::
+
+   violation type: Metal Spacing
+           srcs: net:u_core/u_store/bank_rdata\[1536\] inst:u_core/u_store/u_bank3/u_macro
+           bbox = (198.2460, 133.2480) - (198.2820, 133.2960) on Layer M4
+   violation type: Metal Spacing
+           srcs: inst:u_core/u_backtrace/u_stack/u_macro net:u_core/u_backtrace/entries\[0\]
+           bbox = (274.3440, 49.2480) - (274.3680, 49.2960) on Layer M4
+   violation type: Metal Spacing
+           srcs: inst:u_core/u_backtrace/u_trace1/u_macro net:u_core/u_store/bank_rdata\[0\]
+           bbox = (240.9280, 133.2480) - (240.9640, 133.2960) on Layer M4
+   violation type: Metal Spacing
+           srcs: net:u_core/lit_choice\[0\] inst:u_core/u_pricing/u_litp1/u_macro
+           bbox = (19.5680, 91.2480) - (19.5920, 91.2960) on Layer M4
+   violation type: Metal Spacing
+           srcs: net:u_core/u_store/bank_rdata\[1024\] inst:u_core/u_store/u_bank5/u_macro
+           bbox = (198.2460, 86.4480) - (198.2820, 86.4960) on Layer M4
 
 4. Sign-off and own checks
 ==========================
