@@ -43,6 +43,15 @@ lassign [macro_size $litp0] litp_width litp_height
 lassign [macro_size $trace0] trace_width trace_height
 lassign [macro_size $stack] stack_width stack_height
 
+# Macros that stand one above the other keep a gap. The kit's SRAMs have
+# their first pin 48 nm above the bottom edge and block M1 to M4 over their
+# whole area, so where two abutted, the M4 wire into the upper one's first
+# pin stood too close to the lower one's blockage: five such boundaries
+# left the five M4 spacing violations of the run r21 route and of the run
+# r22 ECO route. The gap is 30 M4 tracks, and it stays under the two 1 um
+# row keep-outs, so that no row and no cell stands in it.
+set abut_gap 1.44
+
 # --------------------------------------------------------------------------
 # West field
 # --------------------------------------------------------------------------
@@ -55,8 +64,8 @@ set spare [expr {($x1 - $x0 - [west_min_width]) / 2}]
 set merge_channel [expr {[dict get $channels merge] + $spare}]
 
 set top [put [bank 6] $x0 [expr {$y1 - $bank_height}] MY west_field]
-set top [put $litp0 $x0 [expr {$top - $litp_height}] MY west_field]
-put $litp1 $x0 [expr {$top - $litp_height}] MY west_field
+set top [put $litp0 $x0 [expr {$top - $abut_gap - $litp_height}] MY west_field]
+put $litp1 $x0 [expr {$top - $abut_gap - $litp_height}] MY west_field
 
 # The stack of banks 0, 2 and 4 stands between the pricing column and the
 # merge networks, and everything from bank 6 and the pricing logic to the
@@ -88,14 +97,15 @@ set stack_x [expr {$x0 + $register_channel}]
 set top $y1
 foreach n {1 3 5} {
   set top [put [bank $n] $stack_x [expr {$top - $bank_height}] R0 east_field]
+  set top [expr {$top - $abut_gap}]
 }
 
 set pair_x [expr {$stack_x + $bank_width + [dict get $channels bank]}]
 set pair_width [expr {max($bank_width, 2 * $trace_width)}]
-set top [put [bank 7] $pair_x [expr {$y1 - $bank_height}] R0 east_field]
+set top [expr {[put [bank 7] $pair_x [expr {$y1 - $bank_height}] R0 east_field] - $abut_gap}]
 put $trace1 $pair_x [expr {$top - $trace_height}] R0 east_field
 set top [put $trace0 [expr {$pair_x + $pair_width - $trace_width}] [expr {$top - $trace_height}] MY east_field]
-put $stack [expr {$pair_x + $pair_width - $stack_width}] [expr {$top - $stack_height}] MY east_field
+put $stack [expr {$pair_x + $pair_width - $stack_width}] [expr {$top - $abut_gap - $stack_height}] MY east_field
 
 # --------------------------------------------------------------------------
 # Report
