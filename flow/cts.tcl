@@ -4,6 +4,7 @@
 # ==========================================================================
 
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] clock_trees.tcl]
 read_db $::env(IN)
 load_corners
 set db    [ord::get_db]
@@ -57,6 +58,14 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets \
   -dont_use_dummy_load
+
+# The always-on trees of clk and ring_clk serve the west strip, the bus
+# column and the east strip; each of their buffers is made to serve one
+# area (flow/clock_trees.tcl). Their mean arrivals are balanced below,
+# once the clocks are propagated.
+foreach tree {clk_regs ring_clk} {
+  split_by_area [tree_root_net $tree]
+}
 
 # --------------------------------------------------------------------------
 # SRAM branch
@@ -133,29 +142,11 @@ read_sdc $::env(SDC)
 free_scan_enable
 estimate_parasitics -placement
 
-proc register_mean {corner} {
-  set sum 0.0
-  set count 0
-  foreach pin [sta::all_registers -clock_pins] {
-    set name [get_full_name $pin]
-    if {![string match u_core/* $name] || [string match */u_macro/* $name]} continue
-    set sum [expr {$sum + [clock_arrival $pin $corner]}]
-    incr count
-  }
-  return [expr {$sum / $count}]
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
-}
-
-proc sram_arrivals {corner} {
-  set arrivals {}
-  foreach pin [get_pins -hierarchical */u_macro/clk] {
-    lappend arrivals [clock_arrival $pin $corner]
-  }
-  return $arrivals
-}
+# The registers on the ports of clk stand in all three areas and must be
+# clocked within 5% of the period of their mean, so the areas of the
+# always-on tree of clk are balanced. The ring clock's port registers
+# allow 500 ps, and its tree is left as split.
+balance_areas [tree_root_net clk_regs]
 
 # Delay buffers go in front of a buffer, next to it, and each adds about
 # 18 ps at SS. Buffers below the clock gate take parser names, so that they
