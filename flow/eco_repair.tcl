@@ -306,22 +306,28 @@ global_route -end_incremental -allow_congestion -congestion_iterations 5 \
 # Incremental detailed route
 # --------------------------------------------------------------------------
 # The router keeps the wires of the nets left alone. On the run r21 route
-# its first iteration took about 3.5 minutes for each tenth of the die.
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route \
-  -output_drc $out.drc.rpt \
-  -droute_end_iter 16 \
-  -drc_report_iter_step 4 \
-  -verbose 1
+# its first iteration took about 3.5 minutes for each tenth of the die,
+# however few nets changed (run record r22, section 2), so it runs only
+# when a net lost its wires: threshold swaps keep every footprint and pin.
+if {$rerouted == 0} {
+  puts "eco: no net to route again, the detailed routes stand"
+} else {
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route \
+    -output_drc $out.drc.rpt \
+    -droute_end_iter 16 \
+    -drc_report_iter_step 4 \
+    -verbose 1
 
-set violations [drt::detailed_route_num_drvs]
-if {![string is integer -strict $violations]} {
-  error "eco: no violation count from the router"
-}
-puts "eco: $violations violations after the incremental route"
-if {$violations > 0} {
-  write_db $out.failed.odb
-  error "eco: $violations violations remain, see $out.drc.rpt"
+  set violations [drt::detailed_route_num_drvs]
+  if {![string is integer -strict $violations]} {
+    error "eco: no violation count from the router"
+  }
+  puts "eco: $violations violations after the incremental route"
+  if {$violations > 0} {
+    write_db $out.failed.odb
+    error "eco: $violations violations remain, see $out.drc.rpt"
+  }
 }
 
 connect_supplies
