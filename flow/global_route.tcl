@@ -4,6 +4,7 @@
 # ==========================================================================
 
 source [file join [file dirname [info script]] lib.tcl]
+source [file join [file dirname [info script]] clock_trees.tcl]
 read_db $::env(IN)
 set ::clock_tree_built 1
 load_corners
@@ -98,26 +99,127 @@ estimate_parasitics -global_routing
 report_corners "before repair"
 
 # --------------------------------------------------------------------------
+# Clock corrections on the global routes
+# --------------------------------------------------------------------------
+# The clock tree stage balanced its trees on estimated clock wires (M5
+# resistance). On the routed wires of the run r21 stand-in the SRAM clock
+# lead read 127.8 to 169.8 ps at SS against 90 to 120 ps, after 10.8 ps
+# of spread on the estimates of its run r19 tree. The lead is therefore
+# trimmed on the global routes (flow/clock_trees.tcl).
+#
+# The always-on tree of clk: the clock tree stage split it by area and
+# balanced the areas' mean arrivals on estimated wires, but the repeaters
+# that it then put on the long wires from the root to the strips' first
+# buffers hid the east area from that balancing (run r23). The areas are
+# balanced again here on the global routes, from the first buffer of each
+# area, clkbuf_0_clk_regs and its copies, with the same delay buffers.
+proc clk_area_roots {} {
+  set roots [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clkbuf_0_clk_regs(_(west|column|east))?$} [$inst getName]]} {
+      dict set roots [always_on_area $inst] [$inst getName]
+    }
+  }
+  if {[dict size $roots] == 0} {
+    error "global route: no first buffer of the clk_regs tree"
+  }
+  return $roots
+}
+
+proc clk_area_means {corner} {
+  set block [ord::get_db_block]
+  set means [dict create]
+  dict for {area name} [clk_area_roots] {
+    set arrivals [lmap pin [sinks_below [$block findInst $name]] {clock_arrival [get_pins $pin] $corner}]
+    dict set means $area [mean $arrivals]
+  }
+  return $means
+}
+
+proc balance_clk_areas {{step 18.0}} {
+  set added 0
+  for {set round 0} {$round < 4} {incr round} {
+    set means [clk_area_means slow]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    puts "global route: clk areas round $round, mean arrival [dict map {area mean} $means {format %.1f $mean}] ps at SS"
+    set changed [dict create]
+    dict for {area name} [clk_area_roots] {
+      set deficit [expr {$latest - [dict get $means $area]}]
+      if {$deficit <= 0.75 * $step} continue
+      set count [expr {max(1, round($deficit / $step))}]
+      for {set i 0} {$i < $count} {incr i} {
+        incr ::area_delays
+        delay_before [list $name] u_clock_area_delay_gr$::area_delays clock_area_delayed_gr$::area_delays
+        incr added
+      }
+      dict set changed $area $count
+    }
+    if {[dict size $changed] == 0} break
+    estimate_parasitics -global_routing
+    set after [clk_area_means slow]
+    set steps [dict values [dict map {area count} $changed {
+      expr {([dict get $after $area] - [dict get $means $area]) / $count}
+    }]]
+    set step [expr {max(10.0, [mean $steps])}]
+  }
+  set means [clk_area_means fast]
+  puts "global route: clk areas at FF, mean arrival [dict map {area mean} $means {format %.1f $mean}] ps"
+  return $added
+}
+
+# --------------------------------------------------------------------------
 # Timing repair on the global routes
 # --------------------------------------------------------------------------
-# Setup repair takes the worst 5% of the failing endpoints. On the run r19
-# routes the worst path (a bank address across the bus column) stood at
-# -226.4 ps from move 72 to move 800 of a repair of the worst 20%, while
-# the endpoint TNS fell from -60.8 ns to -19.0 ns by move 436, at about
-# six seconds a move; the rest is left to the routed ECO. A cap on the
-# moves (-max_iterations 300) crashed the tool as it stopped (abort in
-# dbDatabase::commitEco, run r20).
-repair_design
-repair_timing -setup -setup_margin 10 -skip_gate_cloning -repair_tns 5 -max_passes 1 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+# Slew and capacitance are repaired with margins of 20%. With none, the
+# extracted parasitics of the run r21 route showed 2,843 pins over the
+# slew limit at SS (up to 0.83 ns against 0.32 ns), and repair_design on
+# them found 399 slew and 2 capacitance misses (run record r22, try 1).
+proc repair_electrical {} {
+  repair_design -slew_margin 20 -cap_margin 20
+}
 
 # New cells join their field before the placer sees them, and the nets of
 # every moved cell are routed again.
-assign_new_cells
-global_route -start_incremental
-evict_top_cells
-legalize
-global_route -end_incremental -congestion_report_file $out.incremental.rpt
+proc legalize_and_route {label} {
+  global out
+  assign_new_cells
+  global_route -start_incremental
+  evict_top_cells
+  legalize
+  global_route -end_incremental -congestion_report_file $out.$label.rpt
+  estimate_parasitics -global_routing
+  report_corners "after $label"
+}
+
+# First round. Setup repair takes the worst 5% of the failing endpoints.
+# On the run r19 routes the worst path (a bank address across the bus
+# column) stood at -226.4 ps from move 72 to move 800 of a repair of the
+# worst 20%, while the endpoint TNS fell from -60.8 ns to -19.0 ns by move
+# 436, at about six seconds a move; the rest is left to the routed ECO. A
+# cap on the moves (-max_iterations 300) crashed the tool as it stopped
+# (abort in dbDatabase::commitEco, run r20). The clock corrections come
+# last: their new nets have no global route until the incremental route,
+# and the resizer stops with EST-0104 (inconsistent parasitics) on such
+# nets (trial session of run r23).
+repair_electrical
+repair_timing -setup -setup_margin 10 -skip_gate_cloning -repair_tns 5 -max_passes 1 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+report_sram_lead "global routes"
+puts "global route: [trim_sram_lead -global_routing] SRAM lead delay buffers"
+puts "global route: [balance_clk_areas] clk area delay buffers"
+legalize_and_route incremental
+
+# A second round on the legal placement and its routes. Legalizing the
+# first round's cells and routing them again took hold at FF from +10.0 ps
+# to -58.5 ps (run r20), and the routed ECO cannot carry a hold repair at
+# less than a whole detailed route (run record r22, try 2), so slew,
+# capacitance and hold are repaired again here, hold with the margin that
+# the detailed route needs, and the SRAM clocks stand where the clock
+# corrections put them.
+repair_electrical
+repair_timing -hold -hold_margin 15 -verbose
+legalize_and_route incremental2
+report_sram_lead "after the second round"
 write_guides $out.guide
 
 save_image -resolution 0.25 \
@@ -125,8 +227,6 @@ save_image -resolution 0.25 \
   -display_option {Instances/Physical/* false} \
   -display_option {{Heat Maps/Routing Congestion} true} \
   $out.congestion.png
-
-estimate_parasitics -global_routing
 report_corners "after repair"
 
 connect_supplies
