@@ -167,6 +167,27 @@ proc balance_clk_areas {{step 18.0}} {
   return $added
 }
 
+# Delay buffers are made by the resizer in this stage. One made in the
+# database (as flow/clock_trees.tcl makes them in the clock tree stage)
+# while global routes are loaded crashed the router's callback in the next
+# legalizing (SIGSEGV in grt::GlobalRouter::addDirtyNet), both in a trial
+# of this stage and in a short reproduction on the run r23 clock tree. The
+# resizer's insert_buffer needs the detailed placer set up, so the clock
+# corrections come after the first legalizing of the stage (without it,
+# SIGFPE in dpl::Opendp::pointOffMacro next to an SRAM).
+proc delay_before {names buffer_name net_name} {
+  set block [ord::get_db_block]
+  set first [$block findInst [lindex $names 0]]
+  set location [lmap value [$first getLocation] {microns $value}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [lmap name $names {get_pins $name/A}] \
+    -location $location -buffer_name $buffer_name -net_name $net_name
+  set buffer [$block findInst $buffer_name]
+  if {$buffer eq "NULL"} {
+    error "global route: delay buffer $buffer_name not found after insert_buffer"
+  }
+  return $buffer
+}
+
 # --------------------------------------------------------------------------
 # Timing repair on the global routes
 # --------------------------------------------------------------------------
@@ -197,25 +218,31 @@ proc legalize_and_route {label} {
 # worst 20%, while the endpoint TNS fell from -60.8 ns to -19.0 ns by move
 # 436, at about six seconds a move; the rest is left to the routed ECO. A
 # cap on the moves (-max_iterations 300) crashed the tool as it stopped
-# (abort in dbDatabase::commitEco, run r20). The clock corrections come
-# last: their new nets have no global route until the incremental route,
-# and the resizer stops with EST-0104 (inconsistent parasitics) on such
-# nets (trial session of run r23).
+# (abort in dbDatabase::commitEco, run r20).
 repair_electrical
 repair_timing -setup -setup_margin 10 -skip_gate_cloning -repair_tns 5 -max_passes 1 -verbose
 repair_timing -hold -hold_margin 10 -verbose
-report_sram_lead "global routes"
-puts "global route: [trim_sram_lead -global_routing] SRAM lead delay buffers"
-puts "global route: [balance_clk_areas] clk area delay buffers"
 legalize_and_route incremental
 
-# A second round on the legal placement and its routes. Legalizing the
-# first round's cells and routing them again took hold at FF from +10.0 ps
-# to -58.5 ps (run r20), and the routed ECO cannot carry a hold repair at
-# less than a whole detailed route (run record r22, try 2), so slew,
-# capacitance and hold are repaired again here, hold with the margin that
-# the detailed route needs, and the SRAM clocks stand where the clock
-# corrections put them.
+# Clock corrections on the legal placement and its routes. Their delay
+# buffers are placed and routed before any further repair: the resizer
+# stops with EST-0104 (inconsistent parasitics) while new nets have no
+# global route (trial session of run r23).
+report_sram_lead "global routes"
+set delays [trim_sram_lead -global_routing]
+puts "global route: $delays SRAM lead delay buffers"
+set balanced [balance_clk_areas]
+puts "global route: $balanced clk area delay buffers"
+if {$delays + $balanced > 0} {
+  legalize_and_route clocks
+}
+
+# A second round. Legalizing the first round's cells and routing them
+# again took hold at FF from +10.0 ps to -58.5 ps (run r20), and the
+# routed ECO cannot carry a hold repair at less than a whole detailed
+# route (run record r22, try 2), so slew, capacitance and hold are
+# repaired again here, hold with the margin that the detailed route
+# needs, with the SRAM clocks where the corrections put them.
 repair_electrical
 repair_timing -hold -hold_margin 15 -verbose
 legalize_and_route incremental2
