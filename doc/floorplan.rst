@@ -104,7 +104,8 @@ the keep-out.
 Everything from bank 6 and the pricing logic to the merge networks crosses
 the stack of banks 0, 2 and 4, and over a bank only M6 runs east to west.
 The stack's spare height therefore forms two channels of about 16 um
-between the banks. The stack of banks 1, 3 and 5 abuts.
+between the banks. The stack of banks 1, 3 and 5 keeps only the gap
+between stacked macros (below).
 
 Channels in front of the pins are sized from the pins that face them, with
 one M5 track (48 nm) for every four pins and at least 6 um. The east field's
@@ -124,7 +125,7 @@ buffer at the field edge.
    ================================ ============ ======== ============================
    bank 6 over litp0 and litp1      west, edge   east     pricing, 8.1 um and spare
    banks 0, 2, 4 (stacked, spaced)  west         east     merge, 18.8 um and spare
-   banks 1, 3, 5 (stacked)          east         west     register, 18.8 um and spare
+   banks 1, 3, 5 (stacked, gapped)  east         west     register, 18.8 um and spare
    bank 7 over trace store 1        east         west     bank, 9.5 um
    trace store 0 over the stack     east, edge   east     backtrace, 6.0 um
    ================================ ============ ======== ============================
@@ -134,14 +135,17 @@ crowded under the bank stack and global routing overflowed there.
 
 Abutting macros cost the route. The kit's SRAMs have their first pin
 48 nm above the bottom edge and block M1 to M4 over their whole area, and
-at five of the six boundaries where one macro stands on another (banks 1
+at five of the six boundaries where one macro stood on another (banks 1
 on 3 and 3 on 5, bank 7 on trace store 1, trace store 0 on the stack,
-litp0 on litp1) the M4 wire into that pin breaks its spacing to the
+litp0 on litp1) the M4 wire into that pin broke its spacing to the
 lower macro's blockage. The detailed route of run r21 ended with these
 five, and the ECO of run r22 routed their nets again and met them at the
-same places (run record r22, section 5). No run has yet tried a gap
-between stacked macros or orientations that keep the first pin off the
-shared edge.
+same places (run record r22, section 5). Every macro that stands on
+another therefore keeps a gap of 1.44 um (30 M4 tracks) from it
+(``flow/macros.tcl``), at all six boundaries. The gap is narrower than
+the two 1 um row keep-outs, so no row and no cell stands in it; it is a
+routing channel for the pins next to it. Run r23 is the first with the
+gap, and its detailed route has not been run yet.
 
 5. Pins
 =======
@@ -253,6 +257,34 @@ of it joins the field it stands nearer to, so the gated tree is on VDD_OPT and
 stops with the rail. The trees of ``clk`` above the gate and of ``ring_clk``
 stay on VDD rows outside the fields.
 
+Those always-on registers stand in three areas, the west strip, the bus
+column and the east strip, with a field between each pair. The tree
+builder clusters their clock pins without regard to the fields, so on the
+run r21 stand-in some of its buffers drove sinks in two areas, and the
+buffers that it had put in a field stood at the field's edge after
+legalizing: the east strip's sequence port registers took their clock over
+110 um of wire from a column buffer, column registers took theirs out to
+the west strip and back, and the ring clock's west leaves ran 135 um from
+the column (run record r22, section 5). The clock-tree stage therefore
+rebuilds both always-on trees by area (``flow/clock_trees.tcl``). From the
+leaves up, a buffer whose loads stand in more than one area keeps those of
+its largest area and gets a copy on the same input net for each other
+area; a buffer outside the area of its loads moves to their centre; and a
+net driven from one strip with a load in the other gets a relay buffer in
+the column. Every register keeps its number of buffers from the root, and
+the only long wires left are those from the root to each area's first
+buffer. The tree of ``clk`` then has the mean arrival of each area
+balanced at SS with delay buffers in front of the early areas' first
+buffers, since its port registers in all three areas must be clocked
+within 5% of the period of their mean. On the run r19 clock-tree database,
+under the route of run r21, the rebuild took the ring clock's worst sink slew at SS from 265.9 ps to
+13.8 ps and left no port register of the bus or the sequence port more
+than 45.45 ps from their mean (24 before), on placement estimates (a
+trial session of run r23, run record r23). The stage's repeaters on the
+long wires from the root to the strips then hid one area from its
+balancing in run r23, so the global-route stage balances the areas of
+``clk`` again on the global routes, from the first buffer of each area.
+
 The 13 SRAM clock pins are taken off the tree before it is built and get a
 branch of their own from a root buffer next to the clock gate. The SRAMs
 stand in columns, and each column has a group buffer in front of its pins,
@@ -265,6 +297,16 @@ first measurement, and sets the lead over the parser's
 registers to the middle of the 90 to 120 ps window at SS: a short lead
 delays the register trees of both domains at their roots by the same number
 of buffers, and a long one delays the SRAM branch.
+
+Those clock wires are estimates (M5 resistance). On the routed wires of the
+run r21 stand-in the lead read 127.8 to 169.8 ps at SS, so the global-route
+stage measures it again on the global routes and puts a delay buffer in
+front of each SRAM leaf whose lead exceeds 105 ps by more than half a
+step, in rounds, after its first repair round, and places and routes them
+before its second. On the global routes of the run r19 tree the lead
+read 125.7 to 170.9 ps at SS, close to the 127.8 to 169.8 ps of the
+routed wires of the run r21 stand-in, and the trim took 31 delay
+buffers in four rounds (trial session of run r23).
 
 10. Routing
 ===========
@@ -281,8 +323,12 @@ rounds. A route that keeps overflow after them gets a second try of 30
 rounds, which the log reports as a miss of the five-round target, and
 overflow after that stops the flow with an error (run r16 needed the
 second try). The same stage then repairs
-slew, capacitance, setup and hold on the global-route parasitics, places
-the new cells and routes their nets again. Detailed routing follows the
+slew and capacitance (with 20% margins), setup and hold on the
+global-route parasitics, places the new cells and routes their nets again;
+it then trims the SRAM clock lead and balances the always-on areas of
+``clk`` on those routes and places and routes the delay buffers, and a
+second round repairs slew, capacitance and hold (15 ps margin) once more
+and places and routes those cells. Detailed routing follows the
 global guides on a pinned thread count, ends after iteration 16 and fails
 when any violation remains. Fill and decap cells then take every free site,
 those inside a field on VDD_OPT.

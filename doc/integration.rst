@@ -568,11 +568,11 @@ hold figures rest on the typical-only SRAM views and are estimates.
    ============================ =========================================================================
    Key                          Figure
    ============================ =========================================================================
-   ``placed_wns``               -96.3 ps, TNS -14.6 ns at SS after placement of the balanced floorplan
-                                (run r19, estimate), -30.4 ps on the floorplan of run r13
-   ``cts_wns``                  -148.1 ps, TNS -34.7 ns at SS after the clock tree, hold +6.2 ps at FF
-                                with 1,937 hold buffers (run r19, estimate)
-   ``global_route_overflow``    99 after 5 rounds on the run r19 clock tree, none after its 30-round
+   ``placed_wns``               -91.1 ps, TNS -34.4 ns at SS after placement with the SRAMs stacked
+                                apart (run r23, estimate), -30.4 ps on the floorplan of run r13
+   ``cts_wns``                  -142.6 ps, TNS -55.0 ns at SS after the clock tree, hold +8.2 ps at FF
+                                with 1,538 hold buffers (run r23, estimate)
+   ``global_route_overflow``    88 after 5 rounds on the run r23 clock tree, none after its 30-round
                                 retry, against none within 5 rounds
    ``global_route_timing``      -274.2 ps setup and -58.5 ps hold after repair, legalizing and
                                 incremental routing (run r20, estimate), against -148.1 ps after the tree
@@ -587,7 +587,9 @@ hold figures rest on the typical-only SRAM views and are estimates.
                                 r21), which is not the flow's own final layout
    ``view_check``               2,723 port slacks differ by more than 5 ps at every corner on the routed
                                 stand-in's views; pins and bumps pass (run r21)
-   ``opp_slice:routing``        the 6 detailed-route violations (run r21 stand-in)
+   ``opp_slice:routing``        the 6 detailed-route violations (run r21 stand-in); five stood where two
+                                SRAMs abutted, which the macro stage now keeps 1.44 um apart (run r23,
+                                not yet routed)
    ``opp_slice:lvs``            1 short, VDD_OPT to a signal on M3 (run r21 stand-in)
    ``opp_slice:slack``          setup -228.9 ps at SS, hold -35.7 ps at FF in func and shift, -29.0 ps in
                                 iso (run r21 stand-in, extracted; SRAM arcs typical only)
@@ -595,7 +597,9 @@ hold figures rest on the typical-only SRAM views and are estimates.
                                 (run r21 stand-in)
    ``opp_slice:clocks``         port skew of ``clk`` 58.0 ps against 45.5 ps at SS, clock slew 158.7 ps
                                 against 60 ps at TT on ``ring_clk`` leaves (run r21 stand-in); both
-                                trees cross a field from the bus column to an edge strip
+                                trees crossed a field from the bus column to an edge strip, and the
+                                clock tree stage now rebuilds them by area (run r23: port registers
+                                within 45.45 ps of their mean on estimates, not yet routed)
    ============================ =========================================================================
 
 Until these close, the timing model, the parasitics and the IR figures are

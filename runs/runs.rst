@@ -40,7 +40,11 @@ slew and hold repair, stopped after the first iteration of its detailed
 route, and the r22 rows the ECO as committed, with the counts after the
 first and the last iteration of its detailed route. Their slack is the repair
 session's before routing, on the extracted parasitics of run r21 with
-new nets estimated from their placement.
+new nets estimated from their placement. Run r23 is a clean build from
+the macro placement with the SRAMs stacked apart, the always-on clock
+trees rebuilt by area and the repairs moved to the global route stage
+(run record r23); its "global route, 1" row is the first try's timing
+before repair, stopped in its setup repair.
 
 .. table:: Runs
 
@@ -106,4 +110,7 @@ new nets estimated from their placement.
    r22b  routed ECO, repair -228.1     -18.1      +15.0  --         45,991  51,116              r22_routed_eco.rst
    r22   routed ECO         -228.9     -20.7      -35.7  --         1,695   51,116              r22_routed_eco.rst
    r22   routed ECO, 17     --         --         --     --         5       51,116              r22_routed_eco.rst
+   r23   detailed place     -91.1      -34.4      --     --         --      51,116              r23_upstream_fixes.rst
+   r23   clock tree         -142.6     -55.0      +8.2   --         --      51,116              r23_upstream_fixes.rst
+   r23   global route, 1    -189.0     -115.7     -18.2  88 / 0     --      51,116              r23_upstream_fixes.rst
    ===== ================== ========== ========== ====== ========== ======= =================== ===============================

@@ -50,6 +50,22 @@ one above the other, so their cure is in the macro placement. The ECO
 stage therefore failed as written, and no figure of the table below
 comes from run r22.
 
+Run r23 (run record r23) takes those causes to their stages and runs the
+flow again from the macro placement: every SRAM that stands on another
+keeps 1.44 um from it (commit b798e3d), the clock-tree stage rebuilds the
+always-on trees of `clk` and `ring_clk` by area, so that no buffer drives
+registers in two of the west strip, the bus column and the east strip
+(commit 3bcfceb), and the global-route stage repairs slew and capacitance
+with 20% margins, trims the SRAM clock lead and balances the always-on
+areas on the global routes, and repairs hold again after legalizing with
+a 15 ps margin (commits b3d36f0 and 86f87fe). Detailed placement read
+-91.1 ps (TNS -34.4 ns), the clock tree -142.6 ps (TNS -55.0 ns) with
+hold +8.2 ps at FF; on the tree's estimates the 1,186 bus and
+sequence-port registers lie within 45.45 ps of their mean and the ring
+clock's worst sink slew is 28.1 ps at SS. The global route stage of run r23 (commit 86f87fe) was still running at this commit. The detailed route,
+which takes about four hours, has not been run on run r23, so the
+routed figures of the table still come from run r21.
+
 The RTL is frozen at commit 419ecdc, with three changes since, each asked
 for by a report or a failing test:
 
@@ -69,8 +85,8 @@ estimate.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, WNS >= 0 | placement: WNS -96.3 ps, TNS -14.6 ns with the legalization without groups (r19, commit 5e923d9); -96.1 ps, TNS -22.0 ns on the balanced floorplan at placement density 0.55 (bank addresses across the column, pricing s0 and s1 registers); -213.9 ps at 0.62 (r17); -30.4 ps, TNS -3.9 ns on the floorplan of r13 (SRAM lead modelled, scan flops in) | r19, r18 (commit 31fdf35), r17, r13 | no |
-| core clock after the clock tree | 909 ps | legalization without groups: WNS -148.1 ps, TNS -34.7 ns, hold +6.2 ps at FF with 1,937 hold buffers, shift hold met (r19); balanced floorplan at density 0.55: WNS -141.4 ps, TNS -58.3 ns, hold +8.2 ps at FF with 2,039 hold buffers, every scan input met (r18); at 0.62: -278.9 ps (r17); r13: WNS -35.1 ps, TNS -16.8 ns, hold -0.9 ps | r19, r18, r17, r13 | no |
+| core clock at SS, 0.63 V, 100 C | 909 ps, WNS >= 0 | placement: WNS -91.1 ps, TNS -34.4 ns with the SRAMs stacked 1.44 um apart (r23, commit b798e3d); WNS -96.3 ps, TNS -14.6 ns with the legalization without groups (r19, commit 5e923d9); -96.1 ps, TNS -22.0 ns on the balanced floorplan at placement density 0.55 (bank addresses across the column, pricing s0 and s1 registers); -213.9 ps at 0.62 (r17); -30.4 ps, TNS -3.9 ns on the floorplan of r13 (SRAM lead modelled, scan flops in) | r23, r19, r18 (commit 31fdf35), r17, r13 | no |
+| core clock after the clock tree | 909 ps | always-on trees rebuilt by area: WNS -142.6 ps, TNS -55.0 ns, hold +8.2 ps at FF with 1,538 hold buffers, shift hold met (r23, commit 3bcfceb); legalization without groups: WNS -148.1 ps, TNS -34.7 ns, hold +6.2 ps at FF with 1,937 hold buffers, shift hold met (r19); balanced floorplan at density 0.55: WNS -141.4 ps, TNS -58.3 ns, hold +8.2 ps at FF with 2,039 hold buffers, every scan input met (r18); at 0.62: -278.9 ps (r17); r13: WNS -35.1 ps, TNS -16.8 ns, hold -0.9 ps | r23, r19, r18, r17, r13 | no |
 | global routing | no overflow within 5 rounds, setup within 60 ps of the tree | r20 (r19 clock tree): -274.2 ps, TNS -22.8 ns, hold -58.5 ps at FF after repair, legalizing and incremental routing (-217.3 ps and +10.0 ps right after the repairs); r19: clock tree 99 after 5 rounds, none after 30, 1,518,741 um, setup -240.6 ps and hold -19.7 ps before repair; placement at density 0.55: 11 after 5 rounds, clock tree 93 after 5 rounds, none after 30, setup -333.9 ps and hold -26.7 ps before repair, -237.7 ps and -24.8 ps after repair, legalizing and incremental routing (r18); clock tree at 0.62: 202 after 5 rounds, none after 30, setup -558.0 ps and hold -129.3 ps after repair and incremental routing (r17; r16: -425.9 ps, -182.0 ps) | r20, r19, r18, r17, r16 | no |
 | core clock on the routed layout | 909 ps, WNS >= 0; hold >= 0 in every mode | stand-in final database (6 detailed-route violations), extracted: setup -228.9 ps at SS in func, 792 of 24,466 endpoints, TNS -20.7 ns (-382.1 ps before the threshold ECO), +14.1 ps in iso, met at TT and FF; hold at FF -35.7 ps in func (28 endpoints, mostly scan Q to SI), -29.0 ps in iso, -35.7 ps in shift, and misses of up to -28.9 ps at SS and TT; slew over 0.32 ns at 2,843 pins at SS (worst 0.83 ns) | r21s sign-off run | no |
 | ring clock | 10 ns | all ring paths met at placement | r07 | yes, at placement |
