@@ -155,6 +155,12 @@ unchanged).
    global route     00:29         running      not ended at this commit
    ================ ============= ============ ======================================
 
+The picture ``placement_r23.png`` is the detailed placement as the
+report step draws it (``flow/report.tcl``): the gaps between the stacked
+SRAMs, bank 6 over both literal price SRAMs at the west edge, the bank
+stacks beside the bus column and bank 7 over both trace stores and the
+sequence stack in the east field.
+
 **Clock tree.** The area rebuild made 12 copies and 9 moves in the tree
 of ``clk`` and 8 copies and 9 moves in that of ``ring_clk``, with no
 relay. The stage's ``repair_clock_nets`` then put repeaters on three long
