@@ -181,11 +181,17 @@ proc delay_before {names buffer_name net_name} {
   set location [lmap value [$first getLocation] {microns $value}]
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [lmap name $names {get_pins $name/A}] \
     -location $location -buffer_name $buffer_name -net_name $net_name
-  set buffer [$block findInst $buffer_name]
-  if {$buffer eq "NULL"} {
-    error "global route: delay buffer $buffer_name not found after insert_buffer"
+  # insert_buffer appends a number to the names that it is given, so the
+  # new buffer is found as the driver of the first load.
+  foreach iterm [[[$first findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+      if {[string match ${buffer_name}* [$buffer getName]]} {
+        return $buffer
+      }
+    }
   }
-  return $buffer
+  error "global route: no delay buffer $buffer_name in front of [lindex $names 0]"
 }
 
 # --------------------------------------------------------------------------
