@@ -24,8 +24,8 @@ the database that it was read on.
             ``flow/clock_trees.tcl``)      rebuilt by area after the tree builder; the areas
                                            of ``clk`` balanced at SS
    b3d36f0, global route                   slew and capacitance repaired with 20% margins; the
-   86f87fe  (``flow/global_route.tcl``)    SRAM clock lead trimmed and the areas of ``clk``
-                                           balanced on the global routes; a second round of
+   86f87fe, (``flow/global_route.tcl``)    SRAM clock lead trimmed and the areas of ``clk``
+   eba1947                                 balanced on the global routes; a second round of
                                            slew, capacitance and hold repair (15 ps margin)
                                            on the legal placement and its routes
    9f3a327  ECO (``flow/eco_repair.tcl``)  no detailed route when no net lost its wires
@@ -125,7 +125,15 @@ stage before the run's own global route reached that point.
 
 The first global route of run r23 (commit b3d36f0) was stopped in its
 setup repair once the reproduction showed that it would crash at the
-same legalizing; its figures before repair are given below.
+same legalizing; its figures before repair are given below. The second
+(commit 86f87fe) was stopped in its setup repair too, when a check of
+``insert_buffer`` on the run r23 clock tree showed that the tool appends
+a number to the buffer name that it is given, so that the stage's lookup
+of the new buffer by that name would have failed; the stage now finds the
+buffer as the driver of its load (commit eba1947). A trial of that stage
+with its setup repair left out runs beside the third try on the run r23
+clock-tree database, to show the later steps before the run reaches
+them.
 
 3. The run
 ==========
@@ -152,7 +160,9 @@ unchanged).
    first try                      at 00:29     24, M6 61), none after 30, 1,560,548
                                                um; before repair -189.0 ps at SS
                                                (TNS -115.7 ns), hold -18.2 ps at FF
-   global route     00:29         running      not ended at this commit
+   global route,    00:29         stopped      the same figures before repair
+   second try                     at 01:00
+   global route     01:00         running      not ended at this commit
    ================ ============= ============ ======================================
 
 The picture ``placement_r23.png`` is the detailed placement as the
@@ -192,7 +202,7 @@ The global-route stage's area balancing, tried on this database with
 placement estimates, puts one delay buffer in front of the east strip's
 first buffer (414.5 to 435.8 ps) and leaves the other two.
 
-**Global route.** The stage of commit 86f87fe started at 00:29 from the
+**Global route.** The stage of commit eba1947 started at 01:00 from the
 same clock-tree database and had not ended at this commit.
 
 4. Not run

@@ -58,11 +58,11 @@ registers in two of the west strip, the bus column and the east strip
 (commit 3bcfceb), and the global-route stage repairs slew and capacitance
 with 20% margins, trims the SRAM clock lead and balances the always-on
 areas on the global routes, and repairs hold again after legalizing with
-a 15 ps margin (commits b3d36f0 and 86f87fe). Detailed placement read
+a 15 ps margin (commits b3d36f0, 86f87fe and eba1947). Detailed placement read
 -91.1 ps (TNS -34.4 ns), the clock tree -142.6 ps (TNS -55.0 ns) with
 hold +8.2 ps at FF; on the tree's estimates the 1,186 bus and
 sequence-port registers lie within 45.45 ps of their mean and the ring
-clock's worst sink slew is 28.1 ps at SS. The global route stage of run r23 (commit 86f87fe) was still running at this commit. The detailed route,
+clock's worst sink slew is 28.1 ps at SS. The global route stage of run r23 (commit eba1947) was still running at this commit. The detailed route,
 which takes about four hours, has not been run on run r23, so the
 routed figures of the table still come from run r21.
 
