@@ -131,9 +131,51 @@ same legalizing; its figures before repair are given below. The second
 a number to the buffer name that it is given, so that the stage's lookup
 of the new buffer by that name would have failed; the stage now finds the
 buffer as the driver of its load (commit eba1947). A trial of that stage
-with its setup repair left out runs beside the third try on the run r23
+with its setup repair left out ran beside the third try on the run r23
 clock-tree database, to show the later steps before the run reaches
-them.
+them (a session of 01:00 to 02:36):
+
+.. table:: Trial of the global-route stage on the run r23 clock tree, setup repair left out
+
+   =========================== ================================ ===================================
+   Step                        Changes                          After (GR parasitics)
+   =========================== ================================ ===================================
+   global route                88 overflows after 5 rounds,     setup -189.0 ps at SS (TNS
+                               none after 30                    -115.7 ns), hold -18.2 ps at FF
+   first round                 1,413 buffers on 803 nets        setup -219.8 ps (TNS -124.0 ns),
+                               (slew, capacitance, 20%          hold -4.6 ps
+                               margins), 486 hold buffers;
+                               legalized and routed
+   SRAM lead before the trim   --                               117.4 to 159.4 ps at SS (spread
+                                                                42.1 ps), 66.1 to 86.9 ps at FF
+   clock corrections           24 SRAM lead delay buffers in    setup -218.6 ps (TNS -148.4 ns),
+                               three rounds (step 17.9 to 18.7  hold -4.6 ps; area means 440.2,
+                               ps); one delay buffer in front   432.6, 441.7 ps at SS (column,
+                               of the east strip's first        west, east; east was 420.2 ps)
+                               buffer; legalized and routed
+   second round                361 buffers on 218 nets, 47      setup -283.7 ps (TNS -154.8 ns),
+                               resized; 1,258 hold buffers      hold -0.8 ps
+                               (15 ps margin); legalized and
+                               routed
+   SRAM lead at the end        --                               97.4 to 113.6 ps at SS (spread
+                                                                16.2 ps), 48.2 to 65.7 ps at FF
+                                                                (spread 17.5 ps)
+   =========================== ================================ ===================================
+
+The trim brings the lead into the specification's window with its spread
+under 20 ps at both corners, on global routes, which read close to the
+routed wires in the trial on the run r19 tree above. The second round
+costs setup: its 1,258 hold buffers and the legalizing of them took the
+worst slack from -218.6 ps to -283.7 ps, and hold, repaired to +15 ps,
+read -0.8 ps after legalizing and routing. Which paths lost setup has
+not been read; the hold margin and the order of the two rounds are the
+next things to judge. The picture ``congestion_r23_trial.png`` is the
+trial's congestion map after the second round (``save_image`` in the
+stage): the heaviest use lies on the pin edges of the bank stacks, in an
+arc through the east field below bank 5, and at the north end of the bus
+column, as in run r20. The incremental route of the second round left 2
+overflows of one track each (horizontal, at x = 100 um, y = 118 um,
+between banks 0 and 2).
 
 3. The run
 ==========
@@ -230,5 +272,9 @@ same clock-tree database and had not ended at this commit.
   made in the database, which is safe there, while the global route
   stage makes them with the resizer; the two ways are to become one when
   the clock tree stage runs again.
+* The second repair round of the global route stage cost 65 ps of
+  setup in the trial (section 2) for 1,258 hold buffers, and hold read
+  -0.8 ps after its legalizing against its 15 ps target; the paths that
+  lost setup have not been read.
 * The mixed-traffic throughput (1.013 and 1.010 cycles per slot) is
   unchanged.
