@@ -204,7 +204,8 @@ unchanged).
                                                (TNS -115.7 ns), hold -18.2 ps at FF
    global route,    00:29         stopped      the same figures before repair
    second try                     at 01:00
-   global route     01:00         running      not ended at this commit
+   global route     01:00         running      first round and clock corrections
+                                               done at 03:07 (below)
    ================ ============= ============ ======================================
 
 The picture ``placement_r23.png`` is the detailed placement as the
@@ -245,7 +246,40 @@ placement estimates, puts one delay buffer in front of the east strip's
 first buffer (414.5 to 435.8 ps) and leaves the other two.
 
 **Global route.** The stage of commit eba1947 started at 01:00 from the
-same clock-tree database and had not ended at this commit.
+same clock-tree database:
+
+.. table:: Global route of run r23 (GR parasitics)
+
+   =========================== ================================ ===================================
+   Step                        Changes                          After
+   =========================== ================================ ===================================
+   global route                88 overflows after 5 rounds,     setup -189.0 ps at SS (TNS
+                               none after 30 (1,560,548 um)     -115.7 ns), hold -18.2 ps at FF
+   first round                 1,413 buffers on 803 nets (20%   setup -213.3 ps (TNS -25.1 ns),
+                               margins); setup repair of the    hold -4.7 ps
+                               worst 5%: 1,468 cells resized
+                               (1,090 to a faster threshold),
+                               30 buffers, to -149.2 ps and an
+                               endpoint TNS of -13.2 ns before
+                               legalizing; 496 hold buffers;
+                               legalized and routed
+   SRAM lead before the trim   --                               116.8 to 159.0 ps at SS (spread
+                                                                42.3 ps), 66.3 to 86.6 ps at FF
+   clock corrections           24 SRAM lead delay buffers; one  setup -213.3 ps (TNS -47.1 ns),
+                               delay buffer in front of the     hold -4.7 ps; area means 440.0,
+                               east strip's first buffer        431.8, 441.5 ps at SS (column,
+                                                                west, east; east was 419.9 ps)
+   second round                333 buffers on 205 nets, 44      hold repair, legalizing and routing
+                               resized; hold repair running     not ended at this commit
+   =========================== ================================ ===================================
+
+The stage was in its second round's hold repair at this commit (03:18);
+its end, the SRAM lead after the trim and the congestion map are for the
+next record. Its setup repair took WNS from -189.0 ps to -149.2 ps before
+legalizing, and legalizing and routing the first round gave back 64 ps;
+the clock corrections left WNS as it was and took TNS from -25.1 ns to
+-47.1 ns. Which endpoints grew has not been read; later SRAM clocks give
+the address paths time and take it from the read paths.
 
 4. Not run
 ==========

@@ -67,7 +67,7 @@ stage on that tree, with its setup repair left out, brought the SRAM clock
 lead on the global routes from 117.4 to 159.4 ps to 97.4 to 113.6 ps at SS
 (spread 16.2 ps; 17.5 ps at FF) and hold at FF from -18.2 ps to -0.8 ps,
 but its second repair round (1,258 hold buffers) took setup from -218.6 ps
-to -283.7 ps (run record r23, section 2). The global route stage of run r23 (commit eba1947) was still running at this commit. The detailed route,
+to -283.7 ps (run record r23, section 2). The global route stage of run r23 (commit eba1947) was in its second repair round at this commit, after its first round (setup -213.3 ps, TNS -25.1 ns, hold -4.7 ps at FF) and the clock corrections (24 SRAM lead delay buffers, one area delay). The detailed route,
 which takes about four hours, has not been run on run r23, so the
 routed figures of the table still come from run r21.
 
