@@ -44,7 +44,11 @@ new nets estimated from their placement. Run r23 is a clean build from
 the macro placement with the SRAMs stacked apart, the always-on clock
 trees rebuilt by area and the repairs moved to the global route stage
 (run record r23); its "global route, 1" row is the first try's timing
-before repair, stopped in its setup repair.
+before repair, stopped in its setup repair, and its "global route, 3" row
+the third try after its first repair round and the clock corrections,
+with its second round still running at this commit. The r23t row is a
+trial of the same stage on the run r23 clock tree with its setup repair
+left out, at the end of its second round.
 
 .. table:: Runs
 
@@ -113,4 +117,6 @@ before repair, stopped in its setup repair.
    r23   detailed place     -91.1      -34.4      --     --         --      51,116              r23_upstream_fixes.rst
    r23   clock tree         -142.6     -55.0      +8.2   --         --      51,116              r23_upstream_fixes.rst
    r23   global route, 1    -189.0     -115.7     -18.2  88 / 0     --      51,116              r23_upstream_fixes.rst
+   r23   global route, 3    -213.3     -47.1      -4.7   88 / 0     --      51,116              r23_upstream_fixes.rst
+   r23t  global route trial -283.7     -154.8     -0.8   88 / 0     --      51,116              r23_upstream_fixes.rst
    ===== ================== ========== ========== ====== ========== ======= =================== ===============================
