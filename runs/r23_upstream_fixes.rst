@@ -204,8 +204,8 @@ unchanged).
                                                (TNS -115.7 ns), hold -18.2 ps at FF
    global route,    00:29         stopped      the same figures before repair
    second try                     at 01:00
-   global route     01:00         running      first round and clock corrections
-                                               done at 03:07 (below)
+   global route     01:00         168          setup -219.6 ps (TNS -64.7 ns), hold
+                                               +9.3 ps at FF (below)
    ================ ============= ============ ======================================
 
 The picture ``placement_r23.png`` is the detailed placement as the
@@ -269,13 +269,24 @@ same clock-tree database:
                                delay buffer in front of the     hold -4.7 ps; area means 440.0,
                                east strip's first buffer        431.8, 441.5 ps at SS (column,
                                                                 west, east; east was 419.9 ps)
-   second round                333 buffers on 205 nets, 44      hold repair, legalizing and routing
-                               resized; hold repair running     not ended at this commit
+   second round                333 buffers on 205 nets, 44      setup -219.6 ps (TNS -64.7 ns),
+                               resized; hold repair of 1,296    hold +9.3 ps; 1 overflow of one
+                               endpoints to +13.8 ps before     track left by the incremental
+                               legalizing (RSZ-0064; the tool   route, at x = 103 um, y = 118 um
+                               counts 3 hold buffers, and
+                               1,198 new cells joined a field);
+                               legalized and routed
+   SRAM lead at the end        --                               94.4 to 117.1 ps at SS (spread
+                                                                22.7 ps), 46.9 to 63.9 ps at FF
+                                                                (spread 17.0 ps)
    =========================== ================================ ===================================
 
-The stage was in its second round's hold repair at this commit (03:18);
-its end, the SRAM lead after the trim and the congestion map are for the
-next record. Its setup repair took WNS from -189.0 ps to -149.2 ps before
+The stage ended at 03:48 (168 minutes) and wrote its database, guides
+and the congestion map ``congestion_r23.png``, which looks like the
+trial's. Against the run r20 route that run r21 detailed-routed
+(-274.2 ps, hold -58.5 ps) it reads 54.6 ps better in setup and
++9.3 ps in hold; the SRAM lead is inside its window at SS but its
+spread, 22.7 ps, is over 20 ps. Its setup repair took WNS from -189.0 ps to -149.2 ps before
 legalizing, and legalizing and routing the first round gave back 64 ps;
 the clock corrections left WNS as it was and took TNS from -25.1 ns to
 -47.1 ns. Which endpoints grew has not been read; later SRAM clocks give
@@ -285,8 +296,8 @@ the address paths time and take it from the read paths.
 ==========
 
 * The detailed route, the ECO, the final stage and sign-off of run r23:
-  the clock tree and the global route took this session's time, and the
-  detailed route takes about four hours (run r21). Its routing figures
+  the clock tree and the global route (which ended at 03:48) took this
+  session's time, and the detailed route takes about four hours (run r21). Its routing figures
   are therefore those of run r21 and r22 until that route is made.
 
 5. Open

@@ -46,7 +46,7 @@ trees rebuilt by area and the repairs moved to the global route stage
 (run record r23); its "global route, 1" row is the first try's timing
 before repair, stopped in its setup repair, and its "global route, 3" row
 the third try after its first repair round and the clock corrections,
-with its second round still running at this commit. The r23t row is a
+and the "global route, end" row the stage's end after its second round. The r23t row is a
 trial of the same stage on the run r23 clock tree with its setup repair
 left out, at the end of its second round.
 
@@ -118,5 +118,6 @@ left out, at the end of its second round.
    r23   clock tree         -142.6     -55.0      +8.2   --         --      51,116              r23_upstream_fixes.rst
    r23   global route, 1    -189.0     -115.7     -18.2  88 / 0     --      51,116              r23_upstream_fixes.rst
    r23   global route, 3    -213.3     -47.1      -4.7   88 / 0     --      51,116              r23_upstream_fixes.rst
+   r23   global route, end  -219.6     -64.7      +9.3   88 / 0     --      51,116              r23_upstream_fixes.rst
    r23t  global route trial -283.7     -154.8     -0.8   88 / 0     --      51,116              r23_upstream_fixes.rst
    ===== ================== ========== ========== ====== ========== ======= =================== ===============================

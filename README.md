@@ -67,7 +67,7 @@ stage on that tree, with its setup repair left out, brought the SRAM clock
 lead on the global routes from 117.4 to 159.4 ps to 97.4 to 113.6 ps at SS
 (spread 16.2 ps; 17.5 ps at FF) and hold at FF from -18.2 ps to -0.8 ps,
 but its second repair round (1,258 hold buffers) took setup from -218.6 ps
-to -283.7 ps (run record r23, section 2). The global route stage of run r23 (commit eba1947) was in its second repair round at this commit, after its first round (setup -213.3 ps, TNS -25.1 ns, hold -4.7 ps at FF) and the clock corrections (24 SRAM lead delay buffers, one area delay). The detailed route,
+to -283.7 ps (run record r23, section 2). The global route stage of run r23 (commit eba1947) ended in 168 minutes at setup -219.6 ps (TNS -64.7 ns) and hold +9.3 ps at FF on the global routes, with the SRAM clock lead at 94.4 to 117.1 ps at SS (spread 22.7 ps, over 20) and a 17.0 ps spread at FF. The detailed route,
 which takes about four hours, has not been run on run r23, so the
 routed figures of the table still come from run r21.
 
@@ -92,12 +92,12 @@ estimate.
 |---|---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 909 ps, WNS >= 0 | placement: WNS -91.1 ps, TNS -34.4 ns with the SRAMs stacked 1.44 um apart (r23, commit b798e3d); WNS -96.3 ps, TNS -14.6 ns with the legalization without groups (r19, commit 5e923d9); -96.1 ps, TNS -22.0 ns on the balanced floorplan at placement density 0.55 (bank addresses across the column, pricing s0 and s1 registers); -213.9 ps at 0.62 (r17); -30.4 ps, TNS -3.9 ns on the floorplan of r13 (SRAM lead modelled, scan flops in) | r23, r19, r18 (commit 31fdf35), r17, r13 | no |
 | core clock after the clock tree | 909 ps | always-on trees rebuilt by area: WNS -142.6 ps, TNS -55.0 ns, hold +8.2 ps at FF with 1,538 hold buffers, shift hold met (r23, commit 3bcfceb); legalization without groups: WNS -148.1 ps, TNS -34.7 ns, hold +6.2 ps at FF with 1,937 hold buffers, shift hold met (r19); balanced floorplan at density 0.55: WNS -141.4 ps, TNS -58.3 ns, hold +8.2 ps at FF with 2,039 hold buffers, every scan input met (r18); at 0.62: -278.9 ps (r17); r13: WNS -35.1 ps, TNS -16.8 ns, hold -0.9 ps | r23, r19, r18, r17, r13 | no |
-| global routing | no overflow within 5 rounds, setup within 60 ps of the tree | r23 clock tree: 88 after 5 rounds (M4 3, M5 24, M6 61), none after 30, setup -189.0 ps and hold -18.2 ps before repair; trial of the new repair stage with its setup repair left out: -283.7 ps, TNS -154.8 ns, hold -0.8 ps at the end (the run's own stage had not ended at this commit); r20 (r19 clock tree): -274.2 ps, TNS -22.8 ns, hold -58.5 ps at FF after repair, legalizing and incremental routing (-217.3 ps and +10.0 ps right after the repairs); r19: clock tree 99 after 5 rounds, none after 30, 1,518,741 um, setup -240.6 ps and hold -19.7 ps before repair; placement at density 0.55: 11 after 5 rounds, clock tree 93 after 5 rounds, none after 30, setup -333.9 ps and hold -26.7 ps before repair, -237.7 ps and -24.8 ps after repair, legalizing and incremental routing (r18); clock tree at 0.62: 202 after 5 rounds, none after 30, setup -558.0 ps and hold -129.3 ps after repair and incremental routing (r17; r16: -425.9 ps, -182.0 ps) | r23, r20, r19, r18, r17, r16 | no |
+| global routing | no overflow within 5 rounds, setup within 60 ps of the tree | r23 clock tree: 88 after 5 rounds (M4 3, M5 24, M6 61), none after 30, setup -189.0 ps and hold -18.2 ps before repair; after the stage's repairs, clock corrections and incremental routes: -219.6 ps, TNS -64.7 ns, hold +9.3 ps (trial with its setup repair left out: -283.7 ps, hold -0.8 ps); r20 (r19 clock tree): -274.2 ps, TNS -22.8 ns, hold -58.5 ps at FF after repair, legalizing and incremental routing (-217.3 ps and +10.0 ps right after the repairs); r19: clock tree 99 after 5 rounds, none after 30, 1,518,741 um, setup -240.6 ps and hold -19.7 ps before repair; placement at density 0.55: 11 after 5 rounds, clock tree 93 after 5 rounds, none after 30, setup -333.9 ps and hold -26.7 ps before repair, -237.7 ps and -24.8 ps after repair, legalizing and incremental routing (r18); clock tree at 0.62: 202 after 5 rounds, none after 30, setup -558.0 ps and hold -129.3 ps after repair and incremental routing (r17; r16: -425.9 ps, -182.0 ps) | r23, r20, r19, r18, r17, r16 | no |
 | core clock on the routed layout | 909 ps, WNS >= 0; hold >= 0 in every mode | stand-in final database (6 detailed-route violations), extracted: setup -228.9 ps at SS in func, 792 of 24,466 endpoints, TNS -20.7 ns (-382.1 ps before the threshold ECO), +14.1 ps in iso, met at TT and FF; hold at FF -35.7 ps in func (28 endpoints, mostly scan Q to SI), -29.0 ps in iso, -35.7 ps in shift, and misses of up to -28.9 ps at SS and TT; slew over 0.32 ns at 2,843 pins at SS (worst 0.83 ns) | r21s sign-off run | no |
 | ring clock | 10 ns | all ring paths met at placement | r07 | yes, at placement |
 | size | 87,137 placed cells after the clock tree, at most 104,000 (ceiling) | 77,178 cells after synthesis, 87,137 placed after the clock tree (r13), 88,856 on the final layout of the r21 stand-in (`scripts/cell_checks.tcl`); the first estimate of about 52,000 was set before the arrival store was designed (specification, section 3.6) | r13, r21s | yes |
 | SRAM macros | 13, legal, on the grid | 13 placed; sign-off macros 19 of 19 items and grid 9 of 9 on the routed stand-in, whose routing check found no followpin short over an SRAM (r13 had 26) | r21s sign-off run | yes |
-| SRAM clock lead | 90 to 120 ps at SS, spread at most 20 ps | global routes of the r23 tree after the new trim (trial of the global-route stage): SS 97.4 to 113.6 ps (spread 16.2 ps), FF spread 17.5 ps, from 117.4 to 159.4 ps before it; routed clock wires: SS 127.8 to 169.8 ps (spread 42.0 ps), FF 73.9 to 95.7 ps (spread 21.8 ps), `scripts/sram_clock_lead.tcl`; on estimated clock wires after the r19 tree: SS 104.7 ps with 10.8 ps spread, FF spread 25.6 ps | r23 trial, r21s, r19 | no |
+| SRAM clock lead | 90 to 120 ps at SS, spread at most 20 ps | global routes of r23 after the new trim: SS 94.4 to 117.1 ps (spread 22.7 ps), FF spread 17.0 ps, from 116.8 to 159.0 ps before it (trial: 97.4 to 113.6 ps, spread 16.2 ps); routed clock wires: SS 127.8 to 169.8 ps (spread 42.0 ps), FF 73.9 to 95.7 ps (spread 21.8 ps), `scripts/sram_clock_lead.tcl`; on estimated clock wires after the r19 tree: SS 104.7 ps with 10.8 ps spread, FF spread 25.6 ps | r23, r23 trial, r21s, r19 | no |
 | outline | 1.6:1, 53% starting utilization | 291.600 x 182.250 um (frozen with the RTL), 53.1% starting | r16 floorplan stage | yes |
 | field balance | each field at most 52% of its rows, within 8 points of the other | final layout: west 51.3%, east 49.5%; global placement of r16: west 46.7%, east 42.3% (`scripts/floorplan_check.tcl`) | r21s, r16 | yes |
 | SLVT share | at most 32% of cells | 29.9% (26,576 of 88,856) after the threshold ECO (`scripts/cell_checks.tcl`); utilization 57.0% of the core | r21s | yes |
