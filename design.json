@@ -71,7 +71,7 @@
    "+test=lanes +then=residue",
    "+test=prices",
    "+test=mixed +then=adversarial",
-   "+test=alloc",
+   "+test=alloc +then=readahead",
    "+test=literals",
    "+test=blocks",
    "+test=registers",

@@ -131,8 +131,102 @@ review's findings and the outcome.
                  to 37,327 mapped cells of the store alone).                  bring to about 55% starting utilization.
    ==== ======== ============================================================ ============================================================ =============================================
 
-The store therefore keeps its allocation, and ``mixed`` (1.013) and
-``adversarial`` (1.010) stand as listed misses of the throughput target.
+Neither change was taken, and ``mixed`` (1.013) and ``adversarial``
+(1.010) stood as misses of the throughput target.
+
+A third change, the lead read, gives each list a fourth read cycle without
+new list storage. The list of p + 7 becomes a fill candidate of the lowest
+rank, read in S0 when it is p + 6, and its bank data is captured into the
+slot on the step edge that releases it, so that the list enters the window
+filled (specification, section 3.4). In the stall trace of ``mixed``, the
+group of the late list was free one cycle before the first of its three
+read cycles in seven of the eight episodes. The change adds 23 flops and
+445 generic cells to the store (Yosys ``synth -flatten`` of the store
+alone); mapped to ASAP7 cells the store reads 28,147 before and 28,104
+after, within the mapper's spread.
+
+The adversarial stimulus was rewritten with it. The earlier one steered the
+far reads onto the group of a due fill as the old allocation would place
+it, which a different allocation escapes (change A read 1.018 on it, the
+lead read 1.003). The generator now carries a cycle model of the store,
+whose write-back groups, fill reads and stalls agree with the RTL in every
+cycle of the bench's own stimuli, and aims each far read at the group of
+the fill that the model ranks first in that cycle. Aimed at the store
+without the lead read, the same generator gives 1.194 cycles per slot, so
+the earlier figure of 1.010 understated the cost of that store. Aimed at
+the store with it, it gives 1.171. The aimed stimulus stalls once in 5.4
+one-lane positions, short of the one in four that every target in one group
+would give (W6), because a stall cycle carries no target read and lets every
+due list be read. Each stall lasts two cycles, though, since the late list
+is read in the first stall cycle.
+
+The table gives the bench figures before and after the change, each from a
+``signoff run --only design,bench`` of the named design, in cycles per slot.
+
+.. table:: Bench figures of the lead read
+
+   ============================================ ========== ==========
+   Run                                          Before     After
+   ============================================ ========== ==========
+   ``workload``                                 0.997      0.997
+   ``lanes``, ``residue``                       0.997,     0.997,
+                                                0.996      0.996
+   ``alloc``                                    1.000      1.000
+   ``mixed`` (bench stimulus)                   1.013      1.000
+   ``mixed``, 30 further seeds                  1.007 to   1.000 to
+                                                1.018      1.011
+                                                (mean      (mean
+                                                1.013)     1.004)
+   ``adversarial``, earlier stimulus            1.010      1.003
+   ``adversarial``, aimed at the design         1.194      1.171
+   ============================================ ========== ==========
+
+The change was reviewed against the specification alone, by working cases
+through it cycle by cycle. The table gives the findings and their outcome.
+Each case of the ``readahead`` run passes on the changed store, and its
+phase 6 fails on the store without the lead read (transfer 198 not taken
+in the cycle it was offered). Each of the faults named in the last column
+was put into a copy of the RTL by hand and made the run fail.
+
+.. table:: Lead-read review
+
+   ==== ======== ============================================================ ============================================================ =============================================
+   Id   Severity Case                                                         Outcome                                                      Covered by
+   ==== ======== ============================================================ ============================================================ =============================================
+   L1   high     At a block close, the entry register of p + 6 holds a list   The register is cleared at a block close like the table      ``readahead`` phase 1 (fault: no clear)
+                 beyond E, which the next block takes as its own.             entries beyond E.
+   L2   high     A read of p + 7 issued in the flush cycle captures an old    A read that meets the close is dropped.                      ``readahead`` phase 1 (fault: read kept)
+                 list into the next block's window.
+   L3   medium   A request of p + 7 that was never read must not be           Only a read that issued is captured.                         ``readahead`` phase 5 (fault: unread request
+                 captured.                                                                                                                 captured)
+   L4   medium   In its read cycle the list is p + 6, the entering candidate, A read of p + 7 counts as the list's fill in progress.        ``readahead`` phases 3 and 5
+                 and could be read a second time.
+   L5   medium   The claim that a list is lost only after four target reads   The specification states which lists get the fourth cycle.   ``mixed`` over 30 seeds
+                 holds only for lists that get a lead read.
+   L6   medium   The step now gates the slot capture selects, the table       Open: timed only with the whole design.                      --
+                 clear and the free-row release of a capture.
+   L7   low      Reset values of the new flops and reset over a capture.      Reset and the flush clear the entry register of p + 6 and    ``reset`` (random and all-ones start)
+                                                                              every capture. The read flag only qualifies a valid capture.
+   L8   low      The proposal's wording of the flush.                         The specification's text of the flush stands.                --
+   L9   low      Every registered entry that must see a capture.              The entries of the S0 target, of the segment end and of      --
+                                                                              p + 5 forward a capture. No capture is for p + 6, whose
+                                                                              entry forwards the write-back alone.
+   L10  low      Dropped lead reads still cost a bank read each.              Accepted.                                                    --
+   L11  low      The specification's text must follow the change.             Section 3.4 rewritten.                                       --
+   L12  low      No stimulus had lists touched at E + 5 and E + 6 at a block  Added.                                                       ``readahead`` phase 1 (fault: slot left
+                 end.                                                                                                                      filled at the flush)
+   ==== ======== ============================================================ ============================================================ =============================================
+
+The condition of survivor 102 of the mutant run, the capture taken although
+the lane in S0 targets the list, leaves every sequence correct, because the
+list is then filled later as a pending slot. Phase 6 of ``readahead``
+catches it through transfers that must be taken in the cycle they are
+offered.
+
+``mixed`` reaches 1.000 on the bench's stimulus but not on every seed, and
+``adversarial`` stays a miss, bounded as W6 states, so both remain listed
+misses of the throughput target, with the lead read as the best of the
+three changes.
 
 5. Balanced floorplan
 =====================

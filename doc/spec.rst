@@ -351,25 +351,43 @@ into the slot at the end of S1. A lane whose target is a pending slot takes the
 bank path.
 
 When the source advances to p + 1, the slot of p + 1 is released and takes
-position p + N + 1: empty if untouched, else pending, or already being filled.
-Fills are requested a cycle ahead, one for each group. In I each group
-requests the first of these that needs a fill: the pending slots p + 1 to
-p + 4, then p + 5, which enters the window at the next step, then p + 6,
-which enters at the step after a step in this cycle. A candidate is passed
-over while a lane in I, S0 or S1 targets it, while its own fill is in
-progress, or while S2 writes it. In S0 a request stands only if its slot is
-still pending (or, for an entering position, still touched), and the two
+position p + N + 1: empty if untouched, else pending, already being filled,
+or filled by a lead read. Fills are requested a cycle ahead, one for each
+group. In I each group requests the first of these that needs a fill: the
+pending slots p + 1 to p + 4, then p + 5, which enters the window at the
+next step, then p + 6, which enters at the step after a step in this cycle,
+then p + 7, the lead read. A candidate is passed over while a lane in I, S0
+or S1 targets it, while its own fill is in progress, or while S2 writes it,
+and p + 5 is passed over while a lead read of it is being captured. In S0 a
+request stands only if its slot is still pending, for an entering position
+only if it is still touched, and for a lead read only if the source stepped
+in the cycle before and the list, now p + 6, is still touched. The two
 highest-ranked requests whose groups the lane's read does not use are read.
 A fill gives way to a write-back. The list of p + 1 must be filled before
 the literal merge of p; if it is not, S0 stalls, and the fill takes up to two
 cycles.
 
-With one lane a position, a list can be read in three cycles only (S0
-source at x - 5, x - 4 and x - 3), because its slot is held by x - 4 until
-then. A fill is therefore lost when the target reads of those three cycles
-all use its group, and with every target in one group every list of that
-group stalls, about one stall in four positions, however deep the window,
-since a group is single-port. The bench's ``mixed`` and ``adversarial`` runs
+A lead read is dropped when its own cycle does not step. Otherwise its data
+is captured at the next step, on the edge that releases the slot, so the
+list enters the window filled, its row is freed and its table entry is
+marked untouched on that edge. The capture is dropped, and row and entry
+stay as they are, when that cycle does not step or when the lane in S0
+targets the same list, since that lane has read the row and frees it at its
+own write-back. No other write meets the slot on that edge. Lanes in S1 and
+S2 then target p + 2 or beyond, and every lane that could write the list in
+S2 before the capture was in I, S0 or S1 when the read was planned. The
+entry of p + 6 is held in a register, kept current with the write-back of
+each cycle, and the table is read for p + 7.
+
+With one lane a position, a list can be read in four cycles only (S0 source
+at x - 6 to x - 3), because its slot is held by x - 4 until the step from
+x - 5. The first of them is open only to a list that is the only candidate
+of its group, that no lane in I, S0 or S1 targets, and whose neighbours
+carry one lane each. Otherwise the list has the three later cycles. A fill
+is therefore lost when the target reads of its read cycles all use its
+group, and with every target in one group every list of that group stalls,
+about one stall in four positions, however deep the window, since a group
+is single-port. The bench's ``mixed`` and ``adversarial`` runs
 measure this case (design review, section 4). With two or more lanes a
 position, a list has twice as many read cycles or more, and the workload does not
 stall.

@@ -30,10 +30,17 @@ are selected, and that the power handshake keeps its order.
                  as the second part of ``lanes`` (``+then=residue``)
    mixed         four lanes to every position from 56 to 256, then one lane to a touched far
                  position at each position
-   adversarial   the far reads of ``mixed`` steered onto the groups of the window fills that
-                 are due, run after a parser reset as the second part of ``mixed``
-                 (``+then=adversarial``)
+   adversarial   the start of ``mixed``, then one far read a position in the group of the fill
+                 that a cycle model of the store ranks first in that cycle, run after a parser
+                 reset as the second part of ``mixed`` (``+then=adversarial``)
    alloc         four lanes to new positions at each of 50 positions, then lanes into the rest
+   readahead     reads of p + 7 around block ends with lists touched at E + 4 to E + 7, read
+                 requests of p + 7 left unread by the S0 read or by two higher-ranked fills, the
+                 list of a read of p + 7 offered again as p + 6, lanes in S0 into a list whose
+                 read is being captured, rows freed twice and then taken by live lists, and far
+                 reads in the group of a list due in the window, where every transfer must be
+                 taken at once, run after a parser reset as the second part of ``alloc``
+                 (``+then=readahead``)
    literals      more than 600 positions without lanes across two segment ends, backpressure
    blocks        blocks of 1 to 520 positions back to back, matches past a block end, malformed
                  and duplicate lanes
@@ -89,6 +96,10 @@ specification, and the table gives the case that now catches it.
    acknowledge term of the ring command channel           ``sweep``: bursts of SELECT frames, one a ring cycle, with the core
    (``channel_free``)                                     clock at 40 ns, and STATUS must show the last SELECT that came back
                                                           done
+   S0 target term of the capture of a read of p + 7,      ``readahead`` phase 6: the lanes of x - 5 to x - 3 read far lists in
+   stuck at 0 so that no such capture takes effect        the group of list x, and every transfer from x - 6 to x + 2 must be
+   (``cap_take``)                                         taken in the cycle it is offered. The sequences do not change,
+                                                          because x is then filled as a pending slot, but the store stalls
    ====================================================== ====================================================================
 
 The ``sweep`` test passed only with the bench's first seed until run r13.
@@ -163,8 +174,8 @@ Each was seen to fail once on a bad input, and each fails when it cannot run.
    ``scripts/scan_shift_sim.sh``   one chain 3 SI cut, one chain 1 SE open       run r13 clock tree: pass, all eight chains
    ``scripts/workload_vcd.sh``     a build limit of 10 s on the r13 netlist      run r13 placement: the trace build had not
                                                                                  finished after an hour, and was stopped
-   ``scripts/throughput_check.sh`` a bench output without the ``alloc`` log and  bench of this revision: fail, ``mixed`` 1.013
-                                   with ``nan`` as a figure                      and ``adversarial`` 1.010 above 1.000;
+   ``scripts/throughput_check.sh`` a bench output without the ``alloc`` log and  bench of this revision: fail, ``adversarial``
+                                   with ``nan`` as a figure                      1.171 above 1.000; ``mixed`` 1.000,
                                                                                  ``workload`` 0.997, ``lanes`` 0.997,
                                                                                  ``residue`` 0.996, ``alloc`` 1.000
    ``scripts/power_ir.tcl``        one instance on the supply of the other       r13 placement with the grid of commit

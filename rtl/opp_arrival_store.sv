@@ -82,10 +82,12 @@ module opp_arrival_store
   localparam int PICK_READY = K;
   localparam int PICK_ORDER = K + 1;
 
-  logic [7:0]   pos_ahead [1:6];
+  logic [7:0]   pos_ahead [1:7];
   logic [3:0]   next_pick [K + 2];
 
   logic [1:0]   cap_valid;
+  logic [1:0]   cap_lead;
+  logic [1:0]   cap_take;
   logic [1:0]   cap_slot  [2];
   logic [7:0]   cap_pos   [2];
   logic [7:0]   cap_loc   [2];
@@ -186,20 +188,32 @@ module opp_arrival_store
   // Fills are planned a cycle ahead, from registers, as one request in each
   // group, and at most two of them are read. Candidates in order of need:
   // the pending slots from src_pos + 1 on, then src_pos + 5, which enters
-  // the window at the next step, and src_pos + 6, which enters at the step
-  // after a step in this cycle. A candidate is passed over while its fill
-  // is read, or while a lane in I, S0 or S1 targets it, which covers every
-  // lane in S0, S1 or S2 when the read is made.
-  logic [7:0] order_pos   [6];
-  logic [7:0] order_loc   [6];
-  logic [5:0] order_busy;
-  logic [5:0] order_asked;
+  // the window at the next step, src_pos + 6, which enters at the step
+  // after a step in this cycle, and src_pos + 7, the lead read. A candidate
+  // is passed over while its fill is read, or while a lane in I, S0 or S1
+  // targets it, which covers every lane in S0, S1 or S2 when the read is
+  // made.
+  //
+  // A lead read is made after a step, two steps before its list enters.
+  // Its data is captured into the slot at the second step, on the same edge
+  // that releases the slot, and dropped when that step does not come or
+  // when the lane in S0 targets the list, because that lane read the row
+  // and will free it.
+  logic [7:0] order_pos   [7];
+  logic [7:0] order_loc   [7];
+  logic [6:0] order_busy;
+  logic [6:0] order_asked;
   logic       step_offer;
   logic       late_offer;
   logic       late_touched;
   logic [7:0] late_loc;
+  logic [7:0] late_pos;
+  logic       lead_offer;
+  logic       lead_touched;
+  logic [7:0] lead_loc;
+  logic       lead_flight;
   logic [7:0] i_target;
-  logic [5:0] eligible;
+  logic [6:0] eligible;
 
   // The slots in order are picked with the one-hot copy of the slot of
   // src_pos + 1, which is faster than decoding the position.
@@ -207,10 +221,11 @@ module opp_arrival_store
   logic [3:0] order_pending;
 
   always_comb begin
-    for (int n = 0; n < 6; n++)
+    for (int n = 0; n < 7; n++)
       order_pos[n] = pos_ahead[n + 1];
     order_loc[4] = enter_loc;
     order_loc[5] = late_loc;
+    order_loc[6] = lead_loc;
     for (int n = 0; n < 4; n++) begin
       order_loc[n]     = '0;
       order_pending[n] = 1'b0;
@@ -226,28 +241,36 @@ module opp_arrival_store
   logic [3:0] request_valid;
   logic [3:0] request_go;
   logic [3:0] request_late;
+  logic [3:0] request_lead;
   logic [3:0] request_step;
   logic [2:0] request_rank [4];
   logic       stepped;
   logic [7:0] request_pos  [4];
   logic [5:0] request_row  [4];
 
-  // The entries of src_pos + 5 and src_pos + 6 are taken without this
+  // The entries of src_pos + 5 to src_pos + 7 are taken without this
   // cycle's updates, so a position that S2 writes in this cycle is not
-  // offered. The entry of src_pos + 6 is the table entry.
-  assign i_target   = i_clamp ? i_end : i_lane;
-  assign step_offer = enter_touched & (i_ending | s0_ending) & !(s2_valid & (s2_target == enter_pos));
-  assign late_offer = late_touched & s0_ending & i_ending;
+  // offered. The entry of src_pos + 7 is the table entry. The position
+  // whose lead read is being captured is not offered for the step, since
+  // the step puts it into its slot.
+  assign i_target    = i_clamp ? i_end : i_lane;
+  assign lead_flight = ((cap_valid & cap_lead) != '0);
+  assign step_offer  = enter_touched & (i_ending | s0_ending) & !lead_flight &
+                       !(s2_valid & (s2_target == enter_pos));
+  assign late_offer  = late_touched & s0_ending & i_ending & !(s2_valid & (s2_target == late_pos));
+  assign lead_offer  = lead_touched & s0_ending & i_ending;
 
   always_comb begin
-    for (int n = 0; n < 6; n++) begin
+    for (int n = 0; n < 7; n++) begin
       order_busy[n]  = (i_lane_ok & (i_target == order_pos[n])) |
                        (s0_lane & (s0_target == order_pos[n])) |
                        (s1_valid & (s1_target == order_pos[n]));
       order_asked[n] = 1'b0;
       for (int g = 0; g < 4; g++)
         order_asked[n] = order_asked[n] | (request_go[g] & (request_pos[g] == order_pos[n]));
-      if (n == 5)
+      if (n == 6)
+        eligible[n] = lead_offer;
+      else if (n == 5)
         eligible[n] = late_offer;
       else if (n == 4)
         eligible[n] = step_offer;
@@ -257,30 +280,30 @@ module opp_arrival_store
     end
   end
 
-  // Each group takes its first candidate. Candidate src_pos + 6 comes from
+  // Each group takes its first candidate. Candidate src_pos + 7 comes from
   // a table read late in the cycle, so it is added last, behind the choice
   // among the others.
   logic [3:0] pick_found;
-  logic [3:0] pick_late;
+  logic [3:0] pick_lead;
   logic [2:0] pick_rank [4];
   logic [7:0] pick_pos  [4];
   logic [5:0] pick_row  [4];
 
   always_comb begin
     for (int g = 0; g < 4; g++) begin
-      logic [4:0] first;
+      logic [5:0] first;
       logic       seen;
       seen = 1'b0;
-      for (int n = 0; n < 5; n++) begin
+      for (int n = 0; n < 6; n++) begin
         first[n] = eligible[n] & (order_loc[n][7:6] == 2'(g)) & !seen;
         seen     = seen | first[n];
       end
       pick_found[g] = seen;
-      pick_late[g]  = !seen & eligible[5] & (order_loc[5][7:6] == 2'(g));
+      pick_lead[g]  = !seen & eligible[6] & (order_loc[6][7:6] == 2'(g));
       pick_rank[g]  = '0;
       pick_pos[g]   = '0;
       pick_row[g]   = '0;
-      for (int n = 0; n < 5; n++) begin
+      for (int n = 0; n < 6; n++) begin
         pick_rank[g] = pick_rank[g] | (3'(n) & {3{first[n]}});
         pick_pos[g]  = pick_pos[g] | (order_pos[n] & {8{first[n]}});
         pick_row[g]  = pick_row[g] | (order_loc[n][5:0] & {6{first[n]}});
@@ -293,21 +316,23 @@ module opp_arrival_store
       if (!rst_n)
         request_valid[g] <= 1'b0;
       else
-        request_valid[g] <= pick_found[g] | pick_late[g];
-      request_late[g] <= pick_late[g];
-      request_step[g] <= !pick_late[g] & (pick_rank[g] == 3'd4);
-      request_rank[g] <= pick_late[g] ? 3'd5 : pick_rank[g];
-      request_pos[g]  <= pick_late[g] ? order_pos[5] : pick_pos[g];
-      request_row[g]  <= pick_late[g] ? order_loc[5][5:0] : pick_row[g];
+        request_valid[g] <= pick_found[g] | pick_lead[g];
+      request_lead[g] <= pick_lead[g];
+      request_late[g] <= !pick_lead[g] & (pick_rank[g] == 3'd5);
+      request_step[g] <= !pick_lead[g] & (pick_rank[g] == 3'd4);
+      request_rank[g] <= pick_lead[g] ? 3'd6 : pick_rank[g];
+      request_pos[g]  <= pick_lead[g] ? order_pos[6] : pick_pos[g];
+      request_row[g]  <= pick_lead[g] ? order_loc[6][5:0] : pick_row[g];
     end
   end
 
   // A request for the position that enters at the next step stands for the
   // step candidate while the source has not stepped, and its read is dropped
   // at capture if the step does not happen in the same cycle. A request for
-  // src_pos + 6 stands only in that way. Any other request needs its slot
-  // still pending. Whether a request is for the entering position follows
-  // from its candidate and from the step of the last cycle.
+  // src_pos + 6 stands only in that way, and a lead request only after a
+  // step, for the position that is then src_pos + 6. Any other request
+  // needs its slot still pending. Whether a request is for the entering
+  // position follows from its candidate and from the step of the last cycle.
   logic [3:0] request_entering;
   logic [3:0] request_ok;
   logic [3:0] request_ahead [4];
@@ -317,6 +342,8 @@ module opp_arrival_store
       request_entering[g] = (request_step[g] & !stepped) | (request_late[g] & stepped);
       if (request_entering[g])
         request_ok[g] = request_valid[g] & enter_touched;
+      else if (request_lead[g])
+        request_ok[g] = request_valid[g] & stepped & late_touched;
       else
         request_ok[g] = request_valid[g] & !request_late[g] &
                         (slot_state[request_pos[g][1:0]] == SLOT_PENDING);
@@ -451,6 +478,7 @@ module opp_arrival_store
 
   // fields of the two fills, for the capture
   logic [1:0] fill_entering;
+  logic [1:0] fill_lead;
   logic [7:0] fill_pos [2];
   logic [7:0] fill_loc [2];
   logic       prefetch_go;
@@ -460,6 +488,7 @@ module opp_arrival_store
       logic [3:0] mask;
       mask             = (j == 0) ? mask_fill1 : mask_fill2;
       fill_entering[j] = ((mask & request_entering) != '0);
+      fill_lead[j]     = ((mask & request_lead) != '0);
       fill_pos[j]      = '0;
       fill_loc[j]      = '0;
       for (int g = 0; g < 4; g++) begin
@@ -763,13 +792,21 @@ module opp_arrival_store
     if (!rst_n) begin
       cap_valid <= '0;
     end else begin
-      cap_valid[0] <= fill1_go & !flush & (!fill_entering[0] | advance);
-      cap_valid[1] <= fill2_go & !flush & (!fill_entering[1] | advance);
+      cap_valid[0] <= fill1_go & !flush & (!(fill_entering[0] | fill_lead[0]) | advance);
+      cap_valid[1] <= fill2_go & !flush & (!(fill_entering[1] | fill_lead[1]) | advance);
     end
+  end
+
+  // A lead capture takes effect only at a step, and not when the lane in
+  // S0 read the same list from its row.
+  always_comb begin
+    for (int j = 0; j < 2; j++)
+      cap_take[j] = cap_valid[j] & (!cap_lead[j] | (advance & !(s0_lane & (s0_target == cap_pos[j]))));
   end
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 2; j++) begin
+      cap_lead[j]  <= fill_lead[j];
       cap_slot[j]  <= fill_pos[j][1:0];
       cap_pos[j]   <= fill_pos[j];
       cap_loc[j]   <= fill_loc[j];
@@ -796,11 +833,11 @@ module opp_arrival_store
       slot_from_enter[k]  = s2_enters & (s2_target[1:0] == 2'(k)) & !slot_from_s1[k];
       slot_from_s2[k]     = slot_from_far[k] | slot_from_enter[k];
       slot_entering[k]    = advance & (enter_slot == 2'(k));
-      slot_from_cap[0][k] = cap_valid[0] & (cap_slot[0] == 2'(k)) &
+      slot_from_cap[0][k] = cap_take[0] & (cap_slot[0] == 2'(k)) &
                             !slot_from_s1[k] & !slot_from_far[k];
-      slot_from_cap[1][k] = cap_valid[1] & (cap_slot[1] == 2'(k)) &
+      slot_from_cap[1][k] = cap_take[1] & (cap_slot[1] == 2'(k)) &
                             !slot_from_s1[k] & !slot_from_far[k] &
-                            !(cap_valid[0] & (cap_slot[0] == 2'(k)));
+                            !(cap_take[0] & (cap_slot[0] == 2'(k)));
       for (int g = 0; g < 4; g++)
         slot_from_group[g][k] = (slot_from_cap[0][k] & (cap_group[0] == 2'(g))) |
                                 (slot_from_cap[1][k] & (cap_group[1] == 2'(g)));
@@ -866,8 +903,9 @@ module opp_arrival_store
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       lane_slot[k]         = use_slot & (s0_target[1:0] == 2'(k));
-      held_from_cap[0][k]  = lane_slot[k] & cap_valid[0] & (cap_slot[0] == 2'(k));
-      held_from_cap[1][k]  = lane_slot[k] & cap_valid[1] & (cap_slot[1] == 2'(k)) & !held_from_cap[0][k];
+      held_from_cap[0][k]  = lane_slot[k] & cap_valid[0] & !cap_lead[0] & (cap_slot[0] == 2'(k));
+      held_from_cap[1][k]  = lane_slot[k] & cap_valid[1] & !cap_lead[1] & (cap_slot[1] == 2'(k)) &
+                             !held_from_cap[0][k];
       held_keep[k]         = lane_slot[k] & !held_from_cap[0][k] & !held_from_cap[1][k];
     end
     held_from_s1 = hit_s1;
@@ -901,14 +939,16 @@ module opp_arrival_store
       end else if (slot_from_s1[k] | slot_from_s2[k]) begin
         slot_state[k] <= SLOT_FILLED;
       end else if (slot_entering[k]) begin
-        if (prefetch_go)
+        if ((cap_take[0] & (cap_slot[0] == 2'(k))) | (cap_take[1] & (cap_slot[1] == 2'(k))))
+          slot_state[k] <= SLOT_FILLED;
+        else if (prefetch_go)
           slot_state[k] <= SLOT_FILLING;
         else
           slot_state[k] <= enter_touched ? SLOT_PENDING : SLOT_EMPTY;
-      end else if ((cap_valid[0] & (cap_slot[0] == 2'(k))) | (cap_valid[1] & (cap_slot[1] == 2'(k)))) begin
+      end else if ((cap_take[0] & (cap_slot[0] == 2'(k))) | (cap_take[1] & (cap_slot[1] == 2'(k)))) begin
         slot_state[k] <= SLOT_FILLED;
-      end else if (((fill1_go & !fill_entering[0]) & (fill_pos[0][1:0] == 2'(k))) |
-                   ((fill2_go & !fill_entering[1]) & (fill_pos[1][1:0] == 2'(k)))) begin
+      end else if (((fill1_go & !fill_entering[0] & !fill_lead[0]) & (fill_pos[0][1:0] == 2'(k))) |
+                   ((fill2_go & !fill_entering[1] & !fill_lead[1]) & (fill_pos[1][1:0] == 2'(k)))) begin
         slot_state[k] <= SLOT_FILLING;
       end
     end
@@ -925,7 +965,7 @@ module opp_arrival_store
   // Positions ahead of the source
   // ------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    for (int n = 1; n <= 6; n++) begin
+    for (int n = 1; n <= 7; n++) begin
       if (!rst_n)
         pos_ahead[n] <= 8'(n);
       else if (advance)
@@ -940,13 +980,13 @@ module opp_arrival_store
       stepped <= advance;
   end
 
-  // src_pos + 6 is also kept one-hot, a flop beside each table entry, so
+  // src_pos + 7 is also kept one-hot, a flop beside each table entry, so
   // its table read needs no address wires across the table.
   logic [255:0] ahead_hot;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      ahead_hot <= 256'd1 << 6;
+      ahead_hot <= 256'd1 << 7;
     else if (advance)
       ahead_hot <= {ahead_hot[254:0], ahead_hot[255]};
   end
@@ -954,21 +994,24 @@ module opp_arrival_store
   // ------------------------------------------------------------------------
   // Registered table lookups
   // ------------------------------------------------------------------------
-  // The entries of the S0 target and of src_pos + 5 are read a cycle early
-  // and kept current with the table updates of each cycle, so no table read
-  // stands in front of the bank enables. The entry of the segment end is
-  // kept in a register as well, so the clamp of a lane selects between two
-  // entries instead of addressing the table. That register may go stale
-  // when a block ends at the intake, but the flush that follows clears it
-  // before any lane of the next block is looked up.
+  // The entries of the S0 target, of src_pos + 5 and of src_pos + 6 are read
+  // a cycle early and kept current with the table updates of each cycle, so
+  // no table read stands in front of the bank enables. No capture is ever
+  // for src_pos + 6, so that entry forwards the write-back alone. The entry
+  // of the segment end is kept in a register as well, so the clamp of a lane
+  // selects between two entries instead of addressing the table. That
+  // register may go stale when a block ends at the intake, but the flush
+  // that follows clears it before any lane of the next block is looked up.
   logic [7:0] ahead_pos;
   logic [8:0] look_next;
   logic [8:0] enter_next;
+  logic [8:0] late_next;
   logic       end_touched;
   logic [7:0] end_loc;
   logic [8:0] end_next;
 
-  assign ahead_pos = pos_ahead[6];
+  assign ahead_pos = pos_ahead[7];
+  assign late_pos  = pos_ahead[6];
 
   // The lane target is read through the one-hot nibbles of its address.
   // Each entry select is kept as a net, so the nibbles drive 16 gates. The
@@ -1004,6 +1047,7 @@ module opp_arrival_store
     logic       ahead_use;
     logic [8:0] hold_entry;
     logic [8:0] stay_entry;
+    logic [8:0] late_stay;
     logic [8:0] result_entry;
     logic [8:0] lane_rest;
     logic [8:0] ahead_rest;
@@ -1012,6 +1056,7 @@ module opp_arrival_store
     end_next     = {end_touched, end_loc};
     hold_entry   = {look_touched, look_loc};
     stay_entry   = {enter_touched, enter_loc};
+    late_stay    = {late_touched, late_loc};
     lane_s2      = s2_valid & (s2_target == i_lane);
     ahead_s2     = s2_valid & (s2_target == ahead_pos);
 
@@ -1021,17 +1066,19 @@ module opp_arrival_store
       hold_entry = result_entry;
     if (s2_valid & (s2_target == enter_pos))
       stay_entry = result_entry;
+    if (s2_valid & (s2_target == late_pos))
+      late_stay = result_entry;
 
     lane_cap  = 1'b0;
     ahead_cap = 1'b0;
     for (int i = 0; i < 2; i++) begin
-      lane_cap  = lane_cap  | (cap_valid[i] & (cap_pos[i] == i_lane));
-      ahead_cap = ahead_cap | (cap_valid[i] & (cap_pos[i] == ahead_pos));
-      if (cap_valid[i] & (cap_pos[i] == i_end))
+      lane_cap  = lane_cap  | (cap_take[i] & (cap_pos[i] == i_lane));
+      ahead_cap = ahead_cap | (cap_take[i] & (cap_pos[i] == ahead_pos));
+      if (cap_take[i] & (cap_pos[i] == i_end))
         end_next[8] = 1'b0;
-      if (cap_valid[i] & (cap_pos[i] == s0_target))
+      if (cap_take[i] & (cap_pos[i] == s0_target))
         hold_entry[8] = 1'b0;
-      if (cap_valid[i] & (cap_pos[i] == enter_pos))
+      if (cap_take[i] & (cap_pos[i] == enter_pos))
         stay_entry[8] = 1'b0;
     end
 
@@ -1048,26 +1095,30 @@ module opp_arrival_store
     look_next  = (s0_accept ? (i_clamp ? end_next : lane_rest) : hold_entry) |
                  ({lane_table[8] & !lane_cap & lane_use,
                    lane_table[7:0] & {8{lane_use & !lane_pend}}});
-    enter_next = (advance ? ahead_rest : stay_entry) |
+    enter_next = advance ? late_stay : stay_entry;
+    late_next  = (advance ? ahead_rest : late_stay) |
                  ({ahead_table[8] & !ahead_cap & ahead_use,
                    ahead_table[7:0] & {8{ahead_use & !ahead_pend}}});
 
-    late_loc     = ahead_pend ? loc_value : ahead_table[7:0];
-    late_touched = ahead_table[8] & !ahead_s2 & !ahead_cap;
+    lead_loc     = ahead_pend ? loc_value : ahead_table[7:0];
+    lead_touched = ahead_table[8] & !ahead_s2 & !ahead_cap;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n | flush) begin
       look_touched  <= 1'b0;
       enter_touched <= 1'b0;
+      late_touched  <= 1'b0;
       end_touched   <= 1'b0;
     end else begin
       look_touched  <= look_next[8];
       enter_touched <= enter_next[8];
+      late_touched  <= late_next[8];
       end_touched   <= end_next[8];
     end
     look_loc  <= look_next[7:0];
     enter_loc <= enter_next[7:0];
+    late_loc  <= late_next[7:0];
     end_loc   <= end_next[7:0];
   end
 
@@ -1079,7 +1130,7 @@ module opp_arrival_store
       tab_touched <= '0;
     end else begin
       for (int i = 0; i < 2; i++) begin
-        if (cap_valid[i])
+        if (cap_take[i])
           tab_touched[cap_pos[i]] <= 1'b0;
       end
       if (s2_valid)
@@ -1128,7 +1179,7 @@ module opp_arrival_store
         count                     = count + 7'd1;
       end
       for (int i = 0; i < 2; i++) begin
-        if (cap_valid[i] & (cap_loc[i][7:6] == 2'(g))) begin
+        if (cap_take[i] & (cap_loc[i][7:6] == 2'(g))) begin
           released[cap_loc[i][5:0]] = 1'b1;
           count                     = count + 7'd1;
         end

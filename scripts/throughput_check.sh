@@ -18,7 +18,7 @@ checks=(
   "test=lanes,then=residue      residue_cycles_per_slot"
   "test=mixed,then=adversarial  cycles_per_slot"
   "test=mixed,then=adversarial  adversarial_cycles_per_slot"
-  "test=alloc                   cycles_per_slot"
+  "test=alloc,then=readahead    cycles_per_slot"
 )
 
 failures=0

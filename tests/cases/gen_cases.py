@@ -1197,106 +1197,259 @@ def run_alloc():
 GROUPS = 4
 GROUP_ROWS = 64
 WINDOW = 4
+EMPTY, PENDING, FILLING, FILLED = range(4)
+
+
+class ModelLane:
+    def __init__(self, position, target, final, end, lane=True):
+        self.position = position
+        self.target = target
+        self.final = final
+        self.end = end
+        self.lane = lane
+        self.near = lane and target - position <= WINDOW
+        self.close = False
+        self.at_five = False
 
 
 class StoreModel:
-    """Groups of the arrival store under its allocation rule, at one cycle
-    a lane and with no stalls. The cycle of each fill is estimated, so the
-    predicted groups are estimates too."""
+    """The arrival store's fills and write-back groups, cycle by cycle, for
+    one lane a cycle: fills planned a cycle ahead and read two at a time
+    in groups clear of the S0 read, the lead read of src + 6, write-backs
+    to the allowed group ranked first by free counts two cycles old, and
+    the stall when the list of src + 1 is not ready. Positions are counted
+    from the start of the segment. Each cycle is run in two halves, so the
+    lane that enters I can be chosen from the state of that cycle."""
 
     def __init__(self):
+        self.clear()
+        self.stalls = 0
+
+    def clear(self):
         self.free = [GROUP_ROWS] * GROUPS
-        self.group = {}
-        self.flight = []
-        self.cycle = 0
+        self.beats = list(self.free)
+        self.table = {}
+        self.slot = {}
+        self.slot_start = {}
+        self.slot_group = {}
+        self.reading = []
+        self.source = 0
+        self.requests = {}
+        self.captures = []
+        self.stepped = False
+        self.s0 = None
+        self.s1 = None
+        self.s2 = None
 
-    def write_group(self, read):
-        allowed = [x for x in range(GROUPS) if x != read and self.free[x]]
-        return max(allowed, key=lambda x: (self.free[x], -x))
+    def touched(self, position):
+        return position in self.table
 
-    def read_at(self, cycle):
-        for issue, _, read in self.flight:
-            if issue + 1 == cycle and read is not None:
-                return read
-        return None
+    def plan(self, lane):
+        """Fill requests for the next cycle, one for each group, from the
+        registers of this cycle. lane is the lane in I."""
+        source = self.source
+        s2_target = self.s2.target if self.s2 is not None else None
+        s0_ending = self.s0 is not None and self.s0.final
+        i_ending = lane is not None and lane.final
+        lead_flight = any(lead for _, _, lead in self.captures)
+        busy = {entry.target for entry in (lane, self.s0) if entry is not None and entry.lane}
+        if self.s1 is not None:
+            busy.add(self.s1.target)
+        asked = {fill[2] for fill in self.reading}
 
-    def step(self, source, target):
-        cycle = self.cycle
-        if target is not None and target > source + WINDOW:
-            self.flight.append((cycle, target, self.group.get(target)))
-        read = self.read_at(cycle)
+        candidates = []
+        for rank in range(WINDOW):
+            position = source + 1 + rank
+            if self.slot_start.get(position, EMPTY) == PENDING:
+                candidates.append((rank, position, 'pending', self.slot_group[position]))
+        offers = ((4, 'step', i_ending or s0_ending, not lead_flight),
+                  (5, 'late', i_ending and s0_ending, True),
+                  (6, 'lead', i_ending and s0_ending, True))
+        for rank, kind, ending, free in offers:
+            position = source + 1 + rank
+            if self.touched(position) and ending and free and s2_target != position:
+                candidates.append((rank, position, kind, self.table[position]))
 
-        # write-back of the lane in S2
-        for lane in list(self.flight):
-            if lane[0] + 3 == cycle:
-                old = self.group.get(lane[1])
-                new = self.write_group(read)
-                if old is not None:
-                    self.free[old] += 1
-                self.free[new] -= 1
-                self.group[lane[1]] = new
-                self.flight.remove(lane)
+        requests = {}
+        for rank, position, kind, group in candidates:
+            if position not in busy and position not in asked and group not in requests:
+                requests[group] = (rank, position, kind)
+        return requests
 
-        # a list that the model left behind was filled in time
-        for position in [q for q in self.group if q <= source]:
-            self.free[self.group.pop(position)] += 1
+    def begin(self):
+        """First half of a cycle: stall, reads and write-back."""
+        s0, s1, s2 = self.s0, self.s1, self.s2
+        source = self.source
+        self.slot_start = dict(self.slot)
 
-        # fills into the groups left free
-        busy = {read} - {None}
-        if self.flight or read is not None:
-            busy.add(self.write_group(read))
-        targeted = {lane[1] for lane in self.flight}
-        fills = 0
-        for position in range(source + 1, source + WINDOW + 3):
-            group = self.group.get(position)
-            if group is None or group in busy or position in targeted or fills == 2:
-                continue
-            busy.add(group)
-            self.free[group] += 1
-            del self.group[position]
-            fills += 1
-        self.cycle += 1
+        # stall and step
+        ready = self.slot.get(source + 1, EMPTY) in (EMPTY, FILLED)
+        stall = s0 is not None and s0.final and not ready
+        go = s0 is not None and not stall
+        advance = go and s0.final
+        self.stalls += stall
+
+        # S0 read
+        read = None
+        hit = any(entry is not None and entry.target == s0.target for entry in (s1, s2)) if s0 else True
+        if s0 is not None and s0.lane and not stall and not hit:
+            if s0.near and self.slot.get(s0.target) == PENDING:
+                read = self.slot_group[s0.target]
+            elif not s0.near and self.touched(s0.target):
+                read = self.table[s0.target]
+
+        # captures of the last cycle, a lead capture only at a step
+        taken = []
+        for position, group, lead in self.captures:
+            s0_hit = s0 is not None and s0.lane and s0.target == position
+            if not lead or (advance and not s0_hit):
+                taken.append((position, group, lead))
+
+        # fill reads
+        ready_requests = []
+        for group, (rank, position, kind) in self.requests.items():
+            entering = kind == 'late' or (kind == 'step' and not self.stepped)
+            if entering:
+                good = self.stepped == (kind == 'late') and self.touched(position)
+            elif kind == 'lead':
+                good = self.stepped and self.touched(position)
+            else:
+                good = self.slot.get(position) == PENDING
+            if good and group != read:
+                ready_requests.append((rank, group, position, kind, entering))
+        fills = sorted(ready_requests)[:2]
+        self.reading = fills
+
+        # write-back group
+        write_group = None
+        enters = False
+        if s2 is not None and not s2.near:
+            enters = s2.at_five and advance
+            if not s2.close:
+                used = {read} | {fill[1] for fill in fills}
+                allowed = [g for g in range(GROUPS) if g not in used and self.free[g] > 0]
+                if allowed:
+                    write_group = max(allowed, key=lambda g: (self.beats[g], -g))
+
+        # updates
+        free = list(self.free)
+        for position, group, lead in taken:
+            self.table.pop(position, None)
+            free[group] += 1
+            self.slot[position] = FILLED
+        if s2 is not None:
+            old = self.table.pop(s2.target, None)
+            if old is not None:
+                free[old] += 1
+            if write_group is not None and not enters:
+                self.table[s2.target] = write_group
+                free[write_group] -= 1
+            if not s2.near and (s2.close or enters):
+                self.slot[s2.target] = FILLED
+        if s1 is not None and s1.near:
+            self.slot[s1.target] = FILLED
+        for rank, group, position, kind, entering in fills:
+            if not entering and kind != 'lead':
+                self.slot[position] = FILLING
+        self.half = (go, advance, taken, fills, free)
+
+    def finish(self, lane):
+        """Second half of a cycle with lane in I, or None. Returns whether
+        the lane moved on to S0."""
+        go, advance, taken, fills, free = self.half
+        s0, s1 = self.s0, self.s1
+        source = self.source
+
+        # registers
+        requests = self.plan(lane)
+        captures = [(position, group, kind == 'lead')
+                    for rank, group, position, kind, entering in fills
+                    if advance or not (entering or kind == 'lead')]
+        self.beats = self.free
+        self.free = free
+
+        # pipeline
+        if s1 is not None:
+            distance = s1.target - source
+            s1.close = (0 < distance <= 5) if advance else distance <= 4
+            s1.at_five = distance == (6 if advance else 5)
+        self.s2 = s1
+        self.s1 = s0 if go and s0.lane else None
+        moved = False
+        if s0 is None or go:
+            self.s0 = lane
+            moved = lane is not None
+
+        # window step
+        if advance:
+            self.slot.pop(source + 1, None)
+            entering = source + 5
+            if any(capture[0] == entering for capture in taken) or self.slot.get(entering) == FILLED:
+                self.slot[entering] = FILLED
+            elif any(fill[4] for fill in fills):
+                self.slot[entering] = FILLING
+            else:
+                self.slot[entering] = PENDING if self.touched(entering) else EMPTY
+            if self.slot[entering] in (PENDING, FILLING):
+                self.slot_group[entering] = self.table[entering]
+            self.source = source + 1
+
+        self.stepped = advance
+        self.requests = requests
+        self.captures = captures
+
+        # flush at the segment end
+        if advance and s0.position == s0.end:
+            entered = self.s0
+            self.clear()
+            self.s0 = entered
+        return moved
 
 
-def steered_segment(phase, rng, offsets, store, base, last_at=None):
+def aimed_target(store, rng, position):
+    """A touched far target in the group of the most urgent fill planned
+    in this cycle, whose read in S0 will then take that group."""
+    source = store.source
+    requests = store.plan(ModelLane(position, position, True, 0, lane=False))
+    busy = {entry.target for entry in (store.s0, store.s1, store.s2)
+            if entry is not None and entry.lane}
+    far = [t for t in range(position + 5, 257)
+           if store.touched(t) and t > source + 7 and t not in busy]
+    for rank, due, kind in sorted(requests.values()):
+        group = store.table.get(due, store.slot_group.get(due))
+        aimed = [t for t in far if store.table[t] == group]
+        if aimed:
+            return rng.choice(aimed)
+    return rng.choice(far) if far else None
+
+
+def aimed_segment(phase, rng, offsets, store, last_at=None):
     """Positions 0 to 50 touch every position from 56 to 256. From then on
-    one lane a position reads a far list, chosen so that its read and the
-    write-back it pushes aside hold the groups of the lists due to fill."""
+    one lane a position reads a far list in the group of the fill that the
+    store model ranks first, so the read takes that group."""
     targets = list(range(56, 257))
     targets += targets[-3:]
-    touched = set()
-    for position in range(256):
-        source = base + position
-        lanes = []
-        if position <= 50:
-            for target in targets[4 * position:4 * position + 4]:
-                lanes.append((offsets.draw(), target - position))
-                touched.add(target)
-        else:
-            far = [t for t in touched if position + 5 <= t <= position + 255
-                   and base + t in store.group]
-            due = [store.group[q] for q in range(source + 1, source + WINDOW + 3)
-                   if q in store.group]
-
-            # urgent fills weigh most
-            def blocked(t):
-                read = store.group[base + t]
-                groups = {read, store.write_group(read)}
-                return sum(4 >> min(i, 2) for i, group in enumerate(due)
-                           if group in groups)
-
-            if far:
-                best = max(blocked(t) for t in far)
-                choice = [t for t in far if blocked(t) == best]
-                lanes.append((offsets.draw(), rng.choice(choice) - position))
-        last = last_at is not None and position == last_at
-        phase.add(lanes, literal(rng), last)
-        for _, length in lanes:
-            store.step(source, source + length)
-        if not lanes:
-            store.step(source, None)
-        if last:
-            return
+    end = 255 if last_at is None else last_at
+    position = 0
+    waiting = []
+    while position <= end or waiting:
+        store.begin()
+        if not waiting and position <= end:
+            last = last_at is not None and position == last_at
+            if position <= 50:
+                chosen = targets[4 * position:4 * position + 4]
+            else:
+                target = aimed_target(store, rng, position)
+                chosen = [] if target is None else [target]
+            phase.add([(offsets.draw(), t - position) for t in chosen], literal(rng), last)
+            if last or not chosen:
+                waiting = [ModelLane(position, position, True, end, lane=False)]
+            else:
+                waiting = [ModelLane(position, t, n == len(chosen) - 1, end)
+                           for n, t in enumerate(chosen)]
+            position += 1
+        if store.finish(waiting[0] if waiting else None):
+            waiting.pop(0)
 
 
 def run_adversarial():
@@ -1304,9 +1457,9 @@ def run_adversarial():
     offsets = Offsets(rng)
     phase = Phase(1, [PRICES_A])
     store = StoreModel()
-    steered_segment(phase, rng, offsets, store, 0)
-    steered_segment(phase, rng, offsets, store, 256)
-    steered_segment(phase, rng, offsets, store, 512, last_at=199)
+    aimed_segment(phase, rng, offsets, store)
+    aimed_segment(phase, rng, offsets, store)
+    aimed_segment(phase, rng, offsets, store, last_at=199)
     return [phase]
 
 
@@ -1907,6 +2060,239 @@ def run_lanes_both():
     return [one, two, three, four, five]
 
 
+# --------------------------------------------------------------------------
+# Reads ahead of the near window
+# --------------------------------------------------------------------------
+# A list read two steps before it enters the window is written into its slot
+# at the step that releases the slot. The blocks below put such reads next
+# to block ends, unread requests, fills of the same list and lanes into it.
+# At block ends the lists beyond E are cheap and the next block starts with
+# dear literals, so a list of the old block that reaches the new one changes
+# the parse.
+DEAR_BYTE = 0x0F
+CHEAP_OFFSET = 4
+
+
+def dear_start(phase, count):
+    for _ in range(count):
+        phase.add([], DEAR_BYTE)
+
+
+def closing_block(phase, rng, size, beyond, tail):
+    """A block of size positions whose first transfer reaches E + t for each
+    t in beyond, with lanes into the window up to the end. tail gives the
+    lane count of E - 3 and E - 2, so requests for E + 4 and E + 5 are
+    planned in the two cycles before the block closes."""
+    lanes = [(CHEAP_OFFSET, size + t) for t in beyond]
+    phase.add(lanes, DEAR_BYTE)
+    dear_start(phase, 7)
+    for position in range(8, size - 1):
+        count = 1
+        if position == size - 3:
+            count = tail[0]
+        elif position == size - 2:
+            count = tail[1]
+        near = [(rng.choice((1, 4, 8)), rng.randrange(3, 5)) for _ in range(count)]
+        phase.add(near, literal(rng))
+    phase.add([], literal(rng), last=True)
+
+
+def run_block_ends(number):
+    """Blocks whose closing lists beyond E stay touched at the flush."""
+    rng = random.Random(40)
+    phase = Phase(number, [PRICES_A])
+    sets = [(5, 6), (4, 5, 6), (4, 5, 6, 7), (6,), (5,), (4,), (6, 7),
+            (5, 7), (4, 6), (4, 5), (5, 6, 7), (4, 7)]
+    tails = [(1, 1), (1, 0), (0, 1), (0, 0), (1, 2), (2, 1)]
+    for index in range(48):
+        beyond = sets[index % len(sets)]
+        tail = tails[(index // len(sets) + index) % len(tails)]
+        size = 14 + (index * 5) % 19
+        closing_block(phase, rng, size, beyond, tail)
+    dear_start(phase, 11)
+    phase.add([], DEAR_BYTE, last=True)
+    return phase
+
+
+def aimed_unread(store, rng, position):
+    """A touched far target for the S0 read of the next cycle. With a read
+    of p + 7 planned behind two others, the target is in the fourth group,
+    so both fill ports go to the others. With a read of p + 7 planned
+    alone, it is in the group of that read. Otherwise it is in the group of
+    the most urgent fill, so fills pile up."""
+    requests = store.plan(ModelLane(position, position, True, 0, lane=False))
+    busy = {entry.target for entry in (store.s0, store.s1, store.s2)
+            if entry is not None and entry.lane}
+    far = [t for t in range(position + 5, 257)
+           if store.touched(t) and t > store.source + 7 and t not in busy]
+    ahead = [group for group, request in requests.items() if request[2] == 'lead']
+    if ahead and len(requests) >= 3:
+        groups = [group for group in range(GROUPS) if group not in requests]
+    else:
+        groups = ahead + sorted(requests, key=lambda group: requests[group])
+    for group in groups:
+        aimed = [t for t in far if store.table[t] == group]
+        if aimed:
+            return rng.choice(aimed)
+    if ahead and len(requests) >= 3:
+        return None
+    return rng.choice(far) if far else None
+
+
+def unread_segment(phase, rng, offsets, store, last_at):
+    """Positions 0 to 50 touch every position from 56 to 256, then one lane
+    a position takes the group of a planned read of p + 7."""
+    targets = list(range(56, 257))
+    targets += targets[-3:]
+    position = 0
+    waiting = []
+    while position <= last_at or waiting:
+        store.begin()
+        if not waiting and position <= last_at:
+            last = position == last_at
+            if position <= 50:
+                chosen = targets[4 * position:4 * position + 4]
+            else:
+                target = aimed_unread(store, rng, position)
+                chosen = [] if target is None else [target]
+            phase.add([(offsets.draw(), t - position) for t in chosen], literal(rng), last)
+            if last or not chosen:
+                waiting = [ModelLane(position, position, True, last_at, lane=False)]
+            else:
+                waiting = [ModelLane(position, t, n == len(chosen) - 1, last_at)
+                           for n, t in enumerate(chosen)]
+            position += 1
+        if store.finish(waiting[0] if waiting else None):
+            waiting.pop(0)
+
+
+def run_unread(number):
+    rng = random.Random(41)
+    offsets = Offsets(rng)
+    phase = Phase(number, [PRICES_A])
+    for last_at in (180, 140):
+        unread_segment(phase, rng, offsets, StoreModel(), last_at)
+    return phase
+
+
+def stream_block(phase, rng, size, into):
+    """One lane a position, each 12 ahead into a fresh list, so most lists
+    are read ahead alone in their group. At each position in into the lane
+    instead reaches the list 5 ahead, which by then has been read ahead,
+    and the lane in S0 of the capture cycle targets it."""
+    phase.add([(CHEAP_OFFSET, 12)], DEAR_BYTE)
+    for position in range(1, size - 1):
+        if position in into:
+            lane = (CHEAP_OFFSET, 5)
+        elif position + 12 >= size:
+            lane = (rng.choice((1, 4, 8)), rng.randrange(3, 5))
+        else:
+            lane = (rng.choice((CHEAP_OFFSET, 8, 1)), 12)
+        phase.add([lane], DEAR_BYTE if rng.random() < 0.7 else literal(rng))
+    phase.add([], literal(rng), last=True)
+
+
+def run_same_list(number, into_every):
+    rng = random.Random(42 + into_every)
+    phase = Phase(number, [PRICES_A])
+    for index in range(6):
+        size = 60 + 7 * index
+        into = set()
+        if into_every:
+            into = set(range(20 + index % into_every, size - 20, into_every))
+        stream_block(phase, rng, size, into)
+    return phase
+
+
+def mixed_stream_block(phase, rng, size, into, lengths, dear):
+    """One lane a position into lists 8 to 16 ahead, several lanes into some
+    lists, and with probability into a lane into the list 5 ahead. A row
+    freed twice can then be taken by a live list and written over, which
+    changes the parse."""
+    phase.add([(CHEAP_OFFSET, 12)], DEAR_BYTE)
+    touched = {12}
+    for position in range(1, size - 1):
+        if position + 5 in touched and rng.random() < into:
+            lane = (CHEAP_OFFSET, 5)
+        else:
+            length = rng.choice(lengths)
+            if position + length >= size:
+                length = rng.randrange(3, 5)
+            lane = (rng.choice((CHEAP_OFFSET, 8, 1)), length)
+        touched.add(position + lane[1])
+        phase.add([lane], DEAR_BYTE if rng.random() < dear else literal(rng))
+    phase.add([], literal(rng), last=True)
+
+
+# The seeds are those of a trial of 20 in which a row freed twice, through
+# a capture that should not take effect, showed in the sequences.
+def run_rows_in_use(number):
+    phase = Phase(number, [PRICES_A])
+    for seed in (3, 8, 13, 14, 18, 19):
+        rng = random.Random(seed)
+        into = rng.choice((0.2, 0.4, 0.7))
+        lengths = rng.choice(([12], [11, 12, 13], [9, 10, 11, 12, 13, 14], [8, 12, 16]))
+        dear = rng.choice((0.5, 0.7, 0.9))
+        for index in range(6):
+            mixed_stream_block(phase, rng, 70 + 9 * index, into, lengths, dear)
+    return phase
+
+
+def fourth_read_block(phase, rng, lists, end):
+    """Positions 0 to 14 touch lists 60 to 119, and the rest have no lanes
+    except at x - 5, x - 4 and x - 3 for each x in lists, whose lanes read
+    far lists in the group of x as the store model places them. The read of
+    x at x - 6 must then carry it, so every transfer from x - 6 to x + 2 is
+    taken in the cycle it is offered."""
+    store = StoreModel()
+    aimed = {x - step: x for x in lists for step in (5, 4, 3)}
+    exact = {position for x in lists for position in range(x - 6, x + 3)}
+    group = {}
+    position = 0
+    waiting = []
+    while position <= end or waiting:
+        store.begin()
+        if not waiting and position <= end:
+            last = position == end
+            if position < 15:
+                chosen = [60 + 4 * position + lane for lane in range(4)]
+            elif position in aimed and not last:
+                x = aimed[position]
+                group.setdefault(x, store.table.get(x))
+                busy = {entry.target for entry in (store.s0, store.s1, store.s2)
+                        if entry is not None and entry.lane}
+                far = [t for t in range(position + 8, 256)
+                       if store.touched(t) and store.table[t] == group[x]
+                       and t not in busy and t not in lists]
+                chosen = [rng.choice(far)] if far else []
+            else:
+                chosen = []
+            mark = MARK_EXACT if position in exact else 0
+            phase.add([(CHEAP_OFFSET, t - position) for t in chosen], literal(rng), last,
+                      mark=mark)
+            if last or not chosen:
+                waiting = [ModelLane(position, position, True, end, lane=False)]
+            else:
+                waiting = [ModelLane(position, t, n == len(chosen) - 1, end)
+                           for n, t in enumerate(chosen)]
+            position += 1
+        if store.finish(waiting[0] if waiting else None):
+            waiting.pop(0)
+
+
+def run_fourth_read(number):
+    phase = Phase(number, [PRICES_A])
+    for seed in range(5):
+        rng = random.Random(60 + seed)
+        fourth_read_block(phase, rng, [66 + seed % 3, 77, 88, 99, 110], 125)
+    return phase
+
+
+def run_readahead():
+    return [run_block_ends(1), run_unread(2), run_same_list(3, 0),
+            run_same_list(4, 5), run_rows_in_use(5), run_fourth_read(6)]
+
+
 RUNS = {
     "workload": run_workload,
     "lanes": run_lanes_both,
@@ -1921,6 +2307,7 @@ RUNS = {
     "reset": run_reset,
     "sweep": run_sweep,
     "power": run_power,
+    "readahead": run_readahead,
 }
 
 
