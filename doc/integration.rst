@@ -574,15 +574,16 @@ hold figures rest on the typical-only SRAM views and are estimates.
                                 with 1,538 hold buffers (run r23, estimate)
    ``global_route_overflow``    88 after 5 rounds on the run r23 clock tree, none after its 30-round
                                 retry, against none within 5 rounds
-   ``global_route_timing``      -274.2 ps setup and -58.5 ps hold after repair, legalizing and
-                                incremental routing (run r20, estimate), against -148.1 ps after the tree
+   ``global_route_timing``      -219.6 ps setup and +9.3 ps hold at the end of the global route stage
+                                (run r23, estimate), against -142.6 ps after the tree
    ``detailed_route``           6 violations after 17 iterations in 4 h 0 min (run r21; 48,901 after the
                                 first, against 30,000); the stage now hands up to 50 to the ECO stage,
                                 whose route of their nets (run r22) left the five at SRAM edges
    ``sram_clock_lead``          routed clock wires: SS 127.8 to 169.8 ps (spread 42.0 ps), FF spread 21.8
                                 ps (run r21 stand-in)
-   ``throughput``               1.013 (mixed) and 1.010 (adversarial) cycles per slot against 1.000
-                                (bench run of commit 1fb8ea5)
+   ``throughput``               1.171 cycles per slot on the adversarial run, whose far reads are aimed
+                                at the due fill, against 1.000; ``mixed`` 1.000 on the bench stimulus,
+                                1.000 to 1.011 over 30 further seeds (bench runs of commit 66861aa)
    ``power_ir``                 passes on the routed stand-in (VDD 1.51%, VDD_OPT 2.29%, VSS 2.31%; run
                                 r21), which is not the flow's own final layout
    ``view_check``               2,723 port slacks differ by more than 5 ps at every corner on the routed

@@ -71,7 +71,7 @@ to -283.7 ps (run record r23, section 2). The global route stage of run r23 (com
 which takes about four hours, has not been run on run r23, so the
 routed figures of the table still come from run r21.
 
-The RTL is frozen at commit 419ecdc, with three changes since, each asked
+The RTL is frozen at commit 419ecdc, with four changes since, each asked
 for by a report or a failing test:
 
 | Commit | Change | Asked for by |
@@ -79,6 +79,10 @@ for by a report or a failing test:
 | d4edf85 | only the 32 x K used trace-word bits are registered | `signoff` rtl check: differences at trace store `wd_in[96]` and up in cycle 0 |
 | 9d40bf9 | the constant literal run and link of new records are tied, not registered | a constant-register search of the RTL on the same path |
 | f694122 | the trace-store assertions start at the first core reset | `close_store_free` firing from an all-ones start (`+verilator+rand+reset+1`) |
+| 66861aa | the arrival store reads the list of p + 7 ahead and captures it on the step edge that releases its window slot (specification, section 3.4) | `scripts/throughput_check.sh`: `mixed` at 1.013 cycles per slot, window fills losing their group to target reads |
+
+Every physical figure below up to run r23 comes from the RTL before commit
+66861aa. Run r24 takes the flow from synthesis on the changed RTL.
 
 ## Targets and results
 
@@ -105,7 +109,7 @@ estimate.
 | static IR at 1.25 x peak | 3% per rail (2.4% at peak) | routed final layout of the stand-in (6 detailed-route violations), fed only at the bumps: VDD 1.51%, VDD_OPT 2.29%, VSS 2.31% at the workload power, 1.89%, 2.86%, 2.89% at 1.25 times it (154.2 mW, TT; worst points at an SRAM or output buffer pin, run record r21, section 4; maps `runs/ir_*_r21.png`); sign-off's ir check at the workload power: VDD 1.59%, VDD_OPT 1.98%, VSS 1.95% against 2.4% | r21s (`scripts/power_ir.tcl`, sign-off run) | yes, on the stand-in |
 | power, peak workload | per rail, for IR | VDD 15.8 mW, VDD_OPT 138.4 mW (72.4 mW of cells, 40.2 mW SRAM Liberty power, 66.0 mW the specification's figure on top), 154.2 mW in all (TT, workload trace of the routed netlist) | r21s (`scripts/power_ir.tcl`) | estimate |
 | throughput, peak workload | 1.000 cycle per slot | 0.997 (sign-off goal `bench_cycles_per_slot`) | r21s sign-off run, bench `+test=workload` | yes |
-| throughput, mixed traffic | 1.000 cycle per slot | `mixed` 1.013, `adversarial` 1.010 (`scripts/throughput_check.sh`) | bench run of commit 1fb8ea5 | no |
+| throughput, mixed traffic | 1.000 cycle per slot | lead read of p + 7: `mixed` 1.000 on the bench stimulus (30 further seeds 1.000 to 1.011, mean 1.004), `adversarial` 1.171 with far reads aimed at the due fill by a cycle model of the store (1.194 on the store before the change, 1.010 on the earlier stimulus); the best of three changes, bounded by a stall whenever every target of a position falls in the due list's group (design review, section 4) | `signoff run --only design,bench` of commit 66861aa and the seed runs of its design review | no |
 | testbench on RTL and netlist | every run passes | bench 16 of 16 items with 12 runs, two of them folded pairs (`lanes` with `residue`, `mixed` with `adversarial`); gatesim on the synthesized netlist 24 of 24 | r21s sign-off run | yes |
 | coverage | 90% lines and branches | 99.75% of lines (1,206 of 1,209), 99.76% of branches (414 of 415) | run of the bench of commit 1fb8ea5; coverage passes in CI at 31fdf35 | yes |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20; six survivors of known kinds listed in the verification plan | run of the bench of commit 1fb8ea5; mutants pass in CI at 31fdf35 | yes |
