@@ -72,7 +72,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # -213.9 ps after detailed placement. At 0.55 the same netlist and
 # floorplan overflowed 11 times, read -96.1 ps and routed in 2.6% less
 # wire. At 0.50 the placer diverged (GPL-0305).
-global_placement -density 0.55 -routability_driven
+#
+# The density penalty grows by at most 4% an iteration instead of 5%.
+# With the lead-read arrival store (run r24) the placer diverged at the
+# stock step (GPL-0307, iteration 760, after its routability rounds had
+# reverted to their least congested snapshot); at 1.04 it converged to
+# 1,041,712 um of legalized wire and at 1.03 to 1,085,397 um.
+global_placement -density 0.55 -routability_driven -max_phi_coef 1.04
 
 # --------------------------------------------------------------------------
 # Scan chains
