@@ -48,7 +48,10 @@ before repair, stopped in its setup repair, and its "global route, 3" row
 the third try after its first repair round and the clock corrections,
 and the "global route, end" row the stage's end after its second round. The r23t row is a
 trial of the same stage on the run r23 clock tree with its setup repair
-left out, at the end of its second round.
+left out, at the end of its second round. Run r24 is a clean build from
+synthesis on the RTL of commit 66861aa, the arrival store with the lead
+read of p + 7, with the placer's density-penalty step capped at 1.04 (run
+record r24); its "global route, 1" row is the timing before repair.
 
 .. table:: Runs
 
@@ -120,4 +123,7 @@ left out, at the end of its second round.
    r23   global route, 3    -213.3     -47.1      -4.7   88 / 0     --      51,116              r23_upstream_fixes.rst
    r23   global route, end  -219.6     -64.7      +9.3   88 / 0     --      51,116              r23_upstream_fixes.rst
    r23t  global route trial -283.7     -154.8     -0.8   88 / 0     --      51,116              r23_upstream_fixes.rst
+   r24   detailed place     -77.7      -27.8      --     --         --      51,116              r24_lead_read.rst
+   r24   clock tree         -108.9     -57.4      +7.9   --         --      51,116              r24_lead_read.rst
+   r24   global route, 1    -165.5     -116.7     -11.8  94 / 0     --      51,116              r24_lead_read.rst
    ===== ================== ========== ========== ====== ========== ======= =================== ===============================
