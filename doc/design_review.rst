@@ -203,8 +203,9 @@ was put into a copy of the RTL by hand and made the run fail.
                  and could be read a second time.
    L5   medium   The claim that a list is lost only after four target reads   The specification states which lists get the fourth cycle.   ``mixed`` over 30 seeds
                  holds only for lists that get a lead read.
-   L6   medium   The step now gates the slot capture selects, the table       Open: timed only with the whole design.                      --
-                 clear and the free-row release of a capture.
+   L6   medium   The step now gates the slot capture selects, the table       Open. After the clock tree the design reads -108.9 ps        run r24
+                 clear and the free-row release of a capture.                 (run r23: -142.6 ps), but 261 slot-list loads fail, by up
+                                                                              to 64.6 ps, through the slot select.
    L7   low      Reset values of the new flops and reset over a capture.      Reset and the flush clear the entry register of p + 6 and    ``reset`` (random and all-ones start)
                                                                               every capture. The read flag only qualifies a valid capture.
    L8   low      The proposal's wording of the flush.                         The specification's text of the flush stands.                --
