@@ -568,10 +568,10 @@ hold figures rest on the typical-only SRAM views and are estimates.
    ============================ =========================================================================
    Key                          Figure
    ============================ =========================================================================
-   ``placed_wns``               -91.1 ps, TNS -34.4 ns at SS after placement with the SRAMs stacked
-                                apart (run r23, estimate), -30.4 ps on the floorplan of run r13
-   ``cts_wns``                  -142.6 ps, TNS -55.0 ns at SS after the clock tree, hold +8.2 ps at FF
-                                with 1,538 hold buffers (run r23, estimate)
+   ``placed_wns``               -77.7 ps, TNS -27.8 ns at SS after placement of the current RTL (run
+                                r24, estimate), -30.4 ps on the floorplan of run r13
+   ``cts_wns``                  -108.9 ps, TNS -57.4 ns at SS after the clock tree, hold +7.9 ps at FF
+                                with 1,949 hold buffers (run r24, estimate)
    ``global_route_overflow``    88 after 5 rounds on the run r23 clock tree, none after its 30-round
                                 retry, against none within 5 rounds
    ``global_route_timing``      -219.6 ps setup and +9.3 ps hold at the end of the global route stage
