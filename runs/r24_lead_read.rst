@@ -170,9 +170,90 @@ placement of its cells, not in the clock.
 ===============
 
 The global-route stage ran unchanged from run r23 (commit eba1947) from
-10:09. Its first route left 94 overflows after 5 rounds (M2 2, M4 12,
+10:09 to 12:34 (145 minutes; run r23: 168). Its first route left 94 overflows after 5 rounds (M2 2, M4 12,
 M5 41, M6 39; run r23: 88), so the stage's retry of 30 rounds followed,
 which ended without overflow in 1,503,486 um of wire (run r23:
 1,560,548 um). On those routes, before any repair, setup read -165.5 ps
 at SS (TNS -116.7 ns) and hold -11.8 ps at FF, against -189.0 ps and
 -18.2 ps in run r23.
+
+The stage's steps, as its log prints them, against run r23:
+
+.. table:: Global route of run r24 against run r23 (GR parasitics)
+
+   ============================== ======================= =======================
+   Step                           Run r23                 Run r24
+   ============================== ======================= =======================
+   before repair                  -189.0 ps, TNS          -165.5 ps, TNS
+                                  -115.7 ns, hold         -116.7 ns, hold
+                                  -18.2 ps                -11.8 ps
+   first round, legalized and     -213.3 ps, TNS          -160.0 ps, TNS
+   routed                         -25.1 ns, hold -4.7 ps  -31.5 ns, hold +1.1 ps
+   SRAM lead before the trim      116.8 to 159.0 ps       113.1 to 158.0 ps
+                                  (spread 42.3 ps)        (spread 44.9 ps)
+   clock corrections              24 SRAM lead buffers,   22 SRAM lead buffers,
+                                  1 area buffer;          1 area buffer;
+                                  -213.3 ps, TNS -47.1 ns -119.4 ps, TNS -35.4 ns
+   second round (slew, hold at    -219.6 ps, TNS          -108.3 ps, TNS
+   15 ps), legalized and routed   -64.7 ns, hold +9.3 ps  -33.9 ns, hold +8.0 ps
+   SRAM lead at the end, SS       94.4 to 117.1 ps        93.8 to 113.1 ps
+                                  (spread 22.7 ps)        (spread 19.4 ps)
+   SRAM lead at the end, FF       spread 17.0 ps          48.5 to 69.2 ps
+                                                          (spread 20.8 ps)
+   ============================== ======================= =======================
+
+The first round's setup repair of the worst 5% of 3,703 failing
+endpoints ran from 10:35 to 11:50 and left the worst endpoint, the
+address of bank 6, at -126.9 ps throughout, while it brought TNS down.
+Unlike run r23, the clock corrections gained 40.6 ps: the trim delays the
+SRAM clocks of 22 leaves, and the bank inputs, which hold the worst
+paths of this run (section 4), gain what the read-out paths lose. The
+second round then gained 11.1 ps more instead of losing 6.3 ps. The
+incremental routes reported no overflow in the log. At the end the SS
+lead lies inside its 90 to 120 ps window with 19.4 ps of spread, but the
+FF spread, 20.8 ps, is 0.8 ps over its 20 ps.
+
+The congestion map at the stage's end (``congestion_r24.png``) is hottest
+south of the east banks, where the store's east cells stand, and between
+the west bank stacks, as in run r23.
+
+6. Detailed route
+=================
+
+The detailed route of the run's global routes started at 12:39 on
+8 threads.
+
+7. Not run
+==========
+
+* The detailed route of run r24, the ECO, the final stage, the whole
+  sign-off run and the project's checks. The flow from synthesis to the
+  end of global routing took about 4 hours 10 minutes of stage time
+  (synthesis 5 minutes, the floorplan stages 5, global placement 25,
+  detailed placement 16, the clock tree 55 and the global route 145),
+  and the detailed route takes about four more (run r21), so the run cannot reach the routed layout
+  in the session that starts it.
+* No timing of the lead-read RTL on extracted parasitics exists, and the
+  routed figures in the README still come from run r21.
+
+8. Open
+=======
+
+* Setup at SS: the bank inputs fail at every bank after the tree, and
+  the read-out paths of banks 0, 1, 6 and 7 too (section 4). The
+  address multiplexer of each group takes its selects from the fill
+  arbitration of the same cycle (``request_ok``, then the group masks),
+  about 20 cells behind ``stepped`` and the request registers, while
+  its data inputs are registered, so the cure lies in the RTL (selects
+  made a cycle earlier) or in the clocking plan (a shorter lead on banks
+  2 to 5), each a change that gets a review of its own.
+* The functional SDC, which the flow reads with ``scan_en`` free, gives
+  ``scan_in[1]`` and ``scan_out[1]`` the core clock, while the chain
+  behind them runs on ``ring_clk`` and the shift SDC gives them the ring
+  clock. In the flow the input is therefore a crossing: its hold is not
+  checked, so no stage repairs it, which fits the shift hold miss of
+  ``scan_in[1]`` that sign-off found on the run r21 stand-in, and after
+  this run's tree the path misses its 909 ps crossing bound by 27.1 ps.
+  Giving both ports the ring clock in the functional SDC changes every
+  stage's inputs from global placement on, so it waits for the next run
+  that starts there.
