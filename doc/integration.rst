@@ -572,15 +572,16 @@ hold figures rest on the typical-only SRAM views and are estimates.
                                 r24, estimate), -30.4 ps on the floorplan of run r13
    ``cts_wns``                  -108.9 ps, TNS -57.4 ns at SS after the clock tree, hold +7.9 ps at FF
                                 with 1,949 hold buffers (run r24, estimate)
-   ``global_route_overflow``    88 after 5 rounds on the run r23 clock tree, none after its 30-round
+   ``global_route_overflow``    94 after 5 rounds on the run r24 clock tree, none after its 30-round
                                 retry, against none within 5 rounds
-   ``global_route_timing``      -219.6 ps setup and +9.3 ps hold at the end of the global route stage
-                                (run r23, estimate), against -142.6 ps after the tree
+   ``global_route_timing``      -108.3 ps setup and +8.0 ps hold at the end of the global route stage
+                                (run r24, estimate), against -108.9 ps after the tree
    ``detailed_route``           6 violations after 17 iterations in 4 h 0 min (run r21; 48,901 after the
                                 first, against 30,000); the stage now hands up to 50 to the ECO stage,
                                 whose route of their nets (run r22) left the five at SRAM edges
-   ``sram_clock_lead``          routed clock wires: SS 127.8 to 169.8 ps (spread 42.0 ps), FF spread 21.8
-                                ps (run r21 stand-in)
+   ``sram_clock_lead``          global routes: FF spread 20.8 ps against 20 ps, SS inside its window (run
+                                r24); routed clock wires: SS 127.8 to 169.8 ps (spread 42.0 ps), FF
+                                spread 21.8 ps (run r21 stand-in)
    ``throughput``               1.171 cycles per slot on the adversarial run, whose far reads are aimed
                                 at the due fill, against 1.000; ``mixed`` 1.000 on the bench stimulus,
                                 1.000 to 1.011 over 30 further seeds (bench runs of commit 66861aa)

@@ -11,65 +11,33 @@ registers, clamps and the 544-bit inter-slice bus pipeline stay on VDD.
 
 ![Run r21: the routed layout (stand-in final database, 6 detailed-route violations left), west field, bus column and east field with the 13 SRAMs](runs/routed_r21.png)
 
-**Status: not signed off.** Run r21 routed the design for the first time:
-the detailed route of the run r20 global routes (run r19 clock tree) took
-its 17 iterations in 4 hours 0 minutes on 8 threads at 39.8 GB and left
-6 violations (48,901 after the first iteration, 1,645 after the fourth,
-13 in iterations 13 to 15; run record r21, section 1), so its stage failed
-as written. On a stand-in, that stage's own last database in a clean
-clone of commit 5ee5bdb, the threshold ECO, fill, GDS, the whole sign-off
-run and the project's checks then ran (run record r21, sections 2 to 4).
-Extracted setup at SS is -228.9 ps (TNS -20.7 ns) after 1,808 swaps to
-SLVT, hold at FF -35.7 ps; 2,843 pins miss the slew limit at SS; the
-SRAM clock lead on the routed clock wires is 127.8 to 169.8 ps at SS and
-its spread 21.8 ps at FF. Sign-off's DRC passes, its LVS finds the one
-short that the router left on a VDD_OPT strap, and the four-state reset,
-scan shift and power-down netlist simulations pass on the routed
-netlist. The balanced floorplan that made this route (runs r14 to r19,
-floorplan record section 2) holds both fields at 51.3% and 49.5% of
-their rows on the final layout. Every open item stands in
-`signoff/pending`; runs and their records are in `runs/`. The whole
-sign-off run on the stand-in (4,083 s) ended SIGNOFF FAIL: its real misses
-are routing, LVS, slack, clocks and electrical, and the crossing entry and
-the stale pending rows that made the other failures are corrected since;
-its figures are recorded in `runs/signoff.csv`.
+**Status: not signed off.** The RTL as it stands (commit 66861aa, with
+the arrival store's lead read) has been taken through placement, the
+clock tree and global routing in run r24, a clean build from synthesis
+(run record r24). Detailed placement reads -77.7 ps at SS (TNS
+-27.8 ns), the clock tree -108.9 ps (TNS -57.4 ns) with hold +7.9 ps at
+FF, and the end of the global-route stage -108.3 ps (TNS -33.9 ns) with
+hold +8.0 ps at FF, half the -219.6 ps that run r23 read there with the
+RTL before the change. Its detailed route, which
+takes about four hours, has not finished, so no routed figure of the
+current RTL exists.
 
-Run r22 (run record r22) made the detailed-route stage hand up to 50
-violations to a new routed ECO stage, which routes their nets again with
-the threshold swaps and a fix of the ring clock's west leaves. On the r21
-stand-in a first version of that stage also repaired slew and hold
-(1,766 hold buffers, 427 buffers and 92 resized cells for slew); with
-11,285 nets to route again, its detailed route reworked the whole die
-(45,991 violations after the first iteration, against 48,901 for the
-whole route of r21), so those repairs are to move ahead of the detailed
-route. The ECO as committed changes 58 nets; its detailed route took
-1 hour 50.5 minutes (1,695 violations after the first iteration, 8 after
-the fourth) and ended with 5, the five M4 violations of r21, while the
-M3 short to VDD_OPT routed clean. Those five stand where two SRAMs abut
-one above the other, so their cure is in the macro placement. The ECO
-stage therefore failed as written, and no figure of the table below
-comes from run r22.
-
-Run r23 (run record r23) takes those causes to their stages and runs the
-flow again from the macro placement: every SRAM that stands on another
-keeps 1.44 um from it (commit b798e3d), the clock-tree stage rebuilds the
-always-on trees of `clk` and `ring_clk` by area, so that no buffer drives
-registers in two of the west strip, the bus column and the east strip
-(commit 3bcfceb), and the global-route stage repairs slew and capacitance
-with 20% margins, trims the SRAM clock lead and balances the always-on
-areas on the global routes, and repairs hold again after legalizing with
-a 15 ps margin (commits b3d36f0, 86f87fe and eba1947). Detailed placement read
--91.1 ps (TNS -34.4 ns), the clock tree -142.6 ps (TNS -55.0 ns) with
-hold +8.2 ps at FF; on the tree's estimates the 1,186 bus and
-sequence-port registers lie within 45.45 ps of their mean and the ring
-clock's worst sink slew is 28.1 ps at SS. A trial of the new global-route
-stage on that tree, with its setup repair left out, brought the SRAM clock
-lead on the global routes from 117.4 to 159.4 ps to 97.4 to 113.6 ps at SS
-(spread 16.2 ps; 17.5 ps at FF) and hold at FF from -18.2 ps to -0.8 ps,
-but its second repair round (1,258 hold buffers) took setup from -218.6 ps
-to -283.7 ps (run record r23, section 2). The global route stage of run r23 (commit eba1947) ended in 168 minutes at setup -219.6 ps (TNS -64.7 ns) and hold +9.3 ps at FF on the global routes, with the SRAM clock lead at 94.4 to 117.1 ps at SS (spread 22.7 ps, over 20) and a 17.0 ps spread at FF. The detailed route,
-which takes about four hours, has not been run on run r23, so the
-routed figures of the table still come from run r21.
+The routed figures of the table come from run r21, the only layout
+routed to the end so far, made from the RTL before the lead read and the flow
+before runs r22 and r23. Its detailed route left 6 violations after 17
+iterations in 4 hours 0 minutes (48,901 after the first), and the
+threshold ECO, fill, GDS, the whole sign-off run and the project's
+checks ran on that stage's last database as a stand-in (run record
+r21). Extracted setup there is -228.9 ps at SS, hold -35.7 ps at FF,
+2,843 pins miss the slew limit, and the whole run ended SIGNOFF FAIL on
+routing, LVS (the one short that the router left), slack, clocks and
+electrical; its figures are in `runs/signoff.csv`. Run r22 found that
+the five M4 violations stand where two SRAMs abut, and run r23 moved
+their causes to their stages: stacked SRAMs 1.44 um apart, always-on
+clock trees rebuilt by area, and slew, capacitance, hold and the SRAM
+clock lead repaired on the global routes (run records r22 and r23).
+Every open item stands in `signoff/pending`, and runs and their records
+are in `runs/`.
 
 The RTL is frozen at commit 419ecdc, with four changes since, each asked
 for by a report or a failing test:
@@ -96,12 +64,12 @@ estimate.
 |---|---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 909 ps, WNS >= 0 | placement of the current RTL: WNS -77.7 ps, TNS -27.8 ns (r24, commit b5f2ff6); before the lead read: WNS -91.1 ps, TNS -34.4 ns with the SRAMs stacked 1.44 um apart (r23, commit b798e3d); WNS -96.3 ps, TNS -14.6 ns with the legalization without groups (r19, commit 5e923d9); -96.1 ps, TNS -22.0 ns on the balanced floorplan at placement density 0.55 (bank addresses across the column, pricing s0 and s1 registers); -213.9 ps at 0.62 (r17); -30.4 ps, TNS -3.9 ns on the floorplan of r13 (SRAM lead modelled, scan flops in) | r24, r23, r19, r18 (commit 31fdf35), r17, r13 | no |
 | core clock after the clock tree | 909 ps | current RTL: WNS -108.9 ps, TNS -57.4 ns, hold +7.9 ps at FF with 1,949 hold buffers, shift hold met (r24); always-on trees rebuilt by area: WNS -142.6 ps, TNS -55.0 ns, hold +8.2 ps at FF with 1,538 hold buffers, shift hold met (r23, commit 3bcfceb); legalization without groups: WNS -148.1 ps, TNS -34.7 ns, hold +6.2 ps at FF with 1,937 hold buffers, shift hold met (r19); balanced floorplan at density 0.55: WNS -141.4 ps, TNS -58.3 ns, hold +8.2 ps at FF with 2,039 hold buffers, every scan input met (r18); at 0.62: -278.9 ps (r17); r13: WNS -35.1 ps, TNS -16.8 ns, hold -0.9 ps | r24, r23, r19, r18, r17, r13 | no |
-| global routing | no overflow within 5 rounds, setup within 60 ps of the tree | r23 clock tree: 88 after 5 rounds (M4 3, M5 24, M6 61), none after 30, setup -189.0 ps and hold -18.2 ps before repair; after the stage's repairs, clock corrections and incremental routes: -219.6 ps, TNS -64.7 ns, hold +9.3 ps (trial with its setup repair left out: -283.7 ps, hold -0.8 ps); r20 (r19 clock tree): -274.2 ps, TNS -22.8 ns, hold -58.5 ps at FF after repair, legalizing and incremental routing (-217.3 ps and +10.0 ps right after the repairs); r19: clock tree 99 after 5 rounds, none after 30, 1,518,741 um, setup -240.6 ps and hold -19.7 ps before repair; placement at density 0.55: 11 after 5 rounds, clock tree 93 after 5 rounds, none after 30, setup -333.9 ps and hold -26.7 ps before repair, -237.7 ps and -24.8 ps after repair, legalizing and incremental routing (r18); clock tree at 0.62: 202 after 5 rounds, none after 30, setup -558.0 ps and hold -129.3 ps after repair and incremental routing (r17; r16: -425.9 ps, -182.0 ps) | r23, r20, r19, r18, r17, r16 | no |
+| global routing | no overflow within 5 rounds, setup within 60 ps of the tree | r24 clock tree: 94 after 5 rounds (M2 2, M4 12, M5 41, M6 39), none after 30 (1,503,486 um), setup -165.5 ps and hold -11.8 ps before repair; at the stage's end -108.3 ps, TNS -33.9 ns, hold +8.0 ps; r23 clock tree: 88 after 5 rounds (M4 3, M5 24, M6 61), none after 30, setup -189.0 ps and hold -18.2 ps before repair; after the stage's repairs, clock corrections and incremental routes: -219.6 ps, TNS -64.7 ns, hold +9.3 ps (trial with its setup repair left out: -283.7 ps, hold -0.8 ps); r20 (r19 clock tree): -274.2 ps, TNS -22.8 ns, hold -58.5 ps at FF after repair, legalizing and incremental routing (-217.3 ps and +10.0 ps right after the repairs); r19: clock tree 99 after 5 rounds, none after 30, 1,518,741 um, setup -240.6 ps and hold -19.7 ps before repair; placement at density 0.55: 11 after 5 rounds, clock tree 93 after 5 rounds, none after 30, setup -333.9 ps and hold -26.7 ps before repair, -237.7 ps and -24.8 ps after repair, legalizing and incremental routing (r18); clock tree at 0.62: 202 after 5 rounds, none after 30, setup -558.0 ps and hold -129.3 ps after repair and incremental routing (r17; r16: -425.9 ps, -182.0 ps) | r24, r23, r20, r19, r18, r17, r16 | no |
 | core clock on the routed layout | 909 ps, WNS >= 0; hold >= 0 in every mode | stand-in final database (6 detailed-route violations), extracted: setup -228.9 ps at SS in func, 792 of 24,466 endpoints, TNS -20.7 ns (-382.1 ps before the threshold ECO), +14.1 ps in iso, met at TT and FF; hold at FF -35.7 ps in func (28 endpoints, mostly scan Q to SI), -29.0 ps in iso, -35.7 ps in shift, and misses of up to -28.9 ps at SS and TT; slew over 0.32 ns at 2,843 pins at SS (worst 0.83 ns) | r21s sign-off run | no |
 | ring clock | 10 ns | all ring paths met at placement | r07 | yes, at placement |
 | size | 87,137 placed cells after the clock tree, at most 104,000 (ceiling) | 77,178 cells after synthesis, 87,137 placed after the clock tree (r13), 88,856 on the final layout of the r21 stand-in (`scripts/cell_checks.tcl`); the first estimate of about 52,000 was set before the arrival store was designed (specification, section 3.6) | r13, r21s | yes |
 | SRAM macros | 13, legal, on the grid | 13 placed; sign-off macros 19 of 19 items and grid 9 of 9 on the routed stand-in, whose routing check found no followpin short over an SRAM (r13 had 26) | r21s sign-off run | yes |
-| SRAM clock lead | 90 to 120 ps at SS, spread at most 20 ps | global routes of r23 after the new trim: SS 94.4 to 117.1 ps (spread 22.7 ps), FF spread 17.0 ps, from 116.8 to 159.0 ps before it (trial: 97.4 to 113.6 ps, spread 16.2 ps); routed clock wires: SS 127.8 to 169.8 ps (spread 42.0 ps), FF 73.9 to 95.7 ps (spread 21.8 ps), `scripts/sram_clock_lead.tcl`; on estimated clock wires after the r19 tree: SS 104.7 ps with 10.8 ps spread, FF spread 25.6 ps | r23, r23 trial, r21s, r19 | no |
+| SRAM clock lead | 90 to 120 ps at SS, spread at most 20 ps | global routes of r24 at the stage's end: SS 93.8 to 113.1 ps (spread 19.4 ps), FF 48.5 to 69.2 ps (spread 20.8 ps); global routes of r23 after the new trim: SS 94.4 to 117.1 ps (spread 22.7 ps), FF spread 17.0 ps, from 116.8 to 159.0 ps before it (trial: 97.4 to 113.6 ps, spread 16.2 ps); routed clock wires: SS 127.8 to 169.8 ps (spread 42.0 ps), FF 73.9 to 95.7 ps (spread 21.8 ps), `scripts/sram_clock_lead.tcl`; on estimated clock wires after the r19 tree: SS 104.7 ps with 10.8 ps spread, FF spread 25.6 ps | r24, r23, r23 trial, r21s, r19 | no |
 | outline | 1.6:1, 53% starting utilization | 291.600 x 182.250 um (frozen with the RTL), 53.1% starting | r16 floorplan stage | yes |
 | field balance | each field at most 52% of its rows, within 8 points of the other | final layout: west 51.3%, east 49.5%; global placement of r16: west 46.7%, east 42.3% (`scripts/floorplan_check.tcl`) | r21s, r16 | yes |
 | SLVT share | at most 32% of cells | 29.9% (26,576 of 88,856) after the threshold ECO (`scripts/cell_checks.tcl`); utilization 57.0% of the core | r21s | yes |
