@@ -221,13 +221,29 @@ the west bank stacks, as in run r23.
 =================
 
 The detailed route of the run's global routes started at 12:39 on
-8 threads.
+8 threads. Pin access took 3 minutes 45 seconds, and the first
+iteration 35 minutes 32 seconds with a peak of 36.6 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 55333.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0      1   3244    146   1446     42   1184    115   1256     66    929     27    237
+   eolKeepOut           0      0  16881      0   2575      0   3465      0   1377      0    453      0     73
+   [INFO DRT-0267] cpu time = 04:22:12, elapsed time = 00:35:32, memory = 35240.96 (MB), peak = 36574.59 (MB)
+
+That is over the 30,000 of the specification's convergence target and
+above the 48,901 of run r21 after its first iteration, with the same
+mix: end-of-line keep-outs on M2 (16,881) lead, then shorts and spacing
+on M2 to M5. The wire is 1,341,417 um. The route went on into its
+second iteration, and its end had not been reached when this record
+was written, so whether it converges is not known.
 
 7. Not run
 ==========
 
-* The detailed route of run r24, the ECO, the final stage, the whole
-  sign-off run and the project's checks. The flow from synthesis to the
+* The end of the detailed route of run r24 (section 6), the ECO, the
+  final stage, the whole sign-off run and the project's checks. The flow from synthesis to the
   end of global routing took about 4 hours 10 minutes of stage time
   (synthesis 5 minutes, the floorplan stages 5, global placement 25,
   detailed placement 16, the clock tree 55 and the global route 145),

@@ -52,7 +52,8 @@ left out, at the end of its second round. Run r24 is a clean build from
 synthesis on the RTL of commit 66861aa, the arrival store with the lead
 read of p + 7, with the placer's density-penalty step capped at 1.04 (run
 record r24); its "global route, 1" row is the timing before repair and
-its "global route, end" row the stage's end after its second round.
+its "global route, end" row the stage's end after its second round, and
+its detailed-route row the count after the first iteration.
 
 .. table:: Runs
 
@@ -128,4 +129,5 @@ its "global route, end" row the stage's end after its second round.
    r24   clock tree         -108.9     -57.4      +7.9   --         --      51,116              r24_lead_read.rst
    r24   global route, 1    -165.5     -116.7     -11.8  94 / 0     --      51,116              r24_lead_read.rst
    r24   global route, end  -108.3     -33.9      +8.0   94 / 0     --      51,116              r24_lead_read.rst
+   r24   detailed route     --         --         --     --         55,333  51,116              r24_lead_read.rst
    ===== ================== ========== ========== ====== ========== ======= =================== ===============================
