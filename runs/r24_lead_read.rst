@@ -233,9 +233,9 @@ iteration 35 minutes 32 seconds with a peak of 36.6 GB:
    [INFO DRT-0267] cpu time = 04:22:12, elapsed time = 00:35:32, memory = 35240.96 (MB), peak = 36574.59 (MB)
 
 That is over the 30,000 of the specification's convergence target and
-above the 48,901 of run r21 after its first iteration, with the same
-mix: end-of-line keep-outs on M2 (16,881) lead, then shorts and spacing
-on M2 to M5. The wire is 1,341,417 um. The route went on into its
+above the 48,901 of run r21 after its first iteration, with the mix
+that run record r20 gives for that count: end-of-line keep-outs on M2
+(16,881 here, 17,295 there) lead, then shorts and spacing on M2 to M5. The wire is 1,341,417 um. The route went on into its
 second iteration, and its end had not been reached when this record
 was written, so whether it converges is not known.
 
