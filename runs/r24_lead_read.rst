@@ -235,14 +235,14 @@ iteration 35 minutes 32 seconds with a peak of 36.6 GB:
 That is over the 30,000 of the specification's convergence target and
 above the 48,901 of run r21 after its first iteration, with the mix
 that run record r20 gives for that count: end-of-line keep-outs on M2
-(16,881 here, 17,295 there) lead, then shorts and spacing on M2 to M5. The wire is 1,341,417 um. The route went on into its
-second iteration, and its end had not been reached when this record
-was written, so whether it converges is not known.
+(16,881 here, 17,295 there) lead, then shorts and spacing on M2 to M5. The wire is 1,341,417 um. The route was stopped early in its
+second iteration, since it could not end in the time that was left, so
+whether it converges is not known.
 
 7. Not run
 ==========
 
-* The end of the detailed route of run r24 (section 6), the ECO, the
+* The rest of the detailed route of run r24 (section 6), the ECO, the
   final stage, the whole sign-off run and the project's checks. The flow from synthesis to the
   end of global routing took about 4 hours 10 minutes of stage time
   (synthesis 5 minutes, the floorplan stages 5, global placement 25,
