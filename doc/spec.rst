@@ -117,13 +117,29 @@ A match candidate (offset O, length L after clamping) at position p gives three
 new arrivals at target ``t = p + L``, one from each arrival ``a`` of position
 p, at index ``i`` of its list:
 
-#. The repeat index k is 1 if O equals ``a.rep0``, else 2 if it equals
-   ``a.rep1``, else 3 if it equals ``a.rep2``, else 0.
-#. The offset value is ``ob = k`` for a repeat, else ``O + 3``.
-#. The repeat offsets become (rep0, rep1, rep2) for k = 1, (rep1, rep0, rep2)
-   for k = 2, (rep2, rep0, rep1) for k = 3, and (O, rep0, rep1) for k = 0.
+#. The offset value ``ob`` and the new repeat offsets follow the repeat
+   offsets of RFC 8878, section 3.1.1.5, in the table below. The first row
+   that matches both ``a.litrun`` and O applies.
 #. ``cost = a.cost + LLP(a.litrun) + MLP(L) + OFP(ob)``, litrun 0, mlen L,
    link i.
+
+The repeat codes depend on whether the match follows a literal run. After a
+run of 0, which includes the first position of a block, ``a.rep0`` has no
+repeat code and is sent as a new offset.
+
+.. table:: Offset value and new repeat offsets of a match with offset O
+
+   ================ ==================== ======== =====================
+   ``a.litrun``     O                    ``ob``   new (rep0, rep1, rep2)
+   ================ ==================== ======== =====================
+   1 and above      ``a.rep0``           1        (rep0, rep1, rep2)
+   1 and above      ``a.rep1``           2        (rep1, rep0, rep2)
+   1 and above      ``a.rep2``           3        (rep2, rep0, rep1)
+   0                ``a.rep1``           1        (rep1, rep0, rep2)
+   0                ``a.rep2``           2        (rep2, rep0, rep1)
+   0                ``a.rep0 - 1``       3        (O, rep0, rep1)
+   any              any other            O + 3    (O, rep0, rep1)
+   ================ ==================== ======== =====================
 
 The literal step of position p gives three new arrivals at p + 1, one from each
 arrival ``a`` at index i: ``cost = a.cost + LITP[byte(p)]``, litrun

@@ -143,24 +143,34 @@ def of_price(prices, ob):
 # --------------------------------------------------------------------------
 # Pricing and merge
 # --------------------------------------------------------------------------
-def repeat_index(arrival, offset):
-    for k, rep in enumerate((arrival.rep0, arrival.rep1, arrival.rep2), 1):
-        if offset == rep:
-            return k
-    return 0
+def offset_value(arrival, offset):
+    """Offset value and new repeat offsets of a match from this arrival.
+
+    After a literal run of 0, values 1, 2 and 3 stand for rep1, rep2 and
+    rep0 - 1, and rep0 is a new offset (RFC 8878, section 3.1.1.5).
+    """
+    new = (offset + 3, (offset, arrival.rep0, arrival.rep1))
+    if arrival.litrun:
+        if offset == arrival.rep0:
+            return 1, (arrival.rep0, arrival.rep1, arrival.rep2)
+        if offset == arrival.rep1:
+            return 2, (arrival.rep1, arrival.rep0, arrival.rep2)
+        if offset == arrival.rep2:
+            return 3, (arrival.rep2, arrival.rep0, arrival.rep1)
+        return new
+    if offset == arrival.rep1:
+        return 1, (arrival.rep1, arrival.rep0, arrival.rep2)
+    if offset == arrival.rep2:
+        return 2, (arrival.rep2, arrival.rep0, arrival.rep1)
+    if offset == arrival.rep0 - 1:
+        return 3, (offset, arrival.rep0, arrival.rep1)
+    return new
 
 
 def match_arrival(prices, source, index, offset, length):
     if not source.valid:
         return INVALID
-    k = repeat_index(source, offset)
-    reps = {
-        0: (offset, source.rep0, source.rep1),
-        1: (source.rep0, source.rep1, source.rep2),
-        2: (source.rep1, source.rep0, source.rep2),
-        3: (source.rep2, source.rep0, source.rep1),
-    }[k]
-    ob = k if k else offset + 3
+    ob, reps = offset_value(source, offset)
     cost = (source.cost + ll_price(prices, source.litrun)
             + ml_price(prices, length) + of_price(prices, ob))
     return Arrival(True, cost, 0, *reps, length, index)

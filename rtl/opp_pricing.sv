@@ -198,8 +198,8 @@ module opp_pricing
     rep23_price  = ofp[active][1];
   end
 
-  // A repeat offset costs OFP(1) for rep0 and OFP(2) or OFP(3) for the
-  // others, the entries of codes 0 and 1.
+  // Offset values 1 to 3 are the repeat codes, priced by the entries of
+  // offset codes 0 and 1.
   assign match_price = i_clamp ? room_price : lane_price;
   assign mo_new      = {1'b0, match_price} + offset_price;
   assign mo_rep1     = {1'b0, match_price} + rep1_price;
@@ -265,6 +265,9 @@ module opp_pricing
   endfunction
 
   list_t       fresh;
+  logic [21:0] s0_offset_up;
+
+  assign s0_offset_up = {1'b0, s0_offset} + 22'd1;
 
   always_comb begin
     for (int j = 0; j < K; j++) begin
@@ -280,6 +283,11 @@ module opp_pricing
       logic        rep0_hit;
       logic        rep1_hit;
       logic        rep2_hit;
+      logic        below_hit;
+      logic        run_empty;
+      logic        keep_hit;
+      logic        code1_hit;
+      logic        code23_hit;
 
       code = source_codes[j];
       for (int b = 0; b < 2; b++) begin
@@ -288,9 +296,19 @@ module opp_pricing
           ll_side[b] = ll_side[b] | (llp[b][c] & {13{code[c]}});
       end
       ll_price = s0_buffer ? ll_side[1] : ll_side[0];
-      rep0_hit = (s0_offset == source[j].rep0);
-      rep1_hit = (s0_offset == source[j].rep1);
-      rep2_hit = (s0_offset == source[j].rep2);
+      rep0_hit  = (s0_offset == source[j].rep0);
+      rep1_hit  = (s0_offset == source[j].rep1);
+      rep2_hit  = (s0_offset == source[j].rep2);
+      below_hit = (s0_offset_up == {1'b0, source[j].rep0});
+
+      // After a literal run of 0 the offset values shift by one (RFC 8878,
+      // section 3.1.1.5). Value 1 is then rep1, 2 is rep2 and 3 is rep0 - 1,
+      // and rep0 is sent as a new offset. LL code 0 is exactly a run of 0,
+      // so its one-hot bit serves as the flag.
+      run_empty  = code[0];
+      keep_hit   = rep0_hit & !run_empty;
+      code1_hit  = run_empty ? rep1_hit : rep0_hit;
+      code23_hit = run_empty ? (rep2_hit | below_hit) : (rep1_hit | rep2_hit);
 
       // The cost is summed for each match price and picked by the repeat
       // compare afterwards, so the compare and the adders run side by side.
@@ -303,9 +321,9 @@ module opp_pricing
       cost_new   = add_late(base_new, ll_price);
 
       fresh[j].valid  = source[j].valid & s0_lane;
-      if (rep0_hit)
+      if (code1_hit)
         fresh[j].cost = cost_rep1;
-      else if (rep1_hit | rep2_hit)
+      else if (code23_hit)
         fresh[j].cost = cost_rep23;
       else
         fresh[j].cost = cost_new;
@@ -313,7 +331,7 @@ module opp_pricing
       fresh[j].mlen   = s0_length;
       fresh[j].link   = 2'(j);
 
-      if (rep0_hit) begin
+      if (keep_hit) begin
         fresh[j].rep0 = source[j].rep0;
         fresh[j].rep1 = source[j].rep1;
         fresh[j].rep2 = source[j].rep2;
