@@ -232,7 +232,7 @@ Sunstone-OPP slice interface, section 5.
    Step  Action
    ===== ==========================================================================================
    1     The controller raises ``pwr_req``. If a block is open, intake stays open until its last
-         transfer is accepted. Otherwise ``cand_ready`` falls about five ``clk`` cycles later.
+         transfer is accepted. Otherwise ``cand_ready`` falls within 5 ``clk`` cycles.
    2     The slice waits until the parser holds no position, the backtrace, the sequence stack
          and the sequence port register are empty and both ring channels are idle.
    3     Isolation is asserted, the parser clock stops, the parser reset is asserted and
@@ -305,7 +305,8 @@ Sunstone-OPP slice interface, section 6.
    ================ ==================== =====================================================
 
 ``rst_n`` leaves the ring and the bus untouched, and ``ring_rst_n`` leaves the
-parser, the ports on ``clk`` and the bus untouched.
+parser, the ports on ``clk`` and the bus untouched. At chip power-on,
+``ring_rst_n`` is asserted no later than ``rst_n`` is released.
 
 6. Port budgets and timing model
 ================================

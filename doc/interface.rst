@@ -6,7 +6,8 @@ Sunstone-OPP slice interface
 ========
 
 The slice ``opp_slice`` has the ports below. Every port is a scalar or a packed
-vector, and every data port is timed on the clock named in its row.
+vector, and every data port is timed on the clock named in its row. Figures in
+cycles hold at the rated clocks (``clk`` 909 ps, ``ring_clk`` 10 ns).
 
 .. table:: Ports of opp_slice
 
@@ -58,7 +59,8 @@ chains 2 to 7 read 0 while the parser is isolated.
 
 One transfer carries one input position: its literal byte and up to four match
 candidates. Positions are consecutive, and the first transfer after reset or
-after a transfer marked last starts a new block.
+after a transfer marked last starts a new block. A block holds at most 262,143
+positions.
 
 .. table:: Fields of cand_data
 
@@ -140,7 +142,8 @@ with no backpressure.
 
 A slice acts on a frame whose status is pending and whose hop is 0. It
 forwards every other pending frame with hop decreased by 1, and frames of
-other status unchanged. An invalid frame leaves invalid.
+other status unchanged. An invalid frame leaves invalid. Acting on a frame
+changes only its status and, for a read, its data.
 
 A read completes at once with status done and the register value in data.
 A write to a parser register (every writable address) needs the command
@@ -154,13 +157,17 @@ which they came back done.
 
 While the parser is off or in reset, the slice still takes one write and
 holds it. It is carried out after the parser has powered up, and status bit
-``cmd_pending`` stays high until then.
+``cmd_pending`` stays high until then. ``cmd_pending`` falls within 5
+``ring_clk`` cycles after the parser has carried out the write.
 
 4.2 Register map
 ----------------
 
-Addresses are 10 bits. Prices are in units of 1/256 bit. Writes to addresses
-not in the table are taken and ignored, and reads of them return 0.
+Addresses are 10 bits. Prices are in units of 1/256 bit. Writes to STATUS and
+to addresses not in the table are taken and ignored, whatever the command
+channel holds, and reads of addresses not in the table return 0. Reads of
+write-only registers return 0. Data bits outside a register's Bits column are
+ignored on write and read 0.
 
 .. table:: Ring registers
 
@@ -192,7 +199,8 @@ not in the table are taken and ignored, and reads of them return 0.
    ===== ================ ====================================================================
 
 Bits 0, 1, 4 and 5 are sent by the parser and read 0 while ``core_off`` is 1.
-A change of these bits reaches STATUS within 20 ``ring_clk`` cycles.
+A change of these bits reaches STATUS within 20 ``ring_clk`` cycles at the
+rated clocks.
 
 4.3 Price buffers
 -----------------
@@ -206,15 +214,21 @@ tables.
 
 A SELECT is carried out at once when no block is open in the parser, and
 otherwise when the parser closes the open block, after its last position has
-been priced. The command channel stays busy until then, so a SELECT that came
-back done may still be pending (``cmd_pending``). Selecting the buffer that is
-already active is carried out like any other SELECT and changes nothing but
-``prices_loaded``.
+been priced. The SELECT reaches the parser through a synchronizer after its
+frame has been taken. If the open block's last transfer is taken less than
+5 ``clk`` cycles after the SELECT came back done, the SELECT may instead be
+carried out when the next block closes. The command channel stays busy until
+then, so a SELECT that came back done may still be pending (``cmd_pending``).
+Selecting the buffer that is already active is carried out like any other
+SELECT and changes nothing but ``prices_loaded``.
 
 After a parser reset, buffer 0 is active, ``prices_loaded`` is 0, and all
 code prices of both buffers are 0. The literal price memories are not
 cleared. ``cand_ready`` stays low until ``prices_loaded`` is 1, so software
-loads buffer 1 and selects it before the first block.
+loads buffer 1 and selects it before the first block. A write held, waiting or
+in progress when ``rst_n`` acts is carried out after the power-up that
+follows, so after a parser reset software reads STATUS, loads the inactive
+buffer in full and selects it.
 
 5. Power handshake
 ==================
@@ -234,7 +248,7 @@ low the sequencer then powers the parser up.
    ===== ========================================================================================
    1     If a block is open (a transfer accepted and its last transfer not yet), ``cand_ready``
          stays as it is until the last transfer is accepted. Otherwise ``cand_ready`` falls once
-         the request has passed its synchronizer, about five ``clk`` cycles after the rise.
+         the request has passed its synchronizer, within 5 ``clk`` cycles after the rise.
    2     The slice waits until the parser holds no position, the backtrace and the sequence
          stack are empty, the sequence port register is empty, and both ring channels are idle.
    3     Isolation is asserted, the parser clock stops, the parser reset is asserted, and
@@ -252,10 +266,11 @@ low the sequencer then powers the parser up.
    ===== ========================================================================================
 
 A fall of ``pwr_req`` during power-down step 1 or 2 returns the slice to normal
-operation. A rise of ``pwr_req`` during power-up is acted on once power-up is
-complete. ``pwr_req`` passes a two-stage synchronizer, so it must stay at a
-level for at least 3 ``clk`` cycles to be seen. ``cand_ready`` falls about five
-``clk`` cycles after ``pwr_req`` rises when no block is open.
+operation. A fall during step 3 is acted on once ``pwr_ack`` has risen. A rise
+of ``pwr_req`` during power-up is acted on once power-up is complete.
+``pwr_req`` passes a two-stage synchronizer, so it must stay at a level for at
+least 3 ``clk`` cycles to be seen. ``cand_ready`` falls within 5 ``clk`` cycles
+after ``pwr_req`` rises when no block is open.
 
 While the parser is isolated, ``cand_ready`` and ``seq_valid`` are 0, ring
 reads and writes work as in section 4, and the bus passes data.
@@ -270,15 +285,18 @@ reads and writes work as in section 4, and the bus passes data.
    ============ ================ =================================================================
    rst_n        4 clk cycles     the sequencer goes to off (isolated, clock stopped, parser in
                                  reset, ``pwr_ack`` high), port registers empty, the parser's
-                                 state is lost. The ring and the bus are not affected.
-   ring_rst_n   4 ring_clk       the ring node and the handshake state of both channels clear,
-                cycles           the parser's end of both channels from the third ``clk`` edge
-                                 after ``ring_rst_n`` falls, so the parser takes no command from
-                                 ring state of before the reset. A held command is lost. A write that the parser has begun may or may
+                                 state is lost. A write held, waiting or in progress is carried
+                                 out after the power-up that follows (section 4.3). The ring and
+                                 the bus are not affected.
+   ring_rst_n   4 ring_clk       the ring node, the frames inside it and the handshake state of
+                cycles           both channels clear, the parser's end of both channels from the
+                                 third ``clk`` edge after ``ring_rst_n`` falls, so the parser
+                                 takes no command from ring state of before the reset. A held
+                                 command is lost. A write that the parser has begun may or may
                                  not be carried out, and a SELECT waiting for a block close is
-                                 dropped, so software reads STATUS to learn the active buffer. The
-                                 ring's copy of the parser status bits is kept. The parser, the
-                                 ports on ``clk`` and the bus are not affected.
+                                 dropped, so software reads STATUS to learn the active buffer.
+                                 The ring's copy of the parser status bits is kept. The parser,
+                                 the ports on ``clk`` and the bus are not affected.
    ============ ================ =================================================================
 
 Each reset passes a two-stage synchronizer and acts as a synchronous reset of
@@ -286,8 +304,12 @@ its clock domain, from the third edge of its clock after it falls until the
 third edge after it rises. No port accepts a transfer while the logic behind
 it is in reset: ``cand_ready`` is 0 from the third ``clk`` edge after ``rst_n``
 falls until power-up is complete and the prices are loaded again, and ring
-frames that reach the node while it is in reset are dropped. A transfer
-accepted before the reset acts is lost with the rest of the parser's state.
+frames that reach the node while it is in reset, or are inside it when the
+reset acts, are dropped. A transfer accepted before the reset acts is lost
+with the rest of the parser's state.
+
+At chip power-on, ``ring_rst_n`` is asserted no later than ``rst_n`` is
+released.
 
 7. Where requests meet
 ======================
@@ -303,10 +325,12 @@ The outcome is fixed wherever two requests meet on one resource:
    lanes of different positions, equal targets     applied in position order, then the literal step of target - 1
    new arrival and stored arrival of equal cost    the stored arrival ranks first; among new ones the lower source index
    price write and SELECT to one buffer            in the order the ring took them; a write to the active buffer is discarded
-   SELECT while a block is open                    carried out when the block closes
+   SELECT while a block is open                    carried out when the block closes, or when the next block closes
+                                                   if the open one's last transfer is taken less than 5 ``clk``
+                                                   cycles after the SELECT came back done
    write while the command channel is busy         refused, nothing written
    pwr_req rise while a block is open              the block completes before ``cand_ready`` falls
-   pwr_req rise with no block open                 ``cand_ready`` falls about five ``clk`` cycles later
+   pwr_req rise with no block open                 ``cand_ready`` falls within 5 ``clk`` cycles
    rst_n while pwr_req is high                     the parser stays off
    =============================================== =================================================================
 

@@ -493,6 +493,8 @@ the payload registers are loaded only under a synchronized request. The core
 sees a command request as a level on ``clk`` and drives a clamped
 acknowledge. Commands are idempotent (a write, a select of buffer 0 or 1, a
 clear), so a core reset in mid-handshake can at most repeat the last command.
+A command held, waiting or in progress when the core reset acts is carried
+out after the power-up that follows.
 The status channel sends a new word only when the status bits change.
 
 ``pwr_req``, ``rst_n`` and ``ring_rst_n`` are asynchronous inputs, each through
