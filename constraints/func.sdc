@@ -69,10 +69,20 @@ set_output_delay {*}$core_clock -min 0   [get_ports bus_out*]
 set_output_delay {*}$core_clock -max 360 [get_ports pwr_ack]
 set_output_delay {*}$core_clock -min 0   [get_ports pwr_ack]
 
-set_input_delay  {*}$core_clock -max 360 [get_ports scan_in*]
-set_input_delay  {*}$core_clock -min 0   [get_ports scan_in*]
-set_output_delay {*}$core_clock -max 360 [get_ports scan_out*]
-set_output_delay {*}$core_clock -min 0   [get_ports scan_out*]
+# Chain 1 holds the always-on registers on ring_clk, every other chain
+# runs on clk. The flow repairs shift hold with these constraints, so each
+# scan port is timed on the clock of its chain.
+set core_inputs  {scan_in[0] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
+set core_outputs {scan_out[0] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}
+set_input_delay  {*}$core_clock -max 360 [get_ports $core_inputs]
+set_input_delay  {*}$core_clock -min 0   [get_ports $core_inputs]
+set_output_delay {*}$core_clock -max 360 [get_ports $core_outputs]
+set_output_delay {*}$core_clock -min 0   [get_ports $core_outputs]
+
+set_input_delay  {*}$ring_clock -max 360 [get_ports {scan_in[1]}]
+set_input_delay  {*}$ring_clock -min 0   [get_ports {scan_in[1]}]
+set_output_delay {*}$ring_clock -max 360 [get_ports {scan_out[1]}]
+set_output_delay {*}$ring_clock -min 0   [get_ports {scan_out[1]}]
 
 # --------------------------------------------------------------------------
 # Register ring

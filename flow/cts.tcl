@@ -369,12 +369,14 @@ legalize
 # --------------------------------------------------------------------------
 # Shift hold is repaired and reported here with the functional SDC and
 # scan_en free. Its hold checks are those of the shift SDC, since both set
-# the same clocks, uncertainty and derates and hold does not depend on the
-# period. The shift SDC itself cannot be read over the functional one in
+# the same clocks, uncertainty and derates, time each scan port on its
+# chain's clock, and hold does not depend on the period. A scan input
+# without a hold check stops the stage, because the repair cannot see it.
+# The shift SDC itself cannot be read over the functional one in
 # one session, because scan_in[1] already has an input delay with a
 # reference pin. It would also hold the clock gate's SE pin at 1, and
 # OpenSTA passes no clock edge through a gate held open.
-set scan_pins {}
+set scan_pins [get_ports scan_out*]
 foreach pin [sta::all_registers -data_pins] {
   if {[get_property $pin lib_pin_name] eq "SI"} {
     lappend scan_pins $pin
@@ -382,7 +384,7 @@ foreach pin [sta::all_registers -data_pins] {
 }
 
 # A path query to every scan input at once crashed OpenSTA, so the
-# slack is read pin by pin.
+# slack is read pin by pin, with the scan output ports among them.
 proc report_shift_hold {label} {
   global scan_pins
   if {$scan_pins eq ""} {
@@ -390,15 +392,26 @@ proc report_shift_hold {label} {
   }
   set worst inf
   set failing 0
+  set unchecked {}
   foreach pin $scan_pins {
     set slack [get_property $pin slack_min]
+    if {![string is double -strict $slack] || $slack > 1e20} {
+      lappend unchecked [get_full_name $pin]
+      continue
+    }
     set worst [expr {min($worst, $slack)}]
     if {$slack < 0} {
       incr failing
     }
   }
-  puts [format "cts: shift hold %.1f ps, %d of %d scan inputs failing, %s" \
+  puts [format "cts: shift hold %.1f ps, %d of %d scan inputs and outputs failing, %s" \
     $worst $failing [llength $scan_pins] $label]
+  puts [format "cts: ring chain hold %s ps from scan_in\[1\], %s ps at scan_out\[1\], %s" \
+    [get_property [get_ports {scan_in[1]}] slack_min] \
+    [get_property [get_ports {scan_out[1]}] slack_min] $label]
+  if {$unchecked ne ""} {
+    error "[llength $unchecked] scan inputs or outputs have no hold check, [lrange $unchecked 0 9]"
+  }
 }
 
 estimate_parasitics -placement
