@@ -25,7 +25,12 @@ are selected, and that the power handshake keeps its order.
                  near lanes into slots that have just entered the window pending
    prices        price sets in which every LL, ML and OF code price, every arrival index,
                  near ties between merged records and the last arrival of lists read back
-                 from a bank decide the parse, in both buffers
+                 from a bank decide the parse, in both buffers. Phase 0 runs first on set H,
+                 whose code table entries are 0 and whose literals cost 4,000, so that the
+                 offset values alone decide. Its three blocks follow the repeat codes after a
+                 literal run of 0 (rep0 priced as a new offset, rep0 - 1 as value 3, and
+                 offsets 4 and 1 at a block start), and the run lists each wrong sequence
+                 of the phase before it goes on
    residue       four lanes whose targets share one residue mod 4, run after a parser reset
                  as the second part of ``lanes`` (``+then=residue``)
    mixed         four lanes to every position from 56 to 256, then one lane to a touched far
@@ -122,6 +127,15 @@ with 165 compare points under ``u_core.trace_wdata`` left undecided. Bits
 them with the used bits, so in cycle 0 they hold their random start value,
 while synthesis has removed those registers. The RTL change that this asks
 for, registering only the 96 used bits, has not been made.
+
+Two more weaknesses were found with the repeat codes after a literal run of
+0 and are open. The ``reset`` runs leave phase 1 before the sequences whose
+expected values changed with that rule, so those sequences are never
+compared. The specification restarts the repeat offsets at 1, 4 and 8 in
+every block (section 2.1), while RFC 8878 carries them from block to block
+within a frame, so the first matches of a block that is not the first of
+its frame are priced with a history that the entropy coder does not use.
+No run covers a frame of several blocks.
 
 3. Surviving mutants
 ====================

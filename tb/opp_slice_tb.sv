@@ -115,6 +115,16 @@ module opp_slice_tb;
     $finish;
   endtask
 
+  // A wrong sequence of a directed phase is counted without ending the run,
+  // so that the run lists every case of the phase that fails.
+  bit list_misses;
+
+  task automatic miss(input string reason);
+    failures = failures + 1;
+    $display("%0.1f ns: check failed: %s", $realtime, reason);
+    $display("BENCH FAIL %s", reason);
+  endtask
+
   task automatic note(input string text);
     $display("%0.1f ns: %s", $realtime, text);
   endtask
@@ -150,7 +160,7 @@ module opp_slice_tb;
   // ------------------------------------------------------------------------
   // Case files
   // ------------------------------------------------------------------------
-  localparam int PRICE_SETS = 7;
+  localparam int PRICE_SETS = 8;
   localparam int SET_A      = 0;
   localparam int SET_B      = 1;
   localparam int SET_C      = 2;
@@ -158,6 +168,7 @@ module opp_slice_tb;
   localparam int SET_E      = 4;
   localparam int SET_F      = 5;
   localparam int SET_G      = 6;
+  localparam int SET_H      = 7;
 
   logic [175:0] cands    [0:MAX_CANDS];
   logic [55:0]  seqs     [0:MAX_SEQS];
@@ -167,6 +178,7 @@ module opp_slice_tb;
   logic [27:0]  prices_d [0:MAX_PROGRAM];
   logic [27:0]  prices_f [0:MAX_PROGRAM];
   logic [27:0]  prices_g [0:MAX_PROGRAM];
+  logic [27:0]  prices_h [0:MAX_PROGRAM];
   logic [27:0]  discards [0:MAX_PROGRAM];
 
   function automatic logic [27:0] price_entry(input int set, input int index);
@@ -177,6 +189,7 @@ module opp_slice_tb;
       SET_D:   return prices_d[index];
       SET_F:   return prices_f[index];
       SET_G:   return prices_g[index];
+      SET_H:   return prices_h[index];
       default: return discards[index];
     endcase
   endfunction
@@ -208,6 +221,7 @@ module opp_slice_tb;
       prices_d[i] = '0;
       prices_f[i] = '0;
       prices_g[i] = '0;
+      prices_h[i] = '0;
       discards[i] = '0;
     end
     $readmemh({base, "_cand.hex"}, cands);
@@ -218,6 +232,7 @@ module opp_slice_tb;
     $readmemh("tests/cases/prices_d.hex", prices_d);
     $readmemh("tests/cases/prices_f.hex", prices_f);
     $readmemh("tests/cases/prices_g.hex", prices_g);
+    $readmemh("tests/cases/prices_h.hex", prices_h);
     $readmemh("tests/cases/discards.hex", discards);
     cand_count = int'(cands[0]);
     seq_count = int'(seqs[0]);
@@ -736,6 +751,9 @@ module opp_slice_tb;
     if (seq_valid && seq_ready && core_check_on) begin
       if (seq_next > seq_count)
         fail($sformatf("sequence %h beyond the expected stream", seq_data));
+      else if (seq_data !== seqs[seq_next][47:0] && list_misses)
+        miss($sformatf("sequence %0d of phase %0d is %h, expected %h",
+                       seq_next, seq_phase(seq_next), seq_data, seqs[seq_next][47:0]));
       else if (seq_data !== seqs[seq_next][47:0])
         fail($sformatf("sequence %0d of phase %0d is %h, expected %h",
                        seq_next, seq_phase(seq_next), seq_data, seqs[seq_next][47:0]));
@@ -1277,12 +1295,22 @@ module opp_slice_tb;
     finish_run();
   endtask
 
-  // Code prices decide the parse of every phase. Phase 2 shows discarded
-  // LLT writes to the active buffer, and phase 3 runs on buffer 0 after a
-  // SELECT and a CLEAR, whose payloads must not reach the code tables.
-  // Phases 4 and 5 run with the two sets swapped between the buffers.
+  // Code prices decide the parse of every phase. Phase 0 runs on set H, in
+  // which only the offset values decide, and lists each of its blocks that
+  // fails. Phase 2 shows discarded LLT writes to the active buffer, and
+  // phase 3 runs on buffer 0 after a SELECT and a CLEAR, whose payloads must
+  // not reach the code tables. Phases 4 and 5 run with the two sets swapped
+  // between the buffers.
   task automatic run_prices();
     start_run(1'b0);
+    load_and_select(SET_H, 1'b1);
+    expect_status(ALL_BITS, 6'b000011, "set H in buffer 1");
+    list_misses = 1'b1;
+    run_phase(0, 2000);
+    list_misses = 1'b0;
+
+    // Buffer 0 is made active first, since set C goes to buffer 1
+    select(1'b0);
     load_and_select(SET_C, 1'b1);
     expect_status(ALL_BITS, 6'b000011, "prices loaded");
     ring_filler = 1'b1;
@@ -1347,6 +1375,7 @@ module opp_slice_tb;
     end
     ready_allowed = 1'b0;
     price_check_on = 1'b1;
+    list_misses = 1'b0;
     drive_abort = 1'b0;
     driving = 1'b0;
     hold_release = 1'b0;

@@ -265,10 +265,32 @@ def draw_length(rng):
     return rng.randrange(64, 200)
 
 
+def repeat_offset(offset, run):
+    """Offset that repeats the arrival whose rep0 is offset, after a run of
+    run literals. After a run of 0, rep0 has no repeat code and rep0 - 1
+    takes offset value 3."""
+    return offset if run else offset - 1
+
+
+def start_offset(value, run):
+    """Offset of offset value value from the block start after a run of run
+    literals, or None for value 3 after a run of 0, where rep0 - 1 is 0."""
+    if value > 3:
+        offset = value - 3
+    else:
+        offset = (model.START_REPS if run else (4, 8, 0))[value - 1]
+    if not offset:
+        return None
+    source = model.replace(model.BLOCK_START, litrun=run)
+    assert model.offset_value(source, offset)[0] == value
+    return offset
+
+
 def fan_block(phase, rng, prices, size):
     """Fans of lanes with new offsets reach one target, and a later lane
     repeats the offset of one of them, mostly a dear one, so matches and
-    literal runs start from every arrival index."""
+    literal runs start from every arrival index. After a run of 0 the
+    repeat is rep0 - 1."""
     pending = {}
     for position in range(size):
         lanes = pending.pop(position, [])
@@ -284,11 +306,12 @@ def fan_block(phase, rng, prices, size):
             chosen = offsets[min(len(offsets) - 1,
                                  int(rng.random() ** 0.5 * len(offsets)))]
             pending.setdefault(position + length + run, []).append(
-                (chosen, draw_length(rng)))
+                (repeat_offset(chosen, run), draw_length(rng)))
             # a cheap match inside the run moves the chosen arrival down
             if run >= 6 and rng.random() < 0.5:
-                inside = position + length + rng.randrange(0, run - 4)
-                pending.setdefault(inside, []).append((offsets[0], 3))
+                step = rng.randrange(0, run - 4)
+                pending.setdefault(position + length + step, []).append(
+                    (repeat_offset(offsets[0], step), 3))
         elif not lanes and rng.random() < 0.2:
             lanes = [(rng.randrange(1 << rng.randrange(8, 20), 1 << 20),
                       rng.randrange(3, 10))]
@@ -371,7 +394,7 @@ def run_match(phase, prices, run, low, high):
         if chosen:
             break
     assert chosen, f"no match for a run of {run}"
-    phase.add([(1, length)], chosen[0])
+    phase.add([(start_offset(1, run), length)], chosen[0])
     for byte in chosen[1:]:
         phase.add([], byte)
     return length
@@ -436,17 +459,21 @@ def exact_bytes(prices, count, total):
     return chosen
 
 
-def exact_block(phase, prices, offset, length):
-    """A block with a match after a short run that costs exactly one more
-    than its literals, so any lower table price takes it."""
-    ob = {1: 1, 4: 2, 8: 3}.get(offset, offset + 3)
+def exact_block(phase, prices, value, length):
+    """A block with a match of offset value value after a short run that
+    costs exactly one more than its literals, so any lower table price
+    takes it."""
+    chosen = None
     for run in range(16):
+        offset = start_offset(value, run)
+        if offset is None:
+            continue
         cost = (model.ll_price(prices, run) + model.ml_price(prices, length)
-                + model.of_price(prices, ob))
+                + model.of_price(prices, value))
         chosen = exact_bytes(prices, length, cost - 1)
         if chosen:
             break
-    assert chosen, f"no exact literals for offset {offset}, length {length}"
+    assert chosen, f"no exact literals for offset value {value}, length {length}"
     lane_free(phase, 0, run)
     phase.add([(offset, length)], chosen[0])
     for byte in chosen[1:]:
@@ -461,9 +488,9 @@ def match_code_blocks(phase, prices):
     for code in range(model.ML_CODES):
         exact_block(phase, prices, 1, 3 + min(m for m in range(253)
                                               if model.ml_code(m) == code))
-    exact_block(phase, prices, 4, 5)
+    exact_block(phase, prices, 2, 5)
     for code in range(2, model.OF_CODES):
-        exact_block(phase, prices, (1 << code) - 1, 5)
+        exact_block(phase, prices, (1 << code) + 2, 5)
 
 
 def ml_bits_cleared(prices):
@@ -524,8 +551,9 @@ def offset_choices():
 
 def ll_decision_block(phase, prices, index, run, up, rng):
     """K fan lanes put K arrivals on one target, then a run of
-    literals, then a lane repeats the offset of arrival index. Its match
-    ties with the literals (up) or loses to them by one (down)."""
+    literals, then a lane repeats the offset of arrival index (rep0, or
+    rep0 - 1 after a run of 0). Its match ties with the literals (up) or
+    loses to them by one (down)."""
     offsets = [rng.randrange(1 << (bits - 1), 1 << bits) for bits in FAN_BITS]
     offsets.sort(key=lambda offset: model.of_price(prices, offset + 3))
     fan = [model.of_price(prices, offset + 3) for offset in offsets]
@@ -533,15 +561,18 @@ def ll_decision_block(phase, prices, index, run, up, rng):
     for _ in range(FAN_LENGTH - 1):
         phase.add([], DEAR)
     lane_free(phase, FAN_LENGTH, run)
+    # After a run of 0 the repeat is rep0 - 1, which no other arrival holds
+    offset = repeat_offset(offsets[index], run)
+    value = 1 if run else 3
     chosen = None
     for length in rng.sample(range(3, 40), 37):
         total = (fan[index] - fan[0] + model.ll_price(prices, run)
-                 + model.ml_price(prices, length) + model.of_price(prices, 1))
+                 + model.ml_price(prices, length) + model.of_price(prices, value))
         chosen = exact_bytes(prices, length, total - (0 if up else 1))
         if chosen:
             break
     assert chosen, f"no closing bytes for arrival {index}, run {run}"
-    phase.add([(offsets[index], length)], chosen[0])
+    phase.add([(offset, length)], chosen[0])
     for byte in chosen[1:]:
         phase.add([], byte)
     lane_free(phase, 0, SEGMENT_CLOSE)
@@ -879,9 +910,10 @@ def add_bytes(block, lanes_at, literals, last_at):
 
 
 def rank_tie_block(rng, prices):
-    """A repeat match from the last arrival reaches the block end E cheaper,
-    by 16 to 31 with equal bits above bit 4, than the match stored there
-    from the literal run of the block start. DEAR literals keep other arrivals out."""
+    """A repeat match (rep0 - 1, value 3) from the last arrival reaches the
+    block end E cheaper, by 16 to 31 with equal bits above bit 4, than the
+    match stored there from the literal run of the block start. DEAR
+    literals keep other arrivals out."""
     for _ in range(2000):
         length = rng.randrange(4, 13)
         offsets = [rng.randrange(1 << (bits - 1), 1 << bits) for bits in FAN_BITS]
@@ -892,7 +924,7 @@ def rank_tie_block(rng, prices):
         last_cost = (model.ll_price(prices, 0) + model.ml_price(prices, length)
                      + model.of_price(prices, offsets[-1] + 3))
         new = (last_cost + model.ll_price(prices, 0) + model.ml_price(prices, second)
-               + model.of_price(prices, 1))
+               + model.of_price(prices, 3))
         if new >> 4 & 1:
             continue
         lane = (model.ll_price(prices, run) + model.ml_price(prices, end - run)
@@ -904,7 +936,7 @@ def rank_tie_block(rng, prices):
         block = Phase(0, [prices])
         lanes = {0: [(offset, length) for offset in offsets],
                  run: [(1, end - run)],
-                 length: [(offsets[-1], second)]}
+                 length: [(repeat_offset(offsets[-1], 0), second)]}
         literals = chosen + [DEAR] * (end - run)
         add_bytes(block, lanes, literals, end - 1)
         if fault_shows(block, target=target_bit4_lost):
@@ -962,7 +994,7 @@ def rep0_step_block(rng, prices):
         second = rng.randrange(3, 40)
         end = length + 1 + second
         block = Phase(0, [prices])
-        stored = [(1, length + 1), (4, length + 1)][:model.K - 2]
+        stored = [(4, length + 1), (8, length + 1)][:model.K - 2]
         lanes = {0: [(other, length), (repeat, length)] + stored,
                  length + 1: [(repeat, second)]}
         literals = [DEAR] * length + [rng.choice(cheap)] + [DEAR] * second
@@ -1095,6 +1127,81 @@ def bank_blocks(phase, prices, rng):
     """Blocks decided by the last arrival of lists read back from a bank."""
     for _ in range(4):
         append_phase(phase, bank_rep1_block(rng, prices))
+
+
+# --------------------------------------------------------------------------
+# Repeat codes after a literal run of 0
+# --------------------------------------------------------------------------
+# In set H every code table entry is 0 and every literal costs 4,000, so a
+# match of 4 always beats its literals and the offset values alone decide.
+PRICES_H = model.Prices([4000 if byte in PRICE_BYTES else 0 for byte in range(256)],
+                        [0] * model.LL_CODES, [0] * model.ML_CODES,
+                        [0] * model.OF_CODES)
+
+
+def unshifted_offset_value(arrival, offset):
+    """Offset value and new repeat offsets with values 1 to 3 standing for
+    rep0, rep1 and rep2 whatever the literal run."""
+    if offset == arrival.rep0:
+        return 1, (arrival.rep0, arrival.rep1, arrival.rep2)
+    if offset == arrival.rep1:
+        return 2, (arrival.rep1, arrival.rep0, arrival.rep2)
+    if offset == arrival.rep2:
+        return 3, (arrival.rep2, arrival.rep0, arrival.rep1)
+    return offset + 3, (offset, arrival.rep0, arrival.rep1)
+
+
+def unshifted_sequences(block):
+    offset_value = model.offset_value
+    model.offset_value = unshifted_offset_value
+    try:
+        return block.expected().sequences
+    finally:
+        model.offset_value = offset_value
+
+
+def shifted_rep0_block():
+    """Offsets 5 and 1 right after a match of offset 5. There offset 5 is
+    rep0 and costs a new offset, while offset 1 is rep1 and takes value 1."""
+    block = Phase(0, [PRICES_H])
+    add_bytes(block, {0: [(5, 4)], 4: [(5, 4), (1, 4)]}, [RUN_BYTE] * 8, 7)
+    return block
+
+
+def rep0_below_block():
+    """From history (9, 1, 4) at a run of 0, offset 8 is rep0 - 1 of value
+    3 and costs less than the new offset 2. The history (8, 9, 1) that it
+    leaves makes offset 9 the repeat of value 1 four positions on."""
+    block = Phase(0, [PRICES_H])
+    lanes = {0: [(9, 4)], 4: [(8, 4), (2, 4)], 8: [(9, 4), (2, 4)]}
+    add_bytes(block, lanes, [RUN_BYTE] * 12, 11)
+    return block
+
+
+def block_start_block():
+    """Offsets 1 and 4 at the first position of a block that follows
+    another. From history (1, 4, 8), offset 4 takes value 1 and offset 1
+    costs the new offset value 4."""
+    block = Phase(0, [PRICES_H])
+    add_bytes(block, {0: [(1, 4), (4, 4)]}, [RUN_BYTE] * 8, 7)
+    return block
+
+
+def repeat_code_phase():
+    """Blocks whose sequences change without the shift of the repeat codes
+    at a run of 0. The sequence counts stay equal, so the bench keeps in
+    step past a wrong sequence and lists every block that fails."""
+    phase = Phase(0, [])
+    shifted = shifted_rep0_block()
+    assert shifted.expected().sequences == [(0, 4, 5, False), (0, 4, 1, True)]
+    assert unshifted_sequences(shifted) == [(0, 4, 5, False), (0, 4, 5, True)]
+    append_phase(phase, shifted)
+    for block in (rep0_below_block(), block_start_block()):
+        sequences = block.expected().sequences
+        unshifted = unshifted_sequences(block)
+        assert unshifted != sequences and len(unshifted) == len(sequences)
+        append_phase(phase, block)
+    return phase
 
 
 # --------------------------------------------------------------------------
@@ -1929,6 +2036,9 @@ DISCARDS = {code: 0xFFF if PRICES_C.ll[code] < 0x800 else 0 for code in range(16
 
 
 def run_prices():
+    # phase 0, buffer 1 holds set H
+    zeroth = repeat_code_phase()
+
     # phase 1, buffer 1 holds set C
     first = Phase(1, [])
     events = ParseEvents()
@@ -1995,7 +2105,7 @@ def run_prices():
     long_run_index_block(fifth, PRICES_C, True, random.Random(21))
     merge_fault_blocks(fifth, PRICES_C, random.Random(22))
     bank_blocks(fifth, PRICES_C, random.Random(23))
-    return [first, second, third, fourth, fifth]
+    return [zeroth, first, second, third, fourth, fifth]
 
 
 def window_block(phase, rng, offsets, size):
@@ -2347,7 +2457,8 @@ def main():
         return 0
 
     for name, prices in (("prices_a", PRICES_A), ("prices_b", PRICES_B),
-                         ("prices_c", PRICES_C), ("prices_d", PRICES_D)):
+                         ("prices_c", PRICES_C), ("prices_d", PRICES_D),
+                         ("prices_h", PRICES_H)):
         words = [address << 16 | data for address, data in price_writes(prices)]
         write_file(f"{name}.hex", words, 7)
     words = [(0x200 + code) << 16 | value for code, value in DISCARDS.items()]
