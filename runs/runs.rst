@@ -53,7 +53,10 @@ synthesis on the RTL of commit 66861aa, the arrival store with the lead
 read of p + 7, with the placer's density-penalty step capped at 1.04 (run
 record r24); its "global route, 1" row is the timing before repair and
 its "global route, end" row the stage's end after its second round, and
-its detailed-route row the count after the first iteration.
+its detailed-route row the count after the first iteration. Run r25 is a
+clean build from synthesis with the repeat codes after a literal run of 0
+(commit 0c1f56c) and the ring chain's scan ports on ``ring_clk`` in the
+functional constraints (commit 8e8d871, run record r25).
 
 .. table:: Runs
 
@@ -130,4 +133,6 @@ its detailed-route row the count after the first iteration.
    r24   global route, 1    -165.5     -116.7     -11.8  94 / 0     --      51,116              r24_lead_read.rst
    r24   global route, end  -108.3     -33.9      +8.0   94 / 0     --      51,116              r24_lead_read.rst
    r24   detailed route     --         --         --     --         55,333  51,116              r24_lead_read.rst
+   r25   detailed place     -47.6      -10.6      --     --         --      51,116              r25_repeat_codes.rst
+   r25   clock tree         -85.4      -48.3      +7.9   --         --      51,116              r25_repeat_codes.rst
    ===== ================== ========== ========== ====== ========== ======= =================== ===============================

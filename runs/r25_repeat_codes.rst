@@ -1,0 +1,169 @@
+=======================================================================
+Run r25: repeat codes after a literal run of 0, ring-chain scan ports
+=======================================================================
+
+Run r25 is a clean build from synthesis with two changes, one of the RTL
+and one of the constraints, each mending a fault that the earlier runs
+carried. Every flow script is as in run r24 except where section 1 says.
+Every figure names the database that it was read on.
+
+1. Changes
+==========
+
+Pricing (commit 0c1f56c). RFC 8878, section 3.1.1.5, shifts the repeat
+codes when a sequence's literal length is 0: offset value 1 is then
+rep1, 2 is rep2 and 3 is rep0 - 1, and rep0 has no repeat code. The RTL
+and the reference model chose the repeat index from rep0, rep1 and rep2
+whatever the source arrival's literal run, so every match that followed
+a match, and every match at a block's first position, was priced with a
+code that the entropy coder cannot send and carried a history that
+differs from the decoder's. The case of the fault, a block of 8
+positions with a match of offset 5 at position 0 and offsets 5 and 1 at
+position 4 on code prices of 0, gave (0, 4, 5) then (0, 4, 5, last),
+where (0, 4, 5) then (0, 4, 1, last) is due. The RTL now takes the run
+of 0 from bit 0 of the source's one-hot LL code, which is a register,
+and compares rep0 with ``s0_offset + 1`` beside the three repeat
+compares. Specification section 2.3 gives the rule as a table.
+
+Scan ports of the ring chain (commit 8e8d871). Every stage reads
+``constraints/func.sdc``, which timed all scan ports on ``clk``, while
+chain 1 runs on ``ring_clk`` and starts at the ring reset
+synchronizer's first stage. The path from ``scan_in[1]`` and the one to
+``scan_out[1]`` were therefore crossings, whose hold is not checked, and
+no repair could see them: this is the shift hold miss of up to -28.9 ps
+that sign-off found on the run r21 stand-in. ``func.sdc`` and
+``iso.sdc`` now time both ports on ``ring_clk``, as the shift
+constraints do. ``report_shift_hold`` in ``flow/cts.tcl`` also reads the
+scan output ports, prints the hold slack of the ring chain's two ports
+and stops the stage where a scan input or output has no hold check.
+
+2. Tests and pre-layout timing
+==============================
+
+The prices run of the testbench opens with a phase on a price set whose
+code table entries are 0 and whose literals cost 4,000, with three
+blocks: the case above, rep0 - 1 at a run of 0, and offsets 1 and 4 at
+the first position of a block that follows another (verification notes,
+section 1). On a copy of the repository with ``rtl/opp_pricing.sv`` of
+commit a0e54dd, ``signoff run --only lock,design,bench`` failed the
+prices run with four wrong sequences, one or two in each block:
+
+.. code-block:: text
+
+   check failed: sequence 2 of phase 0 is 800014100000, expected 800004100000
+   check failed: sequence 4 of phase 0 is 000008100000, expected 000020100000
+   check failed: sequence 5 of phase 0 is 800008100000, expected 800024100000
+   check failed: sequence 6 of phase 0 is 000004100000, expected 000010100000
+
+With the mended RTL, ``signoff run --only lock,design,bench,coverage,mutants``
+passed every item (bench 16 of 16) at commit 513f157.
+
+The mend must not make the worst setup path at SS worse. The RTL before
+and after it was synthesized by the flow, and both netlists were timed
+at the floorplan stage with ideal clocks, no wires and the SRAM lead
+modelled (``report_checks -to`` the pricing unit's ``s1_fresh``
+registers):
+
+.. table:: Worst setup slack at SS on the synthesized netlists
+
+   ============================== ================ ================
+   Endpoints                      RTL of a0e54dd   RTL of 0c1f56c
+   ============================== ================ ================
+   pricing ``s1_fresh`` registers +99.0 ps         +135.2 ps
+   whole design                   +29.5 ps         +49.2 ps
+   ============================== ================ ================
+
+In both the worst pricing path runs from the source list through the
+cost adders, not through the repeat compares. On the layout of this run
+the pricing unit's worst endpoint reads -35.7 ps after detailed
+placement and -39.3 ps after the tree, against -60.9 ps and -48.3 ps in
+run r24, and the design's worst path lies in the arrival store (sections
+3 and 4). Synthesis gave 78,606 cells (run r24: 77,950).
+
+3. Placement
+============
+
+Global placement converged at iteration 1,546 (regions at 1,662 and
+1,676) with 1,098,001 um of legalized wire, in 3 minutes. The
+detailed-placement report (``flow/report.tcl`` on the stage's database)
+reads:
+
+.. table:: Detailed placement of run r25 against run r24
+
+   ============================ ================ ================
+   Figure                       Run r24          Run r25
+   ============================ ================ ================
+   WNS at SS                    -77.7 ps         -47.6 ps
+   TNS at SS                    -27.8 ns         -10.6 ns
+   logic cells                  85,195           86,455
+   arrival store cells          41,004           41,927
+   pricing cells                --               19,606
+   SLVT share                   26.9%            26.9%
+   west field                   47.4%            50.7%
+   east field                   42.9%            48.9%
+   ============================ ================ ================
+
+The field figures are those of ``scripts/floorplan_check.tcl`` on the
+global placement for run r24 and on the detailed placement here; the
+check passes (8 chains, every flop in its domain). The worst endpoints
+are the addresses of banks 7, 6 and 4 (-47.6 to -40.9 ps) and a slot
+list register of the window (-41.1 ps), the groups of run r24.
+
+4. Clock tree
+=============
+
+The clock-tree stage took 42 minutes (22:39 to 23:21).
+
+.. table:: Clock tree of run r25 against run r24
+
+   ================================ ===================== =====================
+   Figure                           Run r24               Run r25
+   ================================ ===================== =====================
+   setup at SS, before repair       -110.4 ps             -91.0 ps
+   setup at SS, end of stage        -108.9 ps             -85.4 ps
+   TNS at SS, end of stage          -57.4 ns              -48.3 ns
+   hold at FF, end of stage         +7.9 ps               +7.9 ps
+   hold buffers                     1,949                 1,492
+   shift hold, before repair        -21.5 ps at 72 of     -32.3 ps at 75 of
+                                    11,367 scan inputs    11,375 scan inputs
+                                                          and outputs
+   shift hold, end of stage         +7.9 ps               +7.9 ps, none failing
+   SRAM lead at SS                  102.6 ps, spread      104.0 ps, spread
+                                    6.7 ps                8.8 ps
+   SRAM lead at FF                  47.4 ps, spread       46.3 ps, spread
+                                    16.9 ps               19.9 ps
+   ================================ ===================== =====================
+
+The stage's report of the ring chain's ports now has a hold check to
+read (``get_property slack_min`` of each port, over both corners):
+
+.. code-block:: text
+
+   cts: ring chain hold 4.518927 ps from scan_in[1], 183.381622 ps at scan_out[1], before repair
+   cts: shift hold 7.9 ps, 0 of 11375 scan inputs and outputs failing, after repair
+   cts: ring chain hold 16.176636 ps from scan_in[1], 183.857803 ps at scan_out[1], after repair
+
+Path reports on the stage's database give +19.8 ps at FF (+52.5 ps at
+SS) from ``scan_in[1]`` to ``u_aon/u_ring_rst_sync/stage[0][0]``, and
++180.2 ps at FF (+299.2 ps at SS) from ``u_aon/u_ring_node/in_frame[29]``
+to ``scan_out[1]``. The hold repair of the stage has reached the input
+path, which went from +4.5 ps to +16.2 ps.
+
+The report was seen to fail once on the old constraints. On the
+detailed placement, the report's code with ``func.sdc`` of commit
+a0e54dd stopped with
+
+.. code-block:: text
+
+   cts: shift hold 15.2 ps, 0 of 11375 scan inputs and outputs failing, check
+   cts: ring chain hold INF ps from scan_in[1], INF ps at scan_out[1], check
+   report_shift_hold stopped: 2 scan inputs or outputs have no hold check, {scan_out[1]} {u_aon/u_ring_rst_sync/stage[0][0]$_SDFF_PN0_/SI}
+
+where the earlier report would have read the summary line as met. With
+the new constraints it passed on the same database (+19.9 ps from
+``scan_in[1]``, +117.4 ps at ``scan_out[1]``, ideal clocks).
+
+The worst path after the tree starts at ``stepped`` and ends at the
+address of bank 4 (-85.4 ps), followed by the window's slot list
+registers (-84.3 ps) and the addresses of banks 6 and 7 (-81 ps), the
+groups of run r24.
