@@ -332,7 +332,8 @@ for hold.
    ``bus_in``                               ``clk``      500 ps                all
    ``bus_out``                              ``clk``                 410 ps     all
    ``pwr_ack``                              ``clk``                 360 ps     all
-   ``scan_in``, ``scan_out``                ``clk``      360 ps     360 ps     func, iso
+   ``scan_in``, ``scan_out`` except bit 1   ``clk``      360 ps     360 ps     func, iso
+   ``scan_in[1]``, ``scan_out[1]``          ``ring_clk`` 360 ps     360 ps     func, iso
    ``scan_in``, ``scan_out`` except bit 1   ``clk``      3,000 ps   3,000 ps   shift
    ``scan_in[1]``, ``scan_out[1]``          ``ring_clk`` 3,000 ps   3,000 ps   shift
    ``ring_in*``                             ``ring_clk`` 4.5 ns                all
