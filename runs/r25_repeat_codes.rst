@@ -167,3 +167,71 @@ The worst path after the tree starts at ``stepped`` and ends at the
 address of bank 4 (-85.4 ps), followed by the window's slot list
 registers (-84.3 ps) and the addresses of banks 6 and 7 (-81 ps), the
 groups of run r24.
+
+5. Global route
+===============
+
+The global-route stage ran unchanged from run r24 and took 2 hours 17
+minutes (23:21 to 01:38). Its first route left 112 overflows after 5
+rounds (M3 1, M4 17, M5 49, M6 45; run r24: 94), and the retry of 30
+rounds ended without overflow in 1,568,087 um of wire (run r24:
+1,503,486 um).
+
+.. table:: Global route of run r25 against run r24 (GR parasitics, as the stage's log prints them)
+
+   ============================== ======================= =======================
+   Step                           Run r24                 Run r25
+   ============================== ======================= =======================
+   before repair                  -165.5 ps, TNS          -263.5 ps, TNS
+                                  -116.7 ns, hold         -98.4 ns, hold
+                                  -11.8 ps                -5.9 ps
+   slew repair of the first round --                      809 slew misses, 1,208
+                                                          buffers
+   first round, legalized and     -160.0 ps, TNS          -150.0 ps, TNS
+   routed                         -31.5 ns, hold +1.1 ps  -95.0 ns, hold -17.8 ps
+   SRAM lead before the trim      113.1 to 158.0 ps       110.5 to 151.1 ps
+                                  (spread 44.9 ps)        (spread 40.6 ps)
+   clock corrections              22 SRAM lead buffers,   22 SRAM lead buffers,
+                                  1 area buffer;          3 area buffers;
+                                  -119.4 ps, TNS -35.4 ns -193.1 ps, TNS -124.2 ns
+   second round (slew, hold at    -108.3 ps, TNS          -193.5 ps, TNS
+   15 ps), legalized and routed   -33.9 ns, hold +8.0 ps  -132.0 ns, hold +5.2 ps
+   SRAM lead at the end, SS       93.8 to 113.1 ps        80.5 to 112.2 ps
+                                  (spread 19.4 ps)        (spread 31.8 ps)
+   SRAM lead at the end, FF       48.5 to 69.2 ps         38.9 to 60.2 ps
+                                  (spread 20.8 ps)        (spread 21.3 ps)
+   ============================== ======================= =======================
+
+The first round's setup repair started at -191.1 ps, after the slew
+repair, and held the address of bank 6 at -131.0 ps while it brought the
+endpoint TNS from -84.6 ns to about -27 ns; legalizing and routing its
+cells again then gave -150.0 ps and -95.0 ns. The clock corrections,
+which gained 40.6 ps in run r24, lost 43.1 ps here. The clock areas' mean
+arrivals went from 421.1, 435.7 and 449.6 ps (column, west, east) to
+462.2, 459.5 and 448.4 ps, so the column and west registers moved 41 and
+24 ps later, and the trim left the SRAM lead at 80.5 ps at its lowest,
+below the 90 ps of the clocking plan. The second round repaired hold
+with its 15 ps margin (1,688 endpoints under it) and left some within
+the margin (RSZ-0064).
+
+A fresh global route of the stage's database in a separate session, with
+the stage's own layer settings, reads -145.3 ps before any repair, so the
+incremental routes of the stage account for about 48 ps of the -193.5
+ps. Its worst path runs from the read data of bank 7 (SRAM clock at
+374.4 ps, 239.8 ps clock to output) to a slot list register of the
+window (clock at 409.9 ps), followed by the fill planning's request
+registers (-141.4 ps) and more slot list registers. On the same session,
+hold from ``scan_in[1]`` reads +18.9 ps at FF (+50.4 ps at SS) and at
+``scan_out[1]`` +183.7 ps at FF (+301.8 ps at SS).
+
+The pricing unit is not among the worst groups at any stage of the run.
+Its worst endpoint, ``s1_fresh[137]``, reads -35.7 ps after detailed
+placement and -39.3 ps after the tree, in both cases through the literal
+length price and the cost adders, and the design's worst paths lie in
+the arrival store's window and fill planning, which the change does not
+touch. The loss against run r24 at global routing arises in the stage's
+clock corrections and incremental routes.
+
+The congestion map at the stage's end (``congestion_r25.png``) is
+hottest south of the east banks and between the west bank stacks, as in
+runs r23 and r24.

@@ -56,7 +56,8 @@ its "global route, end" row the stage's end after its second round, and
 its detailed-route row the count after the first iteration. Run r25 is a
 clean build from synthesis with the repeat codes after a literal run of 0
 (commit 0c1f56c) and the ring chain's scan ports on ``ring_clk`` in the
-functional constraints (commit 8e8d871, run record r25).
+functional constraints (commit 8e8d871, run record r25); its rows read
+as those of run r24.
 
 .. table:: Runs
 
@@ -135,4 +136,6 @@ functional constraints (commit 8e8d871, run record r25).
    r24   detailed route     --         --         --     --         55,333  51,116              r24_lead_read.rst
    r25   detailed place     -47.6      -10.6      --     --         --      51,116              r25_repeat_codes.rst
    r25   clock tree         -85.4      -48.3      +7.9   --         --      51,116              r25_repeat_codes.rst
+   r25   global route, 1    -263.5     -98.4      -5.9   112 / 0    --      51,116              r25_repeat_codes.rst
+   r25   global route, end  -193.5     -132.0     +5.2   112 / 0    --      51,116              r25_repeat_codes.rst
    ===== ================== ========== ========== ====== ========== ======= =================== ===============================
