@@ -235,3 +235,60 @@ clock corrections and incremental routes.
 The congestion map at the stage's end (``congestion_r25.png``) is
 hottest south of the east banks and between the west bank stacks, as in
 runs r23 and r24.
+
+6. Detailed route
+=================
+
+The detailed route of the run's global routes started at 01:40 on
+8 threads. Pin access took 4 minutes 14 seconds, and the first iteration
+25 minutes 54 seconds with a peak of 37.3 GB:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 50587.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   2901    128   1246     39    927     91   1105     71    787     22    216
+   eolKeepOut           0  16673      0   2194      0   2336      0   1055      0    324      0     69
+   [INFO DRT-0267] cpu time = 03:17:51, elapsed time = 00:25:54, memory = 35573.48 (MB), peak = 37318.84 (MB)
+
+That is over the specification's 30,000 after the first iteration,
+between run r21 (48,901) and run r24 (55,333), with the same mix:
+end-of-line keep-outs on M2 lead, then shorts and spacing on M2 to M5.
+The wire is 1,407,762 um. The second iteration took 34 minutes 5
+seconds, with a peak of 40.6 GB, and left 14,754 (run r20: 13,138 after
+its second). The route was then stopped in its third iteration, since it
+could not end in the time that was left, so whether it converges within
+the stage's limit of 50 is not known.
+
+7. Not run
+==========
+
+* The rest of the detailed route (section 6), the ECO, the final stage,
+  the whole sign-off run and the project's checks on a layout of the
+  current RTL. The run took 3 hours 24 minutes from synthesis to the end
+  of global routing (synthesis 4 minutes, the floorplan stages 2, global
+  placement 3, detailed placement 16, the clock tree 42 and the global
+  route 137), and the detailed route takes about four hours more (run
+  r21).
+* Hold at ``scan_in[1]`` and ``scan_out[1]`` on routed and extracted
+  wires. The figures of sections 4 and 5 are on estimated and global
+  routes.
+* ``signoff run --only gatesim,size,equiv`` and ``--only
+  rtl,structure,crossings`` on the run's synthesized netlist: size passed
+  (78,606 cells) and gatesim passed 12 of 13 items, every bench run on the
+  synthesized netlist; the thirteenth item and the other checks read the
+  final database, which does not exist.
+
+8. Open
+=======
+
+* Setup at SS: -85.4 ps after the tree and -193.5 ps at the end of global
+  routing, in the arrival store's window, fill planning and bank
+  addresses (sections 4 and 5). The address multiplexers' selects come
+  from the fill arbitration of the same cycle (run record r24, section 8).
+* The clock corrections of the global route stage lost setup on this
+  placement and left the SRAM lead at 80.5 ps at its lowest at SS, below
+  the clocking plan's 90 ps, with 31.8 ps of spread (section 5).
+* The repeat offsets restart at 1, 4 and 8 in every block, while RFC 8878
+  carries them across the blocks of a frame (verification notes, section
+  2). No change was made.

@@ -57,7 +57,8 @@ its detailed-route row the count after the first iteration. Run r25 is a
 clean build from synthesis with the repeat codes after a literal run of 0
 (commit 0c1f56c) and the ring chain's scan ports on ``ring_clk`` in the
 functional constraints (commit 8e8d871, run record r25); its rows read
-as those of run r24.
+as those of run r24, and its second detailed-route row gives the count
+after the second iteration.
 
 .. table:: Runs
 
@@ -138,4 +139,6 @@ as those of run r24.
    r25   clock tree         -85.4      -48.3      +7.9   --         --      51,116              r25_repeat_codes.rst
    r25   global route, 1    -263.5     -98.4      -5.9   112 / 0    --      51,116              r25_repeat_codes.rst
    r25   global route, end  -193.5     -132.0     +5.2   112 / 0    --      51,116              r25_repeat_codes.rst
+   r25   detailed route     --         --         --     --         50,587  51,116              r25_repeat_codes.rst
+   r25   detailed route, 2  --         --         --     --         14,754  51,116              r25_repeat_codes.rst
    ===== ================== ========== ========== ====== ========== ======= =================== ===============================

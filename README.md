@@ -22,9 +22,11 @@ change (-77.7 ps and -108.9 ps). The end of the global-route stage reads
 -193.5 ps (TNS -132.0 ns) with hold +5.2 ps at FF, against -108.3 ps in
 run r24, since this run's clock corrections cost setup where run r24's
 gained it (run record r25, section 5). Shift hold is met after the tree
-with a hold check at every scan input and output. Its detailed route was
-started and stopped before it could end, so no routed figure or layout
-picture of the current RTL exists; the picture above is run r21's.
+with a hold check at every scan input and output. Its detailed route left
+50,587 violations after the first iteration and 14,754 after the second,
+and was stopped in the third, since it could not end within the session,
+so no routed figure or layout picture of the current RTL exists; the
+picture above is run r21's.
 
 The routed figures of the table come from run r21, the only layout
 routed to the end so far, made from the RTL before the lead read and the flow
@@ -94,7 +96,7 @@ estimate.
 | hand-off views | LEF pins and bumps as laid out, each corner's model within 5 ps of the block at every port | views of the routed stand-in (`make views`, `make view-check`): 1,370 of 1,370 pins and every bump agree; models differ at 2,723 port slacks per corner (SS: bus_in 19 to 37 ps optimistic, bus_out hold 40 to 49 ps optimistic, worst rst_n +397.9 ps and scan_out[2] hold +179.1 ps), since the installed model writer drops derates, keeps one clock-to-output arc and cannot model latency-free bounds | r21s | no |
 | four-state reset check | no control output unknown after reset | pass on the routed final netlist of the stand-in (52 s) | r21s (`scripts/xcheck_sim.sh`) | yes, on the stand-in |
 | scan shift | every chain shifts | all eight chains shift with 0 mismatches and 0 unknowns on the routed final netlist of the stand-in (1,354 s) | r21s (`scripts/scan_shift_sim.sh`) | yes, on the stand-in |
-| detailed routing, DRC, LVS | clean, under 30,000 violations after the first iteration, within four hours | r25 (current RTL): DR_R25 ; r24 (lead-read RTL): 55,333 after the first iteration (35.5 min, 36.6 GB on 8 threads), stopped in the second; r21: 48,901 after the first iteration, 6 after the last (17 iterations, 4 h 0 min with pin access, 39.8 GB on 8 threads; five M4 wires at SRAM pin edges, one M3 short to a VDD_OPT strap); sign-off on the stand-in: routing 4 of 7 items with those 6 and no followpin short (r13 had 26), DRC passes (114 of 570 windows), LVS 6 of 7 items with that one short; the r22 ECO routed their nets again and ended with the same five M4 ones (the short routed clean), which stand where two SRAMs abut vertically; r16: 114,436 after the first iteration | r24, r21, r21s sign-off run, r22, r16 | no |
+| detailed routing, DRC, LVS | clean, under 30,000 violations after the first iteration, within four hours | r25 (current RTL): 50,587 after the first iteration (25.9 min, 37.3 GB on 8 threads) and 14,754 after the second, stopped in the third; r24 (lead-read RTL): 55,333 after the first iteration (35.5 min, 36.6 GB on 8 threads), stopped in the second; r21: 48,901 after the first iteration, 6 after the last (17 iterations, 4 h 0 min with pin access, 39.8 GB on 8 threads; five M4 wires at SRAM pin edges, one M3 short to a VDD_OPT strap); sign-off on the stand-in: routing 4 of 7 items with those 6 and no followpin short (r13 had 26), DRC passes (114 of 570 windows), LVS 6 of 7 items with that one short; the r22 ECO routed their nets again and ended with the same five M4 ones (the short routed clean), which stand where two SRAMs abut vertically; r16: 114,436 after the first iteration | r25, r24, r21, r21s sign-off run, r22, r16 | no |
 | clock-domain crossings | every crossing listed with its scheme | 8 of 10 items in the whole run on the stand-in, since the ring chain now ends on `cmd_addr`, which the static entry to `scan_out` did not name; with the entry of commit 2bc21c7 corrected to name `cmd_addr` alone, `signoff run --only crossings` on the same layout passes all 10 (the eleventh item was the pending row, now removed) | r21s sign-off run and its crossings rerun | yes, on the stand-in |
 | equivalence | RTL against netlist | on the routed final netlist of the stand-in: equiv 6 of 6; the rtl check's own items all pass (7 of 8, the eighth being the pending row of run r13, now removed; 133 of 37,503 compare points rest on 20,000 random cycles, compared with `scan_en` = 0) | r21s sign-off run | yes, on the stand-in |
 
