@@ -87,9 +87,9 @@ estimate.
 | power, peak workload | per rail, for IR | VDD 15.8 mW, VDD_OPT 138.4 mW (72.4 mW of cells, 40.2 mW SRAM Liberty power, 66.0 mW the specification's figure on top), 154.2 mW in all (TT, workload trace of the routed netlist) | r21s (`scripts/power_ir.tcl`) | estimate |
 | throughput, peak workload | 1.000 cycle per slot | 0.997 (sign-off goal `bench_cycles_per_slot`) | r21s sign-off run, bench `+test=workload` | yes |
 | throughput, mixed traffic | 1.000 cycle per slot | lead read of p + 7: `mixed` 1.000 on the bench stimulus (30 further seeds 1.000 to 1.011, mean 1.004), `adversarial` 1.171 with far reads aimed at the due fill by a cycle model of the store (1.194 on the store before the change, 1.010 on the earlier stimulus); the best of three changes, bounded by a stall whenever every target of a position falls in the due list's group (design review, section 4) | `signoff run --only design,bench` of commit 66861aa and the seed runs of its design review | no |
-| testbench on RTL and netlist | every run passes | bench 16 of 16 items with 12 runs, two of them folded pairs (`lanes` with `residue`, `mixed` with `adversarial`); gatesim on the synthesized netlist 24 of 24 | r21s sign-off run | yes |
-| coverage | 90% lines and branches | 99.75% of lines (1,206 of 1,209), 99.76% of branches (414 of 415) | run of the bench of commit 1fb8ea5; coverage passes in CI at 31fdf35 | yes |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20; six survivors of known kinds listed in the verification plan | run of the bench of commit 1fb8ea5; mutants pass in CI at 31fdf35 | yes |
+| testbench on RTL and netlist | every run passes | bench 16 of 16 items with 12 runs, two of them folded pairs (`lanes` with `residue`, `mixed` with `adversarial`), the prices run opening with the three repeat-code blocks; gatesim on the synthesized netlist of run r25 12 of 13 items, every bench run passing (the thirteenth reads the final database, which run r25 has not made); on the r21s netlists 24 of 24 | `signoff run --only lock,design,bench,coverage,mutants` of commit 513f157; `--only gatesim,size` on run r25's synthesized netlist; r21s sign-off run | yes, but not on a final netlist of the current RTL |
+| coverage | 90% lines and branches | 99.76% of lines, 99.77% of branches | `signoff run --only lock,design,bench,coverage,mutants` of commit 513f157 | yes |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; five survivors, each listed with its reason in the verification plan | `signoff run --only lock,design,bench,coverage,mutants` of commit 513f157 | yes |
 | constraints of every mode | func, iso, shift | sign-off sdc, constrained and exceptions items all pass on the routed stand-in (their one failing item each was a stale pending row, now removed); clocks: port skew of `clk` 58.0 ps at SS against 45.5 ps (57 of 1,476 port registers), clock slew 158.7 ps at TT against 60 ps at 59 `ring_clk` pins | r21s sign-off run | no (clocks) |
 | signals M1 to M7, grids M8 and M9 | as stated | no signal wire above M7 on the final layout of the stand-in (floorplan check); grids on M8 and M9 | r21s | yes |
 | power-down netlist simulation | no unknown at outputs or always-on flops; ring, bus and parser intact | pass on the routed final netlist of the stand-in: 24,751 cycles, 4,595 off in three power-downs, 170 sequences, 1,443 ring frames, 19 STATUS reads, 24,701 bus cycles, 71,842 unknown checks, 1,803 s; on the r13 netlist it failed with the `seq_valid` or `stat_req` clamp replaced by a buffer | r21s (`scripts/powerdown_sim.sh`) | yes, on the stand-in |
