@@ -107,7 +107,9 @@ The field figures are those of ``scripts/floorplan_check.tcl`` on the
 global placement for run r24 and on the detailed placement here; the
 check passes (8 chains, every flop in its domain). The worst endpoints
 are the addresses of banks 7, 6 and 4 (-47.6 to -40.9 ps) and a slot
-list register of the window (-41.1 ps), the groups of run r24.
+list register of the window (-41.1 ps), the groups of run r24. The
+picture of the detailed placement, drawn by ``flow/report.tcl``, is
+``placement_r25.png``.
 
 4. Clock tree
 =============
