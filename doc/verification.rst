@@ -115,21 +115,8 @@ buffer. The gate-level runs of the sign-off found it. The test now
 selects buffer 1 before that load, and passes with seeds 1, 2, 4 and 7 and
 with random initial values.
 
-Two weaknesses are open. The assertion ``close_store_free`` in the
-backtrace fires at the first clock edge of a run that starts with every
-register at 1 (``+verilator+rand+reset+1``), before the sequencer has put
-the parser into reset, because its ``disable iff`` reads the parser's
-reset, which is itself a register. The sign-off's ``rtl`` check found 64
-differences between the RTL and the synthesized netlist in 64 random runs,
-each first seen at trace store 1's ``wd_in[96]`` and above in cycle 0,
-with 165 compare points under ``u_core.trace_wdata`` left undecided. Bits
-127 to 96 of the trace word are constant 0 at K = 3, but the RTL registers
-them with the used bits, so in cycle 0 they hold their random start value,
-while synthesis has removed those registers. The RTL change that this asks
-for, registering only the 96 used bits, has not been made.
-
-Two more weaknesses were found with the repeat codes after a literal run of
-0 and are open. The ``reset`` runs leave phase 1 before the sequences whose
+Two weaknesses found with the repeat codes after a literal run of 0 are
+open. The ``reset`` runs leave phase 1 before the sequences whose
 expected values changed with that rule, so those sequences are never
 compared. The specification restarts the repeat offsets at 1, 4 and 8 in
 every block (section 2.1), while RFC 8878 carries them from block to block
