@@ -139,8 +139,8 @@ $(BUILD)/12_detail_route.drc.rpt: $(BUILD)/12_detail_route.odb
 
 # Threshold swaps on the routed database, chosen with extracted parasitics
 # in one session and applied to the routed database in another, which then
-# feeds the ring clock's west leaves from the west strip and routes the
-# changed nets and those of the detailed route's violations
+# routes the changed nets and those of the detailed route's violations
+# again
 $(BUILD)/13_eco.odb: $(BUILD)/eco.hash
 	@mkdir -p $(BUILD)/logs
 	IN=$(BUILD)/12_detail_route.odb OUT=$@ STEP=choose $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log; \

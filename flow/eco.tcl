@@ -8,9 +8,8 @@
 # database in memory, so the swaps are chosen in one session (STEP choose),
 # which also writes the extracted parasitics, and applied to a fresh copy
 # of the routed database in another (STEP repair, flow/eco_repair.tcl),
-# which then feeds the ring clock's west leaves from the west strip and
-# routes every changed net, and those of the detailed route's violations,
-# again.
+# which then routes every changed net, and those of the detailed route's
+# violations, again.
 
 source [file join [file dirname [info script]] lib.tcl]
 read_db $::env(IN)

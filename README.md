@@ -110,10 +110,19 @@ estimate.
 | `model/` | reference model of the parser (Python) |
 | `constraints/`, `upf/` | SDC for the modes func, iso and shift, and the power intent |
 | `flow/` | synthesis settings and the OpenROAD stages from floorplan to GDS |
+| `flow/retired/` | ECO steps that the current layout no longer needs, outside the build and CI |
 | `scripts/` | the project's own checks: floorplan and scan, SRAM clock lead, cells, power and IR, netlist simulations |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, floorplan, power, verification, design review |
 | `runs/` | run table, run records and the layout picture |
+
+`flow/retired/ring_west_leaves.tcl` is the ECO step that fed the ring
+clock's west leaves from the west strip, written for the run r21 stand-in.
+It is the section of that name in the ECO stage's repair session
+(`flow/eco_repair.tcl`) at commit 5a28308, and runs there. The clock-tree stage now builds
+those leaves in the strip (`flow/clock_trees.tcl`): on the run r25
+global-route database no west leaf of the ring clock is driven from east
+of the strip, so the step would move none.
 
 ## Tools
 
@@ -128,7 +137,7 @@ is the project's sign-off.
 |---|---|
 | `make ci` | the test command: sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis through global placement with the flow checks and the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make place` | the flow through detailed placement, its report and the floorplan check |
-| `make route` | clock tree, global and detailed routing, the routed ECO (threshold swaps, the ring clock's west leaves, incremental route of the changed nets and of the detailed route's violations), fill and the GDS |
+| `make route` | clock tree, global and detailed routing, the routed ECO (threshold swaps, incremental route of the changed nets and of the detailed route's violations), fill and the GDS |
 | `make signoff` | `make route`, the whole sign-off run, the project's own checks of the final layout and the hand-off views |
 | `make views` | GDS, netlist, UPF, LEF, SPEF, a Liberty model for SS, TT and FF, and the SDC of each mode, in `build/flow/views` |
 | `make view-check` | the abstract's pins and bumps and each corner's timing model against the routed block (`scripts/view_check.tcl`) |
