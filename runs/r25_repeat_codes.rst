@@ -241,56 +241,138 @@ runs r23 and r24.
 6. Detailed route
 =================
 
-The detailed route of the run's global routes started at 01:40 on
-8 threads. Pin access took 4 minutes 14 seconds, and the first iteration
-25 minutes 54 seconds with a peak of 37.3 GB:
+The first try of the detailed route started at 01:40 on 8 threads. Pin
+access took 4 minutes 14 seconds, and the first iteration 25 minutes 54
+seconds with a peak of 37.3 GB. It left 50,587 violations, the second
+iteration 14,754, and the try was stopped in the third iteration at the
+end of its session.
+
+The build folder, with the stage's database and content hashes, was kept
+for the next session, where every hash of the stages up to the global
+route still matched, so ``make build/flow/12_detail_route.odb`` ran the
+stage again on the same global routes (04:16 to 07:24, 8 threads). It
+repeated the first try's counts to the violation and went on to its
+last iteration:
+
+.. table:: Violations by iteration (run r25, second try)
+
+   ========= ================ ============ ==========
+   Iteration Kind             Violations   Minutes
+   ========= ================ ============ ==========
+   0         optimization     50,587       30.8
+   1         optimization     14,754       38.7
+   2         optimization     14,418       27.0
+   3         optimization     2,515        20.3
+   4         optimization     1,446        5.4
+   5         optimization     993          3.3
+   6         optimization     778          3.2
+   7         optimization     621          2.9
+   8         optimization     580          2.9
+   9         optimization     450          6.7
+   10        optimization     270          8.2
+   11        optimization     160          7.8
+   12        optimization     109          7.0
+   13        optimization     82           8.6
+   14        guides           56           4.8
+   15        guides           49           3.0
+   16        guides           48           3.4
+   ========= ================ ============ ==========
+
+The route took 3 hours 8 minutes with pin access and peaked at 40.6 GB,
+and its wire is 1,407,821 um (M3 378,748 um, M5 285,526 um). It ended
+with 48 violations, within the stage's limit of 50, so the stage wrote
+its database. The first iteration stands above the specification's
+30,000, and convergence was slower than in run r21 (450 after the tenth
+iteration against 69). The 48 lie in four places, from the router's
+report:
+
+.. table:: Violations after the last iteration (run r25)
+
+   ============================================ ======= ===============================================
+   Place                                        Count   Kind
+   ============================================ ======= ===============================================
+   x = 240.8 to 242.2 um, y = 66.9 to 73.8 um   24      M6 shorts and end-of-line keep-outs between
+                                                        store nets and ``u_backtrace/entries`` at
+                                                        trace store 1's pin edge, two on M5 and V5
+   x = 230.9 to 232.0 um, y = 56.9 to 81.5 um   16      M2 to M6 shorts and spacing at the east edge
+                                                        of bank 5
+   north and south edges, bus column            6       M3 spacing to VSS, VDD and VDD_OPT straps
+   west edge, y = 90.6 um                       2       M4 spacing of ``ring_clk`` to ``cand_data[84]``
+                                                        and ``ring_in_data[30]`` at the pins
+   ============================================ ======= ===============================================
+
+The first two groups stand at the two sides of the 9.4 um channel
+between bank 5 (east edge at x = 231.5 um) and trace store 1, whose pins
+face it (west edge at x = 240.9 um). The five M4 violations of run r21
+at the edges of stacked SRAMs did not recur.
+
+Timing on the routed wires was read in separate sessions with the
+database's extracted parasitics (OpenRCX, the platform's rules) on
+both corners, in the functional constraints with ``scan_en`` free as the
+flow leaves it, and again with the shift constraints:
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 50587.
-   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
-   Short                0   2901    128   1246     39    927     91   1105     71    787     22    216
-   eolKeepOut           0  16673      0   2194      0   2336      0   1055      0    324      0     69
-   [INFO DRT-0267] cpu time = 03:17:51, elapsed time = 00:25:54, memory = 35573.48 (MB), peak = 37318.84 (MB)
+   routed: setup -207.6 ps TNS -106.3 ns; hold fast -12.6 ps; hold slow -15.1 ps
+   routed: 2625 setup endpoints below 0 at SS
+   routed: 1 hold endpoints below 0 at FF
 
-That is over the specification's 30,000 after the first iteration,
-between run r21 (48,901) and run r24 (55,333), with the same mix:
-end-of-line keep-outs on M2 lead, then shorts and spacing on M2 to M5.
-The wire is 1,407,762 um. The second iteration took 34 minutes 5
-seconds, with a peak of 40.6 GB, and left 14,754 (run r20: 13,138 after
-its second). The route was then stopped in its third iteration, since it
-could not end in the time that was left, so whether it converges within
-the stage's limit of 50 is not known.
+Setup stands 14.1 ps below the global route's -193.5 ps. Its worst path
+runs from ``ahead_hot[253]`` of the arrival store to
+``request_pos[3][2]``, through a BUFx3 with a fanout of 10 and 68.9 fF
+whose slew of 254.3 ps makes the next OA22 take 313.1 ps. The one hold
+miss runs from ``scan_in[2]`` to ``slot_list[3][139]/SI``, the head of
+chain 2 (-12.6 ps at FF, -15.1 ps at SS): the port's budget counts from
+the tree's mean arrival, and that register's clock comes 74.5 ps after
+it at SS. Every other endpoint meets hold at both corners. With the
+shift constraints, setup and hold are met (hold +10.9 ps at FF and +24.7
+ps at SS).
+
+.. table:: Hold at the ring chain's scan ports (run r25)
+
+   ========================== ===================== =====================
+   Port                       FF                    SS
+   ========================== ===================== =====================
+   ``scan_in[1]``, tree       +16.2 ps (estimates)  --
+   ``scan_in[1]``, routed     +11.9 ps              +38.0 ps
+   ``scan_out[1]``, tree      +183.9 ps (estimates) --
+   ``scan_out[1]``, routed    +148.4 ps             +261.0 ps
+   ========================== ===================== =====================
+
+Both constraint sets give the same figures at these ports, since both
+time them on ``ring_clk`` with a minimum delay of 0. The SRAM clock lead
+on the routed clock wires (``scripts/sram_clock_lead.tcl`` with the
+same parasitics) is 90.0 to 118.6 ps at SS, within the window, with a
+spread of 28.6 ps against 20 ps, and 46.9 to 64.9 ps at FF (spread 18.0
+ps). The script failed on the SS spread. The lead is least at bank 5
+(90.0 ps) and largest at literal price store 1 (118.6 ps).
 
 7. Not run
 ==========
 
-* The rest of the detailed route (section 6), the ECO, the final stage,
-  the whole sign-off run and the project's checks on a layout of the
-  current RTL. The run took 3 hours 24 minutes from synthesis to the end
-  of global routing (synthesis 4 minutes, the floorplan stages 2, global
-  placement 3, detailed placement 16, the clock tree 42 and the global
-  route 137), and the detailed route takes about four hours more (run
-  r21).
-* Hold at ``scan_in[1]`` and ``scan_out[1]`` on routed and extracted
-  wires. The figures of sections 4 and 5 are on estimated and global
-  routes.
+* The ECO, the final stage, the whole sign-off run and the project's
+  checks of the final layout, when this record was written. The ECO
+  stage started on the detailed route's database at 07:24.
 * ``signoff run --only gatesim,size,equiv`` and ``--only
   rtl,structure,crossings`` on the run's synthesized netlist: size passed
   (78,606 cells) and gatesim passed 12 of 13 items, every bench run on the
   synthesized netlist; the thirteenth item and the other checks read the
-  final database, which does not exist.
+  final database.
 
 8. Open
 =======
 
-* Setup at SS: -85.4 ps after the tree and -193.5 ps at the end of global
-  routing, in the arrival store's window, fill planning and bank
-  addresses (sections 4 and 5). The address multiplexers' selects come
+* Setup at SS: -85.4 ps after the tree, -193.5 ps at the end of global
+  routing and -207.6 ps on the extracted detailed routes, in the arrival
+  store's window, fill planning and bank addresses (sections 4 to 6). The address multiplexers' selects come
   from the fill arbitration of the same cycle (run record r24, section 8).
 * The clock corrections of the global route stage lost setup on this
   placement and left the SRAM lead at 80.5 ps at its lowest at SS, below
   the clocking plan's 90 ps, with 31.8 ps of spread (section 5).
+* Hold at the head of chain 2 in the functional constraints: -12.6 ps
+  at FF from ``scan_in[2]`` on the extracted routes (section 6).
+* The detailed route's 48 violations, 40 of them in the channel between
+  bank 5 and trace store 1 (section 6).
 * The repeat offsets restart at 1, 4 and 8 in every block, while RFC 8878
   carries them across the blocks of a frame (verification notes, section
   2). No change was made.

@@ -57,8 +57,9 @@ its detailed-route row the count after the first iteration. Run r25 is a
 clean build from synthesis with the repeat codes after a literal run of 0
 (commit 0c1f56c) and the ring chain's scan ports on ``ring_clk`` in the
 functional constraints (commit 8e8d871, run record r25); its rows read
-as those of run r24, and its second detailed-route row gives the count
-after the second iteration.
+as those of run r24, its "detailed route, 17" row gives the count after
+the last iteration of the stage's second try with the timing of its
+extracted routes (hold at FF), and the "routed ECO" row the ECO stage.
 
 .. table:: Runs
 
@@ -140,5 +141,5 @@ after the second iteration.
    r25   global route, 1    -263.5     -98.4      -5.9   112 / 0    --      51,116              r25_repeat_codes.rst
    r25   global route, end  -193.5     -132.0     +5.2   112 / 0    --      51,116              r25_repeat_codes.rst
    r25   detailed route     --         --         --     --         50,587  51,116              r25_repeat_codes.rst
-   r25   detailed route, 2  --         --         --     --         14,754  51,116              r25_repeat_codes.rst
+   r25   detailed route, 17 -207.6     -106.3     -12.6  --         48      51,116              r25_repeat_codes.rst
    ===== ================== ========== ========== ====== ========== ======= =================== ===============================

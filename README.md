@@ -14,23 +14,25 @@ registers, clamps and the 544-bit inter-slice bus pipeline stay on VDD.
 **Status: not signed off.** The RTL as it stands (commit 0c1f56c, with
 the repeat codes after a literal run of 0) and the constraints that time
 the ring chain's scan ports on `ring_clk` (commit 8e8d871) have been taken
-through placement, the clock tree and global routing in run r25, a clean
-build from synthesis (run record r25). Detailed placement reads -47.6 ps
+through detailed routing in run r25, a clean build from synthesis (run
+record r25). Detailed placement reads -47.6 ps
 at SS (TNS -10.6 ns) and the clock tree -85.4 ps (TNS -48.3 ns) with
 hold +7.9 ps at FF, both better than run r24 on the RTL before the
 change (-77.7 ps and -108.9 ps). The end of the global-route stage reads
 -193.5 ps (TNS -132.0 ns) with hold +5.2 ps at FF, against -108.3 ps in
 run r24, since this run's clock corrections cost setup where run r24's
 gained it (run record r25, section 5). Shift hold is met after the tree
-with a hold check at every scan input and output. Its detailed route left
-50,587 violations after the first iteration and 14,754 after the second,
-and was stopped in the third, since it could not end within the session,
-so no routed figure or layout picture of the current RTL exists; the
-picture above is run r21's.
+with a hold check at every scan input and output. Its detailed route
+ended with 48 violations after 17 iterations (50,587 after the first),
+within the stage's limit of 50. On its extracted routes setup reads
+-207.6 ps at SS (TNS -106.3 ns), the SRAM clock lead 90.0 to 118.6 ps
+with a spread of 28.6 ps, and hold misses at one endpoint, `scan_in[2]`
+to the head of chain 2 (-12.6 ps at FF in the functional constraints,
+met in the shift constraints); `scan_in[1]` and `scan_out[1]` meet hold
+by +11.9 ps and +148.4 ps at FF (run record r25, section 6).
 
-The routed figures of the table come from run r21, the only layout
-routed to the end so far, made from the RTL before the lead read and the flow
-before runs r22 and r23. Its detailed route left 6 violations after 17
+The sign-off figures of the table come from run r21, made from the RTL
+before the lead read and the flow before runs r22 and r23. Its detailed route left 6 violations after 17
 iterations in 4 hours 0 minutes (48,901 after the first), and the
 threshold ECO, fill, GDS, the whole sign-off run and the project's
 checks ran on that stage's last database as a stand-in (run record
@@ -74,11 +76,11 @@ estimate.
 | core clock at SS, 0.63 V, 100 C | 909 ps, WNS >= 0 | placement of the current RTL: WNS -47.6 ps, TNS -10.6 ns (r25, commit 8e8d871); before the repeat-code change: WNS -77.7 ps, TNS -27.8 ns (r24, commit b5f2ff6); before the lead read: WNS -91.1 ps, TNS -34.4 ns with the SRAMs stacked 1.44 um apart (r23, commit b798e3d); WNS -96.3 ps, TNS -14.6 ns with the legalization without groups (r19, commit 5e923d9); -96.1 ps, TNS -22.0 ns on the balanced floorplan at placement density 0.55 (bank addresses across the column, pricing s0 and s1 registers); -213.9 ps at 0.62 (r17); -30.4 ps, TNS -3.9 ns on the floorplan of r13 (SRAM lead modelled, scan flops in) | r25, r24, r23, r19, r18 (commit 31fdf35), r17, r13 | no |
 | core clock after the clock tree | 909 ps | current RTL: WNS -85.4 ps, TNS -48.3 ns, hold +7.9 ps at FF with 1,492 hold buffers, shift hold +7.9 ps with a hold check at every scan input and output, +16.2 ps from `scan_in[1]` and +183.9 ps at `scan_out[1]` (r25); before the repeat-code change: WNS -108.9 ps, TNS -57.4 ns, hold +7.9 ps at FF with 1,949 hold buffers, shift hold read as met with `scan_in[1]` and `scan_out[1]` unchecked (r24); always-on trees rebuilt by area: WNS -142.6 ps, TNS -55.0 ns, hold +8.2 ps at FF with 1,538 hold buffers, shift hold met (r23, commit 3bcfceb); legalization without groups: WNS -148.1 ps, TNS -34.7 ns, hold +6.2 ps at FF with 1,937 hold buffers, shift hold met (r19); balanced floorplan at density 0.55: WNS -141.4 ps, TNS -58.3 ns, hold +8.2 ps at FF with 2,039 hold buffers, every scan input met (r18); at 0.62: -278.9 ps (r17); r13: WNS -35.1 ps, TNS -16.8 ns, hold -0.9 ps | r25, r24, r23, r19, r18, r17, r13 | no |
 | global routing | no overflow within 5 rounds, setup within 60 ps of the tree | r25 clock tree: 112 after 5 rounds (M3 1, M4 17, M5 49, M6 45), none after 30 (1,568,087 um), setup -263.5 ps and hold -5.9 ps before repair; at the stage's end -193.5 ps, TNS -132.0 ns, hold +5.2 ps, 108.1 ps below the tree; r24 clock tree: 94 after 5 rounds (M2 2, M4 12, M5 41, M6 39), none after 30 (1,503,486 um), setup -165.5 ps and hold -11.8 ps before repair; at the stage's end -108.3 ps, TNS -33.9 ns, hold +8.0 ps; r23 clock tree: 88 after 5 rounds (M4 3, M5 24, M6 61), none after 30, setup -189.0 ps and hold -18.2 ps before repair; after the stage's repairs, clock corrections and incremental routes: -219.6 ps, TNS -64.7 ns, hold +9.3 ps (trial with its setup repair left out: -283.7 ps, hold -0.8 ps); r20 (r19 clock tree): -274.2 ps, TNS -22.8 ns, hold -58.5 ps at FF after repair, legalizing and incremental routing (-217.3 ps and +10.0 ps right after the repairs); r19: clock tree 99 after 5 rounds, none after 30, 1,518,741 um, setup -240.6 ps and hold -19.7 ps before repair; placement at density 0.55: 11 after 5 rounds, clock tree 93 after 5 rounds, none after 30, setup -333.9 ps and hold -26.7 ps before repair, -237.7 ps and -24.8 ps after repair, legalizing and incremental routing (r18); clock tree at 0.62: 202 after 5 rounds, none after 30, setup -558.0 ps and hold -129.3 ps after repair and incremental routing (r17; r16: -425.9 ps, -182.0 ps) | r25, r24, r23, r20, r19, r18, r17, r16 | no |
-| core clock on the routed layout | 909 ps, WNS >= 0; hold >= 0 in every mode | stand-in final database (6 detailed-route violations), extracted: setup -228.9 ps at SS in func, 792 of 24,466 endpoints, TNS -20.7 ns (-382.1 ps before the threshold ECO), +14.1 ps in iso, met at TT and FF; hold at FF -35.7 ps in func (28 endpoints, mostly scan Q to SI), -29.0 ps in iso, -35.7 ps in shift, and misses of up to -28.9 ps at SS and TT; slew over 0.32 ns at 2,843 pins at SS (worst 0.83 ns) | r21s sign-off run | no |
+| core clock on the routed layout | 909 ps, WNS >= 0; hold >= 0 in every mode | current RTL, detailed-route database with 48 violations, extracted: setup -207.6 ps at SS in func (2,625 endpoints, TNS -106.3 ns), hold at FF -12.6 ps at one endpoint (`scan_in[2]` to the head of chain 2; -15.1 ps at SS), shift hold +10.9 ps at FF, `scan_in[1]` +11.9 ps and `scan_out[1]` +148.4 ps at FF (r25); stand-in final database (6 detailed-route violations), extracted: setup -228.9 ps at SS in func, 792 of 24,466 endpoints, TNS -20.7 ns (-382.1 ps before the threshold ECO), +14.1 ps in iso, met at TT and FF; hold at FF -35.7 ps in func (28 endpoints, mostly scan Q to SI), -29.0 ps in iso, -35.7 ps in shift, and misses of up to -28.9 ps at SS and TT; slew over 0.32 ns at 2,843 pins at SS (worst 0.83 ns) | r25 (run record r25, section 6), r21s sign-off run | no |
 | ring clock | 10 ns | all ring paths met at placement | r07 | yes, at placement |
 | size | 87,137 placed cells after the clock tree, at most 104,000 (ceiling) | 77,178 cells after synthesis, 87,137 placed after the clock tree (r13), 88,856 on the final layout of the r21 stand-in (`scripts/cell_checks.tcl`); the first estimate of about 52,000 was set before the arrival store was designed (specification, section 3.6) | r13, r21s | yes |
 | SRAM macros | 13, legal, on the grid | 13 placed; sign-off macros 19 of 19 items and grid 9 of 9 on the routed stand-in, whose routing check found no followpin short over an SRAM (r13 had 26) | r21s sign-off run | yes |
-| SRAM clock lead | 90 to 120 ps at SS, spread at most 20 ps | global routes of r25 at the stage's end: SS 80.5 to 112.2 ps (spread 31.8 ps), FF 38.9 to 60.2 ps (spread 21.3 ps), from 110.5 to 151.1 ps before the trim; global routes of r24 at the stage's end: SS 93.8 to 113.1 ps (spread 19.4 ps), FF 48.5 to 69.2 ps (spread 20.8 ps); global routes of r23 after the new trim: SS 94.4 to 117.1 ps (spread 22.7 ps), FF spread 17.0 ps, from 116.8 to 159.0 ps before it (trial: 97.4 to 113.6 ps, spread 16.2 ps); routed clock wires: SS 127.8 to 169.8 ps (spread 42.0 ps), FF 73.9 to 95.7 ps (spread 21.8 ps), `scripts/sram_clock_lead.tcl`; on estimated clock wires after the r19 tree: SS 104.7 ps with 10.8 ps spread, FF spread 25.6 ps | r25, r24, r23, r23 trial, r21s, r19 | no |
+| SRAM clock lead | 90 to 120 ps at SS, spread at most 20 ps | routed clock wires of r25 (detailed-route database, extracted): SS 90.0 to 118.6 ps (spread 28.6 ps), FF 46.9 to 64.9 ps (spread 18.0 ps); global routes of r25 at the stage's end: SS 80.5 to 112.2 ps (spread 31.8 ps), FF 38.9 to 60.2 ps (spread 21.3 ps), from 110.5 to 151.1 ps before the trim; global routes of r24 at the stage's end: SS 93.8 to 113.1 ps (spread 19.4 ps), FF 48.5 to 69.2 ps (spread 20.8 ps); global routes of r23 after the new trim: SS 94.4 to 117.1 ps (spread 22.7 ps), FF spread 17.0 ps, from 116.8 to 159.0 ps before it (trial: 97.4 to 113.6 ps, spread 16.2 ps); routed clock wires: SS 127.8 to 169.8 ps (spread 42.0 ps), FF 73.9 to 95.7 ps (spread 21.8 ps), `scripts/sram_clock_lead.tcl`; on estimated clock wires after the r19 tree: SS 104.7 ps with 10.8 ps spread, FF spread 25.6 ps | r25, r24, r23, r23 trial, r21s, r19 | no |
 | outline | 1.6:1, 53% starting utilization | 291.600 x 182.250 um (frozen with the RTL), 53.1% starting | r16 floorplan stage | yes |
 | field balance | each field at most 52% of its rows, within 8 points of the other | final layout: west 51.3%, east 49.5%; global placement of r16: west 46.7%, east 42.3% (`scripts/floorplan_check.tcl`) | r21s, r16 | yes |
 | SLVT share | at most 32% of cells | 29.9% (26,576 of 88,856) after the threshold ECO (`scripts/cell_checks.tcl`); utilization 57.0% of the core | r21s | yes |
@@ -96,7 +98,7 @@ estimate.
 | hand-off views | LEF pins and bumps as laid out, each corner's model within 5 ps of the block at every port | views of the routed stand-in (`make views`, `make view-check`): 1,370 of 1,370 pins and every bump agree; models differ at 2,723 port slacks per corner (SS: bus_in 19 to 37 ps optimistic, bus_out hold 40 to 49 ps optimistic, worst rst_n +397.9 ps and scan_out[2] hold +179.1 ps), since the installed model writer drops derates, keeps one clock-to-output arc and cannot model latency-free bounds | r21s | no |
 | four-state reset check | no control output unknown after reset | pass on the routed final netlist of the stand-in (52 s) | r21s (`scripts/xcheck_sim.sh`) | yes, on the stand-in |
 | scan shift | every chain shifts | all eight chains shift with 0 mismatches and 0 unknowns on the routed final netlist of the stand-in (1,354 s) | r21s (`scripts/scan_shift_sim.sh`) | yes, on the stand-in |
-| detailed routing, DRC, LVS | clean, under 30,000 violations after the first iteration, within four hours | r25 (current RTL): 50,587 after the first iteration (25.9 min, 37.3 GB on 8 threads) and 14,754 after the second, stopped in the third; r24 (lead-read RTL): 55,333 after the first iteration (35.5 min, 36.6 GB on 8 threads), stopped in the second; r21: 48,901 after the first iteration, 6 after the last (17 iterations, 4 h 0 min with pin access, 39.8 GB on 8 threads; five M4 wires at SRAM pin edges, one M3 short to a VDD_OPT strap); sign-off on the stand-in: routing 4 of 7 items with those 6 and no followpin short (r13 had 26), DRC passes (114 of 570 windows), LVS 6 of 7 items with that one short; the r22 ECO routed their nets again and ended with the same five M4 ones (the short routed clean), which stand where two SRAMs abut vertically; r16: 114,436 after the first iteration | r25, r24, r21, r21s sign-off run, r22, r16 | no |
+| detailed routing, DRC, LVS | clean, under 30,000 violations after the first iteration, within four hours | r25 (current RTL): 50,587 after the first iteration and 48 after the last of 17 (3 h 8 min with pin access, 40.6 GB on 8 threads), 40 of them in the channel between bank 5 and trace store 1; r24 (lead-read RTL): 55,333 after the first iteration (35.5 min, 36.6 GB on 8 threads), stopped in the second; r21: 48,901 after the first iteration, 6 after the last (17 iterations, 4 h 0 min with pin access, 39.8 GB on 8 threads; five M4 wires at SRAM pin edges, one M3 short to a VDD_OPT strap); sign-off on the stand-in: routing 4 of 7 items with those 6 and no followpin short (r13 had 26), DRC passes (114 of 570 windows), LVS 6 of 7 items with that one short; the r22 ECO routed their nets again and ended with the same five M4 ones (the short routed clean), which stand where two SRAMs abut vertically; r16: 114,436 after the first iteration | r25, r24, r21, r21s sign-off run, r22, r16 | no |
 | clock-domain crossings | every crossing listed with its scheme | 8 of 10 items in the whole run on the stand-in, since the ring chain now ends on `cmd_addr`, which the static entry to `scan_out` did not name; with the entry of commit 2bc21c7 corrected to name `cmd_addr` alone, `signoff run --only crossings` on the same layout passes all 10 (the eleventh item was the pending row, now removed) | r21s sign-off run and its crossings rerun | yes, on the stand-in |
 | equivalence | RTL against netlist | on the routed final netlist of the stand-in: equiv 6 of 6; the rtl check's own items all pass (7 of 8, the eighth being the pending row of run r13, now removed; 133 of 37,503 compare points rest on 20,000 random cycles, compared with `scan_en` = 0) | r21s sign-off run | yes, on the stand-in |
 
