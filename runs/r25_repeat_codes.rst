@@ -347,19 +347,63 @@ spread of 28.6 ps against 20 ps, and 46.9 to 64.9 ps at FF (spread 18.0
 ps). The script failed on the SS spread. The lead is least at bank 5
 (90.0 ps) and largest at literal price store 1 (118.6 ps).
 
-7. Not run
+7. ECO
+======
+
+The ECO stage's first session (``STEP choose``) read the detailed
+route's extracted parasitics and swapped cells to SLVT along the failing
+paths:
+
+.. code-block:: text
+
+   eco: before   setup  -207.6 ps, TNS   -106.3 ns, hold  -15.1 ps
+   eco: 25100 of 93042 cells are SLVT (27.0%), 3743 swaps allowed
+   eco: round 3  setup  -115.8 ps, TNS    -64.3 ns, hold  -15.1 ps
+   eco: after    setup  -115.8 ps, TNS    -63.6 ns, hold  -15.1 ps
+   eco: 3004 swaps written to build/flow/13_eco.swaps
+
+Rounds 4 to 20 only lowered the TNS. The repair session then found 33
+cells that joined a field (``assign_new_cells``) and that legalizing
+moved into it by up to 15.8 um, and it routed 91 nets again (43 of those
+cells, 48 of the detailed route's violations). Its detailed route
+stopped 14 minutes into the first iteration (30% done, 486 violations,
+42.9 GB):
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_core/u_pricing/llp\[0\]\[403\]$_SDFFCE_PN0P_/SE does not have access point
+   Error: eco.tcl, 29 DRT-1231
+
+The pin belongs to a register that did not move, beside the moved
+cells. The repair session now routes again the nets of every cell
+within 2 um of a moved cell, and on DRT-1231 reads the pins that its log
+names, routes the nets around them again and tries once more, up to
+three times (commit b02bc62).
+
+The 33 cells are BUFx24 and BUFx16f slew buffers at the field edges (the
+west strip at x = 8.4 um, the bus column at x = 142.5 um), driven from
+parser buffers. The global route stage's ``assign_new_cells`` visits
+cells once in database order, so a new top-level buffer whose driver is
+another new top-level buffer, visited after it, joins a field only in
+the next call, once its driver has taken the parser's prefix. On the
+detailed route's database 15 top-level cells on always-on rows are
+driven directly from parser cells on VDD_OPT. The ECO's own call joins them and legalizing
+moves them, which costs routed rows. The global route stage has not been
+changed, since every stage hashes ``flow/lib.tcl``.
+
+8. Not run
 ==========
 
-* The ECO, the final stage, the whole sign-off run and the project's
-  checks of the final layout, when this record was written. The ECO
-  stage started on the detailed route's database at 07:24.
+* The ECO's second try, the final stage, the whole sign-off run and the
+  project's checks of the final layout, when this record was written.
+  The second try started at 08:41.
 * ``signoff run --only gatesim,size,equiv`` and ``--only
   rtl,structure,crossings`` on the run's synthesized netlist: size passed
   (78,606 cells) and gatesim passed 12 of 13 items, every bench run on the
   synthesized netlist; the thirteenth item and the other checks read the
   final database.
 
-8. Open
+9. Open
 =======
 
 * Setup at SS: -85.4 ps after the tree, -193.5 ps at the end of global
@@ -373,6 +417,8 @@ ps). The script failed on the SS spread. The lead is least at bank 5
   at FF from ``scan_in[2]`` on the extracted routes (section 6).
 * The detailed route's 48 violations, 40 of them in the channel between
   bank 5 and trace store 1 (section 6).
+* Parser-driven buffers outside the fields after the global route stage
+  (section 7): ``assign_new_cells`` needs to repeat until no cell joins.
 * The repeat offsets restart at 1, 4 and 8 in every block, while RFC 8878
   carries them across the blocks of a frame (verification notes, section
   2). No change was made.
