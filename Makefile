@@ -146,7 +146,7 @@ $(BUILD)/13_eco.odb: $(BUILD)/eco.hash
 	IN=$(BUILD)/12_detail_route.odb OUT=$@ STEP=choose $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	IN=$(BUILD)/12_detail_route.odb OUT=$@ STEP=repair GUIDE=$(BUILD)/11_global_route.guide \
-	  DRC=$(BUILD)/12_detail_route.drc.rpt LOG=$(BUILD)/logs/eco.log $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/logs/eco.log; \
+	  DRC=$(BUILD)/12_detail_route.drc.rpt $(OPENROAD) flow/eco.tcl 2>&1 | tee -a $(BUILD)/logs/eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 # The GDS is streamed by the flow's own KLayout step from the DEF that the

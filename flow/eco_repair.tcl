@@ -167,48 +167,6 @@ foreach net [routed_nets $block] {
   }
 }
 
-# Neighbours of the moved cells
-# A cell that legalizing moves into routed rows can leave a neighbour's pin
-# without an access point, and the router then stops (DRT-1231 on the run
-# r25 route, at a scan enable pin of the pricing unit beside the moved
-# cells). The nets of every cell within 2 um of a moved cell are routed
-# again with it.
-proc nets_near {block boxes margin} {
-  set nets {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach area $boxes {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] < $x0 - $margin || [$box xMin] > $x1 + $margin} continue
-      if {[$box yMax] < $y0 - $margin || [$box yMin] > $y1 + $margin} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL"} {
-          lappend nets [$net getName]
-        }
-      }
-      break
-    }
-  }
-  return $nets
-}
-
-set moved_boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} continue
-  set box [$inst getBBox]
-  lappend moved_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set neighbour_nets 0
-foreach name [nets_near $block $moved_boxes [dbu 2.0]] {
-  if {![dict exists $touched $name]} {
-    incr neighbour_nets
-  }
-  dict set touched $name 1
-}
-puts "eco: $neighbour_nets nets of cells beside the moved ones routed again too"
-
 # The nets of the detailed route stage's violations
 set violation_nets 0
 set channel [open $::env(DRC)]
@@ -253,48 +211,12 @@ global_route -end_incremental -allow_congestion -congestion_iterations 5 \
 if {$rerouted == 0} {
   puts "eco: no net to route again, the detailed routes stand"
 } else {
-  # DRT-1231 names its pin only in the log, so the session reads its own
-  # log (LOG), routes the nets around each such pin again, and tries once
-  # more, at most three times.
   set_thread_count $::env(ROUTE_THREADS)
-  for {set try 1} {1} {incr try} {
-    if {![catch {
-      detailed_route \
-        -output_drc $out.drc.rpt \
-        -droute_end_iter 16 \
-        -drc_report_iter_step 4 \
-        -verbose 1
-    } message]} break
-    if {![string match *DRT-1231* $message] || $try == 3 || ![info exists ::env(LOG)]} {
-      error $message
-    }
-    set channel [open $::env(LOG)]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    set boxes {}
-    foreach {- pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco: no cell for the pin $pin of DRT-1231"
-      }
-      set box [$inst getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    if {$boxes eq {}} {
-      error "eco: DRT-1231 without a pin in $::env(LOG)"
-    }
-    set again 0
-    foreach name [lsort -unique [nets_near $block $boxes [dbu 2.0]]] {
-      set net [$block findNet $name]
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr again
-      }
-    }
-    puts "eco: route try $try stopped on DRT-1231, $again nets around [llength $boxes] pins routed again"
-  }
+  detailed_route \
+    -output_drc $out.drc.rpt \
+    -droute_end_iter 16 \
+    -drc_report_iter_step 4 \
+    -verbose 1
 
   set violations [drt::detailed_route_num_drvs]
   if {![string is integer -strict $violations]} {
