@@ -432,55 +432,61 @@ proc assign_new_cells {} {
   foreach field {west_field east_field} name {PD_OPT_WEST PD_OPT_EAST} {
     dict set groups $field [$block findGroup $name]
   }
+  # A buffer driven from another new buffer is judged once its driver has
+  # joined, so the cells are visited again until none joins.
   set joined 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
-    if {[is_core_inst $inst]} {
-      set parser 1
-    } elseif {[string first / [$inst getName]] >= 0} {
-      # A cell of u_aon or u_bus (the clamps among them) is always-on,
-      # whatever drives it.
-      continue
-    } else {
-      set parser 0
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        foreach driver [$net getITerms] {
-          if {[$driver isOutputSignal] && [is_core_inst [$driver getInst]]} {
-            set parser 1
+  for {set pass_joined 1} {$pass_joined > 0} {} {
+    set pass_joined 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+      if {[is_core_inst $inst]} {
+        set parser 1
+      } elseif {[string first / [$inst getName]] >= 0} {
+        # A cell of u_aon or u_bus (the clamps among them) is always-on,
+        # whatever drives it.
+        continue
+      } else {
+        set parser 0
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set net [$iterm getNet]
+          if {$net eq "NULL"} continue
+          foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [is_core_inst [$driver getInst]]} {
+              set parser 1
+            }
           }
         }
       }
-    }
-    if {!$parser} continue
-    lassign [$inst getLocation] x y
-    set best ""
-    set distance inf
-    foreach field {west_field east_field} {
-      lassign [band $field] fx0 fy0 fx1 fy1
-      set dx [expr {max(0, max($fx0 - $x, $x - $fx1))}]
-      set dy [expr {max(0, max($fy0 - $y, $y - $fy1))}]
-      if {$dx + $dy < $distance} {
-        set distance [expr {$dx + $dy}]
-        set best $field
+      if {!$parser} continue
+      lassign [$inst getLocation] x y
+      set best ""
+      set distance inf
+      foreach field {west_field east_field} {
+        lassign [band $field] fx0 fy0 fx1 fy1
+        set dx [expr {max(0, max($fx0 - $x, $x - $fx1))}]
+        set dy [expr {max(0, max($fy0 - $y, $y - $fy1))}]
+        if {$dx + $dy < $distance} {
+          set distance [expr {$dx + $dy}]
+          set best $field
+        }
       }
-    }
-    [dict get $groups $best] addInst $inst
-    # The power intent places cells by name, so a buffer that joins a
-    # field takes the parser's prefix. The resizer reuses some names (split,
-    # for one), so a name already taken gets a number.
-    if {![is_core_inst $inst]} {
-      set name "u_core/[$inst getName]"
-      for {set n 1} {[$block findInst $name] ne "NULL"} {incr n} {
-        set name "u_core/[$inst getName]_$n"
+      [dict get $groups $best] addInst $inst
+      # The power intent places cells by name, so a buffer that joins a
+      # field takes the parser's prefix. The resizer reuses some names (split,
+      # for one), so a name already taken gets a number.
+      if {![is_core_inst $inst]} {
+        set name "u_core/[$inst getName]"
+        for {set n 1} {[$block findInst $name] ne "NULL"} {incr n} {
+          set name "u_core/[$inst getName]_$n"
+        }
+        if {![$inst rename $name]} {
+          error "[$inst getName] cannot take the parser's prefix"
+        }
       }
-      if {![$inst rename $name]} {
-        error "[$inst getName] cannot take the parser's prefix"
-      }
+      incr joined
+      incr pass_joined
     }
-    incr joined
   }
   puts "groups: $joined new cells joined a field"
 }
