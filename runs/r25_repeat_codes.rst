@@ -301,7 +301,8 @@ report:
                                                         and ``ring_in_data[30]`` at the pins
    ============================================ ======= ===============================================
 
-The first two groups stand at the two sides of the 9.4 um channel
+The picture ``routed_r25.png`` shows the stage's database (scaled down), the README's picture.
+The first two groups of violations stand at the two sides of the 9.4 um channel
 between bank 5 (east edge at x = 231.5 um) and trace store 1, whose pins
 face it (west edge at x = 240.9 um). The five M4 violations of run r21
 at the edges of stacked SRAMs did not recur.
@@ -375,28 +376,35 @@ stopped 14 minutes into the first iteration (30% done, 486 violations,
    Error: eco.tcl, 29 DRT-1231
 
 The pin belongs to a register that did not move, beside the moved
-cells. The repair session now routes again the nets of every cell
-within 2 um of a moved cell, and on DRT-1231 reads the pins that its log
-names, routes the nets around them again and tries once more, up to
-three times (commit b02bc62).
+cells. A second try (commit b02bc62) also routed again the nets of every
+cell within 2 um of a moved cell, 2,995 nets in all, and on DRT-1231
+read the pins that its log named, routed the 157 nets around them again
+and tried once more. Both of its routes stopped on the same pin at the
+same point of the first iteration (50%, after 14 minutes, 43.0 GB at
+the peak), so the pin's access does not depend on the wires around it
+but on the moved cells beside it. The try was stopped before its third
+route, and commit ab43b35 takes its change back.
 
 The 33 cells are BUFx24 and BUFx16f slew buffers at the field edges (the
 west strip at x = 8.4 um, the bus column at x = 142.5 um), driven from
-parser buffers. The global route stage's ``assign_new_cells`` visits
-cells once in database order, so a new top-level buffer whose driver is
-another new top-level buffer, visited after it, joins a field only in
-the next call, once its driver has taken the parser's prefix. On the
-detailed route's database 15 top-level cells on always-on rows are
-driven directly from parser cells on VDD_OPT. The ECO's own call joins them and legalizing
-moves them, which costs routed rows. The global route stage has not been
-changed, since every stage hashes ``flow/lib.tcl``.
+parser buffers. ``assign_new_cells`` visited the cells once in database
+order, so a new top-level buffer whose driver was another new top-level
+buffer, visited after it, joined a field only in a later call, once its
+driver had taken the parser's prefix. The global route stage left such
+chains on always-on rows, with their inputs driven from VDD_OPT. On the
+detailed route's database, the procedure as it now stands (commit
+7324c30, which visits the cells again until none joins) joins 113 cells
+in one call and none in a second, where the ECO's single pass joined 33.
+Every stage hashes ``flow/lib.tcl``, so the next build runs every stage
+from the floorplan with it, and the ECO then finds no cell to move.
 
 8. Not run
 ==========
 
-* The ECO's second try, the final stage, the whole sign-off run and the
-  project's checks of the final layout, when this record was written.
-  The second try started at 08:41.
+* The ECO's repair session to its end, the final stage, the GDS, the
+  whole sign-off run and the project's checks of the final layout: the
+  ECO stopped on DRT-1231 in both tries (section 7), so the run has no
+  final database.
 * ``signoff run --only gatesim,size,equiv`` and ``--only
   rtl,structure,crossings`` on the run's synthesized netlist: size passed
   (78,606 cells) and gatesim passed 12 of 13 items, every bench run on the
@@ -407,18 +415,22 @@ changed, since every stage hashes ``flow/lib.tcl``.
 =======
 
 * Setup at SS: -85.4 ps after the tree, -193.5 ps at the end of global
-  routing and -207.6 ps on the extracted detailed routes, in the arrival
-  store's window, fill planning and bank addresses (sections 4 to 6). The address multiplexers' selects come
-  from the fill arbitration of the same cycle (run record r24, section 8).
+  routing and -207.6 ps on the extracted detailed routes (-115.8 ps
+  after the ECO's threshold swaps, which were not routed), in the arrival
+  store's window, fill planning and bank addresses (sections 4 to 7). The
+  address multiplexers' selects come from the fill arbitration of the
+  same cycle (run record r24, section 8).
 * The clock corrections of the global route stage lost setup on this
-  placement and left the SRAM lead at 80.5 ps at its lowest at SS, below
-  the clocking plan's 90 ps, with 31.8 ps of spread (section 5).
+  placement (section 5). On the extracted detailed routes the SRAM lead
+  is within 90 to 120 ps at SS, but its spread of 28.6 ps is over the
+  20 ps of the clocking plan (section 6).
 * Hold at the head of chain 2 in the functional constraints: -12.6 ps
   at FF from ``scan_in[2]`` on the extracted routes (section 6).
 * The detailed route's 48 violations, 40 of them in the channel between
   bank 5 and trace store 1 (section 6).
-* Parser-driven buffers outside the fields after the global route stage
-  (section 7): ``assign_new_cells`` needs to repeat until no cell joins.
+* The layout of the current RTL with the field assignment of commit
+  7324c30, from the floorplan on, and its ECO, final stage and sign-off
+  (section 7).
 * The repeat offsets restart at 1, 4 and 8 in every block, while RFC 8878
   carries them across the blocks of a frame (verification notes, section
   2). No change was made.

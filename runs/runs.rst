@@ -59,7 +59,9 @@ clean build from synthesis with the repeat codes after a literal run of 0
 functional constraints (commit 8e8d871, run record r25); its rows read
 as those of run r24, its "detailed route, 17" row gives the count after
 the last iteration of the stage's second try with the timing of its
-extracted routes (hold at FF), and the "routed ECO" row the ECO stage.
+extracted routes (hold at FF), and the "routed ECO, swaps" row the ECO's
+threshold swaps on those parasitics, whose route stopped on DRT-1231, so
+the stage wrote no database.
 
 .. table:: Runs
 
@@ -142,4 +144,5 @@ extracted routes (hold at FF), and the "routed ECO" row the ECO stage.
    r25   global route, end  -193.5     -132.0     +5.2   112 / 0    --      51,116              r25_repeat_codes.rst
    r25   detailed route     --         --         --     --         50,587  51,116              r25_repeat_codes.rst
    r25   detailed route, 17 -207.6     -106.3     -12.6  --         48      51,116              r25_repeat_codes.rst
+   r25   routed ECO, swaps  -115.8     -63.6      -12.6  --         48      51,116              r25_repeat_codes.rst
    ===== ================== ========== ========== ====== ========== ======= =================== ===============================

@@ -9,7 +9,7 @@ four match candidates, keeps the three cheapest arrivals of every position
 VDD_OPT, which the chip switches off; the register ring, sequencer, port
 registers, clamps and the 544-bit inter-slice bus pipeline stay on VDD.
 
-![Run r21: the routed layout (stand-in final database, 6 detailed-route violations left), west field, bus column and east field with the 13 SRAMs](runs/routed_r21.png)
+![Run r25: the detailed-route database of the current RTL (48 violations left), west field, bus column and east field with the 13 SRAMs](runs/routed_r25.png)
 
 **Status: not signed off.** The RTL as it stands (commit 0c1f56c, with
 the repeat codes after a literal run of 0) and the constraints that time
@@ -29,7 +29,15 @@ within the stage's limit of 50. On its extracted routes setup reads
 with a spread of 28.6 ps, and hold misses at one endpoint, `scan_in[2]`
 to the head of chain 2 (-12.6 ps at FF in the functional constraints,
 met in the shift constraints); `scan_in[1]` and `scan_out[1]` meet hold
-by +11.9 ps and +148.4 ps at FF (run record r25, section 6).
+by +11.9 ps and +148.4 ps at FF (run record r25, section 6). The ECO's
+threshold swaps take setup to -115.8 ps on those parasitics, but its
+route stopped on DRT-1231, a pin without access point beside 33 parser
+buffers that legalizing moved into the fields, so the run has no final
+database and no sign-off run. The global route stage had left those
+buffers, and 80 more behind them, on always-on rows, since the field
+assignment visited each cell once; it now repeats until no cell joins
+(commit 7324c30), so the next build, which runs every stage again from
+the floorplan, leaves the ECO none to move (run record r25, section 7).
 
 The sign-off figures of the table come from run r21, made from the RTL
 before the lead read and the flow before runs r22 and r23. Its detailed route left 6 violations after 17
