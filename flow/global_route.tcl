@@ -248,8 +248,11 @@ if {$delays + $balanced > 0} {
 # routed ECO cannot carry a hold repair at less than a whole detailed
 # route (run record r22, try 2), so slew, capacitance and hold are
 # repaired again here, hold with the margin that the detailed route
-# needs, with the SRAM clocks where the corrections put them.
+# needs, with the SRAM clocks where the corrections put them. The clock
+# corrections moved setup by +40.6 ps in run r24 and -43.1 ps in run r25,
+# so setup is repaired again first, as in the first round.
 repair_electrical
+repair_timing -setup -setup_margin 10 -skip_gate_cloning -repair_tns 5 -max_passes 1 -verbose
 repair_timing -hold -hold_margin 15 -verbose
 legalize_and_route incremental2
 report_sram_lead "after the second round"
