@@ -396,7 +396,8 @@ detailed route's database, the procedure as it now stands (commit
 7324c30, which visits the cells again until none joins) joins 113 cells
 in one call and none in a second, where the ECO's single pass joined 33.
 Every stage hashes ``flow/lib.tcl``, so the next build runs every stage
-from the floorplan with it, and the ECO then finds no cell to move.
+from the floorplan with it. Whether its ECO then finds no cell to move
+has not been seen.
 
 8. Not run
 ==========

@@ -36,8 +36,10 @@ buffers that legalizing moved into the fields, so the run has no final
 database and no sign-off run. The global route stage had left those
 buffers, and 80 more behind them, on always-on rows, since the field
 assignment visited each cell once; it now repeats until no cell joins
-(commit 7324c30), so the next build, which runs every stage again from
-the floorplan, leaves the ECO none to move (run record r25, section 7).
+(commit 7324c30). No build with that change has yet reached the ECO, and
+the build that runs every stage again from the floorplan with it, and
+with a setup repair after the global route stage's clock corrections
+(commit f693f40), has not been finished (run record r25, section 7).
 
 The sign-off figures of the table come from run r21, made from the RTL
 before the lead read and the flow before runs r22 and r23. Its detailed route left 6 violations after 17
