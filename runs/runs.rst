@@ -61,7 +61,11 @@ as those of run r24, its "detailed route, 17" row gives the count after
 the last iteration of the stage's second try with the timing of its
 extracted routes (hold at FF), and the "routed ECO, swaps" row the ECO's
 threshold swaps on those parasitics, whose route stopped on DRT-1231, so
-the stage wrote no database.
+the stage wrote no database. Run r26 is a build from the floorplan on
+the run r25 netlist with the field assignment repeated until no cell
+joins (commit 7324c30) and a setup repair after the global route stage's
+clock corrections (commit f693f40, run record r26); its rows read as
+those of run r25.
 
 .. table:: Runs
 
@@ -145,4 +149,8 @@ the stage wrote no database.
    r25   detailed route     --         --         --     --         50,587  51,116              r25_repeat_codes.rst
    r25   detailed route, 17 -207.6     -106.3     -12.6  --         48      51,116              r25_repeat_codes.rst
    r25   routed ECO, swaps  -115.8     -63.6      -12.6  --         48      51,116              r25_repeat_codes.rst
+   r26   detailed place     -47.4      -11.4      --     --         --      51,116              r26_field_assignment.rst
+   r26   clock tree         -85.4      -61.1      +7.8   --         --      51,116              r26_field_assignment.rst
+   r26   global route, 1    -216.9     -133.8     -26.9  92 / 0     --      51,116              r26_field_assignment.rst
+   r26   global route, end  -105.4     -86.9      +0.8   92 / 0     --      51,116              r26_field_assignment.rst
    ===== ================== ========== ========== ====== ========== ======= =================== ===============================
