@@ -1,6 +1,6 @@
-=======================================================================
+=========================================================================
 Run r26: field assignment to a fixed point, setup repair after the clocks
-=======================================================================
+=========================================================================
 
 Run r26 is a build from the floorplan on the synthesized netlist of run
 r25 (RTL of commit 0c1f56c, constraints of commit 8e8d871), with two
