@@ -107,3 +107,146 @@ swaps, and hold repair, legalizing and the incremental route then left
 On the stage's database, a separate session's two calls of
 ``assign_new_cells`` joined no cell, so no cell is left outside the
 fields for the ECO to move.
+
+4. Detailed route
+=================
+
+The detailed route ran 15:06 to 17:36 on 8 threads, on the stage's
+database of the earlier session, whose content hashes still matched.
+Pin access took 2 minutes 53 seconds and the route 2 hours 28 minutes,
+with a peak of 40.8 GB:
+
+.. table:: Violations by iteration (run r26 against run r25)
+
+   ========= ================ ============ ========== ============
+   Iteration Kind             Violations   Minutes    Run r25
+   ========= ================ ============ ========== ============
+   0         optimization     42,344       26.0       50,587
+   1         optimization     15,518       34.2       14,754
+   2         optimization     14,393       22.5       14,418
+   3         optimization     3,206        13.4       2,515
+   4         optimization     1,820        4.8        1,446
+   5         optimization     1,195        2.6        993
+   6         optimization     1,015        2.1        778
+   7         optimization     875          2.7        621
+   8         optimization     790          2.5        580
+   9         optimization     643          4.7        450
+   10        optimization     324          4.4        270
+   11        optimization     204          7.6        160
+   12        optimization     130          5.2        109
+   13        optimization     63           7.3        82
+   14        guides           45           2.8        56
+   15        guides           43           2.8        49
+   16        guides           43           2.8        48
+   ========= ================ ============ ========== ============
+
+The route ended with 43 violations, within the stage's limit of 50, in
+1,397,627 um of wire. The first iteration stands above the
+specification's 30,000. From the router's report:
+
+.. table:: Violations after the last iteration (run r26)
+
+   ============================================ ======= ===============================================
+   Place                                        Count   Kind
+   ============================================ ======= ===============================================
+   x = 230.2 to 231.7 um, y = 68.0 to 77.4 um   24      M6 shorts, end-of-line keep-outs and a V6 cut
+                                                        spacing between arrival store nets at the east
+                                                        edge of bank 5, two M2 and M4 spacings to the
+                                                        bank's obstruction
+   x = 145.6 to 161.8 um, y = 166.6 to 175.9 um 14      M3 shorts and spacing to VDD and VSS straps of
+                                                        the bus column, M2 end-of-line at a bus register
+   x = 196.0 to 196.2 um, x = 239.3 um          3       M3 spacing or short to VDD_OPT and VSS straps
+   west edge, y = 90.6 um                       2       M4 spacing of ``ring_clk`` to ``cand_data[84]``
+                                                        and ``ring_in_data[30]`` at the pins
+   ============================================ ======= ===============================================
+
+The channel between bank 5 and trace store 1 again holds most of them,
+now at the bank's side, and the two ``ring_clk`` violations at the west
+pins are those of run r25.
+
+5. ECO
+======
+
+The ECO stage's first session (``STEP choose``, 17:36 to 17:44) read
+the detailed route's extracted parasitics:
+
+.. code-block:: text
+
+   eco: before   setup  -139.6 ps, TNS   -105.8 ns, hold  -25.4 ps
+   eco: 24794 of 93020 cells are SLVT (26.7%), 4042 swaps allowed
+   eco: round 1  setup   -94.4 ps, TNS    -82.5 ns, hold  -25.4 ps
+   eco: after    setup   -94.1 ps, TNS    -73.3 ns, hold  -25.4 ps
+   eco: 1941 swaps written to build/flow/13_eco.swaps
+
+Extracted setup on the detailed routes is -139.6 ps, 34.2 ps below the
+global route's -105.4 ps (run r25: 14.1 ps below, at -207.6 ps). The
+hold figure is the worst of both corners in the functional constraints
+with ``scan_en`` free, as the flow leaves it. In the repair session no
+cell joined a field and none moved, so only the 37 nets of the detailed
+route's violations were routed again:
+
+.. code-block:: text
+
+   groups: 0 new cells joined a field
+   eco: 0 cells new, moved or resized; 37 nets to route again, 37 of them only for the detailed route's violations
+
+Its detailed route passed the point where run r25's stopped on
+DRT-1231 (60% of the first iteration after 12.6 minutes, 44.0 GB).
+The route went on over the whole die, as in run r22:
+
+.. table:: Violations of the ECO's incremental route (run r26)
+
+   ========= ================ ============ ==========
+   Iteration Kind             Violations   Minutes
+   ========= ================ ============ ==========
+   0         optimization     523          21.8
+   1         optimization     319          23.2
+   2         optimization     299          2.6
+   3         optimization     69           2.7
+   4         guides           54           4.0
+   5         guides           54           3.9
+   ========= ================ ============ ==========
+
+It peaked at 45.2 GB. With 54 violations left in its guide iterations,
+more than the 43 that the detailed route stage left on the same nets,
+the stage could not end clean, and it fails on any violation, so the
+route was stopped at 19:00 in its seventh iteration and the stage wrote
+no database.
+
+The final layout of this run is therefore a stand-in, as in run r21: the
+detailed route stage's database with the choose step's 1,941 threshold
+swaps applied, no net routed again, written in a separate session by a
+one-off script that applies the swap file as the repair session does.
+It keeps the detailed route's 43 violations. The final stage, the GDS,
+the whole sign-off run, the hand-off views and the project's checks of
+the final layout then ran on it through ``make`` (19:00 on). Its
+extracted timing, with the choose step's parasitics, in the functional
+constraints with ``scan_en`` free (``report_checks`` in a separate
+session):
+
+.. code-block:: text
+
+   routed: setup -94.1 ps TNS -73.3 ns; hold fast -19.7 ps; hold slow -25.4 ps
+   routed: 2290 setup endpoints below 0 at SS
+   routed: 1 hold endpoints below 0 at FF
+
+The worst setup path runs from the read data of bank 6 to
+``held_rest[218]`` of the arrival store. The one hold miss is that of run
+r25, ``scan_in[2]`` to ``slot_list[3][139]/SI`` at the head of chain 2,
+which the functional constraints of sign-off do not time (``scan_en`` is
+0 there).
+
+.. table:: Hold at the ring chain's scan ports (run r26)
+
+   ========================== ===================== =====================
+   Port                       FF                    SS
+   ========================== ===================== =====================
+   ``scan_in[1]``, tree       +16.3 ps (estimates)  --
+   ``scan_in[1]``, routed     +11.9 ps              +38.0 ps
+   ``scan_out[1]``, tree      +183.7 ps (estimates) --
+   ``scan_out[1]``, routed    +147.6 ps             +259.1 ps
+   ========================== ===================== =====================
+
+The routed figures are read on the stand-in with the extracted
+parasitics, ``report_checks -from scan_in[1]`` and ``-to scan_out[1]``
+at each corner.
