@@ -117,12 +117,6 @@ from   = ["rst_n", "ring_rst_n"]
 reason = "each reset is asserted asynchronously and released through a synchronizer in every clock it reaches"
 
 [[crossing]]
-scheme = "static"
-from   = ["u_aon.u_ring_node.cmd_addr"]
-to     = ["scan_out"]
-reason = "the ring chain ends on a ring_clk register of the ring node at scan_out[1] (cmd_addr on the run r19 placement, cmd_data on that of run r13, as the chains are stitched by location), which the chip reads only in the shift mode, where every clock runs at 10 ns"
-
-[[crossing]]
 scheme = "qualified"
 from   = ["u_aon.stat_word"]
 reason = "the status word is held while the status request is high, and the ring copies it only after that request has passed its synchronizer"
