@@ -250,3 +250,87 @@ which the functional constraints of sign-off do not time (``scan_en`` is
 The routed figures are read on the stand-in with the extracted
 parasitics, ``report_checks -from scan_in[1]`` and ``-to scan_out[1]``
 at each corner.
+
+6. Sign-off and the project's checks
+====================================
+
+The whole sign-off run (``make signoff-run SIGNOFF_FLAGS=--record``)
+read the stand-in's final database and GDS in 2,089 s and ended
+SIGNOFF FAIL, with 21 groups passing:
+
+.. table:: Sign-off run on the run r26 stand-in
+
+   ============= ====================== ==================================================
+   Group         Result                 Misses
+   ============= ====================== ==================================================
+   crossings     FAIL, 9 of 10          the static entry from the ring node to
+                                        ``scan_out`` matched no crossing, since the
+                                        constraints now time ``scan_out[1]`` on
+                                        ``ring_clk``; with the entry dropped (commit
+                                        89f8dbe), ``--only crossings`` on the same layout
+                                        passes 9 of 9
+   drc           FAIL, 3 of 5           M5.S.2 (2) and V6.S.1-2-3 (1) at the east edge of
+                                        bank 5, detailed-route violations that the
+                                        stand-in keeps
+   routing       OPEN, 4 of 16          the detailed route's 43 violations, 18 shorts
+   lvs           OPEN, 6 of 7           9 shorts, the same violations
+   slack         OPEN, 43 of 51         setup -94.1 ps at SS in func (2,322 of 24,512
+                                        endpoints), -12.6 ps in iso (``bus_in[87]``, 31
+                                        endpoints); hold -9.1 ps at FF, -9.6 ps at TT and
+                                        -13.5 ps at SS in func and shift, at one endpoint,
+                                        ``scan_in[2]`` to ``slot_list[3][139]/SI``
+   clocks        OPEN, 15 of 24         port skew of ``clk`` 53.3 ps at SS against 45.5
+                                        ps (19 of 1,476 port registers, worst
+                                        ``u_bus/bus_out[124]``); clock slew 84.7 ps at TT
+                                        against 60 ps at ``u_bus/stage[208]/CLK``
+   electrical    OPEN, 10 of 19         slew over 0.32 ns at 284 pins at SS (worst 0.51
+                                        ns), 44 at TT, 62 at FF
+   ============= ====================== ==================================================
+
+Every other group passed: lock, placement, size, structure, design,
+bench (16 of 16), grid, coverage, equiv (6 of 6), gatesim (24 of 24),
+macros (19 of 19), parasitics, corners, power, mutants, ir (3 of 3), rtl
+(7 of 7), constrained, exceptions, sdc (30 of 30) and goals. Against the
+run r21 stand-in, setup at SS went from -228.9 ps to -94.1 ps, hold from
+-35.7 ps at 28 endpoints to -9.1 ps at one, slew misses at SS from 2,843
+pins to 284, clock slew from 158.7 ps at 59 ``ring_clk`` pins to 84.7 ps
+at one bus register, and the ``scan_in[1]`` hold miss in shift is gone.
+The run recorded its figures in ``runs/signoff.csv``.
+
+The hold miss at the head of chain 2 is the one of run r25. It is timed
+in the functional mode too: sign-off times the scan input there although
+the constraints hold ``scan_en`` at 0. The global route stage repaired
+hold with a 15 ps margin on estimated wires and ended at +0.8 ps, and no
+later stage repairs hold.
+
+The project's checks of the final layout (``make views own-checks``):
+
+.. table:: Project checks on the run r26 stand-in
+
+   ===================================== ========== ==================================================
+   Check                                 Result     Figures
+   ===================================== ========== ==================================================
+   ``scripts/sram_clock_lead.tcl``       pass       SS 93.7 to 110.0 ps (spread 16.3 ps), FF 49.9 to
+                                                    67.2 ps (spread 17.3 ps)
+   ``scripts/cell_checks.tcl``           pass       93,020 placed cells, 26,735 SLVT (28.7%),
+                                                    utilization 57.9%
+   ``scripts/floorplan_check.tcl``       fail       west field 53.1%, east field 52.6% of their
+                                                    rows, against at most 52%; 8 chains pass
+   ``scripts/xcheck_sim.sh``             pass
+   ``scripts/scan_shift_sim.sh``         pass       every chain shifts
+   ``scripts/power_ir.tcl``              fail       156.0 mW (VDD 17.1 mW, VDD_OPT 138.9 mW, TT);
+                                                    VDD 1.486%, VDD_OPT 2.286%, VSS 2.443% against
+                                                    2.4% (3.054% at 1.25 times against 3%), worst
+                                                    VSS node at the backtrace stack SRAM
+   ``scripts/powerdown_sim.sh``          see below
+   ``make view-check``                   fail       1,370 of 1,370 pins and every bump agree; the
+                                                    models differ from the block at 2,725 port
+                                                    slacks at SS and TT and 2,720 at FF (bus_in 23
+                                                    to 38 ps optimistic at SS)
+   ===================================== ========== ==================================================
+
+The field fill rose from 51.3% and 49.5% on the run r21 stand-in. The
+fields now take in every buffer that parser cells drive (section 1);
+how much of the rise that accounts for was not measured.
+The picture ``final_r26.png`` shows the stand-in's final database (scaled
+down), the README's picture.

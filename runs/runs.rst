@@ -65,7 +65,11 @@ the stage wrote no database. Run r26 is a build from the floorplan on
 the run r25 netlist with the field assignment repeated until no cell
 joins (commit 7324c30) and a setup repair after the global route stage's
 clock corrections (commit f693f40, run record r26); its rows read as
-those of run r25.
+those of run r25; its "routed ECO, swaps" row gives the ECO's swaps on
+the detailed route's parasitics and the count at which its incremental
+route was stopped, and r26s is the sign-off run on the stand-in final
+layout, the detailed route's database with those swaps (hold at FF as
+sign-off reads it).
 
 .. table:: Runs
 
@@ -153,4 +157,8 @@ those of run r25.
    r26   clock tree         -85.4      -61.1      +7.8   --         --      51,116              r26_field_assignment.rst
    r26   global route, 1    -216.9     -133.8     -26.9  92 / 0     --      51,116              r26_field_assignment.rst
    r26   global route, end  -105.4     -86.9      +0.8   92 / 0     --      51,116              r26_field_assignment.rst
+   r26   detailed route     --         --         --     --         42,344  51,116              r26_field_assignment.rst
+   r26   detailed route, 17 -139.6     -105.8     -19.7  --         43      51,116              r26_field_assignment.rst
+   r26   routed ECO, swaps  -94.1      -73.3      -19.7  --         54      51,116              r26_field_assignment.rst
+   r26s  sign-off run       -94.1      -73.6      -9.1   --         43      51,116              r26_field_assignment.rst
    ===== ================== ========== ========== ====== ========== ======= =================== ===============================
