@@ -9,53 +9,41 @@ four match candidates, keeps the three cheapest arrivals of every position
 VDD_OPT, which the chip switches off; the register ring, sequencer, port
 registers, clamps and the 544-bit inter-slice bus pipeline stay on VDD.
 
-![Run r25: the detailed-route database of the current RTL (48 violations left), west field, bus column and east field with the 13 SRAMs](runs/routed_r25.png)
+![Run r26: the stand-in final layout of the current RTL (the detailed route's database with the ECO's threshold swaps, 43 routing violations), west field, bus column and east field with the 13 SRAMs](runs/final_r26.png)
 
 **Status: not signed off.** The RTL as it stands (commit 0c1f56c, with
 the repeat codes after a literal run of 0) and the constraints that time
-the ring chain's scan ports on `ring_clk` (commit 8e8d871) have been taken
-through detailed routing in run r25, a clean build from synthesis (run
-record r25). Detailed placement reads -47.6 ps
-at SS (TNS -10.6 ns) and the clock tree -85.4 ps (TNS -48.3 ns) with
-hold +7.9 ps at FF, both better than run r24 on the RTL before the
-change (-77.7 ps and -108.9 ps). The end of the global-route stage reads
--193.5 ps (TNS -132.0 ns) with hold +5.2 ps at FF, against -108.3 ps in
-run r24, since this run's clock corrections cost setup where run r24's
-gained it (run record r25, section 5). Shift hold is met after the tree
-with a hold check at every scan input and output. Its detailed route
-ended with 48 violations after 17 iterations (50,587 after the first),
-within the stage's limit of 50. On its extracted routes setup reads
--207.6 ps at SS (TNS -106.3 ns), the SRAM clock lead 90.0 to 118.6 ps
-with a spread of 28.6 ps, and hold misses at one endpoint, `scan_in[2]`
-to the head of chain 2 (-12.6 ps at FF in the functional constraints,
-met in the shift constraints); `scan_in[1]` and `scan_out[1]` meet hold
-by +11.9 ps and +148.4 ps at FF (run record r25, section 6). The ECO's
-threshold swaps take setup to -115.8 ps on those parasitics, but its
-route stopped on DRT-1231, a pin without access point beside 33 parser
-buffers that legalizing moved into the fields, so the run has no final
-database and no sign-off run. The global route stage had left those
-buffers, and 80 more behind them, on always-on rows, since the field
-assignment visited each cell once; it now repeats until no cell joins
-(commit 7324c30). No build with that change has yet reached the ECO, and
-the build that runs every stage again from the floorplan with it, and
-with a setup repair after the global route stage's clock corrections
-(commit f693f40), has not been finished (run record r25, section 7).
+the ring chain's scan ports on `ring_clk` (commit 8e8d871) have been
+taken through the whole flow in run r26, with the field assignment
+repeated until no cell joins (commit 7324c30) and a setup repair after
+the global route stage's clock corrections (commit f693f40); run record
+r26. The clock tree reads -85.4 ps at SS (TNS -61.1 ns) with hold +7.8
+ps at FF and shift hold met with a hold check at every scan input and
+output, and the global route stage ends at -105.4 ps (TNS -86.9 ns),
+where run r25 read -193.5 ps. The detailed route left 43 violations
+after 17 iterations (42,344 after the first) in 2 hours 31 minutes. The
+ECO's threshold swaps take extracted setup from -139.6 ps to -94.1 ps,
+and its repair session moved no cell, but its incremental route of the
+violations' nets stood at 54 violations, and the stage fails on any, so
+it was stopped. The final layout, GDS, views and sign-off run are
+therefore of a stand-in: the detailed route's database with the swaps,
+which keeps the 43 violations (run record r26, section 5).
 
-The sign-off figures of the table come from run r21, made from the RTL
-before the lead read and the flow before runs r22 and r23. Its detailed route left 6 violations after 17
-iterations in 4 hours 0 minutes (48,901 after the first), and the
-threshold ECO, fill, GDS, the whole sign-off run and the project's
-checks ran on that stage's last database as a stand-in (run record
-r21). Extracted setup there is -228.9 ps at SS, hold -35.7 ps at FF,
-2,843 pins miss the slew limit, and the whole run ended SIGNOFF FAIL on
-routing, LVS (the one short that the router left), slack, clocks and
-electrical; its figures are in `runs/signoff.csv`. Run r22 found that
-the five M4 violations stand where two SRAMs abut, and run r23 moved
-their causes to their stages: stacked SRAMs 1.44 um apart, always-on
-clock trees rebuilt by area, and slew, capacitance, hold and the SRAM
-clock lead repaired on the global routes (run records r22 and r23).
-Every open item stands in `signoff/pending`, and runs and their records
-are in `runs/`.
+The sign-off run on that stand-in ended SIGNOFF FAIL with 21 groups
+passing (run record r26, section 6): setup -94.1 ps at SS in func (2,322
+endpoints) and -12.6 ps in iso, hold -9.1 ps at FF (-13.5 ps at SS) at
+one endpoint, `scan_in[2]` to the head of chain 2, in func and shift,
+284 pins over the slew limit at SS, port skew of `clk` 53.3 ps against
+45.5 ps, clock slew 84.7 ps at one bus register, and the detailed
+route's violations in routing, LVS (9 shorts) and DRC (3 markers). The
+crossings group failed on a stale entry, which is now dropped (9 of 9 on
+the same layout). `scan_in[1]` and `scan_out[1]` meet hold on the routed
+wires by +11.9 ps and +147.6 ps at FF. Of the project's checks, the SRAM
+clock lead, cells, four-state reset and scan shift pass; the field fill
+(53.1% and 52.6% against 52%), VSS drop (2.443% against 2.4%) and the
+hand-off views' timing models fail. Every open item stands in
+`signoff/pending`, and runs and their records are in `runs/`; the
+figures of `runs/signoff.csv` are those of this run.
 
 The RTL is frozen at commit 419ecdc, with five changes since, each asked
 for by a report or a failing test:
@@ -70,8 +58,10 @@ for by a report or a failing test:
 
 Every physical figure below up to run r23 comes from the RTL before commit
 66861aa. Run r24 takes the flow from synthesis on the RTL of 66861aa, and
-run r25 on that of 0c1f56c with the functional constraints of 8e8d871,
-which time the ring chain's scan ports on `ring_clk`.
+runs r25 and r26 on that of 0c1f56c with the functional constraints of
+8e8d871, which time the ring chain's scan ports on `ring_clk`. Figures
+marked r26s are from the stand-in final layout of run r26, those marked
+r21s from the stand-in of run r21, made from the RTL before the lead read.
 
 ## Targets and results
 
@@ -83,34 +73,34 @@ estimate.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, WNS >= 0 | placement of the current RTL: WNS -47.6 ps, TNS -10.6 ns (r25, commit 8e8d871); before the repeat-code change: WNS -77.7 ps, TNS -27.8 ns (r24, commit b5f2ff6); before the lead read: WNS -91.1 ps, TNS -34.4 ns with the SRAMs stacked 1.44 um apart (r23, commit b798e3d); WNS -96.3 ps, TNS -14.6 ns with the legalization without groups (r19, commit 5e923d9); -96.1 ps, TNS -22.0 ns on the balanced floorplan at placement density 0.55 (bank addresses across the column, pricing s0 and s1 registers); -213.9 ps at 0.62 (r17); -30.4 ps, TNS -3.9 ns on the floorplan of r13 (SRAM lead modelled, scan flops in) | r25, r24, r23, r19, r18 (commit 31fdf35), r17, r13 | no |
-| core clock after the clock tree | 909 ps | current RTL: WNS -85.4 ps, TNS -48.3 ns, hold +7.9 ps at FF with 1,492 hold buffers, shift hold +7.9 ps with a hold check at every scan input and output, +16.2 ps from `scan_in[1]` and +183.9 ps at `scan_out[1]` (r25); before the repeat-code change: WNS -108.9 ps, TNS -57.4 ns, hold +7.9 ps at FF with 1,949 hold buffers, shift hold read as met with `scan_in[1]` and `scan_out[1]` unchecked (r24); always-on trees rebuilt by area: WNS -142.6 ps, TNS -55.0 ns, hold +8.2 ps at FF with 1,538 hold buffers, shift hold met (r23, commit 3bcfceb); legalization without groups: WNS -148.1 ps, TNS -34.7 ns, hold +6.2 ps at FF with 1,937 hold buffers, shift hold met (r19); balanced floorplan at density 0.55: WNS -141.4 ps, TNS -58.3 ns, hold +8.2 ps at FF with 2,039 hold buffers, every scan input met (r18); at 0.62: -278.9 ps (r17); r13: WNS -35.1 ps, TNS -16.8 ns, hold -0.9 ps | r25, r24, r23, r19, r18, r17, r13 | no |
-| global routing | no overflow within 5 rounds, setup within 60 ps of the tree | r25 clock tree: 112 after 5 rounds (M3 1, M4 17, M5 49, M6 45), none after 30 (1,568,087 um), setup -263.5 ps and hold -5.9 ps before repair; at the stage's end -193.5 ps, TNS -132.0 ns, hold +5.2 ps, 108.1 ps below the tree; r24 clock tree: 94 after 5 rounds (M2 2, M4 12, M5 41, M6 39), none after 30 (1,503,486 um), setup -165.5 ps and hold -11.8 ps before repair; at the stage's end -108.3 ps, TNS -33.9 ns, hold +8.0 ps; r23 clock tree: 88 after 5 rounds (M4 3, M5 24, M6 61), none after 30, setup -189.0 ps and hold -18.2 ps before repair; after the stage's repairs, clock corrections and incremental routes: -219.6 ps, TNS -64.7 ns, hold +9.3 ps (trial with its setup repair left out: -283.7 ps, hold -0.8 ps); r20 (r19 clock tree): -274.2 ps, TNS -22.8 ns, hold -58.5 ps at FF after repair, legalizing and incremental routing (-217.3 ps and +10.0 ps right after the repairs); r19: clock tree 99 after 5 rounds, none after 30, 1,518,741 um, setup -240.6 ps and hold -19.7 ps before repair; placement at density 0.55: 11 after 5 rounds, clock tree 93 after 5 rounds, none after 30, setup -333.9 ps and hold -26.7 ps before repair, -237.7 ps and -24.8 ps after repair, legalizing and incremental routing (r18); clock tree at 0.62: 202 after 5 rounds, none after 30, setup -558.0 ps and hold -129.3 ps after repair and incremental routing (r17; r16: -425.9 ps, -182.0 ps) | r25, r24, r23, r20, r19, r18, r17, r16 | no |
-| core clock on the routed layout | 909 ps, WNS >= 0; hold >= 0 in every mode | current RTL, detailed-route database with 48 violations, extracted: setup -207.6 ps at SS in func (2,625 endpoints, TNS -106.3 ns), hold at FF -12.6 ps at one endpoint (`scan_in[2]` to the head of chain 2; -15.1 ps at SS), shift hold +10.9 ps at FF, `scan_in[1]` +11.9 ps and `scan_out[1]` +148.4 ps at FF (r25); stand-in final database (6 detailed-route violations), extracted: setup -228.9 ps at SS in func, 792 of 24,466 endpoints, TNS -20.7 ns (-382.1 ps before the threshold ECO), +14.1 ps in iso, met at TT and FF; hold at FF -35.7 ps in func (28 endpoints, mostly scan Q to SI), -29.0 ps in iso, -35.7 ps in shift, and misses of up to -28.9 ps at SS and TT; slew over 0.32 ns at 2,843 pins at SS (worst 0.83 ns) | r25 (run record r25, section 6), r21s sign-off run | no |
+| core clock at SS, 0.63 V, 100 C | 909 ps, WNS >= 0 | placement of the current RTL: WNS -47.4 ps, TNS -11.4 ns (r26, commit f693f40); placement of the current RTL: WNS -47.6 ps, TNS -10.6 ns (r25, commit 8e8d871); before the repeat-code change: WNS -77.7 ps, TNS -27.8 ns (r24, commit b5f2ff6); before the lead read: WNS -91.1 ps, TNS -34.4 ns with the SRAMs stacked 1.44 um apart (r23, commit b798e3d); WNS -96.3 ps, TNS -14.6 ns with the legalization without groups (r19, commit 5e923d9); -96.1 ps, TNS -22.0 ns on the balanced floorplan at placement density 0.55 (bank addresses across the column, pricing s0 and s1 registers); -213.9 ps at 0.62 (r17); -30.4 ps, TNS -3.9 ns on the floorplan of r13 (SRAM lead modelled, scan flops in) | r26, r25, r24, r23, r19, r18 (commit 31fdf35), r17, r13 | no |
+| core clock after the clock tree | 909 ps | current RTL: WNS -85.4 ps, TNS -61.1 ns, hold +7.8 ps at FF with 1,596 hold buffers, shift hold +7.8 ps with a hold check at every scan input and output, +16.3 ps from `scan_in[1]` and +183.7 ps at `scan_out[1]` (r26); current RTL: WNS -85.4 ps, TNS -48.3 ns, hold +7.9 ps at FF with 1,492 hold buffers, shift hold +7.9 ps with a hold check at every scan input and output, +16.2 ps from `scan_in[1]` and +183.9 ps at `scan_out[1]` (r25); before the repeat-code change: WNS -108.9 ps, TNS -57.4 ns, hold +7.9 ps at FF with 1,949 hold buffers, shift hold read as met with `scan_in[1]` and `scan_out[1]` unchecked (r24); always-on trees rebuilt by area: WNS -142.6 ps, TNS -55.0 ns, hold +8.2 ps at FF with 1,538 hold buffers, shift hold met (r23, commit 3bcfceb); legalization without groups: WNS -148.1 ps, TNS -34.7 ns, hold +6.2 ps at FF with 1,937 hold buffers, shift hold met (r19); balanced floorplan at density 0.55: WNS -141.4 ps, TNS -58.3 ns, hold +8.2 ps at FF with 2,039 hold buffers, every scan input met (r18); at 0.62: -278.9 ps (r17); r13: WNS -35.1 ps, TNS -16.8 ns, hold -0.9 ps | r26, r25, r24, r23, r19, r18, r17, r13 | no |
+| global routing | no overflow within 5 rounds, setup within 60 ps of the tree | r26 clock tree: 92 after 5 rounds (M4 13, M5 51, M6 28), none after 30 (1,554,803 um), setup -216.9 ps and hold -26.9 ps before repair; at the stage's end -105.4 ps, TNS -86.9 ns, hold +0.8 ps, 20.0 ps below the tree; r25 clock tree: 112 after 5 rounds (M3 1, M4 17, M5 49, M6 45), none after 30 (1,568,087 um), setup -263.5 ps and hold -5.9 ps before repair; at the stage's end -193.5 ps, TNS -132.0 ns, hold +5.2 ps, 108.1 ps below the tree; r24 clock tree: 94 after 5 rounds (M2 2, M4 12, M5 41, M6 39), none after 30 (1,503,486 um), setup -165.5 ps and hold -11.8 ps before repair; at the stage's end -108.3 ps, TNS -33.9 ns, hold +8.0 ps; r23 clock tree: 88 after 5 rounds (M4 3, M5 24, M6 61), none after 30, setup -189.0 ps and hold -18.2 ps before repair; after the stage's repairs, clock corrections and incremental routes: -219.6 ps, TNS -64.7 ns, hold +9.3 ps (trial with its setup repair left out: -283.7 ps, hold -0.8 ps); r20 (r19 clock tree): -274.2 ps, TNS -22.8 ns, hold -58.5 ps at FF after repair, legalizing and incremental routing (-217.3 ps and +10.0 ps right after the repairs); r19: clock tree 99 after 5 rounds, none after 30, 1,518,741 um, setup -240.6 ps and hold -19.7 ps before repair; placement at density 0.55: 11 after 5 rounds, clock tree 93 after 5 rounds, none after 30, setup -333.9 ps and hold -26.7 ps before repair, -237.7 ps and -24.8 ps after repair, legalizing and incremental routing (r18); clock tree at 0.62: 202 after 5 rounds, none after 30, setup -558.0 ps and hold -129.3 ps after repair and incremental routing (r17; r16: -425.9 ps, -182.0 ps) | r26, r25, r24, r23, r20, r19, r18, r17, r16 | no |
+| core clock on the routed layout | 909 ps, WNS >= 0; hold >= 0 in every mode | current RTL, stand-in final layout (detailed route with the ECO's threshold swaps, 43 routing violations), sign-off: setup -94.1 ps at SS in func (2,322 of 24,512 endpoints, TNS -73.6 ns; -139.6 ps before the swaps), -12.6 ps in iso (31 endpoints at `bus_in`); hold -9.1 ps at FF, -9.6 ps at TT, -13.5 ps at SS at one endpoint, `scan_in[2]` to the head of chain 2, in func and shift; `scan_in[1]` +11.9 ps and `scan_out[1]` +147.6 ps at FF (+38.0 ps and +259.1 ps at SS); slew over 0.32 ns at 284 pins at SS (worst 0.51 ns) (r26s); r21 stand-in: setup -228.9 ps, hold -35.7 ps at 28 endpoints, 2,843 slew misses | r26s sign-off run (run record r26, sections 5 and 6), r21s | no |
 | ring clock | 10 ns | all ring paths met at placement | r07 | yes, at placement |
-| size | 87,137 placed cells after the clock tree, at most 104,000 (ceiling) | 77,178 cells after synthesis, 87,137 placed after the clock tree (r13), 88,856 on the final layout of the r21 stand-in (`scripts/cell_checks.tcl`); the first estimate of about 52,000 was set before the arrival store was designed (specification, section 3.6) | r13, r21s | yes |
-| SRAM macros | 13, legal, on the grid | 13 placed; sign-off macros 19 of 19 items and grid 9 of 9 on the routed stand-in, whose routing check found no followpin short over an SRAM (r13 had 26) | r21s sign-off run | yes |
-| SRAM clock lead | 90 to 120 ps at SS, spread at most 20 ps | routed clock wires of r25 (detailed-route database, extracted): SS 90.0 to 118.6 ps (spread 28.6 ps), FF 46.9 to 64.9 ps (spread 18.0 ps); global routes of r25 at the stage's end: SS 80.5 to 112.2 ps (spread 31.8 ps), FF 38.9 to 60.2 ps (spread 21.3 ps), from 110.5 to 151.1 ps before the trim; global routes of r24 at the stage's end: SS 93.8 to 113.1 ps (spread 19.4 ps), FF 48.5 to 69.2 ps (spread 20.8 ps); global routes of r23 after the new trim: SS 94.4 to 117.1 ps (spread 22.7 ps), FF spread 17.0 ps, from 116.8 to 159.0 ps before it (trial: 97.4 to 113.6 ps, spread 16.2 ps); routed clock wires: SS 127.8 to 169.8 ps (spread 42.0 ps), FF 73.9 to 95.7 ps (spread 21.8 ps), `scripts/sram_clock_lead.tcl`; on estimated clock wires after the r19 tree: SS 104.7 ps with 10.8 ps spread, FF spread 25.6 ps | r25, r24, r23, r23 trial, r21s, r19 | no |
+| size | 87,137 placed cells after the clock tree, at most 104,000 (ceiling) | 78,606 cells after synthesis (r25), 93,020 placed on the final layout of the r26 stand-in (`scripts/cell_checks.tcl`); the first estimate of about 52,000 was set before the arrival store was designed (specification, section 3.6) | r26s | yes |
+| SRAM macros | 13, legal, on the grid | 13 placed; sign-off macros 19 of 19 items and grid 9 of 9 on the r26 stand-in | r26s sign-off run | yes |
+| SRAM clock lead | 90 to 120 ps at SS, spread at most 20 ps | final layout of the r26 stand-in, extracted: SS 93.7 to 110.0 ps (spread 16.3 ps), FF 49.9 to 67.2 ps (spread 17.3 ps), `scripts/sram_clock_lead.tcl` passes; global routes of r26 at the stage's end: SS 92.0 to 104.6 ps (spread 12.6 ps); routed clock wires of r25 (detailed-route database, extracted): SS 90.0 to 118.6 ps (spread 28.6 ps), FF 46.9 to 64.9 ps (spread 18.0 ps); global routes of r25 at the stage's end: SS 80.5 to 112.2 ps (spread 31.8 ps), FF 38.9 to 60.2 ps (spread 21.3 ps), from 110.5 to 151.1 ps before the trim; global routes of r24 at the stage's end: SS 93.8 to 113.1 ps (spread 19.4 ps), FF 48.5 to 69.2 ps (spread 20.8 ps); global routes of r23 after the new trim: SS 94.4 to 117.1 ps (spread 22.7 ps), FF spread 17.0 ps, from 116.8 to 159.0 ps before it (trial: 97.4 to 113.6 ps, spread 16.2 ps); routed clock wires: SS 127.8 to 169.8 ps (spread 42.0 ps), FF 73.9 to 95.7 ps (spread 21.8 ps), `scripts/sram_clock_lead.tcl`; on estimated clock wires after the r19 tree: SS 104.7 ps with 10.8 ps spread, FF spread 25.6 ps | r26s, r26, r25, r24, r23, r23 trial, r21s, r19 | yes, on the r26 stand-in |
 | outline | 1.6:1, 53% starting utilization | 291.600 x 182.250 um (frozen with the RTL), 53.1% starting | r16 floorplan stage | yes |
-| field balance | each field at most 52% of its rows, within 8 points of the other | final layout: west 51.3%, east 49.5%; global placement of r16: west 46.7%, east 42.3% (`scripts/floorplan_check.tcl`) | r21s, r16 | yes |
-| SLVT share | at most 32% of cells | 29.9% (26,576 of 88,856) after the threshold ECO (`scripts/cell_checks.tcl`); utilization 57.0% of the core | r21s | yes |
-| scan | every flop on a chain, one domain and clock each | 8 chains, every flop on one, floorplan and scan check passes on the final layout of the stand-in | r21s | yes |
-| static IR at 1.25 x peak | 3% per rail (2.4% at peak) | routed final layout of the stand-in (6 detailed-route violations), fed only at the bumps: VDD 1.51%, VDD_OPT 2.29%, VSS 2.31% at the workload power, 1.89%, 2.86%, 2.89% at 1.25 times it (154.2 mW, TT; worst points at an SRAM or output buffer pin, run record r21, section 4; maps `runs/ir_*_r21.png`); sign-off's ir check at the workload power: VDD 1.59%, VDD_OPT 1.98%, VSS 1.95% against 2.4% | r21s (`scripts/power_ir.tcl`, sign-off run) | yes, on the stand-in |
-| power, peak workload | per rail, for IR | VDD 15.8 mW, VDD_OPT 138.4 mW (72.4 mW of cells, 40.2 mW SRAM Liberty power, 66.0 mW the specification's figure on top), 154.2 mW in all (TT, workload trace of the routed netlist) | r21s (`scripts/power_ir.tcl`) | estimate |
-| throughput, peak workload | 1.000 cycle per slot | 0.997 (sign-off goal `bench_cycles_per_slot`) | r21s sign-off run, bench `+test=workload` | yes |
+| field balance | each field at most 52% of its rows, within 8 points of the other | final layout of the r26 stand-in: west 53.1%, east 52.6% (`scripts/floorplan_check.tcl` fails); r21 stand-in: west 51.3%, east 49.5% | r26s, r21s | no |
+| SLVT share | at most 32% of cells | 28.7% (26,735 of 93,020) after the threshold swaps (`scripts/cell_checks.tcl`); utilization 57.9% of the core | r26s | yes |
+| scan | every flop on a chain, one domain and clock each | 8 chains, every flop on one in its domain (floorplan check on the final layout of the r26 stand-in, which fails only on the field fill); every chain shifts in the netlist simulation | r26s | yes |
+| static IR at 1.25 x peak | 3% per rail (2.4% at peak) | final layout of the r26 stand-in, fed only at the bumps: VDD 1.486%, VDD_OPT 2.286%, VSS 2.443% at the workload power (VSS over 2.4%), VSS 3.054% at 1.25 times it (156.0 mW, TT; worst VSS node at the backtrace stack SRAM, `scripts/power_ir.tcl` fails); sign-off's ir group passes 3 of 3 with ideal supplies at its pins | r26s (`scripts/power_ir.tcl`, sign-off run) | no |
+| power, peak workload | per rail, for IR | VDD 17.1 mW, VDD_OPT 138.9 mW (72.9 mW of cells, 40.2 mW SRAM Liberty power, 66.0 mW the specification's figure on top), 156.0 mW in all (TT, workload trace of the final netlist); sign-off's power figure 151.6 mW | r26s (`scripts/power_ir.tcl`, sign-off run) | estimate |
+| throughput, peak workload | 1.000 cycle per slot | 0.997 (sign-off goal `bench_cycles_per_slot`) | r26s sign-off run, bench `+test=workload` | yes |
 | throughput, mixed traffic | 1.000 cycle per slot | lead read of p + 7: `mixed` 1.000 on the bench stimulus (30 further seeds 1.000 to 1.011, mean 1.004), `adversarial` 1.171 with far reads aimed at the due fill by a cycle model of the store (1.194 on the store before the change, 1.010 on the earlier stimulus); the best of three changes, bounded by a stall whenever every target of a position falls in the due list's group (design review, section 4) | `signoff run --only design,bench` of commit 66861aa and the seed runs of its design review | no |
-| testbench on RTL and netlist | every run passes | bench 16 of 16 items with 12 runs, two of them folded pairs (`lanes` with `residue`, `mixed` with `adversarial`), the prices run opening with the three repeat-code blocks; gatesim on the synthesized netlist of run r25 12 of 13 items, every bench run passing (the thirteenth reads the final database, which run r25 has not made); on the r21s netlists 24 of 24 | `signoff run --only lock,design,bench,coverage,mutants` of commit 513f157; `--only gatesim,size` on run r25's synthesized netlist; r21s sign-off run | yes, but not on a final netlist of the current RTL |
-| coverage | 90% lines and branches | 99.76% of lines, 99.77% of branches | `signoff run --only lock,design,bench,coverage,mutants` of commit 513f157 | yes |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; five survivors, each listed with its reason in the verification plan | `signoff run --only lock,design,bench,coverage,mutants` of commit 513f157 | yes |
-| constraints of every mode | func, iso, shift | sign-off sdc, constrained and exceptions items all pass on the routed stand-in (their one failing item each was a stale pending row, now removed); clocks: port skew of `clk` 58.0 ps at SS against 45.5 ps (57 of 1,476 port registers), clock slew 158.7 ps at TT against 60 ps at 59 `ring_clk` pins | r21s sign-off run | no (clocks) |
-| signals M1 to M7, grids M8 and M9 | as stated | no signal wire above M7 on the final layout of the stand-in (floorplan check); grids on M8 and M9 | r21s | yes |
+| testbench on RTL and netlist | every run passes | bench 16 of 16 items with 12 runs, two of them folded pairs (`lanes` with `residue`, `mixed` with `adversarial`), the prices run opening with the three repeat-code blocks; gatesim 24 of 24 on the netlists of the r26 stand-in | r26s sign-off run | yes, on the stand-in |
+| coverage | 90% lines and branches | 99.76% of lines, 99.77% of branches; the coverage group passes 3 of 3 in the r26s sign-off run | `signoff run --only lock,design,bench,coverage,mutants` of commit 513f157, r26s sign-off run | yes |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; five survivors, each listed with its reason in the verification plan; the mutants group passes 2 of 2 in the r26s sign-off run | `signoff run --only lock,design,bench,coverage,mutants` of commit 513f157, r26s sign-off run | yes |
+| constraints of every mode | func, iso, shift | sign-off sdc 30 of 30, constrained 26 of 26 and exceptions 3 of 3 on the r26 stand-in; clocks 15 of 24: port skew of `clk` 53.3 ps at SS against 45.5 ps (19 of 1,476 port registers), clock slew 84.7 ps at TT against 60 ps at `u_bus/stage[208]/CLK` | r26s sign-off run | no (clocks) |
+| signals M1 to M7, grids M8 and M9 | as stated | no signal wire above M7 on the final layout of the r26 stand-in (floorplan check, 95,158 nets walked); grids on M8 and M9 | r26s | yes |
 | power-down netlist simulation | no unknown at outputs or always-on flops; ring, bus and parser intact | pass on the routed final netlist of the stand-in: 24,751 cycles, 4,595 off in three power-downs, 170 sequences, 1,443 ring frames, 19 STATUS reads, 24,701 bus cycles, 71,842 unknown checks, 1,803 s; on the r13 netlist it failed with the `seq_valid` or `stat_req` clamp replaced by a buffer | r21s (`scripts/powerdown_sim.sh`) | yes, on the stand-in |
-| hand-off views | LEF pins and bumps as laid out, each corner's model within 5 ps of the block at every port | views of the routed stand-in (`make views`, `make view-check`): 1,370 of 1,370 pins and every bump agree; models differ at 2,723 port slacks per corner (SS: bus_in 19 to 37 ps optimistic, bus_out hold 40 to 49 ps optimistic, worst rst_n +397.9 ps and scan_out[2] hold +179.1 ps), since the installed model writer drops derates, keeps one clock-to-output arc and cannot model latency-free bounds | r21s | no |
-| four-state reset check | no control output unknown after reset | pass on the routed final netlist of the stand-in (52 s) | r21s (`scripts/xcheck_sim.sh`) | yes, on the stand-in |
-| scan shift | every chain shifts | all eight chains shift with 0 mismatches and 0 unknowns on the routed final netlist of the stand-in (1,354 s) | r21s (`scripts/scan_shift_sim.sh`) | yes, on the stand-in |
-| detailed routing, DRC, LVS | clean, under 30,000 violations after the first iteration, within four hours | r25 (current RTL): 50,587 after the first iteration and 48 after the last of 17 (3 h 8 min with pin access, 40.6 GB on 8 threads), 40 of them in the channel between bank 5 and trace store 1; r24 (lead-read RTL): 55,333 after the first iteration (35.5 min, 36.6 GB on 8 threads), stopped in the second; r21: 48,901 after the first iteration, 6 after the last (17 iterations, 4 h 0 min with pin access, 39.8 GB on 8 threads; five M4 wires at SRAM pin edges, one M3 short to a VDD_OPT strap); sign-off on the stand-in: routing 4 of 7 items with those 6 and no followpin short (r13 had 26), DRC passes (114 of 570 windows), LVS 6 of 7 items with that one short; the r22 ECO routed their nets again and ended with the same five M4 ones (the short routed clean), which stand where two SRAMs abut vertically; r16: 114,436 after the first iteration | r25, r24, r21, r21s sign-off run, r22, r16 | no |
-| clock-domain crossings | every crossing listed with its scheme | 8 of 10 items in the whole run on the stand-in, since the ring chain now ends on `cmd_addr`, which the static entry to `scan_out` did not name; with the entry of commit 2bc21c7 corrected to name `cmd_addr` alone, `signoff run --only crossings` on the same layout passes all 10 (the eleventh item was the pending row, now removed) | r21s sign-off run and its crossings rerun | yes, on the stand-in |
-| equivalence | RTL against netlist | on the routed final netlist of the stand-in: equiv 6 of 6; the rtl check's own items all pass (7 of 8, the eighth being the pending row of run r13, now removed; 133 of 37,503 compare points rest on 20,000 random cycles, compared with `scan_en` = 0) | r21s sign-off run | yes, on the stand-in |
+| hand-off views | LEF pins and bumps as laid out, each corner's model within 5 ps of the block at every port | views of the r26 stand-in (`make views`, `make view-check`): 1,370 of 1,370 pins and every bump agree; models differ at 2,725 port slacks at SS and TT and 2,720 at FF (SS: bus_in 23 to 38 ps optimistic, bus_out hold 41 to 47 ps optimistic), since the installed model writer drops derates, keeps one clock-to-output arc and cannot model latency-free bounds | r26s | no |
+| four-state reset check | no control output unknown after reset | pass on the final netlist of the r26 stand-in | r26s (`scripts/xcheck_sim.sh`) | yes, on the stand-in |
+| scan shift | every chain shifts | all eight chains shift with 0 mismatches and 0 unknowns on the final netlist of the r26 stand-in | r26s (`scripts/scan_shift_sim.sh`) | yes, on the stand-in |
+| detailed routing, DRC, LVS | clean, under 30,000 violations after the first iteration, within four hours | r26 (current RTL): 42,344 after the first iteration and 43 after the last of 17 (2 h 31 min with pin access, 40.8 GB on 8 threads), 24 of them at the east edge of bank 5 and 14 at straps of the bus column's north end; the ECO's incremental route of their nets stood at 54 and was stopped; sign-off on the r26 stand-in: routing 4 of 16 items, DRC 3 of 5 (M5.S.2 and V6.S.1-2-3 at bank 5), LVS 6 of 7 with 9 shorts, all from those violations; r25 (current RTL): 50,587 after the first iteration and 48 after the last of 17 (3 h 8 min with pin access, 40.6 GB on 8 threads), 40 of them in the channel between bank 5 and trace store 1; r24 (lead-read RTL): 55,333 after the first iteration (35.5 min, 36.6 GB on 8 threads), stopped in the second; r21: 48,901 after the first iteration, 6 after the last (17 iterations, 4 h 0 min with pin access, 39.8 GB on 8 threads; five M4 wires at SRAM pin edges, one M3 short to a VDD_OPT strap); sign-off on the stand-in: routing 4 of 7 items with those 6 and no followpin short (r13 had 26), DRC passes (114 of 570 windows), LVS 6 of 7 items with that one short; the r22 ECO routed their nets again and ended with the same five M4 ones (the short routed clean), which stand where two SRAMs abut vertically; r16: 114,436 after the first iteration | r26, r26s sign-off run, r25, r24, r21, r21s sign-off run, r22, r16 | no |
+| clock-domain crossings | every crossing listed with its scheme | every crossing listed: on the r26 stand-in the whole run read 9 of 10, the tenth a static entry from the ring node to `scan_out` that matched no crossing once the constraints timed `scan_out[1]` on `ring_clk`; with it dropped, `signoff run --only crossings` on the same layout passes 9 of 9 | r26s sign-off run and its crossings rerun | yes, on the stand-in |
+| equivalence | RTL against netlist | on the final netlist of the r26 stand-in: equiv 6 of 6, rtl 7 of 7 (133 of 37,578 compare points rest on 20,000 random cycles, compared with `scan_en` = 0) | r26s sign-off run | yes, on the stand-in |
 
 ## Layout of the repository
 
