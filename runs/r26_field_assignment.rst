@@ -334,3 +334,25 @@ fields now take in every buffer that parser cells drive (section 1);
 how much of the rise that accounts for was not measured.
 The picture ``final_r26.png`` shows the stand-in's final database (scaled
 down), the README's picture.
+
+7. Open
+=======
+
+- The ECO stage has no database in this run: its incremental route of
+  the detailed route's 37 violation nets reworked the whole die and
+  stood at 54 violations. The final layout, views and sign-off figures
+  are those of the stand-in (section 5).
+- The detailed route's violations stand where they stood in run r25: the
+  channel between bank 5 and trace store 1, and the straps at the bus
+  column's north end. Their cause lies in the floorplan and the grid, not
+  in the router's settings, and no change has been made for them.
+- Hold misses at one endpoint, the head of chain 2 from ``scan_in[2]``,
+  by 9.1 ps at FF. The flow repairs hold before the detailed route, on
+  estimated wires, where the global route stage ended with a worst hold
+  of +0.8 ps at FF, short of its 15 ps margin.
+- Setup misses by 94.1 ps at SS, the field fill by 1.1 and 0.6 points,
+  the VSS drop by 0.043 points, and slew at 284 pins; the hand-off views'
+  timing models differ from the block as in run r21.
+- Not run in this session: the routed timing of the detailed route's
+  database in the shift constraints, and any pass of the flow with a
+  change aimed at the points above.
