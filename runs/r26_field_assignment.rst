@@ -322,7 +322,7 @@ The project's checks of the final layout (``make views own-checks``):
                                                     VDD 1.486%, VDD_OPT 2.286%, VSS 2.443% against
                                                     2.4% (3.054% at 1.25 times against 3%), worst
                                                     VSS node at the backtrace stack SRAM
-   ``scripts/powerdown_sim.sh``          see below
+   ``scripts/powerdown_sim.sh``          pass
    ``make view-check``                   fail       1,370 of 1,370 pins and every bump agree; the
                                                     models differ from the block at 2,725 port
                                                     slacks at SS and TT and 2,720 at FF (bus_in 23

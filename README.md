@@ -39,7 +39,8 @@ route's violations in routing, LVS (9 shorts) and DRC (3 markers). The
 crossings group failed on a stale entry, which is now dropped (9 of 9 on
 the same layout). `scan_in[1]` and `scan_out[1]` meet hold on the routed
 wires by +11.9 ps and +147.6 ps at FF. Of the project's checks, the SRAM
-clock lead, cells, four-state reset and scan shift pass; the field fill
+clock lead, cells, four-state reset, power-down and scan shift
+simulations pass; the field fill
 (53.1% and 52.6% against 52%), VSS drop (2.443% against 2.4%) and the
 hand-off views' timing models fail. Every open item stands in
 `signoff/pending`, and runs and their records are in `runs/`; the
@@ -94,7 +95,7 @@ estimate.
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; five survivors, each listed with its reason in the verification plan; the mutants group passes 2 of 2 in the r26s sign-off run | `signoff run --only lock,design,bench,coverage,mutants` of commit 513f157, r26s sign-off run | yes |
 | constraints of every mode | func, iso, shift | sign-off sdc 30 of 30, constrained 26 of 26 and exceptions 3 of 3 on the r26 stand-in; clocks 15 of 24: port skew of `clk` 53.3 ps at SS against 45.5 ps (19 of 1,476 port registers), clock slew 84.7 ps at TT against 60 ps at `u_bus/stage[208]/CLK` | r26s sign-off run | no (clocks) |
 | signals M1 to M7, grids M8 and M9 | as stated | no signal wire above M7 on the final layout of the r26 stand-in (floorplan check, 95,158 nets walked); grids on M8 and M9 | r26s | yes |
-| power-down netlist simulation | no unknown at outputs or always-on flops; ring, bus and parser intact | pass on the routed final netlist of the stand-in: 24,751 cycles, 4,595 off in three power-downs, 170 sequences, 1,443 ring frames, 19 STATUS reads, 24,701 bus cycles, 71,842 unknown checks, 1,803 s; on the r13 netlist it failed with the `seq_valid` or `stat_req` clamp replaced by a buffer | r21s (`scripts/powerdown_sim.sh`) | yes, on the stand-in |
+| power-down netlist simulation | no unknown at outputs or always-on flops; ring, bus and parser intact | pass on the final netlist of the r26 stand-in (`scripts/powerdown_sim.sh`, its three power-downs); on the r21 stand-in: 24,751 cycles, 4,595 off in three power-downs, 170 sequences, 1,443 ring frames, 19 STATUS reads, 24,701 bus cycles, 71,842 unknown checks; on the r13 netlist it failed with the `seq_valid` or `stat_req` clamp replaced by a buffer | r26s, r21s (`scripts/powerdown_sim.sh`) | yes, on the stand-in |
 | hand-off views | LEF pins and bumps as laid out, each corner's model within 5 ps of the block at every port | views of the r26 stand-in (`make views`, `make view-check`): 1,370 of 1,370 pins and every bump agree; models differ at 2,725 port slacks at SS and TT and 2,720 at FF (SS: bus_in 23 to 38 ps optimistic, bus_out hold 41 to 47 ps optimistic), since the installed model writer drops derates, keeps one clock-to-output arc and cannot model latency-free bounds | r26s | no |
 | four-state reset check | no control output unknown after reset | pass on the final netlist of the r26 stand-in | r26s (`scripts/xcheck_sim.sh`) | yes, on the stand-in |
 | scan shift | every chain shifts | all eight chains shift with 0 mismatches and 0 unknowns on the final netlist of the r26 stand-in | r26s (`scripts/scan_shift_sim.sh`) | yes, on the stand-in |
