@@ -479,12 +479,11 @@ after test.
    ============================ ==================================================================
 
 The views were built by ``make views`` from the final database of the run
-r21 stand-in: the routed layout of the detailed-route stage's last
-iteration, which left 6 violations (run record r21), taken through the
-threshold ECO and the final stage in a clean clone of commit 5ee5bdb. The
-flow's own detailed-route stage failed on those violations, so the flow
-has not yet made a final database of its own, and these views are not
-the release's. An earlier run of the view script and ``scripts/view_check.tcl``
+r26 stand-in: the detailed-route stage's database, which left 43
+violations, with the ECO's threshold swaps, taken through the final
+stage (run record r26, section 5). The flow's own ECO stage failed on
+those violations, so the flow has not yet made a final database of its
+own, and these views are not the release's. An earlier run of the view script and ``scripts/view_check.tcl``
 on a copy of the run r15 placement with a clock tree and estimated
 parasitics is kept in the second table below for comparison.
 
@@ -500,22 +499,21 @@ straps under each bump of section 3.2. The check failed on a copy of the
 LEF with ``cand_data[3]`` moved by one track, and it found a copy of the SS
 model with the ``bus_out[7]`` clock-to-output arc raised by 50 ps.
 
-.. table:: View check on the routed run r21 stand-in (extracted parasitics)
+.. table:: View check on the routed run r26 stand-in (extracted parasitics)
 
    ======== =================== ========================= ============================ ========
    Corner   Pins and bumps      Worst setup difference    Worst hold difference        Failing
    ======== =================== ========================= ============================ ========
-   SS       pass (1,370 pins)   +397.9 ps, ``rst_n``      +179.1 ps, ``scan_out[2]``   2,723
-   TT       pass                +310.4 ps, ``rst_n``      +149.3 ps, ``scan_out[2]``   2,723
-   FF       pass                +259.6 ps, ``rst_n``      +128.7 ps, ``scan_out[2]``   2,723
+   SS       pass (1,370 pins)   +387.6 ps, ``pwr_req``    +142.3 ps, ``scan_out[6]``   2,725
+   TT       pass                +295.5 ps, ``pwr_req``    +110.7 ps, ``scan_out[6]``   2,725
+   FF       pass                +242.5 ps, ``pwr_req``    +93.5 ps, ``scan_out[6]``    2,720
    ======== =================== ========================= ============================ ========
 
-At SS the data ports read: ``bus_in`` setup +19.0 to +36.9 ps and hold
-+19.7 to +36.6 ps, ``bus_out`` setup -31.1 to -22.8 ps and hold +40.1 to
-+49.2 ps, ``cand_data`` +26.2 to +31.8 ps, ``seq_data`` setup -15.8 ps
-and hold +35.8 to +37.5 ps, ``pwr_req`` setup +396.9 ps. 1,364 setup
-and 1,359 hold slacks were compared, 2 ports are constant and 5 have no
-path.
+At SS the data ports read: ``bus_in`` setup and hold +23.5 to +38.3 ps,
+``bus_out`` setup -28.8 to -22.9 ps and hold +41.3 to +47.4 ps,
+``cand_data`` +25.0 to +35.3 ps, ``seq_data`` setup -15.7 to -14.9 ps
+and hold +32.7 to +34.3 ps. 1,364 setup and 1,361 hold slacks were
+compared, 2 ports are constant and 3 have no path.
 
 .. table:: View check on estimated parasitics (copy of the run r15 placement)
 
@@ -529,7 +527,7 @@ path.
 
 The differences are model minus block, so a positive figure is optimistic.
 The largest are the asynchronous inputs and the hold of ``scan_out``
-(up to 179 ps on the routed views, 150 ps on the estimate), and the rest the derates and the single clock-to-output arc
+(up to 142 ps on the routed views, 150 ps on the estimate), and the rest the derates and the single clock-to-output arc
 of section 6.2. The SRAMs are
 LEF-only in this kit, so they stream as empty cells and stand as black boxes
 in the DRC and LVS decks, and their Liberty is typical only. The table below
@@ -570,40 +568,39 @@ hold figures rest on the typical-only SRAM views and are estimates.
    ============================ =========================================================================
    Key                          Figure
    ============================ =========================================================================
-   ``placed_wns``               -77.7 ps, TNS -27.8 ns at SS after placement of the current RTL (run
-                                r24, estimate), -30.4 ps on the floorplan of run r13
-   ``cts_wns``                  -108.9 ps, TNS -57.4 ns at SS after the clock tree, hold +7.9 ps at FF
-                                with 1,949 hold buffers (run r24, estimate)
-   ``global_route_overflow``    94 after 5 rounds on the run r24 clock tree, none after its 30-round
+   ``placed_wns``               -47.4 ps, TNS -11.4 ns at SS after placement of the current RTL (run
+                                r26, estimate), -30.4 ps on the floorplan of run r13
+   ``cts_wns``                  -85.4 ps, TNS -61.1 ns at SS after the clock tree, hold +7.8 ps at FF
+                                with 1,596 hold buffers (run r26, estimate)
+   ``global_route_overflow``    92 after 5 rounds on the run r26 clock tree, none after its 30-round
                                 retry, against none within 5 rounds
-   ``global_route_timing``      -108.3 ps setup and +8.0 ps hold at the end of the global route stage
-                                (run r24, estimate), against -108.9 ps after the tree
-   ``detailed_route``           6 violations after 17 iterations in 4 h 0 min (run r21; 48,901 after the
-                                first, against 30,000); the stage now hands up to 50 to the ECO stage,
-                                whose route of their nets (run r22) left the five at SRAM edges
-   ``sram_clock_lead``          global routes: FF spread 20.8 ps against 20 ps, SS inside its window (run
-                                r24); routed clock wires: SS 127.8 to 169.8 ps (spread 42.0 ps), FF
-                                spread 21.8 ps (run r21 stand-in)
+   ``global_route_timing``      -105.4 ps setup and +0.8 ps hold at the end of the global route stage
+                                (run r26, estimate), 20.0 ps below the tree, against 60 ps
+   ``detailed_route``           43 violations after 17 iterations in 2 h 31 min (run r26; 42,344 after
+                                the first, against 30,000); the ECO stage's route of their nets stood
+                                at 54 and was stopped, so the final layout is a stand-in
    ``throughput``               1.171 cycles per slot on the adversarial run, whose far reads are aimed
                                 at the due fill, against 1.000; ``mixed`` 1.000 on the bench stimulus,
                                 1.000 to 1.011 over 30 further seeds (bench runs of commit 66861aa)
-   ``power_ir``                 passes on the routed stand-in (VDD 1.51%, VDD_OPT 2.29%, VSS 2.31%; run
-                                r21), which is not the flow's own final layout
-   ``view_check``               2,723 port slacks differ by more than 5 ps at every corner on the routed
-                                stand-in's views; pins and bumps pass (run r21)
-   ``opp_slice:routing``        the 6 detailed-route violations (run r21 stand-in); five stood where two
-                                SRAMs abutted, which the macro stage now keeps 1.44 um apart (run r23,
-                                not yet routed)
-   ``opp_slice:lvs``            1 short, VDD_OPT to a signal on M3 (run r21 stand-in)
-   ``opp_slice:slack``          setup -228.9 ps at SS, hold -35.7 ps at FF in func and shift, -29.0 ps in
-                                iso (run r21 stand-in, extracted; SRAM arcs typical only)
-   ``opp_slice:electrical``     slew over 0.32 ns at 2,843 pins at SS, capacitance over at 4 or 5 pins
-                                (run r21 stand-in)
-   ``opp_slice:clocks``         port skew of ``clk`` 58.0 ps against 45.5 ps at SS, clock slew 158.7 ps
-                                against 60 ps at TT on ``ring_clk`` leaves (run r21 stand-in); both
-                                trees crossed a field from the bus column to an edge strip, and the
-                                clock tree stage now rebuilds them by area (run r23: port registers
-                                within 45.45 ps of their mean on estimates, not yet routed)
+   ``power_ir``                 VSS 2.443% against 2.4% at the workload power, 3.054% against 3% at 1.25
+                                times it; VDD 1.486%, VDD_OPT 2.286% (run r26 stand-in)
+   ``floorplan_final``          west field 53.1%, east field 52.6% of their rows, against 52% (run r26
+                                stand-in)
+   ``view_check``               2,725 port slacks differ by more than 5 ps at SS and TT, 2,720 at FF, on
+                                the routed stand-in's views; pins and bumps pass (run r26)
+   ``opp_slice:routing``        the 43 detailed-route violations (run r26 stand-in), at the east edge of
+                                bank 5 and at straps of the bus column's north end
+   ``opp_slice:lvs``            9 shorts, the same violations (run r26 stand-in)
+   ``opp_slice:drc``            M5.S.2 (2) and V6.S.1-2-3 (1) at the east edge of bank 5, the same
+                                violations (run r26 stand-in)
+   ``opp_slice:slack``          setup -94.1 ps at SS in func, -12.6 ps in iso; hold -9.1 ps at FF in func
+                                and shift at one endpoint, ``scan_in[2]`` to the head of chain 2 (run
+                                r26 stand-in, extracted; SRAM arcs typical only)
+   ``opp_slice:electrical``     slew over 0.32 ns at 284 pins at SS, 44 at TT, 62 at FF (run r26
+                                stand-in)
+   ``opp_slice:clocks``         port skew of ``clk`` 53.3 ps against 45.5 ps at SS (19 of 1,476 port
+                                registers), clock slew 84.7 ps against 60 ps at TT at one bus register
+                                (run r26 stand-in)
    ============================ =========================================================================
 
 Until these close, the timing model, the parasitics and the IR figures are

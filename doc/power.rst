@@ -322,8 +322,15 @@ trace was taken from, the script read the same drops to the hundredth
 (1.514%, 2.286% and 2.314%; 1.893%, 2.857% and 2.893% at 1.25 times) at
 154.2 mW, with the same worst points, in 396 s. Sign-off's ir check on
 that layout read VDD 1.59%, VDD_OPT 1.98% and VSS 1.95% against 2.4%.
-The flow's own final layout does not exist yet, since its detailed-route
-stage failed on those 6 violations.
+On the final database of the run r26 stand-in (the detailed route with
+43 violations and the ECO's threshold swaps, through the final stage;
+run record r26, section 6), with the trace of its own netlist, the
+script read 1.486%, 2.286% and 2.443% (1.857%, 2.857% and 3.054% at 1.25
+times) at 156.0 mW, so VSS fails its 2.4% and 3% limits by 0.043 and
+0.054 points; VSS's worst point is the backtrace stack SRAM at 266.0,
+35.2 um. Sign-off's ir group passed 3 of 3 on that layout. The flow's
+own final layout does not exist yet, since its ECO stage failed on the
+detailed route's violations.
 
 7. Estimates and gaps
 =====================
