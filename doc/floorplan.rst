@@ -306,7 +306,10 @@ step, in rounds, after its first repair round, and places and routes them
 before its second. On the global routes of the run r19 tree the lead
 read 125.7 to 170.9 ps at SS, close to the 127.8 to 169.8 ps of the
 routed wires of the run r21 stand-in, and the trim took 31 delay
-buffers in four rounds (trial session of run r23).
+buffers in four rounds (trial session of run r23). On the extracted
+final layout of the run r26 stand-in the lead reads 93.7 to 110.0 ps at
+SS (spread 16.3 ps) and 49.9 to 67.2 ps at FF, and
+``scripts/sram_clock_lead.tcl`` passes (run record r26, section 6).
 
 10. Routing
 ===========
