@@ -215,8 +215,11 @@ no database.
 
 The final layout of this run is therefore a stand-in, as in run r21: the
 detailed route stage's database with the choose step's 1,941 threshold
-swaps applied, no net routed again, written in a separate session by a
-one-off script that applies the swap file as the repair session does.
+swaps applied, no net routed again, written in a separate session by
+``scripts/eco_standin.tcl``, which applies the swap file as the repair
+session does. Run again as committed on the same inputs, the script
+wrote a database byte for byte equal to the one that the run used, and it stopped with an error on a swap file that names a
+cell the database lacks.
 It keeps the detailed route's 43 violations. The final stage, the GDS,
 the whole sign-off run, the hand-off views and the project's checks of
 the final layout then ran on it through ``make`` (19:00 on). Its

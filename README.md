@@ -27,7 +27,8 @@ and its repair session moved no cell, but its incremental route of the
 violations' nets stood at 54 violations, and the stage fails on any, so
 it was stopped. The final layout, GDS, views and sign-off run are
 therefore of a stand-in: the detailed route's database with the swaps,
-which keeps the 43 violations (run record r26, section 5).
+which keeps the 43 violations, written by `scripts/eco_standin.tcl`
+(run record r26, section 5).
 
 The sign-off run on that stand-in ended SIGNOFF FAIL with 21 groups
 passing (run record r26, section 6): setup -94.1 ps at SS in func (2,322
@@ -114,7 +115,7 @@ estimate.
 | `constraints/`, `upf/` | SDC for the modes func, iso and shift, and the power intent |
 | `flow/` | synthesis settings and the OpenROAD stages from floorplan to GDS |
 | `flow/retired/` | ECO steps that the current layout no longer needs, outside the build and CI |
-| `scripts/` | the project's own checks: floorplan and scan, SRAM clock lead, cells, power and IR, netlist simulations |
+| `scripts/` | the project's own checks: floorplan and scan, SRAM clock lead, cells, power and IR, netlist simulations; the ECO stand-in |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, integration notes, floorplan, power, verification, design review |
 | `runs/` | run table, run records and the layout picture |
@@ -147,6 +148,7 @@ is the project's sign-off.
 | `make early` | `signoff run --early` on the globally placed database |
 | `make connectivity` | the slice and connection tables of the floorplan record, from the synthesized netlist |
 | `make power-place` | the workload trace and `scripts/power_ir.tcl` on the detailed placement |
+| `scripts/eco_standin.tcl` | where the ECO stage fails: writes `build/flow/13_eco.odb` from the detailed route's database and the ECO's swap file (`IN`, `SWAPS`, `OUT`), after which `make signoff` runs from the final stage |
 | `make clean` | removes `build/flow` |
 
 Any target takes `BUILD=build/NAME` to run in a folder of its own.
