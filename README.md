@@ -75,8 +75,8 @@ estimate.
 
 | Target | Specification | Measured | Run | Met |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 909 ps, WNS >= 0 | placement of the current RTL: WNS -47.4 ps, TNS -11.4 ns (r26, commit f693f40); placement of the current RTL: WNS -47.6 ps, TNS -10.6 ns (r25, commit 8e8d871); before the repeat-code change: WNS -77.7 ps, TNS -27.8 ns (r24, commit b5f2ff6); before the lead read: WNS -91.1 ps, TNS -34.4 ns with the SRAMs stacked 1.44 um apart (r23, commit b798e3d); WNS -96.3 ps, TNS -14.6 ns with the legalization without groups (r19, commit 5e923d9); -96.1 ps, TNS -22.0 ns on the balanced floorplan at placement density 0.55 (bank addresses across the column, pricing s0 and s1 registers); -213.9 ps at 0.62 (r17); -30.4 ps, TNS -3.9 ns on the floorplan of r13 (SRAM lead modelled, scan flops in) | r26, r25, r24, r23, r19, r18 (commit 31fdf35), r17, r13 | no |
-| core clock after the clock tree | 909 ps | current RTL: WNS -85.4 ps, TNS -61.1 ns, hold +7.8 ps at FF with 1,596 hold buffers, shift hold +7.8 ps with a hold check at every scan input and output, +16.3 ps from `scan_in[1]` and +183.7 ps at `scan_out[1]` (r26); current RTL: WNS -85.4 ps, TNS -48.3 ns, hold +7.9 ps at FF with 1,492 hold buffers, shift hold +7.9 ps with a hold check at every scan input and output, +16.2 ps from `scan_in[1]` and +183.9 ps at `scan_out[1]` (r25); before the repeat-code change: WNS -108.9 ps, TNS -57.4 ns, hold +7.9 ps at FF with 1,949 hold buffers, shift hold read as met with `scan_in[1]` and `scan_out[1]` unchecked (r24); always-on trees rebuilt by area: WNS -142.6 ps, TNS -55.0 ns, hold +8.2 ps at FF with 1,538 hold buffers, shift hold met (r23, commit 3bcfceb); legalization without groups: WNS -148.1 ps, TNS -34.7 ns, hold +6.2 ps at FF with 1,937 hold buffers, shift hold met (r19); balanced floorplan at density 0.55: WNS -141.4 ps, TNS -58.3 ns, hold +8.2 ps at FF with 2,039 hold buffers, every scan input met (r18); at 0.62: -278.9 ps (r17); r13: WNS -35.1 ps, TNS -16.8 ns, hold -0.9 ps | r26, r25, r24, r23, r19, r18, r17, r13 | no |
+| core clock at SS, 0.63 V, 100 C | 909 ps, WNS >= 0 | placement of the current RTL: WNS -47.4 ps, TNS -11.4 ns (r26, commit f693f40); placement of the same RTL, before the field assignment and setup repair changes: WNS -47.6 ps, TNS -10.6 ns (r25, commit 8e8d871); before the repeat-code change: WNS -77.7 ps, TNS -27.8 ns (r24, commit b5f2ff6); before the lead read: WNS -91.1 ps, TNS -34.4 ns with the SRAMs stacked 1.44 um apart (r23, commit b798e3d); WNS -96.3 ps, TNS -14.6 ns with the legalization without groups (r19, commit 5e923d9); -96.1 ps, TNS -22.0 ns on the balanced floorplan at placement density 0.55 (bank addresses across the column, pricing s0 and s1 registers); -213.9 ps at 0.62 (r17); -30.4 ps, TNS -3.9 ns on the floorplan of r13 (SRAM lead modelled, scan flops in) | r26, r25, r24, r23, r19, r18 (commit 31fdf35), r17, r13 | no |
+| core clock after the clock tree | 909 ps | current RTL: WNS -85.4 ps, TNS -61.1 ns, hold +7.8 ps at FF with 1,596 hold buffers, shift hold +7.8 ps with a hold check at every scan input and output, +16.3 ps from `scan_in[1]` and +183.7 ps at `scan_out[1]` (r26); same RTL, before the field assignment and setup repair changes: WNS -85.4 ps, TNS -48.3 ns, hold +7.9 ps at FF with 1,492 hold buffers, shift hold +7.9 ps with a hold check at every scan input and output, +16.2 ps from `scan_in[1]` and +183.9 ps at `scan_out[1]` (r25); before the repeat-code change: WNS -108.9 ps, TNS -57.4 ns, hold +7.9 ps at FF with 1,949 hold buffers, shift hold read as met with `scan_in[1]` and `scan_out[1]` unchecked (r24); always-on trees rebuilt by area: WNS -142.6 ps, TNS -55.0 ns, hold +8.2 ps at FF with 1,538 hold buffers, shift hold met (r23, commit 3bcfceb); legalization without groups: WNS -148.1 ps, TNS -34.7 ns, hold +6.2 ps at FF with 1,937 hold buffers, shift hold met (r19); balanced floorplan at density 0.55: WNS -141.4 ps, TNS -58.3 ns, hold +8.2 ps at FF with 2,039 hold buffers, every scan input met (r18); at 0.62: -278.9 ps (r17); r13: WNS -35.1 ps, TNS -16.8 ns, hold -0.9 ps | r26, r25, r24, r23, r19, r18, r17, r13 | no |
 | global routing | no overflow within 5 rounds, setup within 60 ps of the tree | r26 clock tree: 92 after 5 rounds (M4 13, M5 51, M6 28), none after 30 (1,554,803 um), setup -216.9 ps and hold -26.9 ps before repair; at the stage's end -105.4 ps, TNS -86.9 ns, hold +0.8 ps, 20.0 ps below the tree; r25 clock tree: 112 after 5 rounds (M3 1, M4 17, M5 49, M6 45), none after 30 (1,568,087 um), setup -263.5 ps and hold -5.9 ps before repair; at the stage's end -193.5 ps, TNS -132.0 ns, hold +5.2 ps, 108.1 ps below the tree; r24 clock tree: 94 after 5 rounds (M2 2, M4 12, M5 41, M6 39), none after 30 (1,503,486 um), setup -165.5 ps and hold -11.8 ps before repair; at the stage's end -108.3 ps, TNS -33.9 ns, hold +8.0 ps; r23 clock tree: 88 after 5 rounds (M4 3, M5 24, M6 61), none after 30, setup -189.0 ps and hold -18.2 ps before repair; after the stage's repairs, clock corrections and incremental routes: -219.6 ps, TNS -64.7 ns, hold +9.3 ps (trial with its setup repair left out: -283.7 ps, hold -0.8 ps); r20 (r19 clock tree): -274.2 ps, TNS -22.8 ns, hold -58.5 ps at FF after repair, legalizing and incremental routing (-217.3 ps and +10.0 ps right after the repairs); r19: clock tree 99 after 5 rounds, none after 30, 1,518,741 um, setup -240.6 ps and hold -19.7 ps before repair; placement at density 0.55: 11 after 5 rounds, clock tree 93 after 5 rounds, none after 30, setup -333.9 ps and hold -26.7 ps before repair, -237.7 ps and -24.8 ps after repair, legalizing and incremental routing (r18); clock tree at 0.62: 202 after 5 rounds, none after 30, setup -558.0 ps and hold -129.3 ps after repair and incremental routing (r17; r16: -425.9 ps, -182.0 ps) | r26, r25, r24, r23, r20, r19, r18, r17, r16 | no |
 | core clock on the routed layout | 909 ps, WNS >= 0; hold >= 0 in every mode | current RTL, stand-in final layout (detailed route with the ECO's threshold swaps, 43 routing violations), sign-off: setup -94.1 ps at SS in func (2,322 of 24,512 endpoints, TNS -73.6 ns; -139.6 ps before the swaps), -12.6 ps in iso (31 endpoints at `bus_in`); hold -9.1 ps at FF, -9.6 ps at TT, -13.5 ps at SS at one endpoint, `scan_in[2]` to the head of chain 2, in func and shift; `scan_in[1]` +11.9 ps and `scan_out[1]` +147.6 ps at FF (+38.0 ps and +259.1 ps at SS); slew over 0.32 ns at 284 pins at SS (worst 0.51 ns) (r26s); r21 stand-in: setup -228.9 ps, hold -35.7 ps at 28 endpoints, 2,843 slew misses | r26s sign-off run (run record r26, sections 5 and 6), r21s | no |
 | ring clock | 10 ns | all ring paths met at placement | r07 | yes, at placement |
