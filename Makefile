@@ -140,9 +140,11 @@ $(BUILD)/12_detail_route.drc.rpt: $(BUILD)/12_detail_route.odb
 # Threshold swaps on the routed database, chosen with extracted parasitics
 # in one session and applied to the routed database in another, which then
 # routes the changed nets and those of the detailed route's violations
-# again
+# again. The database is written with any violation that this route
+# leaves, and the eco_route check of make signoff fails on it.
 $(BUILD)/13_eco.odb: $(BUILD)/eco.hash
 	@mkdir -p $(BUILD)/logs
+	rm -f $(BUILD)/13_eco.violations
 	IN=$(BUILD)/12_detail_route.odb OUT=$@ STEP=choose $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	IN=$(BUILD)/12_detail_route.odb OUT=$@ STEP=repair GUIDE=$(BUILD)/11_global_route.guide \
@@ -215,9 +217,24 @@ signoff-run: $(FINAL)/opp_slice.gds
 	  test $${PIPESTATUS[0]} -eq 0
 	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(BUILD)/logs/signoff.log
 
-own-checks: $(CHECKS)/sram_clock_lead.pass $(CHECKS)/cell_checks.pass $(CHECKS)/floorplan_final.pass \
-            $(CHECKS)/xcheck.pass $(CHECKS)/powerdown.pass $(CHECKS)/scan_shift.pass $(CHECKS)/power_ir.pass \
-            view-check
+own-checks: $(CHECKS)/eco_route.pass $(CHECKS)/sram_clock_lead.pass $(CHECKS)/cell_checks.pass \
+            $(CHECKS)/floorplan_final.pass $(CHECKS)/xcheck.pass $(CHECKS)/powerdown.pass \
+            $(CHECKS)/scan_shift.pass $(CHECKS)/power_ir.pass view-check
+
+# Violations left by the ECO stage's incremental route, from the count
+# that the stage writes beside its database
+$(CHECKS)/eco_route.pass: $(BUILD)/13_eco.odb
+	@mkdir -p $(CHECKS)
+	rm -f $@
+	@line=$$(cat $(BUILD)/13_eco.violations) || exit 1; \
+	  if [[ ! $$line =~ ^violations\ ([0-9]+)$$ ]]; then \
+	    echo "FAIL: eco_route: cannot read the count '$$line' in $(BUILD)/13_eco.violations" >&2; exit 1; \
+	  fi; \
+	  if (( BASH_REMATCH[1] > 0 )); then \
+	    echo "FAIL: eco_route: $${BASH_REMATCH[1]} violations after the ECO's incremental route ($(BUILD)/logs/eco.log)" >&2; exit 1; \
+	  fi; \
+	  echo "eco_route: no violation after the ECO's incremental route"
+	touch $@
 
 $(FINAL)/opp_slice.v: $(FINAL)/opp_slice.odb
 

@@ -481,9 +481,11 @@ after test.
 The views were built by ``make views`` from the final database of the run
 r26 stand-in: the detailed-route stage's database, which left 43
 violations, with the ECO's threshold swaps, taken through the final
-stage (run record r26, section 5). The flow's own ECO stage failed on
-those violations, so the flow has not yet made a final database of its
-own, and these views are not the release's. An earlier run of the view script and ``scripts/view_check.tcl``
+stage (run record r26, section 5). The flow's own ECO stage did not
+finish in that run, so the flow has not yet made a final database of its
+own, and these views are not the release's. The ECO stage writes its
+database with any violation that its route leaves, and ``make signoff``
+builds the views from it. An earlier run of the view script and ``scripts/view_check.tcl``
 on a copy of the run r15 placement with a clock tree and estimated
 parasitics is kept in the second table below for comparison.
 
@@ -579,6 +581,8 @@ hold figures rest on the typical-only SRAM views and are estimates.
    ``detailed_route``           43 violations after 17 iterations in 2 h 31 min (run r26; 42,344 after
                                 the first, against 30,000); the ECO stage's route of their nets stood
                                 at 54 and was stopped, so the final layout is a stand-in
+   ``eco_route``                54 violations in the guide iterations of the ECO's incremental route
+                                when it was stopped (run r26); the stand-in has no count to read
    ``throughput``               1.171 cycles per slot on the adversarial run, whose far reads are aimed
                                 at the due fill, against 1.000; ``mixed`` 1.000 on the bench stimulus,
                                 1.000 to 1.011 over 30 further seeds (bench runs of commit 66861aa)

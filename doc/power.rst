@@ -329,8 +329,8 @@ script read 1.486%, 2.286% and 2.443% (1.857%, 2.857% and 3.054% at 1.25
 times) at 156.0 mW, so VSS fails its 2.4% and 3% limits by 0.043 and
 0.054 points; VSS's worst point is the backtrace stack SRAM at 266.0,
 35.2 um. Sign-off's ir group passed 3 of 3 on that layout. The flow's
-own final layout does not exist yet, since its ECO stage failed on the
-detailed route's violations.
+own final layout does not exist yet, since its ECO stage did not finish
+in run r26.
 
 7. Estimates and gaps
 =====================

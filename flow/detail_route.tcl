@@ -31,9 +31,10 @@ detailed_route \
 # SRAM pin edges, one M3 short to a strap), down from 1,645 after the
 # fourth iteration, and the floorplan of run r13 left 108,164 after the
 # first. A route with up to 50 left goes on: the ECO stage routes their
-# nets again, with its own changes, and fails on any violation (flow/
-# eco_repair.tcl). A route with more goes back to the floorplan, and is
-# kept beside the stage's output for inspection.
+# nets again, with its own changes (flow/eco_repair.tcl), and the eco_route
+# check of make signoff fails on any violation that it leaves. A route
+# with more goes back to the floorplan, and is kept beside the stage's
+# output for inspection.
 set violation_limit 50
 set violations [drt::detailed_route_num_drvs]
 if {![string is integer -strict $violations]} {

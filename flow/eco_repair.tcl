@@ -7,8 +7,11 @@
 # Sourced by flow/eco.tcl (STEP repair) with the routed database read,
 # after the session of STEP choose wrote the swaps and the extracted
 # parasitics. The detailed route stage may leave a few violations (its
-# limit is in flow/detail_route.tcl); their nets are routed again here, and
-# this stage fails on any violation left.
+# limit is in flow/detail_route.tcl); their nets are routed again here.
+# Violations that the incremental route leaves stay in the database, which
+# is written so that the final stage and sign-off can judge the layout.
+# Their count goes to 13_eco.violations, which the eco_route check of
+# make signoff reads.
 
 # --------------------------------------------------------------------------
 # Threshold swaps
@@ -169,8 +172,12 @@ foreach net [routed_nets $block] {
 
 # The nets of the detailed route stage's violations
 set violation_nets 0
+set route_violations 0
 set channel [open $::env(DRC)]
 foreach line [split [read $channel] \n] {
+  if {[string match "*violation type:*" $line]} {
+    incr route_violations
+  }
   foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -210,6 +217,7 @@ global_route -end_incremental -allow_congestion -congestion_iterations 5 \
 # when a net lost its wires: threshold swaps keep every footprint and pin.
 if {$rerouted == 0} {
   puts "eco: no net to route again, the detailed routes stand"
+  set violations $route_violations
 } else {
   set_thread_count $::env(ROUTE_THREADS)
   detailed_route \
@@ -222,12 +230,12 @@ if {$rerouted == 0} {
   if {![string is integer -strict $violations]} {
     error "eco: no violation count from the router"
   }
-  puts "eco: $violations violations after the incremental route"
-  if {$violations > 0} {
-    write_db $out.failed.odb
-    error "eco: $violations violations remain, see $out.drc.rpt"
-  }
 }
+puts "eco: $violations violations after the incremental route"
 
 connect_supplies
 write_db $::env(OUT)
+
+set channel [open $out.violations w]
+puts $channel "violations $violations"
+close $channel

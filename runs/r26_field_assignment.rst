@@ -209,8 +209,8 @@ The route went on over the whole die, as in run r22:
 
 It peaked at 45.2 GB. With 54 violations left in its guide iterations,
 more than the 43 that the detailed route stage left on the same nets,
-the stage could not end clean, and it fails on any violation, so the
-route was stopped at 19:00 in its seventh iteration and the stage wrote
+the stage could not end clean, and it then failed on any violation, so
+the route was stopped at 19:00 in its seventh iteration and the stage wrote
 no database.
 
 The final layout of this run is therefore a stand-in, as in run r21: the

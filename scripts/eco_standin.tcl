@@ -4,14 +4,15 @@
 # with the ECO's threshold swaps, no net routed again
 # ==========================================================================
 
-# The ECO stage (flow/eco.tcl) fails on any violation that its
-# incremental route leaves. Where it fails, this script writes the
-# database that the final stage reads in its place, so that the final
-# stage, the GDS, the views and the sign-off run can read the layout. It
-# applies the swap file of the ECO's choose step as the repair session
-# does (flow/eco_repair.tcl) and keeps every wire of the detailed route,
-# its violations included. Run record r26, section 5, made its stand-in
-# so:
+# Rebuilds the final layout's source database of run r26, whose figures
+# runs/signoff.csv records, from that run's detailed route and swap file.
+# The ECO stage (flow/eco.tcl) writes its own database, with any violation
+# that its incremental route leaves, and the final stage reads that one.
+# This script applies the swap file of the ECO's choose step as the repair
+# session does (flow/eco_repair.tcl) and keeps every wire of the detailed
+# route, its violations included, and writes no violation count, so the
+# eco_route check of make signoff fails on its database. Run record r26,
+# section 5, made its stand-in so:
 #
 #   IN=build/flow/12_detail_route.odb SWAPS=build/flow/13_eco.swaps \
 #     OUT=build/flow/13_eco.odb openroad -exit -no_init scripts/eco_standin.tcl

@@ -23,12 +23,19 @@ output, and the global route stage ends at -105.4 ps (TNS -86.9 ns),
 where run r25 read -193.5 ps. The detailed route left 43 violations
 after 17 iterations (42,344 after the first) in 2 hours 31 minutes. The
 ECO's threshold swaps take extracted setup from -139.6 ps to -94.1 ps,
-and its repair session moved no cell, but its incremental route of the
-violations' nets stood at 54 violations, and the stage fails on any, so
-it was stopped. The final layout, GDS, views and sign-off run are
-therefore of a stand-in: the detailed route's database with the swaps,
-which keeps the 43 violations, written by `scripts/eco_standin.tcl`
-(run record r26, section 5).
+and its repair session moved no cell. Its incremental route of the
+violations' nets reworked the whole die and stood at 54 violations when
+it was stopped. The final layout,
+GDS, views and sign-off run of run r26 are therefore of a stand-in: the
+detailed route's database with the swaps, which keeps the 43 violations,
+written by `scripts/eco_standin.tcl` (run record r26, section 5).
+
+The ECO stage now writes its database with the violations that its
+route leaves, so the final stage, the views and the sign-off run judge
+that layout, and the `eco_route` check of `make signoff` fails while any
+is left. No build has run the stage in this form yet, so
+`runs/signoff.csv` still holds the stand-in's figures, which the
+sign-off's record check compares a new run against.
 
 The sign-off run on that stand-in ended SIGNOFF FAIL with 21 groups
 passing (run record r26, section 6): setup -94.1 ps at SS in func (2,322
@@ -43,7 +50,8 @@ wires by +11.9 ps and +147.6 ps at FF. Of the project's checks, the SRAM
 clock lead, cells, four-state reset, power-down and scan shift
 simulations pass; the field fill
 (53.1% and 52.6% against 52%), VSS drop (2.443% against 2.4%) and the
-hand-off views' timing models fail. Every open item stands in
+hand-off views' timing models fail. The `eco_route` check has not run
+on the stand-in, which has no violation count for it to read. Every open item stands in
 `signoff/pending`, and runs and their records are in `runs/`; the
 figures of `runs/signoff.csv` are those of this run.
 
@@ -142,13 +150,13 @@ is the project's sign-off.
 | `make ci` | the test command: sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis through global placement with the flow checks and the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make place` | the flow through detailed placement, its report and the floorplan check |
 | `make route` | clock tree, global and detailed routing, the routed ECO (threshold swaps, incremental route of the changed nets and of the detailed route's violations), fill and the GDS |
-| `make signoff` | `make route`, the whole sign-off run, the project's own checks of the final layout and the hand-off views |
+| `make signoff` | `make route`, the whole sign-off run, the project's own checks of the final layout (the ECO route's violation count among them) and the hand-off views; each runs when another fails, and the target fails if any did |
 | `make views` | GDS, netlist, UPF, LEF, SPEF, a Liberty model for SS, TT and FF, and the SDC of each mode, in `build/flow/views` |
 | `make view-check` | the abstract's pins and bumps and each corner's timing model against the routed block (`scripts/view_check.tcl`) |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make connectivity` | the slice and connection tables of the floorplan record, from the synthesized netlist |
 | `make power-place` | the workload trace and `scripts/power_ir.tcl` on the detailed placement |
-| `scripts/eco_standin.tcl` | where the ECO stage fails: writes `build/flow/13_eco.odb` from the detailed route's database and the ECO's swap file (`IN`, `SWAPS`, `OUT`), after which `make signoff` runs from the final stage |
+| `scripts/eco_standin.tcl` | rebuilds the run r26 stand-in of `build/flow/13_eco.odb` from that run's detailed route and the ECO's swap file (`IN`, `SWAPS`, `OUT`), after which `make signoff` runs from the final stage |
 | `make clean` | removes `build/flow` |
 
 Any target takes `BUILD=build/NAME` to run in a folder of its own.
