@@ -69,7 +69,12 @@ those of run r25; its "routed ECO, swaps" row gives the ECO's swaps on
 the detailed route's parasitics and the count at which its incremental
 route was stopped, and r26s is the sign-off run on the stand-in final
 layout, the detailed route's database with those swaps (hold at FF as
-sign-off reads it).
+sign-off reads it). Run r27 is a clean build of commit b5db75f from
+synthesis on a new machine, with the ECO stage that writes its database
+with the violations its route leaves; its rows equal those of run r26 to
+the tenth (global route 1,554,803 um after the retry), and its detailed
+route was stopped before it finished, so the changed ECO stage has not
+run yet.
 
 .. table:: Runs
 
@@ -161,4 +166,8 @@ sign-off reads it).
    r26   detailed route, 17 -139.6     -105.8     -19.7  --         43      51,116              r26_field_assignment.rst
    r26   routed ECO, swaps  -94.1      -73.3      -19.7  --         54      51,116              r26_field_assignment.rst
    r26s  sign-off run       -94.1      -73.6      -9.1   --         43      51,116              r26_field_assignment.rst
+   r27   detailed place     -47.4      -11.4      --     --         --      51,116              --
+   r27   clock tree         -85.4      -61.1      +7.8   --         --      51,116              --
+   r27   global route, 1    -216.9     -133.8     -26.9  92 / 0     --      51,116              --
+   r27   global route, end  -105.4     -86.9      +0.8   92 / 0     --      51,116              --
    ===== ================== ========== ========== ====== ========== ======= =================== ===============================
