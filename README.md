@@ -33,7 +33,10 @@ written by `scripts/eco_standin.tcl` (run record r26, section 5).
 The ECO stage now writes its database with the violations that its
 route leaves, so the final stage, the views and the sign-off run judge
 that layout, and the `eco_route` check of `make signoff` fails while any
-is left. No build has run the stage in this form yet, so
+is left. Run r27, a clean build of commit b5db75f, repeated run r26's
+figures to the tenth through the global route stage, and its detailed
+route was stopped before it finished. No build has run the ECO stage in
+this form yet, so
 `runs/signoff.csv` still holds the stand-in's figures, which the
 sign-off's record check compares a new run against.
 
