@@ -198,9 +198,11 @@ early: $(BUILD)/8_global_place.odb
 # Sign-off
 # --------------------------------------------------------------------------
 # The whole sign-off run and the project's own checks of the final layout.
-# Every check runs (make -k), each leaves a pass file only when it passed,
-# and the target fails if any did not. SIGNOFF OPEN, with every miss on the
-# pending lists, counts as run.
+# Every check runs (make -k) and leaves a pass file only when it passed.
+# As with SIGNOFF OPEN, an own check that measured a miss listed in
+# signoff/pending is OPEN (scripts/own_checks.sh), and the target fails on
+# any other failure. Pass files and logs are cleared first, so that every
+# check is judged on this run.
 CHECKS := $(BUILD)/checks
 
 # SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv, which the
@@ -209,7 +211,12 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-run own-checks views
 signoff: route
-	$(MAKE) -k signoff-run views own-checks
+	rm -f $(CHECKS)/*.pass $(CHECKS)/*.log $(VIEW_CHECK)/*.pass $(VIEW_CHECK)/*/*.log build/checks/*.log
+	@status=0; \
+	$(MAKE) -k signoff-run views || status=1; \
+	$(MAKE) -k own-checks || true; \
+	BUILD=$(BUILD) bash scripts/own_checks.sh || status=1; \
+	exit $$status
 
 signoff-run: $(FINAL)/opp_slice.gds
 	@mkdir -p $(BUILD)/logs
@@ -228,12 +235,12 @@ $(CHECKS)/eco_route.pass: $(BUILD)/13_eco.odb
 	rm -f $@
 	@line=$$(cat $(BUILD)/13_eco.violations) || exit 1; \
 	  if [[ ! $$line =~ ^violations\ ([0-9]+)$$ ]]; then \
-	    echo "FAIL: eco_route: cannot read the count '$$line' in $(BUILD)/13_eco.violations" >&2; exit 1; \
+	    echo "eco_route: cannot read the count '$$line' in $(BUILD)/13_eco.violations" | tee $(CHECKS)/eco_route.log; exit 1; \
 	  fi; \
 	  if (( BASH_REMATCH[1] > 0 )); then \
-	    echo "FAIL: eco_route: $${BASH_REMATCH[1]} violations after the ECO's incremental route ($(BUILD)/logs/eco.log)" >&2; exit 1; \
+	    echo "eco_route: FAIL $${BASH_REMATCH[1]} violations after the ECO's incremental route ($(BUILD)/13_eco.drc.rpt)" | tee $(CHECKS)/eco_route.log; exit 1; \
 	  fi; \
-	  echo "eco_route: no violation after the ECO's incremental route"
+	  echo "eco_route: PASS 0 violations after the ECO's incremental route" | tee $(CHECKS)/eco_route.log
 	touch $@
 
 $(FINAL)/opp_slice.v: $(FINAL)/opp_slice.odb

@@ -181,6 +181,10 @@ Each was seen to fail once on a bad input, and each fails when it cannot run.
                                                                                  ``residue`` 0.996, ``alloc`` 1.000
    ``eco_route`` (``Makefile``)    a count of 3, a count of ``x`` and a missing  not run on a database of the flow yet; the
                                    count file                                    run r26 stand-in has no count
+   ``scripts/own_checks.sh``       a failed check with no pending row, a         not run on a database of the flow yet
+                                   listed check whose log ends before its
+                                   figure, a missing log, a missing pending
+                                   list
    ``scripts/power_ir.tcl``        one instance on the supply of the other       r13 placement with the grid of commit
                                    domain                                        2320c87: pass, VDD 1.59%, VDD_OPT 1.27%,
                                                                                  VSS 1.89%, at 1.25 times the power 1.98%,

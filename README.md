@@ -153,7 +153,7 @@ is the project's sign-off.
 | `make ci` | the test command: sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis through global placement with the flow checks and the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make place` | the flow through detailed placement, its report and the floorplan check |
 | `make route` | clock tree, global and detailed routing, the routed ECO (threshold swaps, incremental route of the changed nets and of the detailed route's violations), fill and the GDS |
-| `make signoff` | `make route`, the whole sign-off run, the project's own checks of the final layout (the ECO route's violation count among them) and the hand-off views; each runs when another fails, and the target fails if any did |
+| `make signoff` | `make route`, the whole sign-off run, the hand-off views and the project's own checks of the final layout (the ECO route's violation count among them); each runs when another fails. An own check that measured a miss listed in `signoff/pending` is OPEN, as the sign-off command treats its own misses (`scripts/own_checks.sh`), and the target fails on any other failure or a SIGNOFF FAIL |
 | `make views` | GDS, netlist, UPF, LEF, SPEF, a Liberty model for SS, TT and FF, and the SDC of each mode, in `build/flow/views` |
 | `make view-check` | the abstract's pins and bumps and each corner's timing model against the routed block (`scripts/view_check.tcl`) |
 | `make early` | `signoff run --early` on the globally placed database |
