@@ -73,8 +73,14 @@ sign-off reads it). Run r27 is a clean build of commit b5db75f from
 synthesis on a new machine, with the ECO stage that writes its database
 with the violations its route leaves; its rows equal those of run r26 to
 the tenth (global route 1,554,803 um after the retry), and its detailed
-route was stopped before it finished, so the changed ECO stage has not
-run yet.
+route was stopped before it finished. Run r28 is the detailed route of
+run r27's global route database on the same machine (commit 662f257,
+whose stage scripts are those of b5db75f, 8 threads): 51,207 violations
+after the first iteration (57 minutes, against 42,344 in 26 minutes in
+run r26), then the counts of run r26 from the seventh iteration on, and
+43 after the last, in 1,397,627 um of wire, as in run r26, in 5 hours 14
+minutes with a peak of 40.6 GB. The session ended before its ECO stage,
+so the changed ECO stage has not run yet.
 
 .. table:: Runs
 
@@ -170,4 +176,6 @@ run yet.
    r27   clock tree         -85.4      -61.1      +7.8   --         --      51,116              --
    r27   global route, 1    -216.9     -133.8     -26.9  92 / 0     --      51,116              --
    r27   global route, end  -105.4     -86.9      +0.8   92 / 0     --      51,116              --
+   r28   detailed route     --         --         --     --         51,207  51,116              --
+   r28   detailed route, 17 --         --         --     --         43      51,116              --
    ===== ================== ========== ========== ====== ========== ======= =================== ===============================

@@ -34,11 +34,19 @@ The ECO stage now writes its database with the violations that its
 route leaves, so the final stage, the views and the sign-off run judge
 that layout, and the `eco_route` check of `make signoff` fails while any
 is left. Run r27, a clean build of commit b5db75f, repeated run r26's
-figures to the tenth through the global route stage, and its detailed
-route was stopped before it finished. No build has run the ECO stage in
-this form yet, so
+figures to the tenth through the global route stage, and run r28, the
+detailed route of its database, ended as run r26's did, with 43
+violations in 1,397,627 um, after 5 hours 14 minutes on this machine
+(run table). No build has run the ECO stage in this form yet, so
 `runs/signoff.csv` still holds the stand-in's figures, which the
-sign-off's record check compares a new run against.
+sign-off's record check compares a new run against. On this
+machine a clean build reaches the ECO stage after about 10 hours 45
+minutes (runs r27 and r28).
+
+`make signoff` ends with the verdict of the project's own checks, as the
+sign-off command ends with its own. A check that measured a miss listed
+in `signoff/pending` is OPEN, and the target fails on any other failure
+and on SIGNOFF FAIL.
 
 The sign-off run on that stand-in ended SIGNOFF FAIL with 21 groups
 passing (run record r26, section 6): setup -94.1 ps at SS in func (2,322
